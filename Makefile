@@ -3,15 +3,28 @@
 include tools/tools.mk
 
 SHELL := /bin/bash
-BUILD := build
 THREADS ?= 8
 LANES ?= 2
 SEED ?= 1
 
+# Speed grade: wgc at 115 MHz, the released grade, or wgc125 at 125 MHz, from the same RTL and scripts
+# Each grade builds in a folder of its own; the grade's timing bounds from the kit are shared.
+LEVEL ?= wgc
+LEVELS := wgc wgc125
+CORE_PERIOD_wgc := 8.695
+CORE_PERIOD_wgc125 := 8.0
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is $(LEVEL); it must be one of $(LEVELS))
+endif
+export WGC_CORE_PERIOD := $(CORE_PERIOD_$(LEVEL))
+BUILD := build/$(LEVEL)
+LIMITS := signoff/$(LEVEL).limits.toml
+DESIGN := $(if $(filter wgc,$(LEVEL)),design.json,design_$(LEVEL).json)
+
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 hash = $(shell cat $(1) 2>/dev/null | sha1sum | cut -c1-12)
 
-.PHONY: all cases model-test lint grade grade-run synth synth-run place place-run cts cts-run route route-run eco eco-run check-scan scan-sim check-floorplan equiv-place early check-cases xcheck xcheck-netlist power-sources clock-report own-checks check-routing layout-picture views views-run final extraction-tables decap-report ci signoff clean
+.PHONY: all cases model-test lint grade grade-run synth synth-run place place-run cts cts-run route route-run groute groute-run eco eco-run check-scan scan-sim check-floorplan equiv-place early check-cases xcheck xcheck-netlist power-sources clock-report signoff-level own-checks check-routing layout-picture views views-run final extraction-tables decap-report ci signoff clean
 
 all: synth
 
@@ -36,10 +49,10 @@ stage = if [ "$$(cat $(3).key 2>/dev/null)" = "$(2)" ] && [ -s $(3) ]; then \
 	fi
 
 # Grade from the installed kit
-GRADE_DIR := $(BUILD)/grade
+GRADE_DIR := build/grade
 
 grade:
-	@mkdir -p $(BUILD)
+	@mkdir -p $(BUILD) $(GRADE_DIR)
 	@$(call stage,grade,$(call hash,grade/make_grade.tcl),$(GRADE_DIR)/grade.sdc,grade-run)
 
 grade-run:
@@ -50,7 +63,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/tools.mk design.json constraints/wgc_func.sdc grade/make_grade.tcl
 
 synth: grade
-	@$(call stage,synth,$(call hash,$(SYNTH_INPUTS))-$(LANES),$(SYNTH_DIR)/wgc.v,synth-run)
+	@$(call stage,synth,$(call hash,$(SYNTH_INPUTS))-$(LANES)-$(WGC_CORE_PERIOD),$(SYNTH_DIR)/wgc.v,synth-run)
 
 synth-run:
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
@@ -64,11 +77,11 @@ REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/wgc/base
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
 	NETLIST=$(CURDIR)/$(SYNTH_DIR)/wgc.v GRADE_DIR=$(CURDIR)/$(GRADE_DIR) $(FLOW_TOOL_HOOKS)
-LATE_SCRIPTS := $(wildcard flow/cts*.tcl flow/route*.tcl flow/eco*.tcl)
+LATE_SCRIPTS := $(wildcard flow/cts*.tcl flow/route*.tcl flow/groute*.tcl flow/eco*.tcl)
 CTS_SCRIPTS := $(wildcard flow/cts*.tcl)
-ROUTE_SCRIPTS := $(wildcard flow/route*.tcl)
+ROUTE_SCRIPTS := $(wildcard flow/route*.tcl flow/groute*.tcl)
 PLACE_INPUTS := $(SYNTH_DIR)/wgc.v $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*)) constraints/wgc_func.sdc $(GRADE_DIR)/grade.sdc
-PLACE_KEY = $(call hash,$(PLACE_INPUTS))
+PLACE_KEY = $(call hash,$(PLACE_INPUTS))-$(WGC_CORE_PERIOD)
 
 # Run a stage of the flow with its log in full, show its errors, warnings and times, and fail with the
 # flow's own exit status and its first error line
@@ -105,12 +118,15 @@ cts-run:
 route: cts
 	@$(call stage,route,$(ROUTE_KEY),$(RESULTS)/6_final.def,route-run)
 
-route-run:
-	$(FLOW) clean_route clean_finish
-	rm -f $(REPORTS)/congestion*.rpt
-	@$(call run_flow,$(FLOW_DIR)/route.log,finish)
-	test -s $(RESULTS)/6_final.odb
-	ODB=$(RESULTS)/6_final.odb DEF=$(RESULTS)/6_final.def NETLIST_OUT=$(RESULTS)/6_final.v $(PNR_EXE) -exit scripts/write_def.tcl
+# Global route alone, to judge a layout before detailed routing: its overflow, congestion and timing by class
+groute: cts
+	@$(call stage,groute,$(ROUTE_KEY),$(REPORTS)/groute_timing.txt,groute-run)
+
+groute-run:
+	rm -f $(RESULTS)/5_1_grt.odb $(REPORTS)/congestion*.rpt $(REPORTS)/groute_timing.txt
+	@$(call run_flow,$(FLOW_DIR)/groute.log,grt)
+	test -s $(RESULTS)/5_1_grt.odb && test -s $(REPORTS)/groute_timing.txt
+	grep "^groute_report:" $(FLOW_DIR)/groute.log
 
 # Routed ECO: timing and electrical repair on the routed database, then the finished layout
 # The hand-off layout and every later step take the ECO's output.
@@ -177,7 +193,7 @@ equiv-place: place
 
 # Early sign-off of the placed design
 early: place
-	signoff run signoff/wgc.toml --early $(RESULTS)/3_place.def --out $(BUILD)/ci/early
+	signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.def --out $(BUILD)/ci/early
 
 # Generated cases equal their generator's output
 check-cases:
@@ -243,7 +259,7 @@ check-views: views
 	    --net clk_core --net 'pt_data[0]' --net rpt_valid --net 's_axi_rdata[0]' 2>&1 | tee $(VIEWS_CHECK)/spef.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	for mode in func shift; do \
-	    python3 scripts/port_budgets.py signoff/wgc.limits.toml $$mode > $(VIEWS_CHECK)/budgets_$$mode.txt || status=1; \
+	    python3 scripts/port_budgets.py $(LIMITS) $$mode > $(VIEWS_CHECK)/budgets_$$mode.txt || status=1; \
 	done; \
 	for view in $(TIMING_VIEWS); do \
 	    mode=$${view%:*}; corner=$${view#*:}; name=$${mode}_$$corner; \
@@ -324,9 +340,11 @@ xcheck-netlist: eco
 	$(SIM_CMD) -f $(XCHECK_DIR)/netlist.f $(SIM_TOP) wgc_xcheck_tb $(SIM_SEED) $(SEED) | tee $(XCHECK_DIR)/netlist.log
 	grep -q "BENCH PASS" $(XCHECK_DIR)/netlist.log
 
-# Feed points of the IR-drop check, from the routed grid
+# Feed points of the IR-drop check, from the routed grid, against the committed list that both grades share
 power-sources: eco
-	python3 scripts/power_sources.py $(FINAL)/6_final.def signoff/wgc_sources.toml
+	python3 scripts/power_sources.py $(FINAL)/6_final.def $(BUILD)/power_sources.toml
+	diff -q $(BUILD)/power_sources.toml signoff/wgc_sources.toml || \
+	    { echo "power-sources: the feed points of $(LEVEL) differ from signoff/wgc_sources.toml ($(BUILD)/power_sources.toml)"; exit 1; }
 
 # Clock figures and the trunk report at both corners, on the views' extracted parasitics
 CLOCK_REPORT_DIR := $(BUILD)
@@ -340,21 +358,32 @@ clock-report: views
 	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
-# Whole sign-off of the routed design, then the project's own checks
-SIGNOFF_CONFIG ?= signoff/wgc.toml
+# Whole sign-off of both grades, one after the other, each with its own checks
+# It fails unless both verdicts are SIGNOFF PASS and every own check of both grades passes.
+signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
+	done; \
+	test $$status -eq 0 && echo "signoff: $(LEVELS): SIGNOFF PASS and every own check passed"; \
+	exit $$status
+
+# Whole sign-off of one grade's routed design, then the project's own checks
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 # It fails unless the verdict is SIGNOFF PASS and every own check passes, and runs the own checks either way.
-signoff: eco
+signoff-level: eco
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff_full 2>&1 | tee $(BUILD)/signoff_full.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff_full.log || { echo "signoff: the verdict is not SIGNOFF PASS"; status=1; }; \
 	$(MAKE) --no-print-directory own-checks || { echo "signoff: an own check failed"; status=1; }; \
-	test $$status -eq 0 && echo "signoff: SIGNOFF PASS and every own check passed"; \
+	test $$status -eq 0 && echo "signoff: $(LEVEL): SIGNOFF PASS and every own check passed"; \
 	exit $$status
 
 own-checks: eco
-	$(MAKE) --no-print-directory -k check-floorplan check-scan check-routing scan-sim xcheck xcheck-netlist clock-report decap-report grade final
+	$(MAKE) --no-print-directory -k check-floorplan check-scan check-routing scan-sim xcheck xcheck-netlist clock-report decap-report \
+	    power-sources grade final
 
 # Global routing ends without overflow, in the flow and in the ECO
 # The router writes a congestion report only when it ends with overflow.

@@ -1,7 +1,12 @@
 # Ilsan-WGC functional mode
 
 # Core clock
-create_clock -name clk_core -period 8.695 [get_ports clk_core]
+# The speed grade sets the period: 8.695 ns for wgc (115 MHz) and 8.0 ns for wgc125 (125 MHz).
+# The build exports WGC_CORE_PERIOD, and sign-off sets it as a variable of the mode.
+if {![info exists ::env(WGC_CORE_PERIOD)]} {
+    error "no core clock period: set WGC_CORE_PERIOD to the grade's period in ns"
+}
+create_clock -name clk_core -period $::env(WGC_CORE_PERIOD) [get_ports clk_core]
 set_clock_uncertainty -setup 0.26 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 

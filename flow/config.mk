@@ -8,7 +8,7 @@ MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 # Design
 export DESIGN_NAME = wgc
 export PLATFORM = ihp-sg13g2
-NETLIST ?= $(PROJECT_ROOT)/build/synth/wgc.v
+NETLIST ?= $(PROJECT_ROOT)/build/wgc/synth/wgc.v
 export SYNTH_NETLIST_FILES ?= $(NETLIST)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/wgc_func.sdc
 export GRADE_DIR ?= $(PROJECT_ROOT)/build/grade

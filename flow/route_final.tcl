@@ -6,3 +6,4 @@
 # again in full. The router writes the report only when it ends with overflow.
 file delete $::env(REPORTS_DIR)/congestion_final.rpt
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+source [file join [file dirname [info script]] groute_report.tcl]

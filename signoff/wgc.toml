@@ -3,14 +3,15 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/wgc.v"
-def = "build/flow/results/ihp-sg13g2/wgc/eco/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/wgc/eco/6_final.gds"
+synth = "build/wgc/synth/wgc.v"
+def = "build/wgc/flow/results/ihp-sg13g2/wgc/eco/6_final.def"
+gds = "build/wgc/flow/results/ihp-sg13g2/wgc/eco/6_final.gds"
 
 # Modes
 [[mode]]
 name = "func"
 sdc = ["constraints/wgc_func.sdc"]
+vars = { WGC_CORE_PERIOD = "8.695" }
 
 [[mode]]
 name = "shift"
