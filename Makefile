@@ -118,6 +118,13 @@ cts-run:
 route: cts
 	@$(call stage,route,$(ROUTE_KEY),$(RESULTS)/6_final.def,route-run)
 
+route-run:
+	$(FLOW) clean_route clean_finish
+	rm -f $(REPORTS)/congestion*.rpt
+	@$(call run_flow,$(FLOW_DIR)/route.log,finish)
+	test -s $(RESULTS)/6_final.odb
+	ODB=$(RESULTS)/6_final.odb DEF=$(RESULTS)/6_final.def NETLIST_OUT=$(RESULTS)/6_final.v $(PNR_EXE) -exit scripts/write_def.tcl
+
 # Global route alone, to judge a layout before detailed routing: its overflow, congestion and timing by class
 groute: cts
 	@$(call stage,groute,$(ROUTE_KEY),$(REPORTS)/groute_timing.txt,groute-run)
