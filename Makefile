@@ -24,7 +24,7 @@ DESIGN := $(if $(filter wgc,$(LEVEL)),design.json,design_$(LEVEL).json)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 hash = $(shell cat $(1) 2>/dev/null | sha1sum | cut -c1-12)
 
-.PHONY: all cases model-test lint grade grade-run synth synth-run place place-run cts cts-run route route-run groute groute-run eco eco-run check-scan scan-sim check-floorplan equiv-place early check-cases xcheck xcheck-netlist power-sources clock-report signoff-level own-checks check-routing layout-picture views views-run final extraction-tables decap-report ci signoff clean
+.PHONY: all cases model-test lint grade grade-run synth synth-run place place-run cts cts-run route route-run groute groute-run eco eco-run check-scan scan-sim check-floorplan equiv-place early check-cases xcheck xcheck-netlist power-sources clock-report signoff-level own-checks check-routing ci-flow check-levels layout-picture views views-run final extraction-tables decap-report ci signoff clean
 
 all: synth
 
@@ -134,6 +134,7 @@ groute-run:
 	@$(call run_flow,$(FLOW_DIR)/groute.log,grt)
 	test -s $(RESULTS)/5_1_grt.odb && test -s $(REPORTS)/groute_timing.txt
 	grep "^groute_report:" $(FLOW_DIR)/groute.log
+	! grep -q "^groute_report: FAIL" $(FLOW_DIR)/groute.log
 
 # Routed ECO: timing and electrical repair on the routed database, then the finished layout
 # The hand-off layout and every later step take the ECO's output.
@@ -204,6 +205,7 @@ early: place
 
 # Generated cases equal their generator's output
 check-cases:
+	mkdir -p $(BUILD)
 	python3 model/gen_cases.py > $(BUILD)/gen_cases.log
 	git diff --exit-code --stat tests/cases
 
@@ -399,20 +401,43 @@ check-routing: eco
 	    $(REPORTS)/congestion_final.rpt $(FLOW_DIR)/reports/ihp-sg13g2/wgc/eco/congestion_eco.rpt
 
 # The test command of continuous integration
+# The two grades' flows through placement run side by side, at four threads each.
+CI_THREADS ?= 4
+
 ci:
-	@echo "ci: model"
-	$(MAKE) --no-print-directory model-test check-cases
+	@echo "ci: model and generated files"
+	$(MAKE) --no-print-directory model-test check-cases check-levels
 	@echo "ci: four-state check"
 	$(MAKE) --no-print-directory xcheck
-	@echo "ci: lock, design, bench, coverage and mutants"
-	signoff run signoff/wgc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
-	@echo "ci: flow through placement"
-	$(MAKE) --no-print-directory place check-floorplan check-scan
-	@echo "ci: equivalence"
-	$(MAKE) --no-print-directory equiv-place
-	@echo "ci: early sign-off"
-	$(MAKE) --no-print-directory early
+	@echo "ci: lock, design, bench, coverage and mutants of wgc; lock, design and bench of wgc125"
+	signoff run signoff/wgc.toml --only lock,design,bench,coverage,mutants --out build/wgc/ci/signoff
+	signoff run signoff/wgc125.toml --only lock,design,bench --out build/wgc125/ci/signoff
+	@echo "ci: flow through placement, floorplan and scan checks, equivalence and early sign-off of each grade"
+	$(MAKE) --no-print-directory grade
+	@status=0; pids=""; \
+	for level in $(LEVELS); do \
+	    mkdir -p build/$$level/ci; \
+	    $(MAKE) --no-print-directory LEVEL=$$level THREADS=$(CI_THREADS) ci-flow > build/$$level/ci/flow.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do \
+	    echo "ci: $$level flow log build/$$level/ci/flow.log:"; \
+	    grep -E "^(check_[a-z_]+|equiv|ci-flow|SIGNOFF|flow): " build/$$level/ci/flow.log | grep -vE "^check_[a-z_]+: [0-9]+ [a-z]" ; \
+	done; \
+	test $$status -eq 0 || { echo "ci: a grade's flow failed"; exit 1; }
 	@echo "ci: done"
+
+# One grade's part of continuous integration
+ci-flow:
+	$(MAKE) --no-print-directory place check-floorplan check-scan
+	$(MAKE) --no-print-directory equiv-place
+	$(MAKE) --no-print-directory early
+	@echo "ci-flow: $(LEVEL) passed"
+
+# Generated design descriptions of the grades equal their generator's output
+check-levels:
+	python3 scripts/level_design.py --check design.json $(CORE_PERIOD_wgc125) design_wgc125.json
 
 clean:
 	rm -rf $(BUILD)/*

@@ -16,7 +16,10 @@ spacings are kept only between the closest parallel segments of two nets and
 pairs further apart than the coupling distance of interest add no constraint.
 
 The block is the level ``wgc``. It is implemented flat on IHP SG13G2 at
-115 MHz and delivered to chip integration as a hard macro. Ports and registers
+115 MHz and delivered to chip integration as a hard macro. The level
+``wgc125`` is the same block at 125 MHz, for an inspection line of
+500 Mpixel/s: the same RTL, constraints, scripts and floorplan, with only
+the clock periods changed (see `Speed grades`_). Ports and registers
 are given in the interface document (*Ilsan-WGC interface*), which you need
 beside this one to verify the block.
 
@@ -38,7 +41,7 @@ Units
        read and write, slot-bank write, refusal.
    * - Query unit
      - ``wgc_query``
-     - 512 capture flip-flops at the bank pins, eight facing tests a cycle,
+     - 384 capture flip-flops at the bank pins, eight facing tests a cycle,
        candidate queue with its credit rule.
    * - Distance lanes
      - ``wgc_lane`` (``LANES`` copies)
@@ -336,11 +339,12 @@ Clocks
      - Source
      - Period
    * - ``clk_core``
-     - port ``clk_core``, the pixel clock divided by four (460 Mpixel/s)
-     - 8.695 ns (115 MHz)
+     - port ``clk_core``, the pixel clock divided by four (460 Mpixel/s;
+       500 Mpixel/s in ``wgc125``)
+     - 8.695 ns (115 MHz); 8.0 ns (125 MHz) in ``wgc125``
    * - ``clk_reg``
      - ``clk_core`` through the divider clock gate
-     - 17.39 ns (57.5 MHz)
+     - 17.39 ns (57.5 MHz); 16.0 ns (62.5 MHz) in ``wgc125``
    * - ``clk_core`` in scan shift
      - port ``clk_core``
      - 40 ns (25 MHz)
@@ -449,8 +453,18 @@ Memories
      - 1
 
 All memory outputs are captured by flip-flops with no logic in front of
-them. ``A_DLY`` is tied high, and the BIST ports are tied off in the
-wrappers. The memory clock pins take an early branch of the clock tree.
+them, and each capture flip-flop stands beside its own output pin, in both
+grades. A record's top 16 bits (the spare byte and the upper tag byte) are
+never read, so each bank has 48 capture flip-flops, 384 in all. The
+occupancy memory's four count bits each have two, one in the query unit and
+one in the bucket writer. ``flow/capture.tcl`` finds each flip-flop from its
+pin's net after global placement and fixes it in the nearest free row on the
+pin side, before the scan chains are stitched and the cells are legalized.
+``scripts/check_placed.tcl`` fails a placed layout in which a capture
+flip-flop's centre lies more than 40 um (x plus y) from its pin. The bank
+flip-flops stand within 13 um of their pins, and the occupancy ones, behind
+that memory's 20 um halo, within 36 um. ``A_DLY`` is tied high, and the
+BIST ports are tied off in the wrappers. The memory clock pins take an early branch of the clock tree.
 
 Size
 ----
@@ -510,8 +524,8 @@ cell pins and rail via stacks take the rest. That is (12 + 2 + 4) x 12.15 =
 219 tracks for about 210 signals. At global routing 182 to 193 nets crossed
 each mouth, with no overflow.
 
-A capture row pair holds, for each bank, 64 scan flip-flops (about
-4,100 um2) and 207 tie cells for the unused memory inputs (about 1,500 um2),
+A capture row pair holds, for each bank, 48 scan flip-flops (about
+3,300 um2) and 207 tie cells for the unused memory inputs (about 1,500 um2),
 beside hold and clock buffers. The four capture rows on each side offer
 11,860 um2, so they are about half full. The band keeps the placer from
 filling the channel with query logic. With an open channel of 20 rows the

@@ -38,9 +38,10 @@ export PDN_TCL = $(FLOW_SCRIPTS)pdn.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)tapcell.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)pdn_pins.tcl
 
-# Scan: flip-flops swapped before the grid, chains stitched by location after global placement
+# Scan: flip-flops swapped before the grid, chains stitched by location after global placement,
+# once the capture flip-flops stand at their memory pins
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan_insert.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)global_place_post.tcl
 
 # Placement
 # Cells packed at 0.75 keep the query and lane logic close to the channel mouths; at 0.60 its wires

@@ -52,6 +52,75 @@ foreach inst $macros {
 }
 puts "check_placed: [llength $macros] macros checked"
 
+# Check that each memory output's capture flip-flop stands at its pin
+# The net of each connected output pin reaches, through buffers at most, flip-flop D pins, each of
+# whose cell centre lies within 40 um of the pin, counted in x plus y. Unread outputs are skipped.
+set capture_reach 40.0
+set captured 0
+set far 0
+set farthest 0.0
+foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set flops {}
+        set loads 0
+        set nets [list [$iterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                incr loads
+                set inst [$load getInst]
+                set mterm [[$load getMTerm] getName]
+                if {$mterm eq "D"} {
+                    lappend flops $inst
+                } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set name "[$macro getName]/[[$iterm getMTerm] getName]"
+        if {!$loads} continue
+        if {![llength $flops]} {
+            puts "check_placed: FAIL memory output $name reaches no flip-flop"
+            incr failures
+            continue
+        }
+        foreach flop $flops {
+            set box [$flop getBBox]
+            set distance [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
+            set farthest [expr {max($farthest, $distance)}]
+            incr captured
+            if {$distance > $capture_reach} {
+                incr far
+                if {$far <= 5} {
+                    puts [format "check_placed: FAIL capture flip-flop %s stands %.1f um from its pin %s" \
+                        [$flop getName] $distance $name]
+                }
+            }
+        }
+    }
+}
+if {$captured == 0} {
+    puts "check_placed: FAIL found no capture flip-flops at the memory outputs"
+    incr failures
+}
+if {$far} {
+    puts [format "check_placed: FAIL %d of %d capture flip-flops stand over %.0f um from their pins, the farthest %.1f um" \
+        $far $captured $capture_reach $farthest]
+    incr failures
+} else {
+    puts [format "check_placed: %d capture flip-flops stand within %.1f um of their pins (limit %.0f um)" \
+        $captured $farthest $capture_reach]
+}
+
 # Check the legality of every cell
 if {[catch {check_placement -verbose} message]} {
     puts "check_placed: FAIL check_placement: $message"
