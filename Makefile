@@ -24,7 +24,7 @@ DESIGN := $(if $(filter wgc,$(LEVEL)),design.json,design_$(LEVEL).json)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 hash = $(shell cat $(1) 2>/dev/null | sha1sum | cut -c1-12)
 
-.PHONY: all cases model-test lint grade grade-run synth synth-run place place-run cts cts-run route route-run groute groute-run eco eco-run check-scan scan-sim check-floorplan equiv-place early check-cases xcheck xcheck-netlist power-sources clock-report signoff-level own-checks check-routing ci-flow check-levels layout-picture views views-run final extraction-tables decap-report ci signoff clean
+.PHONY: all cases model-test lint grade grade-run synth synth-run place place-run cts cts-run route route-run groute groute-run eco eco-run check-scan scan-sim check-floorplan equiv-place early check-cases xcheck xcheck-netlist power-sources clock-report signoff-level own-checks check-routing ci-flow check-levels layout-picture views views-run final extraction-tables decap-report read-paths ci signoff clean
 
 all: synth
 
@@ -302,6 +302,11 @@ equiv-final: views
 # The finished layout with its views, read back
 final: views check-views equiv-final
 
+# Routed wire of the memory read paths, from each output pin to its capture flip-flops
+read-paths: eco
+	DEF=$(FINAL)/6_final.def $(PNR_EXE) -no_init -exit scripts/read_path_wires.tcl 2>&1 | tee $(BUILD)/read_path_wires.log; \
+	test $${PIPESTATUS[0]} -eq 0 && grep -q "^read_path_wires: u_" $(BUILD)/read_path_wires.log
+
 # Decap capacitance of the finished layout, from the kit's models
 decap-report: eco
 	python3 scripts/decap_capacitance.py $(FINAL)/6_final.def | tee $(BUILD)/decap.log; test $${PIPESTATUS[0]} -eq 0
@@ -392,7 +397,7 @@ signoff-level: eco
 
 own-checks: eco
 	$(MAKE) --no-print-directory -k check-floorplan check-scan check-routing scan-sim xcheck xcheck-netlist clock-report decap-report \
-	    power-sources grade final
+	    read-paths power-sources grade final
 
 # Global routing ends without overflow, in the flow and in the ECO
 # The router writes a congestion report only when it ends with overflow.

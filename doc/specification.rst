@@ -422,6 +422,76 @@ stages.
 ``rpt_ready`` low fills the reporter, then the lanes, the candidate queue
 and the segment queue, and finally drops ``pt_ready``.
 
+Speed grades
+------------
+
+The level ``wgc125`` is the block at 125 MHz: ``clk_core`` at 8.0 ns and
+``clk_reg`` at 16.0 ns, divided from it as in ``wgc``. Everything else is
+as for ``wgc``: the RTL with ``LANES`` = 2, the grade's derates,
+transition limits and clock trunks, the uncertainties, scan shift at
+25 MHz, the absolute port budgets (3.1 ns on ``pt_*``, 4.3 ns on ``rpt_*``
+and the other ports, 7.8 ns each way on ``s_axi_*``), the outline, pins,
+layers and floorplan, the 3% IR drop and the rate of at most 10 cycles a
+segment at five candidates. The build takes the grade from ``LEVEL``
+(``make LEVEL=wgc125``), and the functional constraints take the core period
+from ``WGC_CORE_PERIOD``. Cycle counts do not change with the period, so a
+slot still takes 10 cycles and a bucket read still reaches its first
+distance decision within 10 cycles (80 ns at 125 MHz).
+
+The 8.0 ns budget of the binding paths, at the slow corner with the grade's
+late cell derate of 1.113 (1.05 for variation times 1.06 for aging) and the
+0.26 ns setup uncertainty, leaves 7.74 ns a cycle plus any lead of the
+launching clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at 8.0 ns
+   * - Slot bank read into its capture flip-flop
+     - The memory's access time from its slow Liberty is 6.44 to 6.47 ns
+       at the light load of a flip-flop beside the pin and a clock slew of
+       0.05 to 0.1 ns (6.31 to 6.73 ns over the whole table), 7.17 to
+       7.20 ns derated. The capture flip-flop's setup is 0.30 ns with a
+       sharp data edge and 0.47 ns behind the 0.53 ns slew of a long wire.
+       With the flip-flop at the pin the wire costs about 0.01 ns, so the
+       slack is about 0.24 ns plus the memory clock lead; with the
+       flip-flop at the channel mouth, a buffered wire of up to 1,500 um
+       costs 0.5 ns and the slower setup 0.17 ns more, and the slack is the
+       lead less 0.43 ns. The lead is about 0.7 ns at slow, so a capture
+       flip-flop at its pin has about 0.9 ns to spare.
+   * - Occupancy update
+     - The count is read, captured, taken as the home count, incremented
+       into the write data register and written back before the next
+       slot's read (see `Slot schedule`_). Each step is one register to
+       register cycle with no more than a 4-bit increment or a 3-to-8
+       decode of the home count between, and no step is shared with
+       another, so the loop closes in its cycles at any period that the
+       memory read closes at.
+   * - Bucket read to its first distance decision
+     - Ten cycles: the read and its capture, the facing filter, the
+       candidate queue and a lane pipeline of at most five stages. Each is
+       a single cycle path; the longest lie in the lanes and the fitter,
+       with about 1.0 ns to spare at global route in the layouts below.
+   * - ``pt_*`` inputs and ``pt_ready``
+     - 8.0 - 3.1 - 0.26 = 4.64 ns from the port, counted from the mean
+       clock arrival at the port registers, for about 1,100 um of wire to
+       the fitter and the flip-flop's setup.
+   * - ``rpt_*``
+     - 8.0 - 4.3 - 0.26 = 3.44 ns for up to 1,200 um between the reporter
+       and the south edge pins.
+
+The binding path of the release 1.1 layout of ``wgc``, a slot bank read
+into a capture flip-flop 800 um away toward the channel mouth, had 0.547 ns
+to spare at 8.695 ns and would miss by 0.148 ns at 8.0 ns. A first layout
+at 8.0 ns with the flip-flops still toward the mouths met by 0.26 ns at
+sign-off, as the budget above gives for its 0.69 ns lead. With the capture
+flip-flops at the pins (see `Memories`_) the read has about 0.9 ns to
+spare, and no change to the architecture is needed: no stage, latency,
+hazard window or partition of the die differs between the grades. The
+layouts and their figures are in the run record *wgc125: first layout and
+capture placement*.
+
 Input order
 -----------
 
