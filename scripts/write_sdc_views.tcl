@@ -54,6 +54,9 @@ puts "write_sdc_views: read $project_sdc on $views/wgc.v with wgc_$corner.spef a
 set reference_note "# Each reference pin is the register clock pin nearest the mean clock arrival on this\
     corner's extracted layout, so these delays hold for this layout and corner only."
 set rules {}
+lappend rules {func} "# The speed grade sets the period: 8.695 ns for wgc (115 MHz) and 8.0 ns for wgc125 (125 MHz)." \
+    [list "# The period of this speed grade"]
+lappend rules {func} "# The build exports WGC_CORE_PERIOD, and sign-off sets it as a variable of the mode." {}
 lappend rules {func shift} "# Propagate clocks once the tree is built" [list "# Propagate clocks on the routed tree"]
 lappend rules {func shift} "# Pick the corner role" {}
 lappend rules {func shift} "# Derate cells by corner role" [list "# Derate cells at the $corner corner"]
