@@ -167,9 +167,11 @@ eco-run:
 	DEF=$(ECO_RESULTS)/6_final.def PNG=$(FLOW_DIR)/final.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/save_picture.tcl
 
 # The README's layout picture, drawn from the finished layout
+PICTURE := $(if $(filter wgc,$(LEVEL)),runs/layout.png,runs/layout_$(LEVEL).png)
+
 layout-picture: eco
 	DEF=$(FINAL)/6_final.def PNG=$(BUILD)/layout_full.png WIDTH=720 QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/save_picture.tcl
-	convert $(BUILD)/layout_full.png -colors 16 PNG8:runs/layout.png
+	convert $(BUILD)/layout_full.png -colors 16 PNG8:$(PICTURE)
 
 # Scan chains: structure on the placed design, and shift through every chain of the routed netlist,
 # which reads the chain view back in its order

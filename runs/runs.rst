@@ -159,3 +159,48 @@ table, from the whole sign-off run named there.
      - 54,590 before fill
      - SIGNOFF PASS, 29 checks; every own check passes; *Release 1.1*,
        *Hand-off views, release 1.1*, *Decap in the fill*
+   * - g125-first
+     - 115903e
+     - ``wgc125`` (8.0 ns) on the release 1.1 floorplan: routed ECO, then
+       sign-off's parasitics, slack, electrical and clocks checks
+     - +0.265 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     -
+     -
+     - *wgc125: first layout and capture placement*
+   * - g125-early-fix
+     - trial on 115903e
+     - ``wgc125`` with the capture flip-flops fixed before global
+       placement, to global route
+     - +1.113 (global route)
+     -
+     -
+     - 13 (8 with the occupancy flip-flops free)
+     -
+     -
+     - *wgc125: first layout and capture placement*
+   * - g125-cap
+     - d2b0b5d
+     - ``wgc125`` with the capture flip-flops at their pins: routed ECO,
+       own checks, views, then the whole sign-off (run g125-cap-signoff)
+     - +0.749 (sign-off)
+     - 0
+     - +0.106 (sign-off)
+     - 0
+     -
+     -
+     - *wgc125: first layout and capture placement*; *wgc125: closure*
+   * - wgc-cap
+     - d2b0b5d
+     - ``wgc`` with the capture flip-flops at their pins: routed ECO, own
+       checks, then sign-off's parasitics, slack, electrical and clocks
+       checks
+     - +0.413 (sign-off)
+     - 0
+     - +0.126 (sign-off)
+     - 0
+     -
+     -
+     - *wgc125: first layout and capture placement*
