@@ -416,23 +416,28 @@ ci:
 	$(MAKE) --no-print-directory model-test check-cases check-levels
 	@echo "ci: four-state check"
 	$(MAKE) --no-print-directory xcheck
-	@echo "ci: lock, design, bench, coverage and mutants of wgc; lock, design and bench of wgc125"
+	@echo "ci: lock, design, bench, coverage and mutants of wgc"
 	signoff run signoff/wgc.toml --only lock,design,bench,coverage,mutants --out build/wgc/ci/signoff
-	signoff run signoff/wgc125.toml --only lock,design,bench --out build/wgc125/ci/signoff
-	@echo "ci: flow through placement, floorplan and scan checks, equivalence and early sign-off of each grade"
+	@echo "ci: side by side: lock, design and bench of wgc125; each grade's flow through placement, floorplan"
+	@echo "ci: and scan checks, equivalence and early sign-off"
 	$(MAKE) --no-print-directory grade
-	@status=0; pids=""; \
+	@status=0; pids=""; mkdir -p build/wgc125/ci; \
+	signoff run signoff/wgc125.toml --only lock,design,bench --out build/wgc125/ci/signoff > build/wgc125/ci/signoff.log 2>&1 & \
+	pids="$$!"; \
 	for level in $(LEVELS); do \
 	    mkdir -p build/$$level/ci; \
 	    $(MAKE) --no-print-directory LEVEL=$$level THREADS=$(CI_THREADS) ci-flow > build/$$level/ci/flow.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
+	echo "ci: wgc125 sign-off log build/wgc125/ci/signoff.log:"; \
+	cat build/wgc125/ci/signoff.log; \
 	for level in $(LEVELS); do \
 	    echo "ci: $$level flow log build/$$level/ci/flow.log:"; \
-	    grep -E "^(check_[a-z_]+|equiv|ci-flow|SIGNOFF|flow): " build/$$level/ci/flow.log | grep -vE "^check_[a-z_]+: [0-9]+ [a-z]" ; \
+	    grep -E "^(check_[a-z_]+: |equiv: |equiv_netlists: |ci-flow: |SIGNOFF |flow: )" build/$$level/ci/flow.log \
+	        | grep -vE "^check_[a-z_]+: [0-9]+ [a-z]"; \
 	done; \
-	test $$status -eq 0 || { echo "ci: a grade's flow failed"; exit 1; }
+	test $$status -eq 0 || { echo "ci: a part failed"; exit 1; }
 	@echo "ci: done"
 
 # One grade's part of continuous integration
