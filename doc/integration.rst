@@ -1,17 +1,21 @@
 Ilsan-WGC integration notes
 ===========================
 
-``wgc`` is delivered as a hard macro for IHP SG13G2. It is an L-shaped block
-whose northeast notch is left free for the edge-extraction front end. This
-document gives what the chip must provide around it. The ports and
+``wgc`` is delivered as a hard macro for IHP SG13G2, in two speed grades:
+``wgc`` at 115 MHz and ``wgc125`` at 125 MHz (see `Speed grades`_). It is an
+L-shaped block whose northeast notch is left free for the edge-extraction
+front end. This document gives what the chip must provide around it. The ports and
 registers are in *Ilsan-WGC interface*, and the function, floorplan and
 clocking are in *Ilsan-WGC specification*.
 
 Views
 -----
 
-``make views`` builds every view of the routed layout into ``build/views/``,
-and ``make final`` builds them and reads them back (see `Read-back`_).
+``make views`` builds every view of the routed layout of ``wgc`` into
+``build/wgc/views/``, and ``make final`` builds them and reads them back (see
+`Read-back`_). ``make LEVEL=wgc125 views`` and ``make LEVEL=wgc125 final`` do
+the same for ``wgc125`` in ``build/wgc125/views/``. The files and the cell
+are named ``wgc`` in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -223,10 +227,10 @@ block's area.
 Clocks
 ------
 
-Drive ``clk_core`` at 115 MHz (8.695 ns) from the pixel clock divided by
-four. Its pin is on the notch's inner edge, beside the edge-point pins.
+Drive ``clk_core`` from the pixel clock divided by four, at 115 MHz
+(8.695 ns) for ``wgc`` and at 125 MHz (8.0 ns) for ``wgc125``. Its pin is on the notch's inner edge, beside the edge-point pins.
 
-The block makes its own register clock of 57.5 MHz by gating ``clk_core`` on
+The block makes its own register clock of 57.5 MHz (62.5 MHz in ``wgc125``) by gating ``clk_core`` on
 every other cycle, and drives the phase out as ``reg_phase``. The AXI4-Lite
 master must run on a clock that rises at the ``clk_core`` edges before which
 ``reg_phase`` is 1. Derive that clock from ``reg_phase``, or check the phase

@@ -2,15 +2,7 @@
 
 # Run as: openroad -no_init -exit scripts/check_floorplan.tcl
 # with DEF (the placed layout) and optionally FLOW_CONFIG (default flow/config.mk) in the environment.
-foreach name {DEF PDK_ROOT FLOW_HOME} {
-    if {![info exists ::env($name)]} {
-        puts "check_floorplan: $name is not set"
-        exit 1
-    }
-}
 set config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
-set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 set script_dir [file dirname [file normalize [info script]]]
 
 # Targets
@@ -35,11 +27,8 @@ proc report {ok name text} {
 }
 
 # Read the layout
-read_lef $platform/sg13g2_tech.lef
-read_lef $platform/sg13g2_stdcell.lef
-read_lef $memories/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $memories/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
-read_def $::env(DEF)
+source [file join $script_dir read_layout.tcl]
+read_layout check_floorplan
 source [file join $script_dir .. flow outline.tcl]
 set plan [wgc_plan]
 dict with plan {}

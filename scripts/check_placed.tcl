@@ -1,20 +1,7 @@
 # Placed design check
 # Run as: openroad -no_init -exit scripts/check_placed.tcl with DEF in the environment.
-foreach name {DEF PDK_ROOT FLOW_HOME} {
-    if {![info exists ::env($name)]} {
-        puts "check_placed: $name is not set"
-        exit 1
-    }
-}
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
-set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-
-# Read the layout
-read_lef $platform/sg13g2_tech.lef
-read_lef $platform/sg13g2_stdcell.lef
-read_lef $memories/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $memories/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
-read_def $::env(DEF)
+source [file join [file dirname [info script]] read_layout.tcl]
+read_layout check_placed
 set block [ord::get_db_block]
 set failures 0
 

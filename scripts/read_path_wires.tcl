@@ -2,19 +2,8 @@
 # Run as: laypnr -no_init -exit scripts/read_path_wires.tcl with DEF (a routed layout) in the environment.
 # For each memory output that is read, the routed wire from the pin to its capture flip-flops'
 # D pins, through any buffers, and the buffers on the way; per memory the longest and the mean.
-foreach name {DEF PDK_ROOT FLOW_HOME} {
-    if {![info exists ::env($name)]} {
-        puts "read_path_wires: FAIL $name is not set"
-        exit 1
-    }
-}
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
-set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-read_lef $platform/sg13g2_tech.lef
-read_lef $platform/sg13g2_stdcell.lef
-read_lef $memories/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $memories/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
-read_def $::env(DEF)
+source [file join [file dirname [info script]] read_layout.tcl]
+read_layout read_path_wires
 set block [ord::get_db_block]
 set failures 0
 set unrouted 0

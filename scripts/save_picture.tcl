@@ -2,21 +2,8 @@
 
 # Run as: QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/save_picture.tcl
 # with DEF (the placed or routed layout) and PNG (the picture) in the environment.
-foreach name {DEF PNG PDK_ROOT FLOW_HOME} {
-    if {![info exists ::env($name)]} {
-        puts "save_picture: $name is not set"
-        exit 1
-    }
-}
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
-set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-
-# Read the layout
-read_lef $platform/sg13g2_tech.lef
-read_lef $platform/sg13g2_stdcell.lef
-read_lef $memories/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $memories/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
-read_def $::env(DEF)
+source [file join [file dirname [info script]] read_layout.tcl]
+read_layout save_picture PNG
 
 # Show cells, macros, blockages and pins; leave out the grid and signal wires
 gui::set_display_controls "Nets/*" visible false
