@@ -111,3 +111,44 @@ clock buffer gives, the ECO script stops, and the recipe stopped with it::
 Before the change the same fault ended the recipe on its ``grep -q "^eco:
 done"`` line, without the flow's status. The place, clock tree and route
 recipes share the same rule, and were not broken on purpose.
+
+Checks added for the speed grades
+---------------------------------
+
+Each own check now runs for the grade that ``LEVEL`` names, and ``make
+signoff`` runs all of them for both. These were added with ``wgc125``:
+
+- The capture positions (``scripts/check_placed.tcl``, part of ``make
+  check-floorplan``): every memory output that is read reaches flip-flop D
+  pins whose cell centres lie within 40 um of the pin. It failed the first
+  ``wgc125`` layout, placed before the capture script existed (run
+  g125-first, commit 115903e)::
+
+      check_placed: FAIL capture flip-flop u_bucket_writer.occupancy_capture\[3\]$_DFF_P_ stands 662.1 um from its pin u_occupancy.u_macro/A_DOUT[3]
+      check_placed: FAIL 382 of 392 capture flip-flops stand over 30 um from their pins, the farthest 1431.4 um
+      check_placed: FAILED (1)
+
+  (its limit was then 30 um; the occupancy flip-flops, behind their
+  memory's 20 um halo, stand up to 35.7 um away, so it is now 40 um). Its
+  first version also failed on unread memory outputs, whose nets have no
+  load, and now skips them.
+- The generated design description of ``wgc125`` (``make check-levels``,
+  in CI): ``scripts/level_design.py --check`` failed on a copy whose
+  period and target differed (``level_design: FAIL ... differs from
+  design.json at a 8.0 ns core clock; run it again``) and passes on the
+  committed file.
+- The feed points of the IR-drop check (``make power-sources``): both grades
+  write theirs from their own routed grid and compare them with the list
+  that both configurations include. With one feed point of the committed
+  list moved by 1 um, ``make LEVEL=wgc125 power-sources`` stopped::
+
+      power-sources: the feed points of wgc125 differ from signoff/wgc_sources.toml (build/wgc125/power_sources.toml)
+
+  and it passes on the committed list.
+- The routed read-path wires (``make read-paths``) are a report. It stops
+  when a read path's net has no routed wire; its first version counted
+  the unread outputs' one-pin nets as such (140 of them) and now skips
+  them.
+- The global-route report by path class (``make groute``, and in every
+  route) prints a ``FAIL`` line for a class it cannot report, which fails
+  the target. That line has not yet been seen.
