@@ -8,6 +8,55 @@ front end. This document gives what the chip must provide around it. The ports a
 registers are in *Ilsan-WGC interface*, and the function, floorplan and
 clocking are in *Ilsan-WGC specification*.
 
+Speed grades
+------------
+
+The two grades come from the same RTL, constraints, scripts and floorplan,
+and only their clocks differ. Outline, pins, abstract, supply pins, port
+budgets and the scan chains' ports are the same, and so is the cell name
+``wgc``. Their layouts were placed and routed each at its own period, so
+the views of one grade do not serve the other: take all of a grade's views
+from its own folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``wgc``
+     - ``wgc125``
+   * - ``clk_core``, ``clk_reg``
+     - 8.695 ns (115 MHz), 17.39 ns (57.5 MHz)
+     - 8.0 ns (125 MHz), 16.0 ns (62.5 MHz)
+   * - Views
+     - ``build/wgc/views/``, from ``make final``
+     - ``build/wgc125/views/``, from ``make LEVEL=wgc125 final``
+   * - Setup and hold slack at sign-off
+     - +0.413 ns (slow), +0.126 ns (fast)
+     - +0.749 ns (slow), +0.106 ns (fast)
+   * - Timing views, worst slack through the functional view
+     - setup +1.426 ns at slow, hold +0.070 ns at fast
+     - setup +0.119 ns at slow, hold +0.062 ns at fast
+   * - ``clk_core`` insertion at the flip-flops, slow and fast
+     - 1.906 to 2.060 ns, 0.797 to 0.891 ns
+     - 1.698 to 1.924 ns, 0.684 to 0.781 ns
+   * - Memory clock pins, slow and fast
+     - 0.613 to 0.884 ns, 0.244 to 0.419 ns
+     - 0.590 to 0.875 ns, 0.236 to 0.419 ns
+   * - Power on the workload, typical
+     - 55.33 mW
+     - 58.96 mW
+   * - Static IR drop, VDD and VSS
+     - 0.095% (1.14 mV), 0.094%
+     - 0.102% (1.23 mV), 0.098%
+   * - Parasitics, total wire capacitance at slow, typical, fast
+     - 636.3, 568.1, 499.9 pF
+     - 597.4, 533.4, 469.4 pF
+
+Both grades shift scan at 25 MHz with the same shift views' budgets, and
+both pass the same test bench at their own period. The figures above are
+from the release 1.2 run (commit 4726ff3); *Release 1.2* in the run
+records gives them in full.
+
 Views
 -----
 
@@ -139,21 +188,26 @@ balancing the chip's clock tree, is:
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Grade and corner
      - Earliest pin (ns)
      - Latest pin (ns)
-   * - slow
-     - 1.737
-     - 1.913
-   * - fast
-     - 0.723
-     - 0.766
+   * - ``wgc``, slow
+     - 1.906
+     - 2.060
+   * - ``wgc``, fast
+     - 0.797
+     - 0.891
+   * - ``wgc125``, slow
+     - 1.698
+     - 1.924
+   * - ``wgc125``, fast
+     - 0.684
+     - 0.781
 
 These are the clock arrivals at the ``clk_core`` flip-flops in the
-project's clock report on the views' SPEF, from the release 1.1 run (commit
-e489da7). The memories' clock pins arrive earlier, at 0.673 to 0.963 ns at
-slow and 0.261 to 0.453 ns at fast, on their own branch. The typical corner
-was not reported.
+project's clock report on the views' SPEF, from the release 1.2 run (commit
+4726ff3). The memories' clock pins arrive earlier, on their own branch (see
+`Speed grades`_). The typical corner was not reported.
 
 Read-back
 ~~~~~~~~~
@@ -201,9 +255,10 @@ at y = 18.9 um plus multiples of 75.6 um, VSS 37.8 um above them), 665 for
 VDD and 651 for VSS, so use straps at least that dense. The chip's own drop
 up to the TopMetal1 pins adds to the block's. The requirement of 3% per rail is
 shared between the levels: keep the chip's drop to the block's pins within
-3% less the block's own figure: 0.102% VDD (1.23 mV), 0.101% VSS in the
-release 1.1 run (commit e489da7), at 55.0 mW on the workload at the typical
-corner.
+3% less the block's own figure, from the release 1.2 run (commit 4726ff3):
+0.095% VDD (1.14 mV) and 0.094% VSS for ``wgc`` at 55.33 mW on the workload
+at the typical corner, and 0.102% VDD (1.23 mV) and 0.098% VSS for
+``wgc125`` at 58.96 mW.
 
 Inside the query crossing (x 1,330 to 1,480 um, y 620 to 860 um) the rails
 have no via to the TopMetal1 stripes above them, to leave routing tracks.
@@ -212,9 +267,9 @@ worst drop lies there. Nothing of this reaches the chip, whose straps land
 on the TopMetal1 stripes as elsewhere.
 
 The rows are filled with decap cells wherever they fit, and with fill cells
-elsewhere: 95,614 ``sg13g2_decap_8`` and 7,796 ``sg13g2_decap_4``. They
-add 3.53 nF between ``VDD`` and ``VSS`` at the typical corner (3.36 nF at
-slow), from a small-signal run of the kit's cell netlists. They leak
+elsewhere. They add 3.51 nF between ``VDD`` and ``VSS`` at the typical
+corner in ``wgc`` and 3.54 nF in ``wgc125`` (3.34 and 3.37 nF at slow), from
+a small-signal run of the kit's cell netlists (release 1.2 run). They leak
 19.6 uW at slow in sign-off's power check run at that corner, and 78.7 uW at
 the typical corner, where the kit's Liberty gives them four times the
 leakage of the slow corner's lower supply (see *Decap in the fill* in the

@@ -204,3 +204,15 @@ table, from the whole sign-off run named there.
      -
      -
      - *wgc125: first layout and capture placement*
+   * - release 1.2
+     - 4726ff3
+     - ``make signoff`` from a clean checkout for both grades: each layout
+       built, routed ECO, views with their read-backs, whole sign-off with
+       ``--record`` and own checks (68 minutes)
+     - +0.413 (``wgc``), +0.749 (``wgc125``), sign-off
+     - 0
+     - +0.126 (``wgc``), +0.106 (``wgc125``), sign-off
+     - 0
+     - 0
+     - 55,932 (``wgc``), 54,774 (``wgc125``) before fill
+     - SIGNOFF PASS, 29 checks each; every own check passes; *Release 1.2*

@@ -4,16 +4,34 @@ wgc,bench_cycles,10547
 wgc,bench_cycles_per_segment,10
 wgc,bench_workload_end_ns,93097
 wgc,bench_workload_start_ns,1391
-wgc,cell_area_um2,894011
+wgc,cell_area_um2,902838
 wgc,core_area_um2,4.57518e+06
 wgc,die_area_um2,4.57518e+06
 wgc,excepted_endpoints,18
 wgc,exceptions,6
-wgc,hold_slack_ns,0.123847
+wgc,hold_slack_ns,0.126114
 wgc,max_delays_ns,4.3
 wgc,period_ns,8.695
-wgc,power_mw,54.9508
-wgc,setup_slack_ns,0.547433
+wgc,power_mw,55.3308
+wgc,setup_slack_ns,0.413291
 wgc,synth_cells,44079
 wgc,timed_endpoints,32215
-wgc,wire_length_um,3.39381e+06
+wgc,wire_length_um,3.44576e+06
+wgc125,bench_candidates_per_segment,4.72
+wgc125,bench_cycles,10547
+wgc125,bench_cycles_per_segment,10
+wgc125,bench_workload_end_ns,85656
+wgc125,bench_workload_start_ns,1280
+wgc125,cell_area_um2,892629
+wgc125,core_area_um2,4.57518e+06
+wgc125,die_area_um2,4.57518e+06
+wgc125,excepted_endpoints,18
+wgc125,exceptions,6
+wgc125,hold_slack_ns,0.105985
+wgc125,max_delays_ns,4.3
+wgc125,period_ns,8
+wgc125,power_mw,58.9554
+wgc125,setup_slack_ns,0.748597
+wgc125,synth_cells,44125
+wgc125,timed_endpoints,32215
+wgc125,wire_length_um,3.31472e+06

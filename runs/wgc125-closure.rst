@@ -4,7 +4,9 @@ wgc125: closure
 The 125 MHz grade closed in one round: the layout with the capture
 flip-flops at their pins (run g125-cap, commit d2b0b5d, see *wgc125: first
 layout and capture placement*) passed every check of a whole sign-off but
-the record, which had no row for the new level yet.
+the record, which had no row for the new level yet. The release 1.2 run
+rebuilt the same layout from a clean checkout, with the same figures, and
+signed it off with ``--record`` (*Release 1.2*).
 
 Round 1: g125-cap
 -----------------
