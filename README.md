@@ -156,8 +156,8 @@ default, or `wgc125` with `LEVEL=wgc125`. A grade's results are in
 | `make cases` | The test cases, regenerated from the reference model. |
 
 Continuous integration runs `.ci/run`, which installs what the build needs
-and calls `make ci`. It took 211 s in a fresh clone with an empty home
-folder at commit fe603c2, the two grades' flows running side by side at four
+and calls `make ci`. It took 208 s in a fresh clone with an empty home
+folder at commit bd12573 (211 s at fe603c2), the two grades' flows running side by side at four
 threads each (222 s for `wgc` alone at release 1.1), against an aim of 20
 minutes. The whole `make signoff` took 68 minutes at eight threads
 for both grades in the release 1.2 run, 57 of them in the two DRC
