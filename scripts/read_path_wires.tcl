@@ -1,5 +1,5 @@
 # Routed wire of the memory read paths
-# Run as: laypnr -no_init -exit scripts/read_path_wires.tcl with DEF (a routed layout) in the environment.
+# Run by make read-paths, with DEF (a routed layout) in the environment.
 # For each memory output that is read, the routed wire from the pin to its capture flip-flops'
 # D pins, through any buffers, and the buffers on the way; per memory the longest and the mean.
 source [file join [file dirname [info script]] read_layout.tcl]

@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+"""Write the design description of a functional change's patched copy.
+
+The copy holds the RTL, bench, model and cases with the change's patches applied. Its description
+is the copy's design.json with each of those paths led into the copy, so that sign-off reads the
+patched files. The specification stays the project's own.
+
+usage: change_design.py DESIGN PREFIX OUT
+"""
+import json
+import os
+import sys
+
+
+def lead(paths, prefix):
+    """Return paths led into the copy, each checked to exist there."""
+    led = []
+    for path in paths:
+        moved = os.path.join(prefix, path)
+        if not os.path.exists(moved):
+            raise FileNotFoundError(f"{moved} is not in the patched copy")
+        led.append(moved)
+    return led
+
+
+def main(argv):
+    if len(argv) != 3:
+        print(__doc__.strip().splitlines()[-1].strip(), file=sys.stderr)
+        return 2
+    source, prefix, out = argv
+    design = json.load(open(source))
+    try:
+        design["files"] = lead(design["files"], prefix)
+        design["bench"]["files"] = lead(design["bench"]["files"], prefix)
+        design["bench"]["data"] = lead(design["bench"]["data"], prefix)
+        design["model"] = lead([design["model"]], prefix)[0]
+    except (FileNotFoundError, KeyError) as error:
+        print(f"change_design: FAIL {error}")
+        return 1
+    with open(out, "w") as handle:
+        json.dump(design, handle)
+        handle.write("\n")
+    print(f"change_design: wrote {out}: {len(design['files'])} RTL files, {len(design['bench']['data'])} bench data files, "
+          f"{len(design['bench']['plusargs'])} bench runs, all in {prefix}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
