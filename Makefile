@@ -10,18 +10,27 @@ SEED ?= 1
 # Speed grade: wgc at 115 MHz, the released grade, or wgc125 at 125 MHz, from the same RTL and scripts
 # Each grade builds in a folder of its own; the grade's timing bounds from the kit are shared.
 LEVEL ?= wgc
-LEVELS := wgc wgc125
+LEVELS := wgc wgc125 wgc_eco1
 CORE_PERIOD_wgc := 8.695
 CORE_PERIOD_wgc125 := 8.0
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL); it must be one of $(LEVELS))
 endif
+
+# Functional change wgc_eco1: the RTL, model, cases and bench of wgc with the patches in eco/wgc_eco1,
+# made on the routed database of wgc
+CORE_PERIOD_wgc_eco1 := 8.695
+CHANGE_BASE_wgc_eco1 := wgc
+CHANGE_BASE := $(CHANGE_BASE_$(LEVEL))
+
 export WGC_CORE_PERIOD := $(CORE_PERIOD_$(LEVEL))
 BUILD := build/$(LEVEL)
 LIMITS := signoff/$(LEVEL).limits.toml
-DESIGN := $(if $(filter wgc,$(LEVEL)),design.json,design_$(LEVEL).json)
+SOURCE := $(if $(CHANGE_BASE),$(BUILD)/source/,)
+DESIGN := $(if $(CHANGE_BASE),$(SOURCE)design.json,$(if $(filter wgc,$(LEVEL)),design.json,design_$(LEVEL).json))
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_NAMES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL := $(addprefix $(SOURCE),$(RTL_NAMES))
 hash = $(shell cat $(1) 2>/dev/null | sha1sum | cut -c1-12)
 
 .PHONY: all cases model-test lint grade grade-run synth synth-run place place-run cts cts-run route route-run groute groute-run eco eco-run check-scan scan-sim check-floorplan equiv-place early check-cases xcheck xcheck-netlist power-sources clock-report signoff-level own-checks check-routing ci-flow check-levels layout-picture views views-run final extraction-tables decap-report read-paths ci signoff clean
@@ -36,8 +45,26 @@ model-test:
 	python3 model/test_model.py
 
 # Lint of the RTL
-lint:
+lint: $(if $(CHANGE_BASE),change-source)
 	verilator --lint-only -Wall -Wno-fatal --top-module wgc $(RTL)
+
+# Patched copy of a functional change: the tree with the change's patches applied in order, and its
+# design description, whose paths lead into the copy
+CHANGE_PATCHES := $(foreach part,rtl model cases tb design,$(wildcard eco/$(LEVEL)/$(part).patch))
+CHANGE_TREE := rtl tb model tests design.json
+
+.PHONY: change-source
+change-source:
+	@test -n "$(CHANGE_BASE)" || { echo "change-source: $(LEVEL) is not a functional change"; exit 1; }
+	rm -rf $(SOURCE) && mkdir -p $(SOURCE)
+	cp -r $(CHANGE_TREE) $(SOURCE)
+	set -e; for patch in $(CHANGE_PATCHES); do \
+	    echo "change-source: applying $$patch"; \
+	    patch --no-backup-if-mismatch -s -p1 -d $(SOURCE) < $$patch; \
+	done
+	python3 scripts/change_design.py $(SOURCE)design.json $(SOURCE) $(SOURCE)design.json
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Stages are redone when the content of their inputs changes, or a result is missing
 # The key of each result stands beside it
@@ -62,7 +89,7 @@ grade-run:
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/tools.mk design.json constraints/wgc_func.sdc grade/make_grade.tcl
 
-synth: grade
+synth: grade $(if $(CHANGE_BASE),change-source)
 	@$(call stage,synth,$(call hash,$(SYNTH_INPUTS))-$(LANES)-$(WGC_CORE_PERIOD),$(SYNTH_DIR)/wgc.v,synth-run)
 
 synth-run:
@@ -93,6 +120,7 @@ run_flow = mkdir -p $(dir $(1)) && $(FLOW) $(2) > $(1) 2>&1; status=$$?; \
 	    exit $$status; \
 	fi
 
+ifeq ($(CHANGE_BASE),)
 place: synth
 	@$(call stage,place,$(PLACE_KEY),$(RESULTS)/3_place.def,place-run)
 
@@ -140,6 +168,10 @@ groute-run:
 # The hand-off layout and every later step take the ECO's output.
 ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/wgc/eco
 FINAL := $(ECO_RESULTS)
+PLACED_DEF := $(RESULTS)/3_place.def
+PLACED_TARGET := place
+ROUTING_CHECK := --routed $(RESULTS)/5_1_grt.odb --routed $(FINAL)/6_1_fill.odb \
+	$(REPORTS)/congestion_final.rpt $(FLOW_DIR)/reports/ihp-sg13g2/wgc/eco/congestion_eco.rpt
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 # Clock pins are held 20 ps under the grade's 0.35 ns clock slew limit, for sign-off's own extraction.
@@ -166,6 +198,49 @@ eco-run:
 	ODB=$(ECO_RESULTS)/6_final.odb DEF=$(ECO_RESULTS)/6_final.def NETLIST_OUT=$(ECO_RESULTS)/6_final.v $(PNR_EXE) -exit scripts/write_def.tcl
 	DEF=$(ECO_RESULTS)/6_final.def PNG=$(FLOW_DIR)/final.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/save_picture.tcl
 
+else
+# Functional change: the changed RTL's fan-in patched into the base grade's routed database
+# Only the new cells are placed, every cell of the database stays where it is, and the patched nets are
+# routed incrementally.
+BASE_FINAL := build/$(CHANGE_BASE)/flow/results/ihp-sg13g2/wgc/eco
+FINAL := $(FLOW_DIR)/results/ihp-sg13g2/wgc/change
+RESULTS := $(FINAL)
+REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/wgc/change
+LIBERTY_SLOW := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach memory,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist,$(KIT_LIBS)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.05
+CHANGE_KEY = $(call hash,$(BASE_FINAL)/6_final.def.key $(SYNTH_DIR)/wgc.v flow/eco_change.tcl scripts/change_patch.py)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)
+ECO_KEY = $(CHANGE_KEY)
+PLACED_DEF := $(FINAL)/6_final.def
+PLACED_TARGET := eco
+ROUTING_CHECK := --routed $(FINAL)/6_1_fill.odb $(foreach round,1 2 3,$(REPORTS)/congestion_change_$(round).rpt)
+
+eco: synth
+	$(MAKE) --no-print-directory LEVEL=$(CHANGE_BASE) eco
+	@$(call stage,change,$(CHANGE_KEY),$(FINAL)/6_final.def,change-run)
+
+change-run:
+	rm -rf $(FINAL) $(FLOW_DIR)/logs/ihp-sg13g2/wgc/change $(REPORTS) $(FLOW_DIR)/objects/ihp-sg13g2/wgc/change
+	mkdir -p $(FINAL)
+	python3 scripts/change_patch.py $(BASE_FINAL)/6_final.v $(SYNTH_DIR)/wgc.v $(FINAL)/patch.json $(LIBERTY_SLOW) \
+	    | tee $(FLOW_DIR)/patch.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(BASE_FINAL)/6_final.odb $(FINAL)/5_change_in.odb
+	cp $(BASE_FINAL)/6_final.sdc $(FINAL)/5_change_in.sdc
+	cp $(BASE_FINAL)/6_final.sdc $(FINAL)/6_1_fill.sdc
+	cp $(BASE_FINAL)/5_route.sdc $(BASE_FINAL)/scan_chains.txt $(FINAL)/
+	@$(call run_flow,$(FLOW_DIR)/change.log,run FLOW_VARIANT=change WGC_CHANGE_PATCH=$(CURDIR)/$(FINAL)/patch.tcl \
+	    WGC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) WGC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_change.tcl RUN_LOG_NAME_STEM=5_5_change)
+	grep -E "^change: (patch|before|patched|after|[0-9]+ )" $(FLOW_DIR)/change.log
+	grep -q "^change: done" $(FLOW_DIR)/change.log && test -s $(FINAL)/6_1_fill.odb
+	@$(call run_flow,$(FLOW_DIR)/change_finish.log,do-6_final.sdc do-6_report do-gds FLOW_VARIANT=change)
+	test -s $(FINAL)/6_final.odb && test -s $(FINAL)/6_final.gds
+	ODB=$(FINAL)/6_final.odb DEF=$(FINAL)/6_final.def NETLIST_OUT=$(FINAL)/6_final.v $(PNR_EXE) -exit scripts/write_def.tcl
+	DEF=$(FINAL)/6_final.def PNG=$(FLOW_DIR)/final.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/save_picture.tcl
+
+endif
+
 # The README's layout picture, drawn from the finished layout
 PICTURE := $(if $(filter wgc,$(LEVEL)),runs/layout.png,runs/layout_$(LEVEL).png)
 
@@ -178,8 +253,8 @@ layout-picture: eco
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCAN_SIM_DIR := $(BUILD)/scan_sim
 
-check-scan: place
-	DEF=$(RESULTS)/3_place.def CHAINS=$(RESULTS)/scan_chains.txt $(PNR_EXE) -no_init -exit scripts/check_scan.tcl
+check-scan: $(PLACED_TARGET)
+	DEF=$(PLACED_DEF) CHAINS=$(RESULTS)/scan_chains.txt $(PNR_EXE) -no_init -exit scripts/check_scan.tcl
 
 scan-sim: views
 	mkdir -p $(SCAN_SIM_DIR)
@@ -188,14 +263,14 @@ scan-sim: views
 	    $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
-	    $(VIEWS)/wgc.v tb/scan_shift_tb.sv > $(SCAN_SIM_DIR)/files.f
+	    $(VIEWS)/wgc.v $(SOURCE)tb/scan_shift_tb.sv > $(SCAN_SIM_DIR)/files.f
 	$(SIM_CMD) -f $(SCAN_SIM_DIR)/files.f $(SIM_TOP) scan_shift_tb $(SIM_SEED) $(SEED) +CHAINS=$(VIEWS)/wgc_scan_chains.txt | tee $(SCAN_SIM_DIR)/sim.log
 	grep -q "BENCH PASS" $(SCAN_SIM_DIR)/sim.log
 
 # Checks of the placed design against the floorplan and scan targets
-check-floorplan: place
-	DEF=$(RESULTS)/3_place.def $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
-	DEF=$(RESULTS)/3_place.def $(PNR_EXE) -no_init -exit scripts/check_placed.tcl
+check-floorplan: $(PLACED_TARGET)
+	DEF=$(PLACED_DEF) $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
+	DEF=$(PLACED_DEF) $(PNR_EXE) -no_init -exit scripts/check_placed.tcl
 
 # Equivalence of the placed netlist with the RTL
 equiv-place: place
@@ -302,7 +377,33 @@ equiv-final: views
 	exit $$status
 
 # The finished layout with its views, read back
-final: views check-views equiv-final
+final: views check-views $(if $(CHANGE_BASE),equiv-change check-change-views,equiv-final)
+
+# Equivalence of a change's routed netlist with its base's, but for the counters and the VERSION read
+# CHANGE_MASK=--counters-only leaves the VERSION read in, a bad input on which the proof must fail.
+CHANGE_EQUIV := $(BUILD)/equiv_change
+CHANGE_MASK ?=
+
+.PHONY: equiv-change check-change-views change-picture
+
+equiv-change: eco
+	mkdir -p $(CHANGE_EQUIV)
+	python3 scripts/mask_change.py $(BASE_FINAL)/6_final.v $(CHANGE_EQUIV)/base_masked.v $(CHANGE_MASK)
+	python3 scripts/mask_change.py $(FINAL)/6_final.v $(CHANGE_EQUIV)/change_masked.v $(CHANGE_MASK)
+	tools/equiv_netlists.sh $(CHANGE_EQUIV)/base_masked.v $(CHANGE_EQUIV)/change_masked.v $(CHANGE_EQUIV)/proof
+
+# A change's abstract and pin order equal its base's, so that the chip's floorplan stays as it is
+check-change-views: views
+	$(MAKE) --no-print-directory LEVEL=$(CHANGE_BASE) views
+	cmp build/$(CHANGE_BASE)/views/wgc.lef $(VIEWS)/wgc.lef && echo "check-change-views: the abstract equals that of $(CHANGE_BASE)"
+	cmp build/$(CHANGE_BASE)/views/wgc_pins.txt $(VIEWS)/wgc_pins.txt && echo "check-change-views: the pin order equals that of $(CHANGE_BASE)"
+
+# Picture of the region that a change added cells to
+change-picture: eco
+	sed -n 's/^change: added \([^ ]*\) .*/\1/p' $(FLOW_DIR)/change.log > $(BUILD)/added_cells.txt
+	DEF=$(FINAL)/6_final.def CELLS=$(BUILD)/added_cells.txt PNG=$(BUILD)/change_full.png \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/change_picture.tcl
+	convert $(BUILD)/change_full.png -colors 32 PNG8:runs/$(LEVEL)_region.png
 
 # Routed wire of the memory read paths, from each output pin to its capture flip-flops
 read-paths: eco
@@ -344,15 +445,16 @@ MEMORY_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bis
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-xcheck:
+xcheck: $(if $(CHANGE_BASE),change-source)
 	mkdir -p $(XCHECK_DIR)
-	printf '%s\n' +define+FUNCTIONAL $(RTL) $(CELL_MODELS) $(MEMORY_MODELS) tb/wgc_xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
+	printf '%s\n' +define+FUNCTIONAL $(RTL) $(CELL_MODELS) $(MEMORY_MODELS) $(SOURCE)tb/wgc_xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
 	$(SIM_CMD) -f $(XCHECK_DIR)/rtl.f $(SIM_TOP) wgc_xcheck_tb $(SIM_SEED) $(SEED) | tee $(XCHECK_DIR)/rtl.log
 	grep -q "BENCH PASS" $(XCHECK_DIR)/rtl.log
 
 xcheck-netlist: eco
 	mkdir -p $(XCHECK_DIR)
-	printf '%s\n' +define+FUNCTIONAL $(SIM_GATE_FLAGS) $(CELL_MODELS) $(MEMORY_MODELS) $(FINAL)/6_final.v tb/wgc_xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
+	printf '%s\n' +define+FUNCTIONAL $(SIM_GATE_FLAGS) $(CELL_MODELS) $(MEMORY_MODELS) $(FINAL)/6_final.v $(SOURCE)tb/wgc_xcheck_tb.sv \
+	    > $(XCHECK_DIR)/netlist.f
 	$(SIM_CMD) -f $(XCHECK_DIR)/netlist.f $(SIM_TOP) wgc_xcheck_tb $(SIM_SEED) $(SEED) | tee $(XCHECK_DIR)/netlist.log
 	grep -q "BENCH PASS" $(XCHECK_DIR)/netlist.log
 
@@ -404,8 +506,7 @@ own-checks: eco
 # Global routing ends without overflow, in the flow and in the ECO
 # The router writes a congestion report only when it ends with overflow.
 check-routing: eco
-	python3 scripts/check_overflow.py --routed $(RESULTS)/5_1_grt.odb --routed $(FINAL)/6_1_fill.odb \
-	    $(REPORTS)/congestion_final.rpt $(FLOW_DIR)/reports/ihp-sg13g2/wgc/eco/congestion_eco.rpt
+	python3 scripts/check_overflow.py $(ROUTING_CHECK)
 
 # The test command of continuous integration
 # The two grades' flows through placement run side by side, at four threads each.
