@@ -10,7 +10,8 @@ SEED ?= 1
 # Speed grade: wgc at 115 MHz, the released grade, or wgc125 at 125 MHz, from the same RTL and scripts
 # Each grade builds in a folder of its own; the grade's timing bounds from the kit are shared.
 LEVEL ?= wgc
-LEVELS := wgc wgc125 wgc_eco1
+GRADES := wgc wgc125
+LEVELS := $(GRADES) wgc_eco1
 CORE_PERIOD_wgc := 8.695
 CORE_PERIOD_wgc125 := 8.0
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
@@ -151,6 +152,7 @@ route-run:
 	rm -f $(REPORTS)/congestion*.rpt
 	@$(call run_flow,$(FLOW_DIR)/route.log,finish)
 	test -s $(RESULTS)/6_final.odb
+	! grep "^groute_report: FAIL" $(FLOW_DIR)/route.log
 	ODB=$(RESULTS)/6_final.odb DEF=$(RESULTS)/6_final.def NETLIST_OUT=$(RESULTS)/6_final.v $(PNR_EXE) -exit scripts/write_def.tcl
 
 # Global route alone, to judge a layout before detailed routing: its overflow, congestion and timing by class
@@ -210,7 +212,9 @@ LIBERTY_SLOW := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 	$(foreach memory,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist,$(KIT_LIBS)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
-CHANGE_KEY = $(call hash,$(BASE_FINAL)/6_final.def.key $(SYNTH_DIR)/wgc.v flow/eco_change.tcl scripts/change_patch.py)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)
+# Slew and capacitance margin of the new nets' repair, in percent
+CHANGE_SLEW_MARGIN ?= 15
+CHANGE_KEY = $(call hash,$(BASE_FINAL)/6_final.def.key $(SYNTH_DIR)/wgc.v flow/eco_change.tcl scripts/change_patch.py)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(CHANGE_SLEW_MARGIN)
 ECO_KEY = $(CHANGE_KEY)
 PLACED_DEF := $(FINAL)/6_final.def
 PLACED_TARGET := eco
@@ -230,7 +234,7 @@ change-run:
 	cp $(BASE_FINAL)/6_final.sdc $(FINAL)/6_1_fill.sdc
 	cp $(BASE_FINAL)/5_route.sdc $(BASE_FINAL)/scan_chains.txt $(FINAL)/
 	@$(call run_flow,$(FLOW_DIR)/change.log,run FLOW_VARIANT=change WGC_CHANGE_PATCH=$(CURDIR)/$(FINAL)/patch.tcl \
-	    WGC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) WGC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    WGC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) WGC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) WGC_CHANGE_SLEW_MARGIN=$(CHANGE_SLEW_MARGIN) \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_change.tcl RUN_LOG_NAME_STEM=5_5_change)
 	grep -E "^change: (patch|before|patched|after|[0-9]+ )" $(FLOW_DIR)/change.log
 	grep -q "^change: done" $(FLOW_DIR)/change.log && test -s $(FINAL)/6_1_fill.odb
@@ -377,14 +381,18 @@ equiv-final: views
 	exit $$status
 
 # The finished layout with its views, read back
-final: views check-views $(if $(CHANGE_BASE),equiv-change check-change-views,equiv-final)
+final: views check-views $(if $(CHANGE_BASE),equiv-change check-change-views check-change-config,equiv-final)
 
 # Equivalence of a change's routed netlist with its base's, but for the counters and the VERSION read
 # CHANGE_MASK=--counters-only leaves the VERSION read in, a bad input on which the proof must fail.
 CHANGE_EQUIV := $(BUILD)/equiv_change
 CHANGE_MASK ?=
 
-.PHONY: equiv-change check-change-views change-picture
+.PHONY: equiv-change check-change-views check-change-config change-picture
+
+# A change's sign-off configuration excepts the cells that its patch removes, and bounds the cells added
+check-change-config: eco
+	python3 scripts/check_change_config.py signoff/$(LEVEL).toml $(FINAL)/patch.json
 
 equiv-change: eco
 	mkdir -p $(CHANGE_EQUIV)
@@ -476,8 +484,9 @@ clock-report: views
 	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
-# Whole sign-off of both grades, one after the other, each with its own checks
-# It fails unless both verdicts are SIGNOFF PASS and every own check of both grades passes.
+# Whole sign-off of both grades and of the change, one after the other, each with its own checks
+# The change follows wgc, whose routed database it starts from. It fails unless every verdict is
+# SIGNOFF PASS and every own check passes.
 signoff:
 	@status=0; \
 	for level in $(LEVELS); do \
@@ -520,12 +529,15 @@ ci:
 	@echo "ci: lock, design, bench, coverage and mutants of wgc"
 	signoff run signoff/wgc.toml --only lock,design,bench,coverage,mutants --out build/wgc/ci/signoff
 	@echo "ci: side by side: lock, design and bench of wgc125; each grade's flow through placement, floorplan"
-	@echo "ci: and scan checks, equivalence and early sign-off"
+	@echo "ci: and scan checks, equivalence and early sign-off; the patched copy of wgc_eco1 with its lock, design,"
+	@echo "ci: bench and early sign-off of its synthesized netlist"
 	$(MAKE) --no-print-directory grade
-	@status=0; pids=""; mkdir -p build/wgc125/ci; \
+	@status=0; pids=""; mkdir -p build/wgc125/ci build/wgc_eco1/ci; \
 	signoff run signoff/wgc125.toml --only lock,design,bench --out build/wgc125/ci/signoff > build/wgc125/ci/signoff.log 2>&1 & \
 	pids="$$!"; \
-	for level in $(LEVELS); do \
+	$(MAKE) --no-print-directory LEVEL=wgc_eco1 THREADS=$(CI_THREADS) ci-change > build/wgc_eco1/ci/change.log 2>&1 & \
+	pids="$$pids $$!"; \
+	for level in $(GRADES); do \
 	    mkdir -p build/$$level/ci; \
 	    $(MAKE) --no-print-directory LEVEL=$$level THREADS=$(CI_THREADS) ci-flow > build/$$level/ci/flow.log 2>&1 & \
 	    pids="$$pids $$!"; \
@@ -533,13 +545,24 @@ ci:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	echo "ci: wgc125 sign-off log build/wgc125/ci/signoff.log:"; \
 	cat build/wgc125/ci/signoff.log; \
-	for level in $(LEVELS); do \
+	echo "ci: wgc_eco1 log build/wgc_eco1/ci/change.log:"; \
+	grep -E "^(change-source: |change_design: |ci-change: |SIGNOFF |[A-Z]+ +[a-z]+ )" build/wgc_eco1/ci/change.log; \
+	for level in $(GRADES); do \
 	    echo "ci: $$level flow log build/$$level/ci/flow.log:"; \
 	    grep -E "^(check_[a-z_]+: |equiv: |equiv_netlists: |ci-flow: |SIGNOFF |flow: )" build/$$level/ci/flow.log \
 	        | grep -vE "^check_[a-z_]+: [0-9]+ [a-z]"; \
 	done; \
 	test $$status -eq 0 || { echo "ci: a part failed"; exit 1; }
 	@echo "ci: done"
+
+# The functional change's part of continuous integration: the patched copy's lock, design and bench,
+# and the early checks of its synthesized netlist
+ci-change:
+	$(MAKE) --no-print-directory change-source
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench --out $(BUILD)/ci/signoff
+	$(MAKE) --no-print-directory synth
+	signoff run signoff/$(LEVEL).toml --early $(SYNTH_DIR)/wgc.v --out $(BUILD)/ci/early
+	@echo "ci-change: $(LEVEL) passed"
 
 # One grade's part of continuous integration
 ci-flow:

@@ -198,7 +198,10 @@ proc repair_and_route {block before touched round} {
             lappend held $inst
         }
     }
-    repair_design -slew_margin 0 -cap_margin 0
+    # Sign-off scales the wire capacitance of the slow corner by 1.12 over the flow's nominal
+    # extraction, so the new nets are repaired with a margin.
+    set margin $::env(WGC_CHANGE_SLEW_MARGIN)
+    repair_design -slew_margin $margin -cap_margin $margin
     set setup_margin $::env(WGC_ECO_SETUP_MARGIN)
     set hold_margin $::env(WGC_ECO_HOLD_MARGIN)
     if {[sta::worst_slack -max] < $setup_margin} {

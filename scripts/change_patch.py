@@ -2,7 +2,8 @@
 """Derive the patch of a functional change from the routed netlist and the changed RTL's netlist.
 
 Both netlists are simulated with the same random values on every input port, register output and
-memory output, each named as in the routed netlist. A register whose data input, or a port whose
+memory output, each named as in the routed netlist, in banks of patterns with different chances of
+a 1. A register whose data input, or a port whose
 driver, differs in value is changed. Its fan-in is copied from the new netlist, cell by cell, down
 to nets whose values some routed net already has, and the routed net is used in their place. The
 changed pins are then moved to the new nets. Routed cells that are left driving nothing are removed.
@@ -24,7 +25,11 @@ import random
 import re
 import sys
 
-PATTERNS = 4096
+BANK = 1024
+# Each bank of patterns draws the inputs with its own chance of a 1, as a count of random words that
+# are ANDed (negative) or ORed (positive), so that long carry and compare chains are exercised too.
+BANKS = (1, 1, 3, -3, 5, -5, 7, -7)
+PATTERNS = BANK * len(BANKS)
 EXHAUSTIVE = 16
 RARE = PATTERNS // 64
 MASK = (1 << PATTERNS) - 1
@@ -215,7 +220,17 @@ class Netlist:
 # Simulation by random words, one bit a pattern
 
 def source_value(key):
-    return random.Random(key).getrandbits(PATTERNS)
+    generator = random.Random(key)
+    value = 0
+    for order, words in enumerate(BANKS):
+        bank = generator.getrandbits(BANK)
+        for _ in range(abs(words) - 1):
+            if words > 0:
+                bank |= generator.getrandbits(BANK)
+            else:
+                bank &= generator.getrandbits(BANK)
+        value |= bank << (order * BANK)
+    return value
 
 
 def direction(cells, master, pin):

@@ -21,7 +21,7 @@ except = [
           "_37433_", "_37434_", "_37437_", "_37438_", "_37439_", "_37440_", "_37441_", "_37442_",
           "_37443_", "_37444_", "_37445_", "load_slew11551", "rebuffer17441", "remap19197"
 ]
-reason = "routed cells whose only loads were data inputs that the patch moved onto new logic (read data bits 0 and 1 and some counter bits), so that they drive nothing after it; scripts/check_removed.py holds this list to the patch"
+reason = "routed cells whose only loads were data inputs that the patch moved onto new logic (read data bits 0 and 1 and some counter bits), so that they drive nothing after it; scripts/check_change_config.py holds this list to the patch"
 
 # Own targets of the change
 # No cell of the routed database moves or changes size, so that its wires and the chip's floorplan stay as they are.
@@ -38,10 +38,10 @@ max = 0
 figure = "cells_removed"
 max = 46
 
-# The patch has 507 cells; repair may add half as many again as buffers on the patched nets.
+# The patch has 457 cells; repair may add half as many again as buffers on the patched nets.
 [[goal]]
 figure = "cells_added"
-max = 760
+max = 685
 
 # Modes
 [[mode]]
