@@ -2,7 +2,10 @@ Ilsan-WGC interface
 ===================
 
 This document gives what is seen at the ports and registers of ``wgc``.
-The function behind them is in *Ilsan-WGC specification*.
+The function behind them is in *Ilsan-WGC specification*. The speed grade
+``wgc125`` has the same ports and registers. The functional change
+``wgc_eco1`` differs only in its counters, which each start clears, and in
+its ``VERSION`` (see *Ilsan-WGC specification*, Counters per image).
 
 Ports
 -----
@@ -246,7 +249,7 @@ Registers
    * - 0x1C
      - ``VERSION``
      - RO
-     - 0x57470001
+     - 0x57470001; 0x57470002 in ``wgc_eco1``
      - 31:0
    * - 0x20
      - ``POINTS``
@@ -290,7 +293,10 @@ Registers
      - cycles with ``rpt_valid`` 1 and ``rpt_ready`` 0
 
 Unused bits read 0. Addresses from 0x40 up are unmapped. The counters are
-32 bits wide, wrap, and are cleared only by the core reset.
+32 bits wide and wrap. In ``wgc`` and ``wgc125`` they are cleared only by the
+core reset. In ``wgc_eco1`` each start of the core clears them too, at the
+``clk_core`` edge at which the core begins to run, so that they count one
+image.
 
 ``STATUS.IDLE`` is 1 when the core holds no point, segment, candidate or
 report. It passes through a two-flop synchronizer, so it follows the core by
@@ -325,6 +331,30 @@ Where requests meet
    * - A counter read while the counter counts
      - Returns the value at one ``clk_core`` edge between the address
        handshake and the data; which edge is free.
+   * - ``wgc_eco1``: a count in the cycle of the start's clear
+     - Cannot occur in functional mode, because the core is idle and not yet
+       running. The testbench asserts it. In scan capture the clear wins.
+   * - ``wgc_eco1``: a counter read whose edge is the edge of the clear or
+       an earlier one
+     - Returns the last image's count.
+   * - ``wgc_eco1``: a counter read whose edge is later than the clear
+     - Returns the new image's count, counted from 0. A read never returns
+       a mix, but eight reads that straddle a start can return counters of
+       two images.
+   * - ``wgc_eco1``: ``ENABLE`` set again, or a start waiting for stalled
+       reports, before the counters are read
+     - The start waits until the core is idle, and the drained image's
+       counts, stall cycles included, are read until then. The start then
+       clears them.
+   * - ``wgc_eco1``: a start abandoned in the four-cycle wait
+     - The counters keep the last image's counts.
+   * - ``wgc_eco1``: ``rst_core_n`` during the start
+     - The counters clear as in any core reset. The start after the reset
+       clears them again.
+   * - ``wgc_eco1``: ``rst_reg_n`` during the start
+     - The counters are kept. If ``ENABLE`` falls before the check, the start
+       is abandoned. Otherwise the core starts, clears the counters, and
+       drains at once.
    * - A read and a write taken in one cycle
      - The read returns the value from before the write.
    * - An AXI4-Lite request during ``rst_reg_n``
@@ -342,5 +372,7 @@ To check an image:
 4. Write 0 to ``CTRL``. The fitter closes its open segment, and the core
    drains.
 5. Wait for ``STATUS.IDLE``. All reports of the image have then left.
+6. Read the counters. In ``wgc_eco1`` they hold this image's counts until
+   the next start, so read them before you write 1 to ``CTRL`` again.
 
 Each start restarts the band, so no record of an earlier image is read.

@@ -492,6 +492,45 @@ hazard window or partition of the die differs between the grades. The
 layouts and their figures are in the run record *wgc125: first layout and
 capture placement*.
 
+Counters per image
+------------------
+
+The level ``wgc_eco1`` is ``wgc`` with one functional change, made on the
+routed layout of ``wgc`` after the layout was frozen: each start of the core
+clears the eight counters, so that they count one image. ``VERSION`` reads
+0x57470002 in ``wgc_eco1`` and 0x57470001 in ``wgc`` and ``wgc125``, which
+keep counters that only ``rst_core_n`` clears. Nothing else differs. The
+RTL, model, cases and testbench of the change are kept as patches in
+``eco/wgc_eco1``, which the build applies to a copy.
+
+The start is step 3 of `Rules and start`_: the last cycle of the four-cycle
+wait, with the synchronized enable still high. The counters clear at the
+``clk_core`` edge that ends it, the edge at which the core begins to run.
+``pt_ready`` opens one edge later. A start abandoned in the wait clears nothing, and
+neither does ``rst_reg_n``. After a core reset with ``ENABLE`` held at 1,
+the core copies the rules and starts again, and that start clears the
+counters too, which the reset has already cleared.
+
+No count can fall in the cycle of the start. The core was idle when it
+copied the rules, which means that it held no point, segment, report or
+stalled report, and it takes no point until it runs. The testbench asserts
+that every count input is 0 in that cycle. The clear takes precedence over
+a count, which can matter only in scan capture. After scan shift the
+counters hold pattern data until ``rst_core_n``, as every other register of
+the core does.
+
+The counters are not cleared when ``ENABLE`` falls. The counts of the drain
+(the segment that the falling enable closes, its reports and their stall
+cycles) belong to the image, and the counters keep them after ``IDLE`` rises,
+until the next start. A counter read returns the count at one ``clk_core``
+edge between the address handshake and the data (see *Ilsan-WGC
+interface*, Where requests meet). If that edge is the edge of the clear or an
+earlier one, the read returns the last image's count; if it is a later
+edge, it returns the new image's count, from 0. A read never returns a mix of
+the two, but eight reads that straddle a start can return counters of two
+images. Read the counters after ``IDLE`` rises and before you write 1 to
+``CTRL``. Once ``STATUS.RUNNING`` reads 1, the clear has happened.
+
 Input order
 -----------
 

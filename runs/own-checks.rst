@@ -51,6 +51,15 @@ netlist in CI. Each was seen to fail once on a bad input.
        tracks``, exit 1
      - added after route-3; passes on route-8 (*Routing overflow at the
        channel mouths*, third round)
+   * - Global-route report (``make groute``)
+     - the clock-tree SDC of ``wgc`` with both clocks and every line that
+       names them removed, in a scratch work folder
+     - ``groute_report: FAIL slow bank_read: no path`` and 25 more ``FAIL``
+       lines (the hold lines on ``STA-2200``), and the recipe's ``! grep -q``
+       test exits 1. The ``all`` class alone still reports, on the reset
+       ports' maximum delay.
+     - added after route-3; passes on the ``wgc`` layout of release 1.2 with
+       its own SDC: 28 report lines, none of them ``FAIL``
 
 The clock report on route-3 read estimated wire parasitics, since the
 sign-off's extraction of that layout was not yet there, so its skew and
@@ -151,4 +160,6 @@ signoff`` runs all of them for both. These were added with ``wgc125``:
   them.
 - The global-route report by path class (``make groute``, and in every
   route) prints a ``FAIL`` line for a class it cannot report, which fails
-  the target. That line has not yet been seen.
+  the target. It was seen on constraints without a clock (see the
+  table). Until release 1.3 the route target printed such a line without
+  failing; it now fails on it too.
