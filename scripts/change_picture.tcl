@@ -27,20 +27,37 @@ set x_min [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
 set y_min [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
 set x_max [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
 set y_max [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-set margin [ord::microns_to_dbu 20]
-set area [list [ord::dbu_to_microns [expr {$x_min - $margin}]] [ord::dbu_to_microns [expr {$y_min - $margin}]] \
-    [ord::dbu_to_microns [expr {$x_max + $margin}]] [ord::dbu_to_microns [expr {$y_max + $margin}]]]
 puts [format "change_picture: %d added cells within %.1f x %.1f um, from (%.1f, %.1f)" [llength $boxes] \
     [ord::dbu_to_microns [expr {$x_max - $x_min}]] [ord::dbu_to_microns [expr {$y_max - $y_min}]] \
     [ord::dbu_to_microns $x_min] [ord::dbu_to_microns $y_min]]
 
-# Show the cells and signal wires, with the added cells highlighted
+# Draw the box that holds nine tenths of them, so that a few far buffers do not shrink the picture
+proc percentile {values fraction} {
+    set sorted [lsort -integer $values]
+    return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+set xs [lmap box $boxes {$box xMin}]
+set ys [lmap box $boxes {$box yMin}]
+set margin [ord::microns_to_dbu 20]
+set x_low [expr {[percentile $xs 0.05] - $margin}]
+set x_high [expr {[percentile $xs 0.95] + $margin}]
+set y_low [expr {[percentile $ys 0.05] - $margin}]
+set y_high [expr {[percentile $ys 0.95] + $margin}]
+set inside 0
+foreach box $boxes {
+    if {[$box xMin] >= $x_low && [$box xMax] <= $x_high && [$box yMin] >= $y_low && [$box yMax] <= $y_high} {
+        incr inside
+    }
+}
+set area [lmap value [list $x_low $y_low $x_high $y_high] {ord::dbu_to_microns $value}]
+puts [format "change_picture: the picture shows %.1f to %.1f um by %.1f to %.1f um, with %d of the %d added cells" \
+    {*}[lmap i {0 2 1 3} {lindex $area $i}] $inside [llength $boxes]]
+
+# Show the cells without wires, with the added cells highlighted
+gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Layers/TopMetal1" visible false
-gui::set_display_controls "Layers/TopMetal2" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Layers/*" visible false
 foreach name $names {
     gui::highlight_inst $name 0
 }

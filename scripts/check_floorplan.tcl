@@ -42,7 +42,7 @@ set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
-    } elseif {[[$inst getMaster] isCore]} {
+    } elseif {[[$inst getMaster] isCore] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
         lappend cells $inst
     }
 }
