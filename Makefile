@@ -381,7 +381,7 @@ equiv-final: views
 	exit $$status
 
 # The finished layout with its views, read back
-final: views check-views $(if $(CHANGE_BASE),equiv-change check-change-views check-change-config,equiv-final)
+final: views check-views $(if $(CHANGE_BASE),equiv-change check-change-views check-change-config start-check,equiv-final)
 
 # Equivalence of a change's routed netlist with its base's, but for the counters and the VERSION read
 # CHANGE_MASK=--counters-only leaves the VERSION read in, a bad input on which the proof must fail.
@@ -389,6 +389,29 @@ CHANGE_EQUIV := $(BUILD)/equiv_change
 CHANGE_MASK ?=
 
 .PHONY: equiv-change check-change-views check-change-config change-picture
+
+# The change's counter-clear assertions, bound into the register block, over every bench run of the
+# patched copy; the bench itself reaches nothing inside the block
+START_CHECK_DIR := $(BUILD)/start_check
+
+.PHONY: start-check
+
+start-check: change-source
+	rm -rf $(START_CHECK_DIR) && mkdir -p $(START_CHECK_DIR)
+	printf '%s\n' +define+FUNCTIONAL $(RTL) $(CELL_MODELS) $(MEMORY_MODELS) $(SOURCE)tb/wgc_tb.sv \
+	    $(SOURCE)tb/wgc_start_check.sv > $(START_CHECK_DIR)/files.f
+	python3 -c 'import json; [print(run) for run in json.load(open("$(DESIGN)"))["bench"]["plusargs"]]' \
+	    > $(START_CHECK_DIR)/runs.txt
+	@status=0; count=0; \
+	while read -r run; do \
+	    count=$$((count + 1)); log=$(START_CHECK_DIR)/run_$$count.log; \
+	    $(SIM_CMD) -f $(START_CHECK_DIR)/files.f $(SIM_TOP) wgc_tb $(SIM_SEED) $(SEED) $$run +period_ns=$(WGC_CORE_PERIOD) \
+	        > $$log 2>&1 || status=1; \
+	    grep -q "^BENCH PASS" $$log || status=1; \
+	    echo "start-check: $${run%% +cases=*}: $$(grep -E '^(BENCH|start check:)' $$log | tr '\n' ' ')$$(grep -c 'ERROR' $$log) errors"; \
+	done < $(START_CHECK_DIR)/runs.txt; \
+	test $$count -gt 0 || { echo "start-check: FAIL no bench runs"; exit 1; }; \
+	test $$status -eq 0 && echo "start-check: PASS $$count runs" || { echo "start-check: FAIL"; exit 1; }
 
 # A change's sign-off configuration excepts the cells that its patch removes, and bounds the cells added
 check-change-config: eco
