@@ -179,3 +179,128 @@ Second review
        ``IDLE`` rises under it; every write ends with OKAY and the new rule
        or SLVERR and the old one), ``idle`` (``IDLE`` polled through
        drains).
+
+Review of the change wgc_eco1
+-----------------------------
+
+The change that clears the counters at each start was reviewed before its
+RTL patch was taken, by a reviewer who had no part in it and was given only
+the change's text and the specification. The reviewer worked each case by
+reading alone. The outcomes are now stated in *Ilsan-WGC specification*
+(Counters per image) and in the interface's Where requests meet. Runs named
+``restart`` are parts of that bench run in the patched testbench; the
+assertions of ``make LEVEL=wgc_eco1 start-check`` are bound into the
+register block and run over every bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Case
+     - Severity
+     - Outcome and text
+     - Covered by
+   * - C1
+     - A count in the cycle of the clear.
+     - high
+     - Cannot occur: the core was idle at the copy and takes no point until
+       it runs. The clear wins, which matters only in scan capture. Stated.
+     - ``start-check`` (every count input 0 in that cycle, at 155 starts over
+       the 12 runs; seen to fail on a forced count, which the port-level
+       bench alone missed).
+   * - C2
+     - A counter read at, before and after the clear. The draft said reads
+       use next values and that a read at the clear returns the old count,
+       which the reviewer found contradictory as worded.
+     - high
+     - A read returns the count at one edge between handshake and data: at
+       or before the clear the last image's count, after it the new image's.
+       Never a mix within one read; eight reads may straddle two images.
+       Restated by edges.
+     - ``restart`` read sweep over 36 starts (POINTS and STALL_CYCLES at 12
+       phases, the others at 2): 9 reads spanned a start, 3 gave the old
+       count and 6 the new.
+   * - C3
+     - A start while the last image's reports are stalled.
+     - medium
+     - The start waits for idle. The stall cycles keep counting for the old
+       image, and the start clears them. The host must read before writing
+       1 to ``CTRL``. Stated.
+     - ``restart`` (reports held 60 cycles: ``STATUS`` 00, no point taken,
+       POINTS held, STALL_CYCLES counting).
+   * - C4
+     - ``ENABLE`` set again before ``IDLE`` rises.
+     - medium
+     - The drained image's counts are cleared at the start. Interface row
+       and Starting and stopping step 6 added.
+     - ``restart`` (every image of the read sweep is chained this way).
+   * - C5
+     - A start abandoned in the four-cycle wait.
+     - medium
+     - Clears nothing; the clear is tied to the edge at which the core
+       runs. Stated.
+     - ``restart`` (register reset swept after the enable write: offsets 0
+       to 4 did not start and kept the counts, 5 and 6 started and read 0).
+       Which offsets copied the rules is not visible at the ports.
+   * - C6
+     - A core reset during the start, in each cycle of the wait and of the
+       clear.
+     - low
+     - The counters clear as in any core reset, and the start after it
+       clears them again. Stated.
+     - ``restart`` (core reset at 0 to 10 cycles after the enable write),
+       ``start-check``.
+   * - C7
+     - A register reset during the start.
+     - low
+     - ``rst_reg_n`` never clears the counters. It abandons the start or,
+       later, lets the core start and drain at once. Interface row added.
+     - ``restart`` (the sweep of C5).
+   * - C8
+     - Scan shift and capture.
+     - low
+     - The counters hold pattern data after scan until ``rst_core_n``, like
+       every core register. Stated.
+     - ``make LEVEL=wgc_eco1 scan-sim`` (every chain of the changed netlist),
+       sign-off's equivalence in functional mode.
+   * - C9
+     - Counter wrap across a clear.
+     - low
+     - Set by the text: 32 bits, wrap, and the clear takes all 32.
+     - Not tested by a run: the bench does not preload a counter near its
+       wrap. Listed as a weakness.
+   * - C10
+     - Reading after ``IDLE``, then re-enabling.
+     - medium
+     - The counters are not cleared when ``ENABLE`` falls; the drain's
+       counts belong to the image. Once ``STATUS.RUNNING`` reads 1 the clear
+       has happened. Stated.
+     - ``restart`` (counts held 300 cycles after ``IDLE`` and through a
+       write of all five rules).
+   * - C11
+     - Back-to-back images with no reset.
+     - medium
+     - Each image reads its own counts. Set by the text.
+     - ``restart`` (four images, REFUSED, OUT_OF_BAND and STALL_CYCLES each
+       nonzero in one and 0 in the next), ``start-check``.
+   * - C12
+     - ``CTRL`` written 1 while already 1, and a short 0-then-1 mid-image.
+     - low
+     - The first does nothing; the second drains, starts again and clears,
+       which splits the image. Set by the text.
+     - ``restart`` (``ENABLE`` set again before ``IDLE``); a write of 1
+       while running is not swept.
+   * - C13
+     - Which edge is the start: ``pt_ready`` is registered.
+     - low
+     - The clear is at the edge at which the core runs, and ``pt_ready``
+       opens one edge later. Stated.
+     - ``start-check`` (counters 0 after the edge at which the run begins).
+   * - C14
+     - ``VERSION`` and the interface's register table.
+     - low
+     - 0x57470002 in ``wgc_eco1``, 0x57470001 in ``wgc`` and ``wgc125``.
+       The table and the counter note now say so.
+     - ``regs`` (VERSION read after both resets, with a late ``rready``,
+       after refused writes).
