@@ -4,7 +4,8 @@
 The copy holds the RTL, bench, model and cases with the change's patches applied. Its description
 is the copy's design.json with each of those paths led into the copy, so that sign-off reads the
 patched files, and each bench run is given the copy's case folder (+cases=), since the bench runs
-from the project's root. The specification stays the project's own.
+from the project's root. A case's image counters (.img), which the patched cases add for streams of
+several images, join its bench data. The specification stays the project's own.
 
 usage: change_design.py DESIGN PREFIX OUT
 """
@@ -34,6 +35,8 @@ def main(argv):
         design["files"] = lead(design["files"], prefix)
         design["bench"]["files"] = lead(design["bench"]["files"], prefix)
         design["bench"]["data"] = lead(design["bench"]["data"], prefix)
+        images = [path[:-4] + ".img" for path in design["bench"]["data"] if path.endswith(".cnt")]
+        design["bench"]["data"] += [path for path in images if os.path.exists(path)]
         design["model"] = lead([design["model"]], prefix)[0]
         cases = lead(["tests/cases"], prefix)[0] + "/"
         design["bench"]["plusargs"] = [f"{run} +cases={cases}" for run in design["bench"]["plusargs"]]

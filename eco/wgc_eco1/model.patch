@@ -20,7 +20,7 @@
  
      def stop(self):
          if self.open:
-@@ -336,7 +337,13 @@
+@@ -336,15 +337,24 @@
  
  
  def run(words, rule_sets):
@@ -29,20 +29,36 @@
 +
 +    Each marker stops the core, which closes the open segment in the image
 +    before it, and starts it again with the next rule set. The counters of
-+    the checker returned are those of the last image, and its reports those
-+    of all images.
++    the checker returned are those of the last image, image_counters holds
++    those of every image, and its reports are those of all images.
 +    """
      checker = Checker(rule_sets[0])
++    checker.image_counters = []
      next_set = 1
      for word in words:
+         if word == MARKER:
+             checker.stop()
++            checker.image_counters.append(checker.counter_values())
+             checker.start(rule_sets[next_set])
+             next_set += 1
+         else:
+             checker.take_point(Point.from_word(word))
+     checker.stop()
++    checker.image_counters.append(checker.counter_values())
+     return checker
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -91,16 +91,24 @@
+@@ -91,16 +91,29 @@
      counters = checker.counter_values()
      write_file(base + ".cnt", len(counters), hex_lines(counters, 8))
  
 -    # Print the summary
 -    values = dict(zip(model.COUNTER_NAMES, counters))
++    # Write each image's counters where a stream has several images
++    if len(checker.image_counters) > 1:
++        images = [value for image in checker.image_counters for value in image]
++        write_file(base + ".img", len(images), hex_lines(images, 8))
++
 +    # Print the summary of the whole stream
      kinds = collections.Counter(word >> 62 for word in checker.reports)
      markers = words.count(MARKER)

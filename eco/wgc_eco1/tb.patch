@@ -9,7 +9,15 @@
    localparam logic [1:0] OKAY = 2'd0;
    localparam logic [1:0] SLVERR = 2'd2;
  
-@@ -164,11 +164,18 @@
+@@ -148,6 +148,7 @@
+   logic [63:0] case_points [MAX_POINTS];
+   logic [63:0] case_reports [MAX_REPORTS];
+   logic [63:0] case_counts [8];
++  logic [63:0] image_counts [1 + 7 * MAX_RULE_WORDS];
+   int rule_sets = 0;
+   int point_count = 0;
+   int report_count = 0;
+@@ -164,11 +165,18 @@
  
    // Stream bookkeeping, cleared by the core reset
    longint points_taken = 0;
@@ -29,7 +37,7 @@
    // Cycle of the last STATUS read that matched
    longint idle_cycle = 0;
  
-@@ -209,6 +216,8 @@
+@@ -209,6 +217,8 @@
    longint read_taken_cycle = 0;
    longint points_at_read_taken = 0;
    longint points_at_read_data = 0;
@@ -38,7 +46,7 @@
  
    // Segment counter samples
    longint sample_cycle [MAX_SAMPLES];
-@@ -288,6 +297,7 @@
+@@ -288,6 +298,7 @@
    always @(negedge clk_core) begin
      if (!rst_core_n) begin
        points_taken = 0;
@@ -46,7 +54,7 @@
        stall_count = 0;
        first_point_cycle = -1;
        core_release_age = 0;
-@@ -295,6 +305,19 @@
+@@ -295,6 +306,19 @@
        core_release_age++;
      end
  
@@ -66,7 +74,7 @@
      if (checks_on) begin
        if ($isunknown({pt_ready, rpt_valid, reg_phase})) begin
          fail($sformatf("unknown control output: pt_ready %b rpt_valid %b reg_phase %b",
-@@ -335,6 +358,7 @@
+@@ -335,6 +359,7 @@
  
        if (pt_valid && pt_ready === 1'b1) begin
          points_taken++;
@@ -74,7 +82,7 @@
          if (first_point_cycle < 0) begin
            first_point_cycle = cycle;
            first_point_time = $realtime;
-@@ -701,7 +725,8 @@
+@@ -701,7 +726,8 @@
      end while (s_axi_arready !== 1'b1);
      read_taken_time = $realtime;
      read_taken_cycle = cycle;
@@ -84,7 +92,7 @@
  
      delay = response_delay_max > 0 ? random_below(response_delay_max + 1) : 0;
      #(DRIVE_DELAY);
-@@ -721,7 +746,8 @@
+@@ -721,7 +747,8 @@
          value = s_axi_rdata;
          response = s_axi_rresp;
          completed = 1'b1;
@@ -94,7 +102,7 @@
          return;
        end
        if (waited >= delay) begin
-@@ -870,10 +896,15 @@
+@@ -870,10 +897,15 @@
      return 1'b1;
    endfunction
  
@@ -111,7 +119,63 @@
      case_name = name;
      if (!readable({base, ".rules"}) || !readable({base, ".pts"}) || !readable({base, ".rpt"})
          || !readable({base, ".cnt"})) begin
-@@ -1357,7 +1388,7 @@
+@@ -889,6 +921,10 @@
+     $readmemh({base, ".pts"}, case_points);
+     $readmemh({base, ".rpt"}, case_reports);
+     $readmemh({base, ".cnt"}, case_counts);
++    image_counts[0] = 64'd0;
++    if (readable({base, ".img"})) begin
++      $readmemh({base, ".img"}, image_counts);
++    end
+     rule_sets = int'(case_rules[0]) / 5;
+     point_count = int'(case_points[0]);
+     report_count = int'(case_reports[0]);
+@@ -1109,6 +1145,36 @@
+     end
+   endtask
+ 
++  // Compare counters with one image of a case of several, after its drain
++  task automatic check_image_counters(input int image);
++    logic [31:0] value;
++    int mismatches;
++
++    if (image_counts[0] != 64'(7 * rule_sets)) begin
++      fail($sformatf("%s: %0d image counters for %0d images", case_name, image_counts[0], rule_sets));
++      return;
++    end
++    mismatches = 0;
++    for (int c = 0; c < 7; c++) begin
++      read_value(ADDR_POINTS + 12'(4 * c), value);
++      if (value !== 32'(image_counts[1 + 7 * image + c])) begin
++        fail($sformatf("%s, image %0d: %s is %0d, expected %0d", case_name, image, COUNTER_NAME[c],
++                       value, image_counts[1 + 7 * image + c]));
++        mismatches++;
++      end
++    end
++    read_value(ADDR_STALL_CYCLES, value);
++    if (value !== 32'(stall_count)) begin
++      fail($sformatf("%s, image %0d: STALL_CYCLES is %0d, counted %0d", case_name, image, value,
++                     stall_count));
++      mismatches++;
++    end
++    if (mismatches == 0) begin
++      $display("%s, image %0d: counters match (POINTS %0d, SEGMENTS %0d)", case_name, image,
++               image_counts[1 + 7 * image], image_counts[2 + 7 * image]);
++    end
++  endtask
++
+   // Queue points of the loaded case from one index and wait until all are taken
+   task automatic stream_points(input int first, input bit restart_check);
+     int set;
+@@ -1157,6 +1223,7 @@
+       return;
+     end
+     disable_core();
++    check_image_counters(set - 1);
+     write_rules(set);
+     enable_core();
+     if (restart_check) begin
+@@ -1357,7 +1424,7 @@
        disable_core();
        rpt_mode = 0;
        check_reports($sformatf("random, seed %0d", seed));
@@ -120,7 +184,7 @@
        check_quiet_after_idle($sformatf("random, seed %0d", seed));
      end
    endtask
-@@ -1421,7 +1452,7 @@
+@@ -1421,7 +1488,7 @@
      stream_points(1, 1'b0);
      disable_core();
      check_reports("quiet twice");
@@ -129,7 +193,7 @@
    endtask
  
    // Offer one write channel alone for a number of clk_reg cycles, with a decoy payload on the
-@@ -1836,7 +1867,7 @@
+@@ -1836,7 +1903,7 @@
      stream_points(2, 1'b0);
      disable_core();
      check_reports("quiet after the register reset");
@@ -138,7 +202,7 @@
  
      // Register reset alone while idle, with an access in its first cycle after
      write_expect(ADDR_CUTOFF, 32'd99, OKAY, "rule before the register reset");
-@@ -1846,7 +1877,7 @@
+@@ -1846,7 +1913,7 @@
        write_expect(ADDR_CTRL, 32'd0, OKAY, "write in the first cycle");
      join
      read_expect(ADDR_CUTOFF, RULE_RESET[2], OKAY, "rule after the register reset");
@@ -147,7 +211,7 @@
    endtask
  
    // Test: each reset started in each cycle of an AXI4-Lite transfer
-@@ -2159,6 +2190,275 @@
+@@ -2159,6 +2226,275 @@
      check_quiet_after_idle("sparse");
    endtask
  
@@ -423,7 +487,7 @@
    // Test selection
    initial begin
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -2172,7 +2472,10 @@
+@@ -2172,7 +2508,10 @@
        "stress": test_stress();
        "corner": test_corner();
        "regs": test_regs();
