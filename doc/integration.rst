@@ -2,7 +2,9 @@ Ilsan-WGC integration notes
 ===========================
 
 ``wgc`` is delivered as a hard macro for IHP SG13G2, in two speed grades:
-``wgc`` at 115 MHz and ``wgc125`` at 125 MHz (see `Speed grades`_). It is an
+``wgc`` at 115 MHz and ``wgc125`` at 125 MHz (see `Speed grades`_), and as
+``wgc_eco1``, the layout of ``wgc`` with counters that count one image (see
+`Functional change wgc_eco1`_). It is an
 L-shaped block whose northeast notch is left free for the edge-extraction
 front end. This document gives what the chip must provide around it. The ports and
 registers are in *Ilsan-WGC interface*, and the function, floorplan and
@@ -56,6 +58,63 @@ Both grades shift scan at 25 MHz with the same shift views' budgets, and
 both pass the same test bench at their own period. The figures above are
 from the release 1.2 run (commit 4726ff3); *Release 1.2* in the run
 records gives them in full.
+
+Functional change wgc_eco1
+--------------------------
+
+``wgc_eco1`` replaces ``wgc`` in a chip that was integrated with ``wgc`` of
+release 1.2. It was patched into the routed layout of ``wgc``, so its
+outline, pins, pin order, abstract, supply pins, port budgets, clock tree and
+scan chains are those of ``wgc``: its ``wgc.lef`` and ``wgc_pins.txt`` are
+byte for byte those of ``wgc`` (``make LEVEL=wgc_eco1 final`` checks both), and
+the chip's floorplan does not change. Take its views from
+``build/wgc_eco1/views/``, from ``make LEVEL=wgc_eco1 final``.
+
+What changes for the chip:
+
+- Each start of the core clears the eight counters, so that software reads
+  one image's counts after ``STATUS.IDLE`` without a core reset (see
+  *Ilsan-WGC specification*, Counters per image). Read them before writing 1
+  to ``CTRL`` again.
+- ``VERSION`` reads 0x57470002. The views of ``wgc`` and ``wgc125`` carry
+  0x57470001 and counters that only ``rst_core_n`` clears.
+- 529 cells were added (457 of the patch, 72 repair buffers) and 46 removed,
+  in the rows of the register block; no other cell moved or changed size.
+  The router rewired 14 clock leaf nets beside the patch, so the clock
+  figures below differ slightly from those of ``wgc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``wgc``
+     - ``wgc_eco1``
+   * - Setup and hold slack at sign-off
+     - +0.413 ns (slow), +0.126 ns (fast)
+     - +0.413 ns (slow), +0.126 ns (fast)
+   * - Timing views, worst slack through the functional view
+     - setup +1.426 ns at slow, hold +0.070 ns at fast
+     - setup +1.447 ns at slow, hold +0.072 ns at fast
+   * - ``clk_core`` insertion at the flip-flops, slow and fast
+     - 1.906 to 2.060 ns, 0.797 to 0.891 ns
+     - 1.920 to 2.060 ns, 0.798 to 0.891 ns
+   * - Flip-flop skew, slow and fast
+     - 0.155 ns, 0.094 ns
+     - 0.140 ns, 0.094 ns
+   * - Memory clock pins, slow and fast
+     - 0.613 to 0.884 ns, 0.244 to 0.419 ns
+     - the same
+   * - Power on the workload, typical
+     - 55.33 mW
+     - 55.35 mW
+   * - Static IR drop, VDD
+     - 0.095% (1.14 mV)
+     - 0.095% (1.14 mV)
+   * - Cells placed before fill
+     - 55,932
+     - 56,415
+
+The ``wgc_eco1`` figures are from the release 1.3 run (*Release 1.3*).
 
 Views
 -----

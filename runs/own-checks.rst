@@ -60,6 +60,31 @@ netlist in CI. Each was seen to fail once on a bad input.
        ports' maximum delay.
      - added after route-3; passes on the ``wgc`` layout of release 1.2 with
        its own SDC: 28 report lines, none of them ``FAIL``
+   * - Change against its base (``make LEVEL=wgc_eco1 equiv-change``)
+     - the same two routed netlists with only the counters masked
+       (``CHANGE_MASK=--counters-only``), so that the ``VERSION`` read is
+       compared
+     - ``Verdict: NOT-EQUIVALENT (exit 1)`` at ``s_axi_rdata[0]``, the two
+       read data bits named as differing, ``equiv_netlists: FAIL``
+     - added in release 1.3; passes with both masks: ``EQUIVALENT (exit 0)``
+   * - Change's abstract and pin order (``make LEVEL=wgc_eco1
+       check-change-views``)
+     - ``wgc125``'s abstract against ``wgc``'s
+     - ``cmp``: differ at line 26 (a pin's antenna ratio), exit 1
+     - added in release 1.3; ``wgc_eco1``'s abstract and pin order equal
+       ``wgc``'s byte for byte
+   * - Change's configuration (``make LEVEL=wgc_eco1 check-change-config``)
+     - the configuration with one removed cell taken out of ``except``
+     - ``check_change_config: FAIL the patch removes _37318_, which ...
+       does not except``, exit 1
+     - added in release 1.3; 46 removed cells excepted, a ceiling of 685 for
+       a patch of 457
+   * - Counter-clear assertions (``make LEVEL=wgc_eco1 start-check``)
+     - a scratch copy of the patched bench that forces the points count to 1
+       in the cycle before the third start
+     - ``count input 10000000000 in the cycle before the start``, exit 1; the
+       port-level bench alone said ``BENCH PASS`` on that run
+     - added in release 1.3; 12 runs pass, 155 starts
 
 The clock report on route-3 read estimated wire parasitics, since the
 sign-off's extraction of that layout was not yet there, so its skew and

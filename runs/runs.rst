@@ -216,3 +216,53 @@ table, from the whole sign-off run named there.
      - 0
      - 55,932 (``wgc``), 54,774 (``wgc125``) before fill
      - SIGNOFF PASS, 29 checks each; every own check passes; *Release 1.2*
+   * - eco1-a
+     - working tree before 462745e
+     - ``make LEVEL=wgc_eco1 eco``, patch of 404 cells from plain random
+       values; then the own masked proof
+     - +0.725 (flow)
+     - 0
+     - +0.096 (flow)
+     - 0
+     - 0
+     - 514 added, 3 resized
+     - *wgc_eco1: counters per image*; the proof found ``s_axi_rdata[1]``
+       different
+   * - eco1-b
+     - 462745e
+     - patch of 507 cells, matches checked by inputs; own proof passes,
+       then sign-off's equiv, electrical and slack
+     - +0.751 (flow)
+     - 0
+     - +0.098 (flow)
+     - 0
+     - 0
+     - 575 added
+     - same record; sign-off's equivalence found ``counter[2][16]``
+       different, 12 pins over the slew limit at slow
+   * - eco1-c
+     - e870a39
+     - patch of 457 cells from banked patterns, 15% repair margin; whole
+       sign-off of ``wgc_eco1`` in the working tree (record aside)
+     - +0.413 (sign-off)
+     - 0
+     - +0.126 (sign-off)
+     - 0
+     - 0
+     - 529 added, 46 removed
+     - same record; every check passed but the record, which needs a
+       ``--record`` run, and mutant 2 survived until a2d947b
+   * - release 1.3
+     - a2d947b
+     - ``make signoff`` from a clean checkout for the three levels: both
+       grades' layouts, the change on ``wgc``'s routed database, views with
+       their read-backs, whole sign-off with ``--record`` and own checks
+       (101 minutes)
+     - +0.413 (``wgc``, ``wgc_eco1``), +0.749 (``wgc125``), sign-off
+     - 0
+     - +0.126 (``wgc``, ``wgc_eco1``), +0.106 (``wgc125``), sign-off
+     - 0
+     - 0
+     - 55,932 (``wgc``), 54,774 (``wgc125``), 56,415 (``wgc_eco1``) before
+       fill
+     - SIGNOFF PASS for each; every own check passes; *Release 1.3*

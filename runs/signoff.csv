@@ -35,3 +35,21 @@ wgc125,setup_slack_ns,0.748597
 wgc125,synth_cells,44125
 wgc125,timed_endpoints,32215
 wgc125,wire_length_um,3.31472e+06
+wgc_eco1,bench_candidates_per_segment,4.72
+wgc_eco1,bench_cycles,10547
+wgc_eco1,bench_cycles_per_segment,10
+wgc_eco1,bench_workload_end_ns,93097
+wgc_eco1,bench_workload_start_ns,1391
+wgc_eco1,cell_area_um2,906895
+wgc_eco1,core_area_um2,4.57518e+06
+wgc_eco1,die_area_um2,4.57518e+06
+wgc_eco1,excepted_endpoints,18
+wgc_eco1,exceptions,6
+wgc_eco1,hold_slack_ns,0.126157
+wgc_eco1,max_delays_ns,4.3
+wgc_eco1,period_ns,8.695
+wgc_eco1,power_mw,55.3501
+wgc_eco1,setup_slack_ns,0.413463
+wgc_eco1,synth_cells,44467
+wgc_eco1,timed_endpoints,32215
+wgc_eco1,wire_length_um,3.50304e+06

@@ -8,13 +8,20 @@ neighborhood in two distance lanes, and reports widths and gaps below the
 rules on a 64-bit stream. Rules and counters sit behind AXI4-Lite. The block
 is closed flat on IHP SG13G2 for a 15-year grade at a 125 C junction, and is
 handed to chip integration as a hard macro, in two speed grades built from
-the same RTL, constraints, scripts and floorplan:
+the same RTL, constraints, scripts and floorplan, and one functional change
+of the first:
 
 - `wgc`, the released grade, at 115 MHz (8.695 ns) for a 460 Mpixel/s line;
-- `wgc125` at 125 MHz (8.0 ns) for a 500 Mpixel/s line.
+- `wgc125` at 125 MHz (8.0 ns) for a 500 Mpixel/s line;
+- `wgc_eco1`, `wgc` with counters that each start clears, so that they
+  count one image, and `VERSION` 0x57470002 (the views of `wgc` and
+  `wgc125` read 0x57470001 and keep counters that only the core reset
+  clears). It is patched into the routed
+  layout of `wgc` with no cell of it moved, and keeps its abstract and pin
+  order byte for byte. Its RTL, model, cases and bench are the patches in
+  `eco/wgc_eco1`, applied to a copy in the build folder.
 
-Each grade is one flat level, so its flat timing is the sign-off's own
-timing.
+Each level is flat, so its flat timing is the sign-off's own timing.
 
 ![Routed layout of wgc](runs/layout.png)
 
@@ -23,38 +30,50 @@ channels with their routing bands and the capture flip-flops along the
 memory pins, the occupancy memory at the inner corner, and the notch left
 to the front end (the release 1.2 layout of `wgc`, commit 4726ff3; fill
 and decap cells not drawn). The layout of `wgc125` is in
-[runs/layout_wgc125.png](runs/layout_wgc125.png).
+[runs/layout_wgc125.png](runs/layout_wgc125.png), and the cells that
+`wgc_eco1` added, among the register block's rows, in
+[runs/wgc_eco1_region.png](runs/wgc_eco1_region.png).
 
 ## Status
 
-Both grades are **signed off**. The release 1.2 run, one `make signoff` in a
-clean checkout of commit 4726ff3 with an empty build folder at eight
-threads, ended with `SIGNOFF PASS wgc: 29 passed` and `SIGNOFF PASS wgc125:
-29 passed`, and every own check of both grades passed, so `make signoff`
-exited 0 (*Release 1.2*). `signoff/pending` is empty.
+All three levels are **signed off**. The release 1.3 run, one `make signoff`
+in a clean checkout of commit a2d947b with an empty build folder at eight
+threads, took 101 minutes and ended with `SIGNOFF PASS wgc`, `SIGNOFF PASS
+wgc125` and `SIGNOFF PASS wgc_eco1`, and every own check of the three passed,
+so `make signoff` exited 0 (*Release 1.3*). `signoff/pending` is empty.
 
-Closed in release 1.2:
+Closed in release 1.3:
 
-- `wgc125`, the same block at 125 MHz, is built from the same RTL and
-  scripts (`make LEVEL=wgc125 ...`) against the specification's locked
-  limits for it, and `make signoff` signs off both grades (*wgc125:
-  closure*). The locked test bench of release 1.1 passes unchanged on both.
-- The 8.0 ns budget of the binding paths is derived in the specification
-  (section Speed grades) and read against a first layout at 8.0 ns (*wgc125:
-  first layout and capture placement*). No architecture change was needed.
-- Every capture flip-flop stands beside its memory output pin in both
-  grades: the bank read paths run at most 20 um with no buffer, where they
-  ran up to 1,514 um through four buffers (same record). The placed-layout
-  check fails a capture flip-flop over 40 um from its pin.
-- Both grades' views are written and read back, CI runs both grades' flows
-  through placement with their checks, proofs and early sign-off, and the
-  own checks cover both (*The project's own checks*).
+- `wgc_eco1`, the first functional change, is made on the routed database of
+  `wgc` as `make` rebuilds it (*wgc_eco1: counters per image*). The patch is
+  derived from the changed RTL's netlist (457 cells); 529 cells are added,
+  46 left driving nothing are removed, and none of the database's cells
+  moves or changes size. Sign-off holds the ports, pins, pin order,
+  outline, placement and clock tree to the start, and the change's own
+  goals (none moved or resized, only the listed cells removed, at most 685
+  added) pass.
+- An own proof shows the changed routed netlist equal to `wgc`'s in every
+  output and every register's next state, but for the counters and the
+  `VERSION` read. The counter-clear assertions, bound into the register
+  block, pass over every bench run (155 starts).
+- The change was reviewed before its patch was taken; its 14 cases are in
+  the design review, each with its test, and the specification and
+  interface say what a counter read returns around the clear.
+- `wgc` and `wgc125` give the figures of release 1.2, and `wgc`'s layout is
+  unchanged.
+- The cause of `wgc125`'s wider skew is found (*wgc125: flip-flop clock
+  skew*): the tree builder, with no skew bound, built a shallower tree of
+  weaker buffers. The fix for the next rebuild is a 0.15 ns skew bound; it
+  was tried on the placed layouts only.
+- The global-route report's `FAIL` line was seen to fire, and the route
+  target now fails on it as the global-route target does.
 
-Closed before: no overflow in any global route (*Routing overflow at the
-channel mouths*), the routed ECO stage (*Routed ECO stage*), the views and
-their read-back (*Views read-back*, *Hand-off views, release 1.1*), bench
-closure (*Bench closure*), the extraction tables (*Extraction tables against
-the metal stack*) and decap in the fill (*Decap in the fill*).
+Closed before: `wgc125` and the capture flip-flops at their pins (*wgc125:
+closure*), no overflow in any global route (*Routing overflow at the channel
+mouths*), the routed ECO stage (*Routed ECO stage*), the views and their
+read-back (*Views read-back*, *Hand-off views, release 1.1*), bench closure
+(*Bench closure*), the extraction tables (*Extraction tables against the
+metal stack*) and decap in the fill (*Decap in the fill*).
 
 Open: nothing of the specification's limits. The weaknesses below stay listed.
 
@@ -83,51 +102,71 @@ Known weaknesses of the tests and views:
 - `wgc`'s setup margin fell from +0.547 ns in release 1.1 to +0.413 ns: with
   the reads at their pins its worst path is now the candidate queue's read,
   which the flow repaired less at 8.695 ns than at 8.0 ns.
-- The `clk_core` flip-flop skew of `wgc125` at slow is 0.227 ns, against
-  0.155 ns in `wgc`; which flip-flops arrive latest was not looked into.
+- The `clk_core` flip-flop skew of `wgc125` at slow stays 0.227 ns, against
+  0.155 ns in `wgc`, until the next rebuild takes the skew bound; the
+  bound's routed effect is not measured.
+- The change's patch reuses a routed net on equal random values where its
+  cone has more than 16 inputs; a wrong reuse on plain random values was
+  caught only by sign-off's equivalence. The patch is proved afterwards,
+  not by its derivation.
+- The router rewired 14 clock leaf nets beside the change, so `wgc_eco1`'s
+  flip-flop clock arrivals differ from `wgc`'s by up to 0.014 ns at the
+  earliest (skew 0.140 ns against 0.155 ns). Sign-off's frozen clock tree
+  compares cells, places and sinks, not wires.
+- The port-level bench cannot tell a clear one edge late from the right
+  edge, since the interface leaves a read's sampling edge free; only the
+  bound assertions catch it. Which offsets of the register-reset sweep
+  copied the rules is not visible at the ports. No counter is preloaded
+  near its wrap. The sparse case's images are checked only as a whole at
+  the end of the idle run.
+- The counter-clear assertions run in the simulator only, not in the
+  sign-off's bench, which must not reach inside the block.
 - The specification once counted 512 capture flip-flops; the netlist has
   384 at the banks, since the top 16 bits of a record are never read, and
   the specification now says so.
 
 ## Targets and results
 
-Every figure comes from the release 1.2 run, `make signoff` in a clean
-checkout of commit 4726ff3 with an empty build folder at eight threads
-(68 minutes for both grades), unless the row says otherwise. Sign-off's
-figures of both grades are also in `runs/signoff.csv`.
+Every figure comes from the release 1.3 run, `make signoff` in a clean
+checkout of commit a2d947b with an empty build folder at eight threads
+(101 minutes for the three levels), unless the row says otherwise.
+Sign-off's figures of the three levels are also in `runs/signoff.csv`.
 
-| Target | Requirement | `wgc`, 115 MHz | `wgc125`, 125 MHz | Source |
-|---|---|---|---|---|
-| Core clock setup, functional | 8.695 ns for `wgc`, 8.0 ns for `wgc125`, 0.26 ns uncertainty, grade derates, slack >= 0 at every corner | +0.413 ns (slow; candidate queue read) | +0.749 ns (slow; candidate queue read) | sign-off slack |
-| Register clock | 17.39 ns / 16.0 ns, 0.52 ns uncertainty | met (within the slack above) | met (within the slack above) | sign-off slack |
-| Hold, every corner and mode | 0.05 ns uncertainty, slack >= 0 | +0.126 ns (fast, functional and shift) | +0.106 ns (fast, functional) | sign-off slack |
-| Scan shift | 40 ns, 10 ns budgets each way | setup +27.255 ns (slow), hold +0.126 ns (fast) | setup +27.363 ns (slow), hold +0.107 ns (fast) | sign-off slack |
-| Capture flip-flops at the memory pins | each beside its output pin | 392 within 35.7 um of their pins; bank read wires 14.3 to 17.2 um on average, at most 20.1 um, no buffer; bank read +1.727 ns in the views' timing | 392 within 35.7 um; 14.4 to 17.2 um, at most 20.2 um, no buffer; bank read +0.963 ns at sign-off, +0.930 ns in the views' timing | own placed check and read-path report; sign-off slack (wgc125); the layout tool's timing of the views (both) |
-| Transition, capacitance, fanout | 0.8 ns data, 0.35 ns clock, fanout 8 | no pin over; worst data slew 0.779 ns, capacitance 14.5 of 64 fF, fanout 8 of 8 (slow) | no pin over; 0.728 ns, 13.2 of 64 fF, 8 of 8 (slow) | sign-off electrical |
-| Clock transition on extracted wires | 0.35 ns at slow | 0.262 ns slow, 0.189 ns fast (a memory branch buffer input) | 0.277 ns slow, 0.201 ns fast (the same buffer) | own clock report, on the views' SPEF |
-| Clock | built tree, sharp edges, port registers near the mean | register clock slew 102.8 ps at typical (limit 150), port skew 0.067 ns at slow | 103.1 ps, port skew 0.102 ns | sign-off clocks |
-| Flip-flop skew and memory clock lead | skew as small as the tree gives; memories early | clk_core flip-flops 0.155 ns slow, 0.094 ns fast; clk_reg 0.063 / 0.028 ns; memories lead by 1.159 ns slow, 0.447 ns fast on average | 0.227 / 0.096 ns; 0.044 / 0.018 ns; 1.006 / 0.358 ns | own clock report, on the views' SPEF |
-| Clock insertion, clk_core flip-flops | reported for the chip's tree | 1.906 to 2.060 ns slow, 0.797 to 0.891 ns fast; memory pins 0.613 to 0.884 / 0.244 to 0.419 ns | 1.698 to 1.924 ns slow, 0.684 to 0.781 ns fast; memory pins 0.590 to 0.875 / 0.236 to 0.419 ns | own clock report, on the views' SPEF |
-| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | 234 trunk nets, all on Metal4 and Metal5, stubs at 531 pins (638.0 um), 3 via patches | 241 trunk nets, stubs at 537 pins (664.2 um), 3 via patches | own clock report |
-| Grade | only tightens the kit | 39 values: 33 tighten, 6 equal the memories' own limits (shared by both grades) | same | grade comparison |
-| Routing overflow before detailed routing | none | none (first and final global route, ECO) | none | own overflow check |
-| DRC with the extra rules, LVS, antennas | no error | pass (862 KLayout rules, 1,700 s), LVS, antennas | pass (862 rules, 1,744 s), LVS, antennas | sign-off |
-| Static IR drop | 3% per rail | 0.095% VDD (1.14 mV), 0.094% VSS | 0.102% VDD (1.23 mV), 0.098% VSS | sign-off ir |
-| Power on the workload | reported, at the grade's clock | 55.33 mW at typical, 0.093 mW of it leakage | 58.96 mW, 0.093 mW leakage | sign-off power |
-| Decap | in the fill where it fits, or a reason | 3.509 nF at typical, 3.340 nF at slow | 3.538 nF, 3.367 nF | own decap report |
-| Sustained rate | at most 10 cycles a segment at 5 candidates (2 lanes) | 10.00 cycles a segment at 4.72 candidates a segment | 10.00 at 4.72 | sign-off bench, locked bench of release 1.1 |
-| Coverage | 90% lines and branches | 99.87% lines, 99.42% branches | same | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | 90%, 100% | sign-off mutants |
-| Equivalence | netlist equal to the RTL | pass; placed netlist proved equal to the RTL, routed netlists to the placed one | same | sign-off equiv and rtl, own netlist proofs |
-| Utilization | 50% to 60% of the L | 56.7% after placement | 56.6% | own floorplan check |
-| Die | L, 1.5:1, notch 40% x 45%, at most 4,575,200 um2 bounding box | 2,619.84 x 1,746.36 um, box 4,575,184 um2 | same | sign-off goals |
-| Size | about 33,000 instances | 44,079 synthesized, 55,932 placed and routed before fill | 44,125 synthesized, 54,774 placed | sign-off size and placement |
-| Scan chains | eight, every flip-flop | 8 chains of 927 to 928 flip-flops; every flip-flop sampled at every one of 2,912 shifts, 0 errors | same | own scan checks |
-| Four-state check | no control output unknown after reset | passes on the RTL and the routed netlist | same | own four-state check |
-| Views | read back by the tools that use them | abstract, pin order, GDS, SPEF, five Liberty views and six plain SDC files pass; routed netlists proved equal to the placed one | same | own view read-back |
-| Hand-off constraints | stand alone, same slack as the project's | every endpoint equal to 1 fs in both modes at three corners | same | own SDC read-back |
-| Hand-off parasitics | the corners that sign-off timed | 636.295 / 568.120 / 499.946 pF at slow / typical / fast | 597.371 / 533.367 / 469.363 pF | own SPEF read-back, sign-off parasitics |
-| Extraction table | consistent with the metal stack | platform's table within 13% below to 15% above Sakurai and Tamaru on minimum Metal2 and Metal4 wires (commit b710c59) | same table | `make extraction-tables` |
+| Target | Requirement | `wgc`, 115 MHz | `wgc125`, 125 MHz | `wgc_eco1`, 115 MHz | Source |
+|---|---|---|---|---|---|
+| Core clock setup, functional | 8.695 ns for `wgc`, 8.0 ns for `wgc125`, 0.26 ns uncertainty, grade derates, slack >= 0 at every corner | +0.413 ns (slow; candidate queue read) | +0.749 ns (slow; candidate queue read) | +0.413 ns (slow; candidate queue read) | sign-off slack |
+| Register clock | 17.39 ns / 16.0 ns, 0.52 ns uncertainty | met (within the slack above) | met (within the slack above) | met (within the slack above) | sign-off slack |
+| Hold, every corner and mode | 0.05 ns uncertainty, slack >= 0 | +0.126 ns (fast, functional and shift) | +0.106 ns (fast, functional) | +0.126 ns (fast, functional and shift) | sign-off slack |
+| Scan shift | 40 ns, 10 ns budgets each way | setup +27.255 ns (slow), hold +0.126 ns (fast) | setup +27.363 ns (slow), hold +0.107 ns (fast) | setup +27.253 ns (slow), hold +0.126 ns (fast) | sign-off slack |
+| Capture flip-flops at the memory pins | each beside its output pin | 392 within 35.7 um of their pins; bank read wires 14.3 to 17.2 um on average, at most 20.1 um, no buffer; bank read +1.727 ns in the views' timing | 392 within 35.7 um; 14.4 to 17.2 um, at most 20.2 um, no buffer; bank read +0.963 ns at sign-off, +0.930 ns in the views' timing | as `wgc`: the same 392 flip-flops and read wires, at most 20.1 um, no buffer | own placed check and read-path report; sign-off slack (wgc125); the layout tool's timing of the views (both) |
+| Transition, capacitance, fanout | 0.8 ns data, 0.35 ns clock, fanout 8 | no pin over; worst data slew 0.779 ns, capacitance 14.5 of 64 fF, fanout 8 of 8 (slow) | no pin over; 0.728 ns, 13.2 of 64 fF, 8 of 8 (slow) | no pin over; worst data slew 0.754 ns (a counter's new data input), 14.5 of 64 fF, 8 of 8 (slow) | sign-off electrical |
+| Clock transition on extracted wires | 0.35 ns at slow | 0.262 ns slow, 0.189 ns fast (a memory branch buffer input) | 0.277 ns slow, 0.201 ns fast (the same buffer) | 0.262 ns slow, 0.189 ns fast (the same buffer) | own clock report, on the views' SPEF |
+| Clock | built tree, sharp edges, port registers near the mean | register clock slew 102.8 ps at typical (limit 150), port skew 0.067 ns at slow | 103.1 ps, port skew 0.102 ns | 102.8 ps, port skew 0.065 ns | sign-off clocks |
+| Flip-flop skew and memory clock lead | skew as small as the tree gives; memories early | clk_core flip-flops 0.155 ns slow, 0.094 ns fast; clk_reg 0.063 / 0.028 ns; memories lead by 1.159 ns slow, 0.447 ns fast on average | 0.227 / 0.096 ns; 0.044 / 0.018 ns; 1.006 / 0.358 ns | 0.140 / 0.094 ns; 0.063 / 0.027 ns; 1.160 / 0.447 ns | own clock report, on the views' SPEF |
+| Clock insertion, clk_core flip-flops | reported for the chip's tree | 1.906 to 2.060 ns slow, 0.797 to 0.891 ns fast; memory pins 0.613 to 0.884 / 0.244 to 0.419 ns | 1.698 to 1.924 ns slow, 0.684 to 0.781 ns fast; memory pins 0.590 to 0.875 / 0.236 to 0.419 ns | 1.920 to 2.060 ns slow, 0.798 to 0.891 ns fast; memory pins as `wgc` | own clock report, on the views' SPEF |
+| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | 234 trunk nets, all on Metal4 and Metal5, stubs at 531 pins (638.0 um), 3 via patches | 241 trunk nets, stubs at 537 pins (664.2 um), 3 via patches | as `wgc`: 234 trunk nets, stubs at 531 pins (638.0 um), 3 via patches | own clock report |
+| Grade | only tightens the kit | 39 values: 33 tighten, 6 equal the memories' own limits (shared by both grades) | same | same | grade comparison |
+| Routing overflow before detailed routing | none | none (first and final global route, ECO) | none | none (both rounds of the incremental route) | own overflow check |
+| DRC with the extra rules, LVS, antennas | no error | pass (862 KLayout rules, 1,686 s), LVS, antennas | pass (862 rules, 1,734 s), LVS, antennas | pass (862 rules, 1,906 s), LVS, antennas | sign-off |
+| Static IR drop | 3% per rail | 0.095% VDD (1.14 mV), 0.094% VSS | 0.102% VDD (1.23 mV), 0.098% VSS | 0.095% VDD (1.14 mV), 0.094% VSS | sign-off ir |
+| Power on the workload | reported, at the grade's clock | 55.33 mW at typical, 0.093 mW of it leakage | 58.96 mW, 0.093 mW leakage | 55.35 mW, 0.092 mW leakage | sign-off power |
+| Decap | in the fill where it fits, or a reason | 3.509 nF at typical, 3.340 nF at slow | 3.538 nF, 3.367 nF | 3.497 nF, 3.329 nF | own decap report |
+| Sustained rate | at most 10 cycles a segment at 5 candidates (2 lanes) | 10.00 cycles a segment at 4.72 candidates a segment | 10.00 at 4.72 | 10.00 at 4.72, patched bench | sign-off bench, locked bench of release 1.1 |
+| Coverage | 90% lines and branches | 99.87% lines, 99.42% branches | same | 99.87% lines, 99.42% branches, patched bench | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | 90%, 100% | 90% (27 of 30), 100% (20 of 20), patched bench | sign-off mutants |
+| Equivalence | netlist equal to the RTL | pass; placed netlist proved equal to the RTL, routed netlists to the placed one | same | pass; routed netlist equal to `wgc`'s but for the counters and the `VERSION` read (own masked proof) | sign-off equiv and rtl, own netlist proofs |
+| Utilization | 50% to 60% of the L | 56.7% after placement | 56.6% | 57.4% of the routed layout without fill (`wgc`'s routed layout 57.3%) | own floorplan check |
+| Die | L, 1.5:1, notch 40% x 45%, at most 4,575,200 um2 bounding box | 2,619.84 x 1,746.36 um, box 4,575,184 um2 | same | same | sign-off goals |
+| Size | about 33,000 instances | 44,079 synthesized, 55,932 placed and routed before fill | 44,125 synthesized, 54,774 placed | 44,467 synthesized from the patched RTL, 56,415 placed and routed before fill | sign-off size and placement |
+| Scan chains | eight, every flip-flop | 8 chains of 927 to 928 flip-flops; every flip-flop sampled at every one of 2,912 shifts, 0 errors | same | same chains; 2,912 shifts on the changed netlist, 0 errors | own scan checks |
+| Four-state check | no control output unknown after reset | passes on the RTL and the routed netlist | same | same | own four-state check |
+| Views | read back by the tools that use them | abstract, pin order, GDS, SPEF, five Liberty views and six plain SDC files pass; routed netlists proved equal to the placed one | same | same, and the abstract and pin order byte-equal to `wgc`'s | own view read-back |
+| Hand-off constraints | stand alone, same slack as the project's | every endpoint equal to 1 fs in both modes at three corners | same | same | own SDC read-back |
+| Hand-off parasitics | the corners that sign-off timed | 636.295 / 568.120 / 499.946 pF at slow / typical / fast | 597.371 / 533.367 / 469.363 pF | 647.819 / 578.410 / 509.001 pF | own SPEF read-back, sign-off parasitics |
+| Extraction table | consistent with the metal stack | platform's table within 13% below to 15% above Sakurai and Tamaru on minimum Metal2 and Metal4 wires (commit b710c59) | same table | same table | `make extraction-tables` |
+| Change: database kept | ports, pins, pin order, outline, placement and clock tree of the start | | | kept (sign-off frozen, start `wgc`'s routed database) | sign-off frozen |
+| Change: cells | none moved or resized; removed cells listed; added at most 685 (the patch's 457 and half again) | | | 0 moved, 0 resized, 46 removed (listed), 529 added; 1,189 nets rerouted | sign-off goals |
+| Change: counter clear | counters 0 after each start, no count in the cycle of the clear | | | 155 starts over the 12 bench runs, no assertion failed | own assertions (`make LEVEL=wgc_eco1 start-check`) |
 
 ## Building
 
@@ -138,31 +177,37 @@ synthesis, layout, simulation and equivalence tools named in
 which is the project's sign-off. Only its verdict SIGNOFF PASS signs the
 design off.
 
-Every target but `ci`, `signoff` and `cases` builds one grade: `wgc` by
-default, or `wgc125` with `LEVEL=wgc125`. A grade's results are in
-`build/LEVEL/`; the grade's timing bounds from the kit are shared in
-`build/grade/`.
+Every target but `ci`, `signoff` and `cases` builds one level: `wgc` by
+default, `wgc125` with `LEVEL=wgc125`, or the change with `LEVEL=wgc_eco1`.
+A level's results are in `build/LEVEL/`; the grade's timing bounds from the
+kit are shared in `build/grade/`. For `wgc_eco1`, `make eco` builds `wgc`
+through its routed database first, and the placement and routing targets
+of a grade do not apply.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model checks and the generated files, the four-state check, lock, design, bench, coverage and mutants of `wgc`, lock, design and bench of `wgc125`, and each grade's flow through placement with its floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early sign-off. |
+| `make ci` | The test command: model checks and the generated files, the four-state check, lock, design, bench, coverage and mutants of `wgc`, lock, design and bench of `wgc125`, each grade's flow through placement with its floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early sign-off, and for `wgc_eco1` the patched copy's lock, design and bench and the early sign-off of its synthesized netlist. |
 | `make synth` | The synthesized netlist in `build/LEVEL/synth/`. |
 | `make place` | The design through detailed placement, with its picture. |
 | `make groute` | The design through global routing, with the worst path of each class (memory reads and writes, query, lanes, fitter, ports) in the flow's reports. |
 | `make final` | The routed design after the ECO and the hand-off views in `build/LEVEL/views/` (GDS, LEF, SPEF at three corners, Liberty and plain SDC for each mode and corner, netlists for timing and simulation, scan chains and pin order), read back and proved equal. |
 | `make read-paths` | The routed wire from each memory output to its capture flip-flops. |
 | `make extraction-tables` | The kit's extraction tables compared with hand figures from its metal stack, on a test layout. |
-| `make signoff` | For both grades in turn: the whole build from synthesis, the whole sign-off with `--record`, and every own check. It fails unless both verdicts are SIGNOFF PASS and every own check of both passes. `make signoff-level LEVEL=...` does one grade. |
+| `make LEVEL=wgc_eco1 eco` | The patched copy in `build/wgc_eco1/source/`, its synthesis, the patch (`patch.json`) and the changed routed layout, from `wgc`'s routed database. |
+| `make LEVEL=wgc_eco1 final` | The change's views, read back, with its masked proof against `wgc`'s routed netlist (`equiv-change`), the abstract and pin order compared with `wgc`'s (`check-change-views`), the configuration held to the patch (`check-change-config`) and the counter-clear assertions over every bench run (`start-check`). |
+| `make LEVEL=wgc_eco1 change-picture` | The picture of the region that the change added cells to. |
+| `make signoff` | For `wgc`, `wgc125` and `wgc_eco1` in turn: the whole build from synthesis (the change from the `wgc` database that it builds), the whole sign-off with `--record`, and every own check. It fails unless every verdict is SIGNOFF PASS and every own check passes. `make signoff-level LEVEL=...` does one level. |
 | `make cases` | The test cases, regenerated from the reference model. |
 
 Continuous integration runs `.ci/run`, which installs what the build needs
-and calls `make ci`. It took 208 s in a fresh clone with an empty home
-folder at commit bd12573 (211 s at fe603c2), the two grades' flows running side by side at four
-threads each (222 s for `wgc` alone at release 1.1), against an aim of 20
-minutes. The whole `make signoff` took 68 minutes at eight threads
-for both grades in the release 1.2 run, 57 of them in the two DRC
-runs. DRC's time varies with the machine: it has taken 28 to 231 minutes a
-grade at eight threads, so allow up to eight hours for both.
+and calls `make ci`. It took 221 s in a fresh clone with an empty home
+folder at commit 6e83301, the two grades' flows and the change's synthesis
+and checks running side by side at four threads each, against 208 s for the
+two grades at release 1.2 and an aim of 20 minutes. The whole `make signoff`
+took 101 minutes at eight threads for the three levels in the release
+1.3 run, 89 of them in the three DRC runs. DRC's time varies with the
+machine: it has taken 26 to 231 minutes a level at eight threads, so allow
+up to ten hours for the three.
 
 Stages are redone when the content of their inputs changes. `build/` holds
 every result and is never committed.
