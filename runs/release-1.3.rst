@@ -151,7 +151,8 @@ Continuous integration
 ``.ci/run`` in a fresh clone of commit 6e83301 with an empty home folder
 took 221 s, with the two grades' flows and the change's synthesis and
 checks side by side at four threads each, while a sign-off ran on the same
-machine.
+machine. At the release's record commit 6ac2d8b, with the machine otherwise
+idle, it took 227 s and passed.
 
 Not run
 -------

@@ -200,9 +200,10 @@ of a grade do not apply.
 | `make cases` | The test cases, regenerated from the reference model. |
 
 Continuous integration runs `.ci/run`, which installs what the build needs
-and calls `make ci`. It took 221 s in a fresh clone with an empty home
-folder at commit 6e83301, the two grades' flows and the change's synthesis
-and checks running side by side at four threads each, against 208 s for the
+and calls `make ci`. It took 227 s in a fresh clone with an empty home
+folder at commit 6ac2d8b (221 s at 6e83301), the two grades' flows and the
+change's synthesis and checks running side by side at four threads each,
+against 208 s for the
 two grades at release 1.2 and an aim of 20 minutes. The whole `make signoff`
 took 101 minutes at eight threads for the three levels in the release
 1.3 run, 89 of them in the three DRC runs. DRC's time varies with the
