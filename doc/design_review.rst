@@ -183,9 +183,10 @@ Second review
 Review of the change wgc_eco1
 -----------------------------
 
-The change that clears the counters at each start was reviewed before its
-RTL patch was taken, by a reviewer who had no part in it and was given only
-the change's text and the specification. The reviewer worked each case by
+The change that clears the counters at each start was reviewed while its
+RTL patch was still an uncommitted draft, by a reviewer who had no part in
+it and was given only the change's text and the specification. The draft
+was not changed by the review; the specification's wording was. The reviewer worked each case by
 reading alone. The outcomes are now stated in *Ilsan-WGC specification*
 (Counters per image) and in the interface's Where requests meet. Runs named
 ``restart`` are parts of that bench run in the patched testbench; the

@@ -56,7 +56,8 @@ Closed in release 1.3:
   output and every register's next state, but for the counters and the
   `VERSION` read. The counter-clear assertions, bound into the register
   block, pass over every bench run (155 starts).
-- The change was reviewed before its patch was taken; its 14 cases are in
+- The change was reviewed while its RTL patch was still an uncommitted
+  draft, from the change's text and the specification alone; its 14 cases are in
   the design review, each with its test, and the specification and
   interface say what a counter read returns around the clear.
 - `wgc` and `wgc125` give the figures of release 1.2, and `wgc`'s layout is
