@@ -5,7 +5,10 @@ This document gives what is seen at the ports and registers of ``wgc``.
 The function behind them is in *Ilsan-WGC specification*. The speed grade
 ``wgc125`` has the same ports and registers. The functional change
 ``wgc_eco1`` differs only in its counters, which each start clears, and in
-its ``VERSION`` (see *Ilsan-WGC specification*, Counters per image).
+its ``VERSION`` (see *Ilsan-WGC specification*, Counters per image). The
+metal-only change ``wgc_eco2`` is ``wgc_eco1`` with the read-only ``CONFIG``
+register at 0x40 and its own ``VERSION`` (see *Ilsan-WGC specification*,
+Configuration register).
 
 Ports
 -----
@@ -249,7 +252,7 @@ Registers
    * - 0x1C
      - ``VERSION``
      - RO
-     - 0x57470001; 0x57470002 in ``wgc_eco1``
+     - 0x57470001; 0x57470002 in ``wgc_eco1``; 0x57470003 in ``wgc_eco2``
      - 31:0
    * - 0x20
      - ``POINTS``
@@ -291,8 +294,16 @@ Registers
      - RO
      - 0
      - cycles with ``rpt_valid`` 1 and ``rpt_ready`` 0
+   * - 0x40
+     - ``CONFIG``, ``wgc_eco2`` only
+     - RO
+     - 0x20088042
+     - 3:0 distance lanes (2), 7:4 bucket rows in the band (4), 15:8
+       buckets in a row (128), 23:16 records a bucket holds (8), 31:24
+       bucket size in pixels (32)
 
-Unused bits read 0. Addresses from 0x40 up are unmapped. The counters are
+Unused bits read 0. Addresses from 0x40 up are unmapped in ``wgc``,
+``wgc125`` and ``wgc_eco1``, and from 0x44 up in ``wgc_eco2``. The counters are
 32 bits wide and wrap. In ``wgc`` and ``wgc125`` they are cleared only by the
 core reset. In ``wgc_eco1`` each start of the core clears them too, at the
 ``clk_core`` edge at which the core begins to run, so that they count one
@@ -355,6 +366,13 @@ Where requests meet
      - The counters are kept. If ``ENABLE`` falls before the check, the start
        is abandoned. Otherwise the core starts, clears the counters, and
        drains at once.
+   * - ``wgc_eco2``: a read of ``CONFIG``
+     - OKAY with 0x20088042, in the same cycles as any read. The value is
+       fixed, so it meets no other request.
+   * - ``wgc_eco2``: a write to ``CONFIG``
+     - SLVERR, and nothing changes, as for any read-only register.
+   * - ``wgc_eco2``: a read or write from 0x44 up
+     - SLVERR; a read returns data 0.
    * - A read and a write taken in one cycle
      - The read returns the value from before the write.
    * - An AXI4-Lite request during ``rst_reg_n``

@@ -531,6 +531,50 @@ the two, but eight reads that straddle a start can return counters of two
 images. Read the counters after ``IDLE`` rises and before you write 1 to
 ``CTRL``. Once ``STATUS.RUNNING`` reads 1, the clear has happened.
 
+Configuration register
+----------------------
+
+The level ``wgc_eco2`` is ``wgc_eco1`` with one more register: ``CONFIG``,
+read-only at 0x40, which tells software the sizes that the block was built
+with. It is made in metal only, on the routed layout of ``wgc_eco1``, from
+spare cells (see `Spare cells`_). ``VERSION`` reads 0x57470003 in
+``wgc_eco2``. Nothing else differs from ``wgc_eco1``. The RTL, model, cases
+and testbench of the change are kept as patches in ``eco/wgc_eco2``, which
+the build applies to a copy after those of ``wgc_eco1``.
+
+``CONFIG`` reads 0x20088042:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 3:0
+     - distance lanes (``LANES``)
+     - 2
+   * - 7:4
+     - bucket rows in the band
+     - 4
+   * - 15:8
+     - buckets in a row
+     - 128
+   * - 23:16
+     - records a bucket holds, one for each slot bank
+     - 8
+   * - 31:24
+     - bucket size, in pixels
+     - 32
+
+The values come from the design's own parameters, not from a typed
+constant: ``LANES`` of the top level, and the band, row, bank and bucket
+sizes that the other units are built with. A read of 0x40 returns OKAY with
+``CONFIG``. A write to 0x40 returns SLVERR and changes nothing, as a write to
+any read-only register does. Addresses from 0x44 up stay unmapped: a read
+returns SLVERR with data 0, and a write SLVERR. A read of ``CONFIG`` takes
+the same two ``clk_reg`` cycles as any other read, and its value never
+changes, so no read of it meets another request.
+
 Input order
 -----------
 
@@ -584,6 +628,83 @@ count* in the run records). Two lanes come nearest the planned 33,000, so
 ``LANES`` is 2, and the workload runs at five facing candidates a
 neighborhood. The count stays 27% above the plan, mostly in the query
 unit's candidate queue.
+
+Spare cells
+-----------
+
+Both grades carry spare cells, so that a small change after the base layers
+are made can be made in metal only: the change takes spares off their ties
+and wires them in, and no cell is added, moved or removed. The spares are
+layout only. The RTL and the synthesized netlist do not hold them.
+
+The mix follows the logic that late changes are likely to touch: the
+register decode and read multiplexers, the control and state machines, and
+their enables. An address decode is a tree of two-input NAND and NOR gates
+with inverters. A read multiplexer bit or a next-state term gains one
+AND-OR or OR-AND term. A 2:1 multiplexer selects a new value for a register,
+and with one input tied it adds an AND or an OR to an existing net. An XOR
+gate changes a polarity or compares a bit. A change that needs a new state
+bit takes a spare flip-flop. The design itself is built mostly of
+inverters, AND-OR-invert and OR-AND-invert gates and two-input NAND and NOR
+gates (8,724 ``inv_1``, 8,270 ``a22oi_1``, 3,842 ``o21ai_1``, 2,780
+``nand2_1``, 1,649 ``a21oi_1`` and 1,526 ``nor2_1`` in the release 1.3
+layout of ``wgc``), and the spares are the smallest sizes of the same kinds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Use
+   * - ``sg13g2_inv_1``
+     - 2
+     - the polarity of a decode term or an enable
+   * - ``sg13g2_nand2_1``
+     - 2
+     - decode terms of one bits, enables
+   * - ``sg13g2_nor2_1``
+     - 2
+     - decode terms of zero bits, enables
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - AND-OR: one more term in a read multiplexer bit or a next state
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - OR-AND: a qualified condition or a gated clear
+   * - ``sg13g2_mux2_1``
+     - 2
+     - a register's new value or a read multiplexer bit; with one input
+       tied, an AND or OR into an existing net
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare bit or a polarity change
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a new state bit, reset and on a scan chain
+   * - ``sg13g2_tielo``
+     - 1
+     - ties every spare input of the group low
+   * - ``sg13g2_tiehi``
+     - 1
+     - the constant 1 that a change may need; its output is open
+
+A group has 14 cells. The number of spares is about 1% of the placed cells:
+the release 1.3 layout of ``wgc`` placed 56,415 cells, so about 560 spares,
+or 40 to 45 groups. The spare inputs are tied to the group's ``tielo`` and
+the spare gate outputs are open. The gates and ties are held against every
+repair, resizing and removal. The spare flip-flop is left to the clock tree
+builder, since a held flip-flop stops it. It is clocked by the clock of the
+logic around it (``clk_core`` or ``clk_reg``, the root net of that domain,
+found from the nearest functional flip-flops), reset by that domain's
+reset, and has D tied low. It is stitched into the scan chains like every
+other flip-flop, so the scan check sees it and a change that uses it keeps
+it testable. It is held too once the tree is built. No step of the flow, no
+repair and no change may remove, resize, buffer through or reuse a spare,
+except a change that is written to use it.
+
+The groups stand on a hexagonal grid over the standard-cell rows (see
+`Spare grid`_), so that every standard cell lies within 150 um of a group,
+and a change finds the cells it needs near its loads.
 
 Floorplan
 ---------
@@ -732,3 +853,27 @@ holds a legally placed layout to this plan: utilization between 0.50 and
 on its edge, every bank in a pin-facing pair across a channel of 80 to
 86 um, the stacks flush with their edges, signals up to Metal5, and the grid
 on Metal1 rails, Metal5 and TopMetal1 only.
+
+Spare grid
+~~~~~~~~~~
+
+The spare groups stand on a hexagonal grid. Its points are 240 um (500
+sites) apart along a row of the grid, and the rows of the grid are 207.9 um
+(55 cell rows) apart, each shifted by half a step against the last. A point
+of such a grid is at most 138.6 um from any place in the core. The first
+row of points lies 103.95 um above the south edge, and its first point
+120 um east of the west edge.
+
+A grid point that falls on a memory, its 20 um halo, a capture channel with
+its mouth keep-out, the blocked strip of the SE leg or outside the L, has
+no rows under it, and the group moves to the nearest place in the rows
+where its cells fit. A point with no standard cell within 150 um after
+global placement (the strip above the SE stack, or the die edge beyond the
+memories) gets no group. ``flow/spares.tcl`` finds the rows, memories,
+halos and blockages by query, places the groups after global placement,
+before the capture flip-flops and the scan chains, and fixes them, so that
+legalization moves the logic around them. ``scripts/check_spares.tcl``
+reports the spares by type and group and the largest distance from a
+standard cell's centre to the nearest group's outline, and fails a placed
+or routed layout with a group below the planned mix or a standard cell
+more than 150 um from every group.
