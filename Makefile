@@ -133,7 +133,7 @@ place-run:
 	DEF=$(RESULTS)/3_place.def PNG=$(FLOW_DIR)/place.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/save_picture.tcl
 
 # Clock tree, routing and the finished layout
-CTS_KEY = $(call hash,$(PLACE_INPUTS) $(CTS_SCRIPTS))
+CTS_KEY = $(call hash,$(PLACE_INPUTS) $(CTS_SCRIPTS) $(FLOW_TOOL_SCRIPTS))
 ROUTE_KEY = $(call hash,$(PLACE_INPUTS) $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(FLOW_TOOL_SCRIPTS))
 
 cts: place

@@ -34,3 +34,8 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts_prepare: [llength $::macro_clock_pins] memory clock pins held off the tree"
+
+# Add the tool's tree options, where a hook gives them
+if {[info exists ::env(WGC_TOOL_PRE_CTS)] && $::env(WGC_TOOL_PRE_CTS) ne ""} {
+    source $::env(WGC_TOOL_PRE_CTS)
+}
