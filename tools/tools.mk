@@ -14,3 +14,6 @@ SIM_SEED = --seed
 # Flow hooks that use the layout tool's own commands
 FLOW_TOOL_HOOKS = WGC_TOOL_PRE_GLOBAL_ROUTE=$(CURDIR)/tools/clock_trunk_layers.tcl WGC_TOOL_PRE_CTS=$(CURDIR)/tools/clock_tree_skew.tcl
 FLOW_TOOL_SCRIPTS = tools/clock_trunk_layers.tcl tools/clock_tree_skew.tcl
+
+# Synthesis of a metal-only patch onto the spares' cell types
+SPARE_SYNTH_CMD = gatesyn tools/synth_spares.tcl
