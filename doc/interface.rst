@@ -297,10 +297,10 @@ Registers
    * - 0x40
      - ``CONFIG``, ``wgc_eco2`` only
      - RO
-     - 0x20088042
+     - constant 0x20088042
      - 3:0 distance lanes (2), 7:4 bucket rows in the band (4), 15:8
-       buckets in a row (128), 23:16 records a bucket holds (8), 31:24
-       bucket size in pixels (32)
+       bucket columns in a row (128), 23:16 records a bucket holds (8),
+       31:24 bucket edge in pixels (32)
 
 Unused bits read 0. Addresses from 0x40 up are unmapped in ``wgc``,
 ``wgc125`` and ``wgc_eco1``, and from 0x44 up in ``wgc_eco2``. The counters are
@@ -366,13 +366,24 @@ Where requests meet
      - The counters are kept. If ``ENABLE`` falls before the check, the start
        is abandoned. Otherwise the core starts, clears the counters, and
        drains at once.
-   * - ``wgc_eco2``: a read of ``CONFIG``
-     - OKAY with 0x20088042, in the same cycles as any read. The value is
-       fixed, so it meets no other request.
+   * - ``wgc_eco2``: a read of 0x40 to 0x43
+     - OKAY with 0x20088042, for any ``arprot``, taken and answered like
+       any read.
+   * - ``wgc_eco2``: a ``CONFIG`` response held by ``rready`` while another
+       read address waits, or another response held while 0x40 waits
+     - The held response does not change.
+   * - ``wgc_eco2``: a read of ``CONFIG`` and a write taken in one cycle
+     - The read returns ``CONFIG``. A write to 0x40 returns SLVERR and a
+       write elsewhere acts as usual.
    * - ``wgc_eco2``: a write to ``CONFIG``
      - SLVERR, and nothing changes, as for any read-only register.
    * - ``wgc_eco2``: a read or write from 0x44 up
      - SLVERR; a read returns data 0.
+   * - ``wgc_eco2``: ``rst_reg_n`` with a ``CONFIG`` response pending
+     - The response is dropped, as any is. The first read after the reset
+       returns ``CONFIG``.
+   * - ``wgc_eco2``: a read of ``CONFIG`` while ``rst_core_n`` is low
+     - OKAY with 0x20088042.
    * - A read and a write taken in one cycle
      - The read returns the value from before the write.
    * - An AXI4-Lite request during ``rst_reg_n``

@@ -557,23 +557,42 @@ the build applies to a copy after those of ``wgc_eco1``.
      - bucket rows in the band
      - 4
    * - 15:8
-     - buckets in a row
+     - buckets in a row, the number of bucket columns (4,096 / 32 pixels)
      - 128
    * - 23:16
      - records a bucket holds, one for each slot bank
      - 8
    * - 31:24
-     - bucket size, in pixels
+     - bucket edge, in pixels (a bucket is square)
      - 32
 
-The values come from the design's own parameters, not from a typed
-constant: ``LANES`` of the top level, and the band, row, bank and bucket
-sizes that the other units are built with. A read of 0x40 returns OKAY with
-``CONFIG``. A write to 0x40 returns SLVERR and changes nothing, as a write to
-any read-only register does. Addresses from 0x44 up stay unmapped: a read
-returns SLVERR with data 0, and a write SLVERR. A read of ``CONFIG`` takes
-the same two ``clk_reg`` cycles as any other read, and its value never
-changes, so no read of it meets another request.
+Each field is the plain count, not the count less one and not a power of
+two. The values come from the sizes that the RTL is built with, not from a
+typed constant: ``LANES`` of the top level, the width of the band's row
+slot, the width of the bucket column, the number of slot banks and the
+pixel bits of a bucket. An assertion at elaboration holds the assembled
+value to 0x20088042, since the layout of ``wgc_eco2`` exists only at
+``LANES`` = 2.
+
+A read of 0x40 to 0x43 (address bits 1:0 are ignored) returns OKAY with
+``CONFIG``, whatever ``arprot`` is. The decode uses all ten word address
+bits, so no other address in the block's 4 KB reads ``CONFIG``. A write to
+0x40 returns SLVERR and changes nothing, as it already does in
+``wgc_eco1``, so the write path is not changed. Addresses from 0x44 up stay
+unmapped: a read returns SLVERR with data 0, and a write SLVERR. A read of
+``CONFIG`` is taken and answered like any other read, and its response is
+held until ``rready`` like any other. ``rst_core_n`` does not touch it.
+Software that finds ``VERSION`` below 0x57470003 must not rely on
+``CONFIG``, which is unmapped there.
+
+In the layout the change adds logic only in front of the read data and
+response flip-flops: a decode of the CONFIG and ``VERSION`` word addresses
+from the accepted read address, qualified by the read's load, which sets
+bits 1, 6, 15, 19 and 29 and clears the SLVERR bit on a CONFIG read, and
+sets bit 0 on a ``VERSION`` read. The read data paths keep their timing
+class: a counter read is still a path of one core period into the read
+data, and nothing is added between the read data flip-flops and the pins.
+``wgc_eco1`` used no spare, since it placed new cells of its own.
 
 Input order
 -----------
@@ -688,7 +707,8 @@ layout of ``wgc``), and the spares are the smallest sizes of the same kinds.
      - 1
      - the constant 1 that a change may need; its output is open
 
-A group has 14 cells. The number of spares is about 1% of the placed cells:
+A group has 14 cells. The number of spares is about 1% of the placed cells
+outside the memories:
 the release 1.3 layout of ``wgc`` placed 56,415 cells, so about 560 spares,
 or 40 to 45 groups. The spare inputs are tied to the group's ``tielo`` and
 the spare gate outputs are open. The gates and ties are held against every
@@ -873,7 +893,9 @@ memories) gets no group. ``flow/spares.tcl`` finds the rows, memories,
 halos and blockages by query, places the groups after global placement,
 before the capture flip-flops and the scan chains, and fixes them, so that
 legalization moves the logic around them. ``scripts/check_spares.tcl``
-reports the spares by type and group and the largest distance from a
-standard cell's centre to the nearest group's outline, and fails a placed
-or routed layout with a group below the planned mix or a standard cell
-more than 150 um from every group.
+reports the spares by type and group, free or used by a change, and the
+largest distance from a standard cell's centre to the nearest group's
+outline. It fails a placed or routed layout with a group below the planned
+mix (a spare that a change uses still counts, and is reported as used), a
+free spare that is not tied or drives a load, or a standard cell more than
+150 um from every group.
