@@ -11,7 +11,8 @@ SEED ?= 1
 # Each grade builds in a folder of its own; the grade's timing bounds from the kit are shared.
 LEVEL ?= wgc
 GRADES := wgc wgc125
-LEVELS := $(GRADES) wgc_eco1
+CHANGES := wgc_eco1 wgc_eco2
+LEVELS := $(GRADES) $(CHANGES)
 CORE_PERIOD_wgc := 8.695
 CORE_PERIOD_wgc125 := 8.0
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
@@ -22,7 +23,20 @@ endif
 # made on the routed database of wgc
 CORE_PERIOD_wgc_eco1 := 8.695
 CHANGE_BASE_wgc_eco1 := wgc
+CHANGE_CHAIN_wgc_eco1 := wgc_eco1
+
+# Metal-only change wgc_eco2: wgc_eco1 with the CONFIG register, the patches in eco/wgc_eco1 and then
+# eco/wgc_eco2, made from spare cells on the routed database of wgc_eco1
+CORE_PERIOD_wgc_eco2 := 8.695
+CHANGE_BASE_wgc_eco2 := wgc_eco1
+CHANGE_CHAIN_wgc_eco2 := wgc_eco1 wgc_eco2
+METAL_ONLY_wgc_eco2 := 1
+
 CHANGE_BASE := $(CHANGE_BASE_$(LEVEL))
+METAL_ONLY := $(METAL_ONLY_$(LEVEL))
+
+# Finished layout of a level: the routed ECO of a grade, or a change's own stage
+final_dir = build/$(1)/flow/results/ihp-sg13g2/wgc/$(if $(CHANGE_BASE_$(1)),$(if $(METAL_ONLY_$(1)),metal,change),eco)
 
 export WGC_CORE_PERIOD := $(CORE_PERIOD_$(LEVEL))
 BUILD := build/$(LEVEL)
@@ -51,7 +65,7 @@ lint: $(if $(CHANGE_BASE),change-source)
 
 # Patched copy of a functional change: the tree with the change's patches applied in order, and its
 # design description, whose paths lead into the copy
-CHANGE_PATCHES := $(foreach part,rtl model cases tb design,$(wildcard eco/$(LEVEL)/$(part).patch))
+CHANGE_PATCHES := $(foreach level,$(CHANGE_CHAIN_$(LEVEL)),$(foreach part,rtl model cases tb design,$(wildcard eco/$(level)/$(part).patch)))
 CHANGE_TREE := rtl tb model tests design.json
 
 .PHONY: change-source
@@ -178,7 +192,7 @@ ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 # Clock pins are held 20 ps under the grade's 0.35 ns clock slew limit, for sign-off's own extraction.
 ECO_CLOCK_SLEW ?= 0.33
-ECO_KEY = $(ROUTE_KEY)-$(call hash,flow/eco.tcl)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_CLOCK_SLEW)
+ECO_KEY = $(ROUTE_KEY)-$(call hash,flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_CLOCK_SLEW)
 
 eco: route
 	@$(call stage,eco,$(ECO_KEY),$(FINAL)/6_final.def,eco-run)
@@ -200,11 +214,11 @@ eco-run:
 	ODB=$(ECO_RESULTS)/6_final.odb DEF=$(ECO_RESULTS)/6_final.def NETLIST_OUT=$(ECO_RESULTS)/6_final.v $(PNR_EXE) -exit scripts/write_def.tcl
 	DEF=$(ECO_RESULTS)/6_final.def PNG=$(FLOW_DIR)/final.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/save_picture.tcl
 
-else
+else ifeq ($(METAL_ONLY),)
 # Functional change: the changed RTL's fan-in patched into the base grade's routed database
 # Only the new cells are placed, every cell of the database stays where it is, and the patched nets are
 # routed incrementally.
-BASE_FINAL := build/$(CHANGE_BASE)/flow/results/ihp-sg13g2/wgc/eco
+BASE_FINAL := $(call final_dir,$(CHANGE_BASE))
 FINAL := $(FLOW_DIR)/results/ihp-sg13g2/wgc/change
 RESULTS := $(FINAL)
 REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/wgc/change
@@ -214,7 +228,7 @@ ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 # Slew and capacitance margin of the new nets' repair, in percent
 CHANGE_SLEW_MARGIN ?= 15
-CHANGE_KEY = $(call hash,$(BASE_FINAL)/6_final.def.key $(SYNTH_DIR)/wgc.v flow/eco_change.tcl scripts/change_patch.py)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(CHANGE_SLEW_MARGIN)
+CHANGE_KEY = $(call hash,$(BASE_FINAL)/6_final.def.key $(SYNTH_DIR)/wgc.v flow/eco_change.tcl flow/eco_common.tcl flow/eco_hold.tcl scripts/change_patch.py)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(CHANGE_SLEW_MARGIN)
 ECO_KEY = $(CHANGE_KEY)
 PLACED_DEF := $(FINAL)/6_final.def
 PLACED_TARGET := eco
@@ -239,6 +253,53 @@ change-run:
 	grep -E "^change: (patch|before|patched|after|[0-9]+ )" $(FLOW_DIR)/change.log
 	grep -q "^change: done" $(FLOW_DIR)/change.log && test -s $(FINAL)/6_1_fill.odb
 	@$(call run_flow,$(FLOW_DIR)/change_finish.log,do-6_final.sdc do-6_report do-gds FLOW_VARIANT=change)
+	test -s $(FINAL)/6_final.odb && test -s $(FINAL)/6_final.gds
+	ODB=$(FINAL)/6_final.odb DEF=$(FINAL)/6_final.def NETLIST_OUT=$(FINAL)/6_final.v $(PNR_EXE) -exit scripts/write_def.tcl
+	DEF=$(FINAL)/6_final.def PNG=$(FLOW_DIR)/final.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/save_picture.tcl
+
+else
+# Metal-only change: the changed RTL's difference mapped onto spare cells of the base change's routed
+# database, which are rewired in metal, with every other net held
+BASE_FINAL := $(call final_dir,$(CHANGE_BASE))
+FINAL := $(call final_dir,$(LEVEL))
+RESULTS := $(FINAL)
+REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/wgc/metal
+LIBERTY_SLOW := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach memory,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist,$(KIT_LIBS)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
+# The spares' gate types, as the specification plans them
+SPARE_TYPES := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 \
+	sg13g2_tielo sg13g2_tiehi
+# The changed nets are routed on Metal2 and Metal3 only, below the held clock trunks and grid.
+METAL_TOP_LAYER ?= Metal3
+METAL_KEY = $(call hash,$(BASE_FINAL)/6_final.def.key $(SYNTH_DIR)/wgc.v flow/eco_metal.tcl flow/eco_common.tcl \
+	flow/eco_hold.tcl scripts/spare_patch.py scripts/change_patch.py tools/synth_spares.tcl)-$(METAL_TOP_LAYER)
+ECO_KEY = $(METAL_KEY)
+PLACED_DEF := $(FINAL)/6_final.def
+PLACED_TARGET := eco
+ROUTING_CHECK := --routed $(FINAL)/6_1_fill.odb $(REPORTS)/congestion_metal.rpt
+
+eco: synth
+	$(MAKE) --no-print-directory LEVEL=$(CHANGE_BASE) eco
+	@$(call stage,metal,$(METAL_KEY),$(FINAL)/6_final.def,metal-run)
+
+metal-run:
+	rm -rf $(FINAL) $(FLOW_DIR)/logs/ihp-sg13g2/wgc/metal $(REPORTS) $(FLOW_DIR)/objects/ihp-sg13g2/wgc/metal
+	mkdir -p $(FINAL)
+	set -o pipefail; python3 scripts/spare_patch.py derive $(BASE_FINAL)/6_final.v $(SYNTH_DIR)/wgc.v $(FINAL) $(LIBERTY_SLOW) \
+	    | tee $(FLOW_DIR)/patch.log
+	$(SPARE_SYNTH_CMD) $(FINAL)/patch_logic.v $(FINAL)/patch_mapped.v $(SPARE_TYPES) > $(FLOW_DIR)/patch_synth.log 2>&1 \
+	    || { tail $(FLOW_DIR)/patch_synth.log; exit 1; }
+	set -o pipefail; python3 scripts/spare_patch.py assign $(BASE_FINAL)/6_final.v $(BASE_FINAL)/6_final.def $(FINAL) $(LIBERTY_SLOW) \
+	    | tee -a $(FLOW_DIR)/patch.log
+	cp $(BASE_FINAL)/6_final.odb $(FINAL)/5_metal_in.odb
+	cp $(BASE_FINAL)/6_final.sdc $(FINAL)/5_metal_in.sdc
+	cp $(BASE_FINAL)/6_final.sdc $(FINAL)/6_1_fill.sdc
+	cp $(BASE_FINAL)/5_route.sdc $(BASE_FINAL)/scan_chains.txt $(FINAL)/
+	@$(call run_flow,$(FLOW_DIR)/metal.log,run FLOW_VARIANT=metal WGC_METAL_PATCH=$(CURDIR)/$(FINAL)/patch.tcl \
+	    WGC_METAL_TOP_LAYER=$(METAL_TOP_LAYER) RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=5_6_metal)
+	grep -E "^metal: " $(FLOW_DIR)/metal.log | grep -v "^metal: route "
+	grep -q "^metal: done" $(FLOW_DIR)/metal.log && test -s $(FINAL)/6_1_fill.odb
+	@$(call run_flow,$(FLOW_DIR)/metal_finish.log,do-6_final.sdc do-6_report do-gds FLOW_VARIANT=metal)
 	test -s $(FINAL)/6_final.odb && test -s $(FINAL)/6_final.gds
 	ODB=$(FINAL)/6_final.odb DEF=$(FINAL)/6_final.def NETLIST_OUT=$(FINAL)/6_final.v $(PNR_EXE) -exit scripts/write_def.tcl
 	DEF=$(FINAL)/6_final.def PNG=$(FLOW_DIR)/final.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/save_picture.tcl
@@ -381,10 +442,11 @@ equiv-final: views
 	exit $$status
 
 # The finished layout with its views, read back
-final: views check-views $(if $(CHANGE_BASE),equiv-change check-change-views check-change-config start-check,equiv-final)
+final: views check-views $(if $(CHANGE_BASE),equiv-change check-change-views check-change-config start-check check-wires,equiv-final)
 
-# Equivalence of a change's routed netlist with its base's, but for the counters and the VERSION read
-# CHANGE_MASK=--counters-only leaves the VERSION read in, a bad input on which the proof must fail.
+# Equivalence of a change's routed netlist with its base's, but for what the change alters: the counters
+# and the VERSION read in wgc_eco1, the CONFIG and VERSION reads in wgc_eco2
+# CHANGE_MASK='--leave version' (or '--leave config') keeps that read in, a bad input on which the proof must fail.
 CHANGE_EQUIV := $(BUILD)/equiv_change
 CHANGE_MASK ?=
 
@@ -419,15 +481,28 @@ check-change-config: eco
 
 equiv-change: eco
 	mkdir -p $(CHANGE_EQUIV)
-	python3 scripts/mask_change.py $(BASE_FINAL)/6_final.v $(CHANGE_EQUIV)/base_masked.v $(CHANGE_MASK)
-	python3 scripts/mask_change.py $(FINAL)/6_final.v $(CHANGE_EQUIV)/change_masked.v $(CHANGE_MASK)
+	python3 scripts/mask_change.py $(LEVEL) $(BASE_FINAL)/6_final.v $(CHANGE_EQUIV)/base_masked.v $(CHANGE_MASK)
+	python3 scripts/mask_change.py $(LEVEL) $(FINAL)/6_final.v $(CHANGE_EQUIV)/change_masked.v $(CHANGE_MASK)
 	tools/equiv_netlists.sh $(CHANGE_EQUIV)/base_masked.v $(CHANGE_EQUIV)/change_masked.v $(CHANGE_EQUIV)/proof
 
-# A change's abstract and pin order equal its base's, so that the chip's floorplan stays as it is
+# A change's abstract and pin order equal those of wgc, so that the chip's floorplan stays as it is
 check-change-views: views
-	$(MAKE) --no-print-directory LEVEL=$(CHANGE_BASE) views
-	cmp build/$(CHANGE_BASE)/views/wgc.lef $(VIEWS)/wgc.lef && echo "check-change-views: the abstract equals that of $(CHANGE_BASE)"
-	cmp build/$(CHANGE_BASE)/views/wgc_pins.txt $(VIEWS)/wgc_pins.txt && echo "check-change-views: the pin order equals that of $(CHANGE_BASE)"
+	$(MAKE) --no-print-directory LEVEL=wgc views
+	cmp build/wgc/views/wgc.lef $(VIEWS)/wgc.lef && echo "check-change-views: the abstract equals that of wgc"
+	cmp build/wgc/views/wgc_pins.txt $(VIEWS)/wgc_pins.txt && echo "check-change-views: the pin order equals that of wgc"
+
+# Wires that a change must leave as they are: every clock net, and for a metal-only change every shape
+# on Metal4 and above
+# WIRES_START names another layout to compare with, such as the base grade's for the bad input.
+WIRES_START ?= $(BASE_FINAL)/6_final.def
+METAL_HELD_LAYERS := Metal4,Via4,Metal5,TopVia1,TopMetal1
+HELD_LAYERS := $(if $(METAL_ONLY),--layers $(METAL_HELD_LAYERS))
+
+.PHONY: check-wires
+
+check-wires: eco
+	python3 scripts/compare_wires.py $(WIRES_START) $(FINAL)/6_final.def --clock $(HELD_LAYERS) | tee $(BUILD)/compare_wires.log; \
+	test $${PIPESTATUS[0]} -eq 0
 
 # Picture of the region that a change added cells to
 change-picture: eco
@@ -507,8 +582,8 @@ clock-report: views
 	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
-# Whole sign-off of both grades and of the change, one after the other, each with its own checks
-# The change follows wgc, whose routed database it starts from. It fails unless every verdict is
+# Whole sign-off of both grades and of the changes, one after the other, each with its own checks
+# Each change follows the level whose routed database it starts from. It fails unless every verdict is
 # SIGNOFF PASS and every own check passes.
 signoff:
 	@status=0; \
@@ -527,6 +602,8 @@ signoff-level: eco
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff_full 2>&1 | tee $(BUILD)/signoff_full.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff_full.log || { echo "signoff: the verdict is not SIGNOFF PASS"; status=1; }; \
+	python3 scripts/clock_slack.py $(BUILD)/signoff_full clk_core clk_reg | tee $(BUILD)/clock_slack.txt; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) --no-print-directory own-checks || { echo "signoff: an own check failed"; status=1; }; \
 	test $$status -eq 0 && echo "signoff: $(LEVEL): SIGNOFF PASS and every own check passed"; \
 	exit $$status
@@ -552,14 +629,16 @@ ci:
 	@echo "ci: lock, design, bench, coverage and mutants of wgc"
 	signoff run signoff/wgc.toml --only lock,design,bench,coverage,mutants --out build/wgc/ci/signoff
 	@echo "ci: side by side: lock, design and bench of wgc125; each grade's flow through placement, floorplan"
-	@echo "ci: and scan checks, equivalence and early sign-off; the patched copy of wgc_eco1 with its lock, design,"
-	@echo "ci: bench and early sign-off of its synthesized netlist"
+	@echo "ci: and scan checks, equivalence and early sign-off; the patched copies of wgc_eco1 and wgc_eco2 with their"
+	@echo "ci: lock, design, bench and early sign-off of their synthesized netlists"
 	$(MAKE) --no-print-directory grade
-	@status=0; pids=""; mkdir -p build/wgc125/ci build/wgc_eco1/ci; \
+	@status=0; pids=""; mkdir -p build/wgc125/ci $(foreach level,$(CHANGES),build/$(level)/ci); \
 	signoff run signoff/wgc125.toml --only lock,design,bench --out build/wgc125/ci/signoff > build/wgc125/ci/signoff.log 2>&1 & \
 	pids="$$!"; \
-	$(MAKE) --no-print-directory LEVEL=wgc_eco1 THREADS=$(CI_THREADS) ci-change > build/wgc_eco1/ci/change.log 2>&1 & \
-	pids="$$pids $$!"; \
+	for level in $(CHANGES); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level THREADS=$(CI_THREADS) ci-change > build/$$level/ci/change.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
 	for level in $(GRADES); do \
 	    mkdir -p build/$$level/ci; \
 	    $(MAKE) --no-print-directory LEVEL=$$level THREADS=$(CI_THREADS) ci-flow > build/$$level/ci/flow.log 2>&1 & \
@@ -568,8 +647,10 @@ ci:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	echo "ci: wgc125 sign-off log build/wgc125/ci/signoff.log:"; \
 	cat build/wgc125/ci/signoff.log; \
-	echo "ci: wgc_eco1 log build/wgc_eco1/ci/change.log:"; \
-	grep -E "^(change-source: |change_design: |ci-change: |SIGNOFF |[A-Z]+ +[a-z]+ )" build/wgc_eco1/ci/change.log; \
+	for level in $(CHANGES); do \
+	    echo "ci: $$level log build/$$level/ci/change.log:"; \
+	    grep -E "^(change-source: |change_design: |ci-change: |SIGNOFF |[A-Z]+ +[a-z]+ )" build/$$level/ci/change.log; \
+	done; \
 	for level in $(GRADES); do \
 	    echo "ci: $$level flow log build/$$level/ci/flow.log:"; \
 	    grep -E "^(check_[a-z_]+: |equiv: |equiv_netlists: |ci-flow: |SIGNOFF |flow: )" build/$$level/ci/flow.log \

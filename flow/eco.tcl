@@ -4,19 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
 set block [ord::get_db_block]
 
-# Time the routed design with the grade, both corners loaded
-# The flow has dropped SDC_FILE by now, so the mode SDC comes under a name of its own.
-set ::clock_tree_built 1
-source $::env(WGC_MODE_SDC)
-set_propagated_clock [all_clocks]
-
-# Bring the routed wires into timing
-proc read_routed_parasitics {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/$name.spef
-    write_spef $spef
-    read_spef $spef
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 read_routed_parasitics 5_eco_in
 
 # Note each cell's master, fill and taps left out
@@ -34,17 +22,7 @@ proc cell_masters {block} {
 set before [cell_masters $block]
 
 # Report the timing before the ECO
-proc report_eco_timing {label} {
-    set setup [sta::worst_slack -max]
-    set hold [sta::worst_slack -min]
-    set slew [sta::max_slew_violation_count]
-    set capacitance [sta::max_capacitance_violation_count]
-    set fanout [sta::max_fanout_violation_count]
-    puts [format "eco: %s: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance and %d fanout violations" \
-        $label $setup $hold $slew $capacitance $fanout]
-    return [list $setup $hold [expr {$slew + $capacitance + $fanout}]]
-}
-lassign [report_eco_timing before] setup hold electrical
+lassign [report_routed_timing eco before] setup hold electrical
 report_tns -digits 3
 
 # Find the clock tree cells that drive a clock pin over the clock slew limit
@@ -157,66 +135,30 @@ if {$changes == 0} {
 }
 
 # Legalize the new and resized cells only
-# The unchanged cells are locked, so that the routed wires stay where they are.
-set changed_set {}
-foreach name $changed_insts {
-    dict set changed_set $name 1
-}
-set locked {}
+set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_set [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_insts [$inst getName]] < 0} {
+        dict set held [$inst getName] 1
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_around $block $held
 
 # Reroute the nets of the changed cells
-set rerouted 0
+set nets {}
 foreach name $changed_insts {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
+        if {$net ne "NULL"} {
+            lappend nets [$net getName]
         }
     }
 }
+set rerouted [destroy_wires $block $nets]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 puts "eco: $changes cell changes, $rerouted wires removed for rerouting"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Fill and connect the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Judge the result
-set markers 0
-set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
-foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" $line]} {
-        incr markers
-    }
-}
-close $report
-puts "eco: $markers routing markers after the ECO"
-if {$markers > 0} {
-    error "eco: detailed routing left $markers markers"
-}
-if {![design_is_routed]} {
-    error "eco: nets left unrouted"
-}
+route_and_fill eco $::env(REPORTS_DIR)/5_eco_drc.rpt
 read_routed_parasitics 6_1_fill
-report_eco_timing after
+report_routed_timing eco after
 report_tns -digits 3
 set clock_drivers [slow_clock_drivers $block $clock_limit]
 puts "eco: [dict size $clock_drivers] clock drivers over $clock_limit ns of slew after the ECO"

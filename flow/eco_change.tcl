@@ -5,30 +5,9 @@ load_design 5_change_in.odb 5_change_in.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Time the routed design with the grade, both corners loaded
-set ::clock_tree_built 1
-source $::env(WGC_MODE_SDC)
-set_propagated_clock [all_clocks]
-
-proc read_routed_parasitics {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/$name.spef
-    write_spef $spef
-    read_spef $spef
-}
-
-proc report_change_timing {label} {
-    set setup [sta::worst_slack -max]
-    set hold [sta::worst_slack -min]
-    set slew [sta::max_slew_violation_count]
-    set capacitance [sta::max_capacitance_violation_count]
-    set fanout [sta::max_fanout_violation_count]
-    puts [format "change: %s: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance and %d fanout violations" \
-        $label $setup $hold $slew $capacitance $fanout]
-}
-
+source [file join [file dirname [info script]] eco_common.tcl]
 read_routed_parasitics 5_change_in
-report_change_timing before
+report_routed_timing change before
 report_tns -digits 3
 
 # Note every cell's master, place and status before the change
@@ -151,23 +130,11 @@ if {[llength $unplaced] > 0} {
     error "change: [llength $unplaced] new cells have no placed neighbour, such as [lindex $unplaced 0]"
 }
 
-# Legalize the new cells only
+# Legalize the new cells only, clear of the clock wires
 # Every cell of the routed database is locked, so that none moves.
-proc legalize_new_cells {block before} {
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
-            lappend locked [list $inst [$inst getPlacementStatus]]
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach entry $locked {
-        lassign $entry inst status
-        $inst setPlacementStatus $status
-    }
-}
-legalize_new_cells $block $before
+set ::clock_keepouts [clock_wire_keepouts $block]
+puts "change: [llength $::clock_keepouts] clock wire shapes on Metal1 and Metal2 kept clear of new cells"
+legalize_around $block $before $::clock_keepouts
 
 # Repair, legalize and route the patched nets, in rounds until the routed design has no slew,
 # capacitance or fanout violation
@@ -213,8 +180,7 @@ proc repair_and_route {block before touched round} {
     foreach inst $held {
         $inst setDoNotTouch 0
     }
-    legalize_new_cells $block $before
-    check_placement -verbose
+    legalize_around $block $before $::clock_keepouts
 
     # Reroute the nets of the cells that this round added or resized
     foreach inst [$block getInsts] {
@@ -229,48 +195,18 @@ proc repair_and_route {block before touched round} {
             }
         }
     }
-    set rerouted 0
-    foreach net_name [dict keys $touched] {
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "change: round $round: reroute $net_name"
-        incr rerouted
-    }
+    set rerouted [destroy_wires $block [dict keys $touched]]
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_change_$round.rpt
-    puts "change: round $round: $rerouted nets to reroute"
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_change_drc_$round.rpt -droute_end_iter 64 -verbose 1
-
-    # Fill, connect the supplies and judge the round
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
-    set markers 0
-    set report [open $::env(REPORTS_DIR)/5_change_drc_$round.rpt]
-    foreach line [split [read $report] "\n"] {
-        if {[string match "violation type:*" $line]} {
-            incr markers
-        }
-    }
-    close $report
-    puts "change: round $round: $markers routing markers"
-    if {$markers > 0} {
-        error "change: detailed routing left $markers markers"
-    }
-    if {![design_is_routed]} {
-        error "change: nets left unrouted"
-    }
+    puts "change: round $round: [dict size $touched] nets to route, $rerouted of them routed before"
+    # The router would rewire clock leaf nets beside the patch, which sign-off's frozen clock tree
+    # does not compare, so every clock net keeps its wires.
+    route_and_fill "change: round $round" $::env(REPORTS_DIR)/5_change_drc_$round.rpt clock
     read_routed_parasitics 6_1_fill
-    report_change_timing "round $round"
+    report_routed_timing change "round $round"
 }
 
 estimate_parasitics -placement
-report_change_timing patched
+report_routed_timing change patched
 set round 1
 repair_and_route $block $before $touched $round
 while {[electrical_violations] > 0 && $round < 3} {
@@ -319,7 +255,7 @@ puts "change: $added cells added, $resized resized, $moved moved and $removed re
 if {$moved > 0 || $resized > 0} {
     error "change: cells of the routed database moved or were resized"
 }
-report_change_timing after
+report_routed_timing change after
 report_tns -digits 3
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
