@@ -305,3 +305,160 @@ register block and run over every bench run.
        The table and the counter note now say so.
      - ``regs`` (VERSION read after both resets, with a late ``rready``,
        after refused writes).
+
+Review of the change wgc_eco2
+-----------------------------
+
+The change that adds ``CONFIG`` was reviewed before any of its patches was
+written, by a reviewer who had no part in it and was given only the
+change's text, the specification with its spare plan, and the interface.
+The reviewer worked each case by reading alone and counted the gates of a
+minimal patch by hand. The specification and the interface were restated
+after the review (*Ilsan-WGC specification*, Configuration register and
+Spare cells; the interface's Registers and Where requests meet). Runs
+named ``regs``, ``core_reset`` and ``reg_reset`` are bench runs of the
+patched testbench; the layout items are targets of ``make
+LEVEL=wgc_eco2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Case
+     - Severity
+     - Outcome and text
+     - Covered by
+   * - R1
+     - The field values against the specification, and their encoding.
+     - low
+     - Each field is the plain count; the bucket field is the edge in
+       pixels and the row field the number of bucket columns. Stated.
+     - The model's tests (each field against the sizes the model is built
+       with); ``regs`` reads the value that the model writes for the cases.
+   * - R2
+     - "From the design's own parameters" was not defined, since only
+       ``LANES`` is a parameter.
+     - medium
+     - The register block takes the sizes as parameters, which the top level
+       derives from the widths its units are built with (column, row slot,
+       bank write enables, record coordinate). One constant is new: three
+       fraction bits of a coordinate. An elaboration check holds the value
+       to 0x20088042 at ``LANES`` = 2. Stated.
+     - Elaboration in synthesis, the lint and the simulators; the check was
+       seen to stop elaboration with a column count of 129.
+   * - R3
+     - Address decode edges and aliasing.
+     - high
+     - All ten word address bits are decoded. Stated.
+     - ``regs``: reads and writes at 0x40 to 0x43, every one-bit neighbour
+       of 0x40, 0x3C, 0x7C, 0x80 and 0xFFC, with the core stopped, running
+       and with counters loaded. Seen to fail with 0x44 aliased.
+   * - R4
+     - A widened "mapped" term could return ``CTRL`` or ``CONFIG``.
+     - high
+     - The patch sets the five data bits and clears the SLVERR bit on its
+       own decode. Stated.
+     - ``regs`` (``CONFIG`` read with ``ENABLE`` = 1 and non-default rules
+       is exactly 0x20088042); seen to fail with ``CONFIG`` ORed with
+       ``CTRL``.
+   * - R5
+     - The new terms must not reach a held response.
+     - high
+     - The terms are qualified by the read's load, as the derived patch
+       shows (the read state is in every difference). Stated.
+     - ``regs`` (a ``CTRL`` response held six cycles while 0x40 waits, and
+       the reverse); a bench monitor that read data and response stay
+       still while ``rvalid`` is 0. Seen to fail with ``CONFIG`` ORed into
+       the held data.
+   * - R6
+     - A write to 0x40.
+     - medium
+     - SLVERR and no change, as in ``wgc_eco1``; the write path is not
+       patched. Stated.
+     - ``regs`` (all 16 ``wstrb`` values with varied ``awprot`` and data
+       while a rule write is open, every register read before and after).
+   * - R7
+     - A read and a write taken in one cycle.
+     - medium
+     - The three combinations in the interface's table.
+     - ``regs`` (each combination, checked to be taken in one cycle).
+   * - R8
+     - Reads during either reset.
+     - medium
+     - A pending response is dropped at ``rst_reg_n``, and ``rst_core_n``
+       does not touch ``CONFIG``. Stated.
+     - ``reg_reset`` and ``core_reset`` (resets swept over each cycle of a
+       ``CONFIG`` read, a read waiting across the release, two reads during
+       a 40-cycle core reset).
+   * - R9
+     - Response codes, ``arprot`` and how software finds ``CONFIG``.
+     - low
+     - OKAY at 0x40 to 0x43 for every ``arprot``; software checks
+       ``VERSION`` first. Stated.
+     - ``regs`` (all eight ``arprot`` values, ``VERSION`` exactly
+       0x57470003).
+   * - R10
+     - ``VERSION`` bit 0 needs its own term.
+     - high
+     - The patch holds it: a decode of the ``VERSION`` word sets bit 0.
+     - The derived patch (two differences, one of them the ``VERSION``
+       read), ``equiv-change``, sign-off's equivalence.
+   * - R11
+     - Gate count against the spare mix.
+     - high
+     - The patch is 30 gates (12 NAND, 8 NOR, 9 inverters and one AND-OR),
+       taken from several groups. The count is in the run record.
+     - ``make LEVEL=wgc_eco2 eco`` (the stage fails if a type runs out).
+   * - R12
+     - Spares used before, and how the spare check counts used ones.
+     - high
+     - ``wgc_eco1`` places new cells and uses no spare. The check counts a
+       used spare toward the mix and reports it as used. Stated.
+     - ``check-floorplan`` on the ECO layout with the patch's list of used
+       spares.
+   * - R13
+     - Read path timing, the counter reads at one core period.
+     - high
+     - The counter paths keep one core period. Slack of the changed read
+       data and response inputs before and after is in the run record.
+     - Sign-off slack; the stage's own report of the changed paths.
+   * - R14
+     - Drive and transitions with only size-1 spares.
+     - medium
+     - No cell can be added, so the stage fails on any transition or
+       capacitance miss.
+     - Sign-off electrical; the stage's check after routing.
+   * - R15
+     - Routing layers: the text said Metal1 to Metal3.
+     - medium
+     - The changed nets route on Metal2 and Metal3; Metal1 keeps pins and
+       rails. Stated.
+     - Sign-off frozen layers (Metal4 and above), DRC, LVS and antennas;
+       ``check-wires``.
+   * - R16
+     - Which existing nets change.
+     - medium
+     - The patch lists them: the old data inputs, the decode sources, the
+       ties it releases and its new nets. The ceiling of rerouted nets is
+       their number.
+     - Sign-off goal ``nets_rerouted``; ``check-change-config``.
+   * - R17
+     - Equivalence and gate-level checks.
+     - high
+     - The routed netlist is proved against the twice-patched RTL's
+       netlist by sign-off, and against ``wgc_eco1``'s routed netlist but for
+       the two reads by the own masked proof.
+     - Sign-off equiv, rtl and gatesim; ``equiv-change``.
+   * - R18
+     - Scan and the spare flip-flop.
+     - medium
+     - No flip-flop or scan net changes; the chains equal ``wgc_eco1``'s.
+     - ``scan-sim`` and ``check-scan`` on the ECO layout.
+   * - R19
+     - "Near its loads" was not defined.
+     - low
+     - Each patch cell takes the nearest free spare to the middle of its
+       loads and of the drivers it takes from. The distances are in the run
+       record.
+     - ``make LEVEL=wgc_eco2 eco`` (the patch log).

@@ -5,7 +5,8 @@ The copy holds the RTL, bench, model and cases with the change's patches applied
 is the copy's design.json with each of those paths led into the copy, so that sign-off reads the
 patched files, and each bench run is given the copy's case folder (+cases=), since the bench runs
 from the project's root. A case's image counters (.img), which the patched cases add for streams of
-several images, join its bench data. The specification stays the project's own.
+several images, join its bench data, and so do the register files (.reg) of the copy's cases, such as
+the CONFIG value that a metal-only change's bench reads. The specification stays the project's own.
 
 usage: change_design.py DESIGN PREFIX OUT
 """
@@ -37,6 +38,9 @@ def main(argv):
         design["bench"]["data"] = lead(design["bench"]["data"], prefix)
         images = [path[:-4] + ".img" for path in design["bench"]["data"] if path.endswith(".cnt")]
         design["bench"]["data"] += [path for path in images if os.path.exists(path)]
+        registers = sorted(os.path.join(prefix, "tests/cases", name)
+                           for name in os.listdir(os.path.join(prefix, "tests/cases")) if name.endswith(".reg"))
+        design["bench"]["data"] += registers
         design["model"] = lead([design["model"]], prefix)[0]
         cases = lead(["tests/cases"], prefix)[0] + "/"
         design["bench"]["plusargs"] = [f"{run} +cases={cases}" for run in design["bench"]["plusargs"]]
