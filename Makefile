@@ -6,6 +6,8 @@ SHELL := /bin/bash
 THREADS ?= 8
 LANES ?= 2
 SEED ?= 1
+# Python with the layout viewer's module, for the GDS comparison
+PYTHON_EXE ?= python3
 
 # Speed grade: wgc at 115 MHz, the released grade, or wgc125 at 125 MHz, from the same RTL and scripts
 # Each grade builds in a folder of its own; the grade's timing bounds from the kit are shared.
@@ -203,7 +205,7 @@ eco-run:
 	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_eco_in.sdc
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/5_route.sdc $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/scan_chains.txt $(RESULTS)/spares.txt $(ECO_RESULTS)/
 	@$(call run_flow,$(FLOW_DIR)/eco.log,run FLOW_VARIANT=eco WGC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    WGC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) WGC_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
@@ -246,7 +248,7 @@ change-run:
 	cp $(BASE_FINAL)/6_final.odb $(FINAL)/5_change_in.odb
 	cp $(BASE_FINAL)/6_final.sdc $(FINAL)/5_change_in.sdc
 	cp $(BASE_FINAL)/6_final.sdc $(FINAL)/6_1_fill.sdc
-	cp $(BASE_FINAL)/5_route.sdc $(BASE_FINAL)/scan_chains.txt $(FINAL)/
+	cp $(BASE_FINAL)/5_route.sdc $(BASE_FINAL)/scan_chains.txt $(BASE_FINAL)/spares.txt $(FINAL)/
 	@$(call run_flow,$(FLOW_DIR)/change.log,run FLOW_VARIANT=change WGC_CHANGE_PATCH=$(CURDIR)/$(FINAL)/patch.tcl \
 	    WGC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) WGC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) WGC_CHANGE_SLEW_MARGIN=$(CHANGE_SLEW_MARGIN) \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_change.tcl RUN_LOG_NAME_STEM=5_5_change)
@@ -294,7 +296,7 @@ metal-run:
 	cp $(BASE_FINAL)/6_final.odb $(FINAL)/5_metal_in.odb
 	cp $(BASE_FINAL)/6_final.sdc $(FINAL)/5_metal_in.sdc
 	cp $(BASE_FINAL)/6_final.sdc $(FINAL)/6_1_fill.sdc
-	cp $(BASE_FINAL)/5_route.sdc $(BASE_FINAL)/scan_chains.txt $(FINAL)/
+	cp $(BASE_FINAL)/5_route.sdc $(BASE_FINAL)/scan_chains.txt $(BASE_FINAL)/spares.txt $(FINAL)/
 	@$(call run_flow,$(FLOW_DIR)/metal.log,run FLOW_VARIANT=metal WGC_METAL_PATCH=$(CURDIR)/$(FINAL)/patch.tcl \
 	    WGC_METAL_TOP_LAYER=$(METAL_TOP_LAYER) RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=5_6_metal)
 	grep -E "^metal: " $(FLOW_DIR)/metal.log | grep -v "^metal: route "
@@ -332,10 +334,20 @@ scan-sim: views
 	$(SIM_CMD) -f $(SCAN_SIM_DIR)/files.f $(SIM_TOP) scan_shift_tb $(SIM_SEED) $(SEED) +CHAINS=$(VIEWS)/wgc_scan_chains.txt | tee $(SCAN_SIM_DIR)/sim.log
 	grep -q "BENCH PASS" $(SCAN_SIM_DIR)/sim.log
 
-# Checks of the placed design against the floorplan and scan targets
+# Checks of the placed design against the floorplan and scan targets, its spare cells included
+# A metal-only change's spares are checked with the list of those that its patch uses.
+SPARES_USED := $(if $(METAL_ONLY),USED=$(FINAL)/spares_used.txt)
+
 check-floorplan: $(PLACED_TARGET)
 	DEF=$(PLACED_DEF) $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
 	DEF=$(PLACED_DEF) $(PNR_EXE) -no_init -exit scripts/check_placed.tcl
+	DEF=$(PLACED_DEF) SPARES=$(RESULTS)/spares.txt $(SPARES_USED) $(PNR_EXE) -no_init -exit scripts/check_spares.tcl
+
+# The spare cells of the finished layout against their list at placement
+.PHONY: check-spares
+
+check-spares: eco
+	DEF=$(FINAL)/6_final.def SPARES=$(FINAL)/spares.txt $(SPARES_USED) $(PNR_EXE) -no_init -exit scripts/check_spares.tcl
 
 # Equivalence of the placed netlist with the RTL
 equiv-place: place
@@ -442,7 +454,7 @@ equiv-final: views
 	exit $$status
 
 # The finished layout with its views, read back
-final: views check-views $(if $(CHANGE_BASE),equiv-change check-change-views check-change-config start-check check-wires,equiv-final)
+final: views check-views $(if $(CHANGE_BASE),equiv-change check-change-views check-change-config start-check check-wires masks,equiv-final)
 
 # Equivalence of a change's routed netlist with its base's, but for what the change alters: the counters
 # and the VERSION read in wgc_eco1, the CONFIG and VERSION reads in wgc_eco2
@@ -498,7 +510,12 @@ WIRES_START ?= $(BASE_FINAL)/6_final.def
 METAL_HELD_LAYERS := Metal4,Via4,Metal5,TopVia1,TopMetal1
 HELD_LAYERS := $(if $(METAL_ONLY),--layers $(METAL_HELD_LAYERS))
 
-.PHONY: check-wires
+.PHONY: check-wires masks
+
+# The mask layers on which a change's GDS differs from its base's, for the integration notes
+masks: eco
+	$(PYTHON_EXE) scripts/gds_masks.py $(BASE_FINAL)/6_final.gds $(FINAL)/6_final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	    | tee $(BUILD)/masks.txt; test $${PIPESTATUS[0]} -eq 0
 
 check-wires: eco
 	python3 scripts/compare_wires.py $(WIRES_START) $(FINAL)/6_final.def --clock $(HELD_LAYERS) | tee $(BUILD)/compare_wires.log; \
@@ -609,7 +626,7 @@ signoff-level: eco
 	exit $$status
 
 own-checks: eco
-	$(MAKE) --no-print-directory -k check-floorplan check-scan check-routing scan-sim xcheck xcheck-netlist clock-report decap-report \
+	$(MAKE) --no-print-directory -k check-floorplan check-spares check-scan check-routing scan-sim xcheck xcheck-netlist clock-report decap-report \
 	    read-paths power-sources grade final
 
 # Global routing ends without overflow, in the flow and in the ECO
@@ -618,7 +635,8 @@ check-routing: eco
 	python3 scripts/check_overflow.py $(ROUTING_CHECK)
 
 # The test command of continuous integration
-# The two grades' flows through placement run side by side, at four threads each.
+# The two grades' flows through the routed ECO run side by side, at four threads each, since the spare
+# check of the floorplan checks takes the finished layout too.
 CI_THREADS ?= 4
 
 ci:

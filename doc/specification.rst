@@ -697,6 +697,10 @@ layout of ``wgc``), and the spares are the smallest sizes of the same kinds.
    * - ``sg13g2_xor2_1``
      - 1
      - a compare bit or a polarity change
+   * - ``sg13g2_buf_4``
+     - 1
+     - drives a changed net across a few hundred um, which a size-1 spare
+       cannot do within the 0.8 ns transition limit
    * - ``sg13g2_sdfrbpq_1``
      - 1
      - a new state bit, reset and on a scan chain
@@ -707,24 +711,38 @@ layout of ``wgc``), and the spares are the smallest sizes of the same kinds.
      - 1
      - the constant 1 that a change may need; its output is open
 
-A group has 14 cells. The number of spares is about 1% of the placed cells
-outside the memories:
-the release 1.3 layout of ``wgc`` placed 56,415 cells, so about 560 spares,
-or 40 to 45 groups. The spare inputs are tied to the group's ``tielo`` and
-the spare gate outputs are open. The gates and ties are held against every
-repair, resizing and removal. The spare flip-flop is left to the clock tree
-builder, since a held flip-flop stops it. It is clocked by the clock of the
-logic around it (``clk_core`` or ``clk_reg``, the root net of that domain,
-found from the nearest functional flip-flops), reset by that domain's
-reset, and has D tied low. It is stitched into the scan chains like every
-other flip-flop, so the scan check sees it and a change that uses it keeps
-it testable. It is held too once the tree is built. No step of the flow, no
-repair and no change may remove, resize, buffer through or reuse a spare,
-except a change that is written to use it.
+A group has 15 cells. The grid below gives 53 groups, 795 spares, in both
+grades, which is 1.4% of the cells of ``wgc``'s routed layout before fill.
+The buffer joined the mix after the first layout of ``wgc_eco2``: its
+decode took NAND and NOR gates from six groups up to 400 um apart, and a
+size-1 gate driving six loads across them reached 1.13 ns of transition
+(*wgc_eco2: metal-only change* in the run records). The first estimate of 1% of the cells, or 40 to 45 groups, was too
+low for the grid: the free rows alone cover 2.14 mm2, or 43 of its
+hexagons, and the points along the die edges, the stacks and the occupancy
+memory add the rest.
+
+The spare inputs are tied to the group's ``tielo`` and the spare gate
+outputs are open. The gates, the ties and the tie nets are held against
+every repair, resizing and removal. The spare flip-flop is left to the clock
+tree builder, since a held flip-flop stops it. It is clocked by the clock of
+the logic around it (``clk_core`` or ``clk_reg``, the root net of that
+domain, found from the eight nearest functional flip-flops), and has D tied
+low. Its reset is the domain's reset as the nearest flip-flops take it from
+the synchronizer, never the raw reset port, which only the synchronizer
+stages take. It is stitched into the scan chains like every other
+flip-flop, so the scan check sees it and a change that uses it keeps it
+testable. Its scan pins therefore stay off the held tie net. It is held too
+once the tree is built. No step of the flow, no repair and no change may
+remove, resize, buffer through or reuse a spare, except a change that is
+written to use it.
 
 The groups stand on a hexagonal grid over the standard-cell rows (see
-`Spare grid`_), so that every standard cell lies within 150 um of a group,
-and a change finds the cells it needs near its loads.
+`Spare grid`_), so that every standard cell outside the capture channels
+lies within 150 um of a group, and a change finds the cells it needs near
+its loads. The capture rows of a channel are kept for the capture
+flip-flops and the memory ties, and hold no group. Their cells lie up to
+825 um from one, and a change to them takes its spares at the channel
+mouth.
 
 Floorplan
 ---------
@@ -880,22 +898,46 @@ Spare grid
 The spare groups stand on a hexagonal grid. Its points are 240 um (500
 sites) apart along a row of the grid, and the rows of the grid are 207.9 um
 (55 cell rows) apart, each shifted by half a step against the last. A point
-of such a grid is at most 138.6 um from any place in the core. The first
-row of points lies 103.95 um above the south edge, and its first point
-120 um east of the west edge.
+of such a grid is at most 138.6 um from any place between its points. The
+first row of points lies 103.95 um above the south edge, and its first
+point 120 um east of the west edge. The grid takes every point within half
+a step or half a pitch of the die, so it also has a point on the west edge
+in every other row and a row of points 20.79 um above the north edge.
+In a first run without them, port buffers on the west edge stood up to
+216 um from a group, and one at the north end of the notch edge 383 um.
+The south edge lies half a pitch below the first row, so a place on it is
+up to 158.8 um from a point, but less than 150 um from the nearest group's
+outline.
 
-A grid point that falls on a memory, its 20 um halo, a capture channel with
-its mouth keep-out, the blocked strip of the SE leg or outside the L, has
-no rows under it, and the group moves to the nearest place in the rows
-where its cells fit. A point with no standard cell within 150 um after
-global placement (the strip above the SE stack, or the die edge beyond the
-memories) gets no group. ``flow/spares.tcl`` finds the rows, memories,
-halos and blockages by query, places the groups after global placement,
-before the capture flip-flops and the scan chains, and fixes them, so that
-legalization moves the logic around them. ``scripts/check_spares.tcl``
-reports the spares by type and group, free or used by a change, and the
-largest distance from a standard cell's centre to the nearest group's
-outline. It fails a placed or routed layout with a group below the planned
-mix (a spare that a change uses still counts, and is reported as used), a
-free spare that is not tied or drives a load, or a standard cell more than
-150 um from every group.
+A group is placed, as a block of two rows 26.4 um wide, at the free place
+nearest its grid point. A free place lies on the rows and clear of the
+memories, their 20 um halos, the capture channels with their mouth
+keep-outs, the blockages (the routing bands and the blocked strip of the
+SE leg among them) and the other groups. A grid point on a free row keeps
+its group there. Any other point (on a memory, in a halo or a channel, or
+outside the L) moves to the nearest free place, nearest first, and keeps
+its group only if the group reaches a free row place that no group reaches
+yet. Otherwise it gets no group, as in the strip above the SE stack and
+beyond the memories at the die edges. The rule is taken on the free rows,
+sampled every 4.8 um, and not on the cells of global placement, because
+repair, the clock tree and hold repair put cells into rows that were empty
+at global placement. Taken on the cells, it left two buffers of the
+placement repair 181 and 195 um from every group in ``wgc``.
+
+``flow/spares.tcl`` finds the rows, memories, halos, channels and
+blockages by query, places the groups after global placement, before the
+capture flip-flops and the scan chains, and fixes them, so that
+legalization moves the logic around them. It writes the list of spares
+(``spares.txt``) beside the results. ``scripts/check_spares.tcl`` reports
+the spares by type and group and the largest distance from a standard
+cell's centre to the nearest group's outline, and fails a placed or
+routed layout in any of these cases:
+
+- a group has fewer cells of a type than the mix;
+- a standard cell outside the capture channels is more than 150 um from
+  every group;
+- a spare input is off its group's ``tielo``, or a spare gate output is
+  connected, unless the spare is listed as used by a change (a used spare
+  still counts toward the mix, and is reported as used);
+- given the list written at placement, a spare is missing or has another
+  master, place or orientation.

@@ -4,6 +4,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# Hold the spare flip-flops, now that the tree clocks them
+set spare_flops [get_cells -quiet spare_*_flop*]
+if {![llength $spare_flops]} {
+    error "cts: found no spare flip-flops"
+}
+set_dont_touch $spare_flops
+puts "cts: [llength $spare_flops] spare flip-flops held"
+
 # Sort a master into buffer, inverter, clock gate or sink
 proc clock_cell_kind {master} {
     set name [$master getName]

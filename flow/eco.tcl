@@ -122,6 +122,18 @@ dict for {name master} $before {
     }
 }
 
+# Stop if a repair reached a spare cell
+set spares_changed {}
+foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+    if {[string match spare_* $name] && (![dict exists $before $name] || ![dict exists $after $name]
+        || [dict get $before $name] ne [dict get $after $name])} {
+        lappend spares_changed $name
+    }
+}
+if {[llength $spares_changed]} {
+    error "eco: the repairs added, resized or removed the spare cells $spares_changed"
+}
+
 # Keep the routed design as it is when nothing changed
 if {$changes == 0} {
     puts "eco: nothing to change"

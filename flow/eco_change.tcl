@@ -130,11 +130,31 @@ if {[llength $unplaced] > 0} {
     error "change: [llength $unplaced] new cells have no placed neighbour, such as [lindex $unplaced 0]"
 }
 
+# Stop at the first step that moves or resizes a cell of the routed database
+proc check_held {block before step} {
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [regexp {fill|decap} [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [dict get $before $name] master x y
+        lassign [$inst getLocation] new_x new_y
+        if {[[$inst getMaster] getName] ne $master || $new_x != $x || $new_y != $y} {
+            lappend changed "$name ($master at $x $y, now [[$inst getMaster] getName] at $new_x $new_y)"
+        }
+    }
+    if {[llength $changed] > 0} {
+        error "change: $step moved or resized [llength $changed] cells of the routed database: [lrange $changed 0 4]"
+    }
+}
+
 # Legalize the new cells only, clear of the clock wires
 # Every cell of the routed database is locked, so that none moves.
 set ::clock_keepouts [clock_wire_keepouts $block]
 puts "change: [llength $::clock_keepouts] clock wire shapes on Metal1 and Metal2 kept clear of new cells"
 legalize_around $block $before $::clock_keepouts
+check_held $block $before "legalization"
 
 # Repair, legalize and route the patched nets, in rounds until the routed design has no slew,
 # capacitance or fanout violation
@@ -165,10 +185,15 @@ proc repair_and_route {block before touched round} {
             lappend held $inst
         }
     }
+    # The held cells are locked as well, since the repair makes room beside a cell that it sizes up by
+    # moving a neighbour, held or not.
+    set locked [lock_cells $block $before]
+
     # Sign-off scales the wire capacitance of the slow corner by 1.12 over the flow's nominal
     # extraction, so the new nets are repaired with a margin.
     set margin $::env(WGC_CHANGE_SLEW_MARGIN)
     repair_design -slew_margin $margin -cap_margin $margin
+    check_held $block $before "round $round: electrical repair"
     set setup_margin $::env(WGC_ECO_SETUP_MARGIN)
     set hold_margin $::env(WGC_ECO_HOLD_MARGIN)
     if {[sta::worst_slack -max] < $setup_margin} {
@@ -180,7 +205,10 @@ proc repair_and_route {block before touched round} {
     foreach inst $held {
         $inst setDoNotTouch 0
     }
+    unlock_cells $locked
+    check_held $block $before "round $round: timing repair"
     legalize_around $block $before $::clock_keepouts
+    check_held $block $before "round $round: legalization"
 
     # Reroute the nets of the cells that this round added or resized
     foreach inst [$block getInsts] {
@@ -201,6 +229,7 @@ proc repair_and_route {block before touched round} {
     # The router would rewire clock leaf nets beside the patch, which sign-off's frozen clock tree
     # does not compare, so every clock net keeps its wires.
     route_and_fill "change: round $round" $::env(REPORTS_DIR)/5_change_drc_$round.rpt clock
+    check_held $block $before "round $round: routing"
     read_routed_parasitics 6_1_fill
     report_routed_timing change "round $round"
 }

@@ -28,10 +28,8 @@ proc report_routed_timing {prefix label} {
     return [list $setup $hold [expr {$slew + $capacitance + $fanout}]]
 }
 
-# Legalize all but the held cells, clear of the keep-out boxes
-# The held cells are locked, so that their routed wires stay where they are. The keep-outs are
-# placement blockages for this legalization only.
-proc legalize_around {block held {keepouts {}}} {
+# Lock the held cells, and return their statuses to give back
+proc lock_cells {block held} {
     set locked {}
     foreach inst [$block getInsts] {
         set status [$inst getPlacementStatus]
@@ -40,6 +38,21 @@ proc legalize_around {block held {keepouts {}}} {
             $inst setPlacementStatus LOCKED
         }
     }
+    return $locked
+}
+
+proc unlock_cells {locked} {
+    foreach entry $locked {
+        lassign $entry inst status
+        $inst setPlacementStatus $status
+    }
+}
+
+# Legalize all but the held cells, clear of the keep-out boxes
+# The held cells are locked, so that their routed wires stay where they are. The keep-outs are
+# placement blockages for this legalization only.
+proc legalize_around {block held {keepouts {}}} {
+    set locked [lock_cells $block $held]
     set blockages {}
     foreach box $keepouts {
         lappend blockages [odb::dbBlockage_create $block {*}$box]
@@ -48,10 +61,7 @@ proc legalize_around {block held {keepouts {}}} {
     foreach blockage $blockages {
         odb::dbBlockage_destroy $blockage
     }
-    foreach entry $locked {
-        lassign $entry inst status
-        $inst setPlacementStatus $status
-    }
+    unlock_cells $locked
     check_placement -verbose
 }
 

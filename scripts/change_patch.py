@@ -36,6 +36,7 @@ MASK = (1 << PATTERNS) - 1
 PREFIX = "eco1_"
 HELD = ("scan_en", "scan_mode")
 INSERTED_OUTPUTS = re.compile(r"scan_out\[\d+\]$")
+SPARE = re.compile(r"spare_\d+_")
 
 
 # Liberty: each cell's pins, directions and functions, and whether it holds state
@@ -473,8 +474,11 @@ def main(argv):
     print(f"change_patch: simulated {PATTERNS} random patterns on both")
 
     # Routed nets by value, driven ones first, so that a match has a driver
+    # Nets of spare cells are left out, so that the patch takes no spare's tie or output.
     by_value = {}
     for net, value in routed_values.items():
+        if net in routed_drivers and SPARE.match(routed_drivers[net][0]):
+            continue
         if net in routed_drivers or (net in routed.ports and routed.ports[net] == "input" and net not in HELD):
             by_value.setdefault(value, []).append(net)
     new_cone = Cone(new, cells, new_values, new_drivers, new_sources)

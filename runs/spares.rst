@@ -1,0 +1,293 @@
+Spare cells in the base layout
+==============================
+
+Both grades now carry spare cells for metal-only changes, placed as the
+specification describes them (*Spare cells* and *Spare grid*). The groups
+are made by ``flow/spares.tcl`` after global placement, and checked by
+``scripts/check_spares.tcl`` in ``make check-floorplan`` on the placed
+layout and in ``make check-spares`` on the finished one (in these runs both
+were still part of ``check-floorplan``). The runs below start from commit ef74e72 with these
+changes not yet committed. Every build ran at ``THREADS=4``, two builds at a
+time at most, and the flow gave the same results when it was run again.
+
+Commands, for each grade (``LEVEL=wgc`` and ``LEVEL=wgc125``)::
+
+    make LEVEL=wgc THREADS=4 eco
+    make LEVEL=wgc THREADS=4 check-floorplan check-scan
+    make LEVEL=wgc THREADS=4 equiv-place
+    make LEVEL=wgc THREADS=4 early
+    signoff run signoff/wgc.toml --only slack,electrical -j 4 --out build/wgc/so_quick
+    make LEVEL=wgc THREADS=4 scan-sim
+
+The figures "before" come from the same commands on ef74e72 without the
+changes, in the same build folder, before the spares were added. Their
+sign-off run read a copy of ``signoff/wgc.toml`` (and ``wgc125.toml``) whose
+DEF path led to the saved layout.
+
+Plan and result
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Result, both grades
+   * - Group
+     - 14 cells in the planned mix
+     - 14 cells in two rows, 26.4 x 7.56 um, FIRM
+   * - Groups
+     - 40 to 45, about 1% of the cells
+     - 53 (742 spares, 1.3% of the 55,755 cells of ``wgc``)
+   * - Grid
+     - 240 x 207.9 um, first point at (120, 103.95) um
+     - as planned, with the points within half a spacing of the die
+   * - Points
+     -
+     - 103; 46 on free rows, 7 moved in, 50 without a group
+   * - Distance to a group
+     - every standard cell within 150 um
+     - cells outside the capture channels within 135.9 um; channel cells up
+       to 824.9 um
+   * - Spare flip-flops
+     - on the clock of the logic around them
+     - ``wgc`` 49 on ``clk_core`` and 4 on ``clk_reg``, ``wgc125`` 50 and 3
+
+Three figures of the plan could not hold, and the specification now says
+so. The grid's hexagons over the free rows alone come to 43, and the points
+along the edges of the die, the stacks and the occupancy memory bring the
+count to 53, so 40 to 45 groups cannot reach every row. The capture
+channels take no group, yet their capture flip-flops and memory ties stand
+up to 825 um along a channel from its mouth, so the 150 um figure holds
+outside the channels only. The check reports the channel cells apart.
+
+The rule that drops a point was changed. Taken on the cells of global
+placement, as planned, it dropped the points over the empty rows at the
+top of the west leg, and the placement repair then put two buffers there,
+181.1 and 194.6 um from every group (``load_slew11283`` and
+``load_slew11972`` in ``wgc``). A point off the free rows now keeps its
+group only if the group reaches a free row place, sampled every 4.8 um,
+that no group reaches yet. A first grid without the points on the west
+edge and above the north edge left port buffers 216 um and 383 um from
+a group.
+
+Each spare flip-flop takes the reset that its domain's flip-flops take from
+the synchronizer. The nearest flip-flop with a live reset is often a
+synchronizer stage on the raw reset port, and a spare on that port would
+be released asynchronously, so resets from a port are passed over.
+
+Spares by type
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - ``wgc``
+     - ``wgc125``
+   * - ``sg13g2_inv_1``
+     - 2
+     - 106
+     - 106
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 106
+     - 106
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 106
+     - 106
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 53
+     - 53
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 53
+     - 53
+   * - ``sg13g2_mux2_1``
+     - 2
+     - 106
+     - 106
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 53
+     - 53
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 53
+     - 53
+   * - ``sg13g2_tielo``
+     - 1
+     - 53
+     - 53
+   * - ``sg13g2_tiehi``
+     - 1
+     - 53
+     - 53
+
+The groups stand at the same places in both grades, since the rows,
+blockages and grid are the same. Seven were moved off their grid point,
+among them (lines shortened)::
+
+    spares: spare_41 at (1427.04, 1171.80) um, 32.1 um from grid point (1440.00, 1143.45), 11 gates, clk_core (8 of 8 nearest), reset net9117 from _40344_
+    spares: spare_46 at (804.48, 1553.58) um, 97.7 um from grid point (720.00, 1559.25), 11 gates, clk_core (8 of 8 nearest), reset net9105 from _40344_
+    spares: 53 groups, 7 of them moved off their grid point, 50 points dropped; 0 free row places out of reach
+
+Checks of the finished ``wgc`` layout::
+
+    check_spares: 742 spares, 0 inputs off their tie, 0 outputs connected
+    check_spares: 742 spares compared with build/wgc/flow/results/ihp-sg13g2/wgc/eco/spares.txt, 0 missing or changed
+    check_spares: 52086 cells within 135.7 um of a group (limit 150 um), the farthest rebuffer16723
+    check_spares: 2889 cells in 6 channels, the farthest 824.9 um from a group (u_slot_bank\[7\].u_ram.u_macro_1212), not held to the limit
+    check_spares: PASSED
+
+The list at placement holds every spare's master, place and orientation,
+and the finished layouts of both grades match it, with every input still
+on its tie. In the finished databases all 742 spares and the 53 tie nets
+are held (dont_touch) and FIRM. The routed ECO found nothing to change on a
+spare; it now stops if a repair adds, resizes or removes one.
+
+Placement and timing
+--------------------
+
+Sign-off slack is at slow for setup and at fast for hold, in the functional
+mode, by path group. Release 1.3 is the
+README's column (commit a2d947b, eight threads), given for reference; the
+skew bound of the clock tree came after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``wgc`` 1.3
+     - ``wgc`` before
+     - ``wgc`` spares
+     - ``wgc125`` 1.3
+     - ``wgc125`` before
+     - ``wgc125`` spares
+   * - Setup, ``clk_core`` (ns)
+     - +0.413
+     - +1.297
+     - +1.104
+     - +0.749
+     - +0.588
+     - +0.820
+   * - Setup, ``clk_reg`` (ns)
+     - met
+     - +1.769
+     - +1.989
+     - met
+     - +1.262
+     - +1.229
+   * - Hold, ``clk_core`` (ns)
+     - +0.126
+     - +0.119
+     - +0.123
+     - +0.106
+     - +0.130
+     - +0.117
+   * - Hold, ``clk_reg`` (ns)
+     -
+     - +0.142
+     - +0.105
+     -
+     - +0.142
+     - +0.118
+   * - Worst data slew at slow (ns)
+     - 0.779
+     - 0.705
+     - 0.710
+     - 0.728
+     - 0.773
+     - 0.710
+   * - Utilization, placed
+     - 56.7%
+     - 56.7%
+     - 57.0%
+     - 56.6%
+     - 56.6%
+     - 56.9%
+   * - Cells before fill, routed
+     - 55,932
+     - 55,254
+     - 55,755
+     - 54,774 (placed)
+     - 55,228
+     - 55,576
+   * - Spares
+     - 0
+     - 0
+     - 742
+     - 0
+     - 0
+     - 742
+
+No pin is over its slew, capacitance or fanout limit in either grade. The
+worst setup path of ``wgc`` is the query's storage write from its write
+pointer before and after (``write_pointer[2]`` to ``storage[0][0][45]``,
+then ``write_pointer[0]`` to ``storage[1][6][29]``), a 6.8 ns decode that
+crosses the query block from (1040, 764) to (1527, 318) um. No group lies
+on that route, and global placement is the same with and without spares,
+which come after it. The 0.19 ns that ``wgc`` lost on this path and the
+0.23 ns that ``wgc125`` gained on its worst one therefore come from the
+repairs that follow legalization, not from the groups. The spares add
+742 cells and 9,905 um2. The other cells fell by 241 in ``wgc`` and by 394
+in ``wgc125``, among them 81 and 171 hold buffers and 80 and 48 buffers of
+the other repairs.
+
+Equivalence and scan
+--------------------
+
+The placed netlists of both grades, with the 53 spare flip-flops, are
+proved equal to the RTL (``equiv: PASS``), and the early sign-off passes
+its lock, exceptions, constrained and sdc checks. ``check_scan`` traces
+eight chains of 933 to 934 flip-flops with the spares on them, with no
+chain ending on a synchronizer's first stage. The shift simulation of the
+routed netlist probes all 53 spare flip-flops::
+
+    scan_shift_tb: 2930 shifts, 15977 bits checked at scan_out, 18405275 flip-flop samples checked, 0 errors
+    BENCH PASS
+
+The check on a bad layout
+-------------------------
+
+A copy of ``wgc``'s placed DEF was spoiled in the layout tool's database
+(group 20 removed, ``spare_05_xor0`` and ``spare_05_mux1`` removed,
+``spare_10_nand0/A`` taken off its tie, ``spare_12_inv1/Y`` put on a new
+net) and written as ``bad_place.def``. The check fails it (exit 1; the
+list of the 16 missing cells shortened)::
+
+    DEF=bad_place.def SPARES=build/wgc/flow/results/ihp-sg13g2/wgc/base/spares.txt \
+        $(PNR_EXE) -no_init -exit scripts/check_spares.tcl
+
+    check_spares: FAIL group 05 has 1 of 2 sg13g2_mux2_1, 0 of 1 sg13g2_xor2_1
+    check_spares: FAIL spare_10_nand0/A is not on the group's tielo
+    check_spares: FAIL spare_12_inv1/Y drives bad_load, and no change uses it
+    check_spares: 726 spares, 1 inputs off their tie, 1 outputs connected
+    check_spares: FAIL spare_05_mux1 (sg13g2_mux2_1) of the placed layout is missing
+    ...
+    check_spares: FAIL 742 spares at placement and 726 now
+    check_spares: FAIL _41445_ stands 165.2 um from the nearest group
+    ...
+    check_spares: FAIL 786 of 50457 cells stand over 150 um from every group, the farthest fanout12685 at 225.0 um
+    check_spares: FAILED (26)
+
+With ``USED`` naming ``spare_10_nand0`` and ``spare_12_inv1`` as used by a
+change and no ``SPARES`` list, the two tie failures go, and the check still
+fails on group 05 and the far cells (``FAILED (7)``).
+
+Not checked
+-----------
+
+- ``wgc_eco1`` was not rebuilt. Its patch is made on ``wgc``'s routed
+  database, which now holds the spares, and its derivation does not know
+  them: a constant that the patch needs could be matched to a spare's held
+  tie net, which the database refuses to change.
+- The full sign-off (DRC, LVS, antennas, IR drop, power, equivalence of the
+  routed netlists) and the hand-off view checks were not run.
+- Each tie cell drives 12 inputs over the 26 um group. Placement repair
+  warns about it (``RSZ-9918``, 53 constant outputs) and leaves it so.
+- Through ``check-floorplan``, each grade's part of ``make ci`` now builds
+  the routed layout, about 3 minutes more for each grade.
