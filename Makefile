@@ -454,7 +454,8 @@ equiv-final: views
 	exit $$status
 
 # The finished layout with its views, read back
-final: views check-views $(if $(CHANGE_BASE),equiv-change check-change-views check-change-config start-check check-wires masks,equiv-final)
+final: views check-views $(if $(CHANGE_BASE),equiv-change check-change-views check-change-config start-check check-wires masks,equiv-final) \
+	$(if $(METAL_ONLY),check-cells)
 
 # Equivalence of a change's routed netlist with its base's, but for what the change alters: the counters
 # and the VERSION read in wgc_eco1, the CONFIG and VERSION reads in wgc_eco2
@@ -510,7 +511,11 @@ WIRES_START ?= $(BASE_FINAL)/6_final.def
 METAL_HELD_LAYERS := Metal4,Via4,Metal5,TopVia1,TopMetal1
 HELD_LAYERS := $(if $(METAL_ONLY),--layers $(METAL_HELD_LAYERS))
 
-.PHONY: check-wires masks
+.PHONY: check-wires masks check-cells
+
+# A metal-only change's cells, fill included, against its base's: none added, removed, moved or resized
+check-cells: eco
+	python3 scripts/compare_cells.py $(BASE_FINAL)/6_final.def $(FINAL)/6_final.def
 
 # The mask layers on which a change's GDS differs from its base's, for the integration notes
 masks: eco

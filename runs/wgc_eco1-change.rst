@@ -16,9 +16,12 @@ database (``build/wgc/.../eco/6_final.odb``):
 
 1. It applies ``eco/wgc_eco1/*.patch`` to a copy of the RTL, model, cases
    and bench, and synthesizes the patched RTL with ``wgc``'s synthesis
-   script and settings. The patched netlist has 44,476 cells against
-   44,079, with the same 7,418 flip-flops under the same names and no new
-   clock gate.
+   script and settings. The patched netlist has 44,476 instances against
+   44,088: 44,467 standard cells and the 9 memories against 44,079 and 9,
+   with the same 7,418 flip-flops under the same names and no new clock
+   gate. Sign-off's ``synth_cells`` and the README count the standard
+   cells alone (44,467); an earlier version of this record set the
+   instance count of the one netlist against the cell count of the other.
 2. ``scripts/change_patch.py`` simulates the routed netlist and the patched
    one on the same random values of every port, register and memory output
    (eight banks of 1,024 patterns, each bank with its own chance of a 1),

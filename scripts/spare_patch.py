@@ -386,12 +386,12 @@ def assign(argv):
         candidates = [spare for spare in free.get(BUFFER, []) if spare not in taken
                       and math.hypot(spare_place(spare)[0] - x, spare_place(spare)[1] - y) <= BUFFER_REACH_UM]
         if not candidates:
-            print(f"spare_patch: net {net} spans {cost:.1f} um; no free {BUFFER} within {BUFFER_REACH_UM:.0f} um of its driver")
+            print(f"spare_patch: net {net} weighs {cost:.1f} um; no free {BUFFER} within {BUFFER_REACH_UM:.0f} um of its driver")
             continue
         best = min(candidates, key=lambda spare: (math.hypot(spare_place(spare)[0] - x, spare_place(spare)[1] - y), spare))
         taken.add(best)
         buffers.append((net, best))
-        print(f"spare_patch: net {net} spans {cost:.1f} um; buffered by {best}, "
+        print(f"spare_patch: net {net} weighs {cost:.1f} um; buffered by {best}, "
               f"{math.hypot(spare_place(best)[0] - x, spare_place(best)[1] - y):.1f} um from its driver")
 
     # Name the nets, and write the spares' connections
