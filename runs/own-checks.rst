@@ -85,6 +85,46 @@ netlist in CI. Each was seen to fail once on a bad input.
      - ``count input 10000000000 in the cycle before the start``, exit 1; the
        port-level bench alone said ``BENCH PASS`` on that run
      - added in release 1.3; 12 runs pass, 155 starts
+   * - Spare cells (``make check-floorplan``, ``make check-spares``)
+     - a placed DEF of ``wgc`` with one group removed, two cells of another
+       removed, one spare input untied and one output connected (*Spare
+       cells in the base layout*)
+     - ``FAILED (26)``, exit 1, and still failing with the two changed
+       spares listed as used
+     - release 2.0 builds: 765 spares in 51 groups, every cell outside the
+       channels within 150 um of a group
+   * - Clock wires a change must hold (``make check-wires``)
+     - the release 1.3 layouts of ``wgc`` and ``wgc_eco1``, whose router
+       rewired clock leaf nets
+     - ``compare_wires: FAIL 14 clock nets differ``, exit 1
+     - ``wgc_eco1`` and ``wgc_eco2``: 0 clock nets differ
+   * - Shapes on Metal4 and above (``make LEVEL=wgc_eco2 check-wires``)
+     - ``wgc`` against ``wgc_eco1``, a change that is not metal-only
+     - ``compare_wires: FAIL 3843 shapes on Metal4,Metal5,TopMetal1,TopVia1,Via4
+       differ``, exit 1
+     - ``wgc_eco2``: 0 shapes differ
+   * - Cells of a metal-only change (``make LEVEL=wgc_eco2 check-cells``)
+     - ``wgc`` against ``wgc_eco1``
+     - ``compare_cells: 1296 cells added``, ``1073 cells removed``, ``125
+       cells resized``, ``FAIL``, exit 1
+     - ``wgc_eco2``: 0 added, removed, resized or moved
+   * - ``wgc_eco2`` against ``wgc_eco1`` (``make LEVEL=wgc_eco2
+       equiv-change``)
+     - ``CHANGE_MASK='--leave config'``, which compares the ``CONFIG`` read
+     - ``Verdict: NOT-EQUIVALENT (exit 1)``, ``equiv_netlists: FAIL``
+     - passes with both reads masked
+   * - Configuration of a metal-only change (``make LEVEL=wgc_eco2
+       check-change-config``)
+     - a copy of ``signoff/wgc_eco2.toml`` with a ``nets_rerouted`` ceiling
+       of 0
+     - ``check_change_config: FAIL ...: the nets_rerouted ceiling is 0; the
+       patch changes 61 nets``, exit 1
+     - passes: 61 nets for a patch that changes 61
+   * - Each clock's own slack (``scripts/clock_slack.py``, in ``make
+       signoff-level``)
+     - a clock name that no report holds (``clk_fast``)
+     - ``clock_slack: FAIL no paths of clk_fast in the reports``, exit 1
+     - reads ``clk_core`` and ``clk_reg`` from every level's reports
 
 The clock report on route-3 read estimated wire parasitics, since the
 sign-off's extraction of that layout was not yet there, so its skew and

@@ -1,0 +1,199 @@
+wgc_eco2: metal-only change
+===========================
+
+``wgc_eco2`` adds the read-only ``CONFIG`` register (*Ilsan-WGC
+specification*, Configuration register) to the routed layout of
+``wgc_eco1`` in metal only: the logic is built from spare cells that are
+already placed, and no cell is added, moved, removed or resized. The runs
+below were made at commit 5b4d291 and the uncommitted changes that followed
+it, in the main build folder, at eight threads.
+
+The stage
+---------
+
+``make LEVEL=wgc_eco2 eco`` builds ``wgc_eco1`` through its routed database
+first, then does the following:
+
+1. It applies the patches of ``eco/wgc_eco1`` and ``eco/wgc_eco2`` to a copy
+   of the RTL, model, cases and bench, and synthesizes the copy with the
+   grade's script.
+2. ``scripts/spare_patch.py derive`` simulates ``wgc_eco1``'s routed netlist
+   and the new netlist on the same random values, as the functional change
+   does. Seven register inputs differ: read data bits 0, 1, 6, 15, 19 and 29
+   and the SLVERR bit of the read response. For each, the difference
+   between the new and the routed value depends on 12 register outputs only
+   (the ten bits of the read word address and the two read state bits),
+   found by flipping each source of both cones. Over all 4,096 combinations
+   of them, against eight random backgrounds of the rest, the difference is
+   one row: the ``CONFIG`` read (``ar_word`` = 0x10 while the read is loaded)
+   for six inputs, and the ``VERSION`` read for bit 0. Where it differs, the
+   new value is a constant (1 for the data bits, 0 for SLVERR), so each
+   input becomes a 2:1 multiplexer that selects the constant over the
+   routed net. The patch is written as a module of its own.
+3. Synthesis restricted to the spares' types (``tools/synth_spares.tcl``)
+   maps it to 7 multiplexers, 8 NAND, 10 NOR and 1 inverter, and a tie of
+   each kind.
+4. ``spare_patch.py assign`` places each gate on a free spare, or on one
+   that stands in with a tied input (a NAND or NOR from an AND-OR or OR-AND
+   gate, an inverter from an XOR gate), starting near the registers and
+   drivers it connects to, and a seeded search of moves and swaps shortens
+   the wires. Nets longer than 250 um take the spare buffer beside their
+   driver where one is free within 60 um.
+5. ``flow/eco_metal.tcl`` takes the spares' inputs off their group's tie,
+   wires them to the patch nets, moves the seven register inputs onto the
+   multiplexers, and checks that no cell changed. It routes the 61 changed
+   nets on Metal2 and Metal3 with every other net held as special wires
+   (``flow/eco_hold.tcl``), extracts, and fails on any transition,
+   capacitance or fanout miss, which a metal-only change cannot repair.
+   The layout has no metal fill, only fill cells, which are base layers and
+   stay, so no fill is renewed.
+
+Spares used
+-----------
+
+31 spares in six groups near the register block, and 5 of the groups'
+ties for the constant 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (lower left, um)
+     - Spares used
+     - Role
+   * - 01 (105, 98)
+     - 2 NAND, 2 NOR, the AND-OR, the OR-AND, the XOR, the buffer
+     - decode of the read word address, beside its register
+   * - 09 (0, 306)
+     - 2 NAND, 2 NOR, the AND-OR, the OR-AND, the buffer
+     - decode of the read word address
+   * - 10 (225, 306)
+     - 1 NAND, 1 NOR, the AND-OR, the OR-AND, 2 multiplexers, the buffer
+     - last decode stage of each read, read data bits 0 and 6
+   * - 11 (465, 306)
+     - 1 multiplexer, the buffer
+     - the SLVERR bit
+   * - 17 (105, 514)
+     - 1 NAND, 1 NOR, 2 multiplexers, the buffer
+     - read data bits 15 and 19, the read state
+   * - 18 (345, 514)
+     - 2 multiplexers
+     - read data bits 1 and 29
+
+By type: 7 multiplexers, 6 NAND, 6 NOR, 3 AND-OR and 3 OR-AND (standing in
+for NAND and NOR), 1 XOR (standing in for an inverter) and 5 buffers. The
+farthest cell that a used spare connects to is 567.9 um away (x plus y),
+between the multiplexers of groups 11 and 17, which share the buffered
+select of the ``CONFIG`` read. The spare check on the ECO layout takes the
+36 used cells from ``spares_used.txt`` and still finds every group's full
+mix.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - 1: spares of 14 cells (no buffer); patch synthesized with an
+       inverter and a NAND on each register input (30 gates); each gate on
+       the nearest free spare, outputs first
+     - 7 transition misses, 1.13 ns at slow: the decode took NAND and NOR
+       gates from six groups up to 400 um apart, and a size-1 NAND drove
+       six loads across them
+   * - 2: long nets split by cloning their drivers
+     - not routed: clones cascaded, and nets of two loads spanned up to
+       1,000 um
+   * - 3: the multiplexer output stage (28 gates), a buffer added to each
+       group (base layouts rebuilt), buffers near the middle of the loads
+     - 6 misses, 1.04 ns: the weak part of the net now ran from its driver
+       to a far buffer
+   * - 4: stand-in types and the seeded search; buffers nearest the driver
+     - 2 misses, 0.82 ns: one buffer stood 401 um from its driver, because
+       its group's buffer had gone to another net
+   * - 5: buffers only within 60 um of the driver
+     - no miss; 61 nets routed with 0 markers
+   * - 6: cloning again, after the search
+     - not routed: spans rose to 4,900 um; set aside
+
+Wires
+-----
+
+``make LEVEL=wgc_eco2 check-wires`` against ``wgc_eco1``'s routed DEF::
+
+    compare_wires: 56623 nets in the start, 56659 in the final DEF
+    compare_wires: 61 nets differ in wiring (25 rewired, 36 added, 0 removed)
+    compare_wires: 0 clock nets differ
+    compare_wires: 0 shapes differ on Metal4,Metal5,TopMetal1,TopVia1,Via4, in 0 nets
+    compare_wires: PASS
+
+The 61 nets are exactly the patch's: its 36 new nets (5 of them from a
+group's tie for the constant 1), the 12 register outputs and 7 old data
+inputs that it takes, and the 6 group ties that it takes spare inputs off.
+
+Timing and limits
+-----------------
+
+Sign-off's slack and electrical checks (``--only``, eight threads), slow
+corner for setup and transition, fast for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``wgc_eco1``
+     - ``wgc_eco2``
+   * - Setup, ``clk_core`` (ns)
+     - +1.122
+     - +1.102
+   * - Setup, ``clk_reg`` (ns)
+     - +0.970
+     - +0.807
+   * - Hold, ``clk_core`` (ns)
+     - +0.111
+     - +0.111
+   * - Hold, ``clk_reg`` (ns)
+     - +0.106
+     - +0.107
+   * - Transition, capacitance, fanout
+     - no pin over
+     - no pin over
+
+``clk_reg``'s margin shrinks because its worst path, the ``GAP_VIOL``
+counter read into read data bit 29, now passes the spare multiplexer of
+group 18 (0.324 ns at slow) on its way to the register. It has one core
+period, as every counter read has.
+
+Sign-off's goals
+----------------
+
+The quick sign-off run passed frozen (ports, pins, pin order, outline,
+placement, base layers, clock tree and the layers from Metal4 up, each with
+0 changes) and equivalence with the twice-patched RTL's netlist, and gave
+``nets_rerouted`` 61, the patch's ceiling. It gave ``cells_added`` 5 against
+a ceiling of 0, while placement and base layers found 0 changes and every
+cell of the start and the final layout has the same master and place. The 5
+are the spare buffers that the change wires into nets. That figure is taken
+to be the sign-off command's error and stays open in ``signoff/pending``;
+``make LEVEL=wgc_eco2 check-cells`` stands in (0 added, removed, moved or
+resized, fill included). On a functional change it fails as it should::
+
+    compare_cells: 176801 cells in the start, 177024 in the final DEF
+    compare_cells: 1296 cells added
+    compare_cells: 1073 cells removed
+    compare_cells: 125 cells resized
+    compare_cells: FAIL
+
+(``wgc`` against ``wgc_eco1``: the added and removed cells are mostly fill
+that the functional change placed again.)
+
+Not checked or weak
+-------------------
+
+- Buffers were the only way found to meet the transition limit: the
+  decode's sources and the read data registers stand about 300 um apart,
+  and every other spare is size 1.
+- The search is seeded and repeats exactly, but it is a local search: a
+  better assignment may exist.
+- The masks that change, read from the two GDS files, are in the
+  integration notes.

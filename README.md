@@ -8,8 +8,8 @@ neighborhood in two distance lanes, and reports widths and gaps below the
 rules on a 64-bit stream. Rules and counters sit behind AXI4-Lite. The block
 is closed flat on IHP SG13G2 for a 15-year grade at a 125 C junction, and is
 handed to chip integration as a hard macro, in two speed grades built from
-the same RTL, constraints, scripts and floorplan, and one functional change
-of the first:
+the same RTL, constraints, scripts and floorplan, one functional change of
+the first, and one metal-only change of that:
 
 - `wgc`, the released grade, at 115 MHz (8.695 ns) for a 460 Mpixel/s line;
 - `wgc125` at 125 MHz (8.0 ns) for a 500 Mpixel/s line;
@@ -20,8 +20,22 @@ of the first:
   layout of `wgc` with no cell of it moved, and keeps its abstract and pin
   order byte for byte. Its RTL, model, cases and bench are the patches in
   `eco/wgc_eco1`, applied to a copy in the build folder.
+- `wgc_eco2`, `wgc_eco1` with the read-only `CONFIG` register at 0x40, which
+  gives the sizes the block was built with, and `VERSION` 0x57470003. It is
+  made in metal only on the routed layout of `wgc_eco1`, from spare cells:
+  no cell is added, moved, removed or resized, and only Metal1 to Metal3
+  and their vias change. Its patches are in `eco/wgc_eco2`, applied after
+  those of `wgc_eco1`.
 
 Each level is flat, so its flat timing is the sign-off's own timing.
+
+Both grades carry spare cells for late changes: 51 groups of 15 (inverters,
+NAND, NOR, AND-OR, OR-AND, multiplexer, XOR, a buffer, a scan flip-flop and
+ties) on a 240 um hexagonal grid, so that every standard cell outside the
+capture channels lies within 150 um of a group (*Ilsan-WGC specification*,
+Spare cells). After the base layers are made, a small change takes spares
+off their ties and wires them in, and only metal masks are made again, as
+`wgc_eco2` shows.
 
 ![Routed layout of wgc](runs/layout.png)
 
@@ -179,15 +193,16 @@ which is the project's sign-off. Only its verdict SIGNOFF PASS signs the
 design off.
 
 Every target but `ci`, `signoff` and `cases` builds one level: `wgc` by
-default, `wgc125` with `LEVEL=wgc125`, or the change with `LEVEL=wgc_eco1`.
-A level's results are in `build/LEVEL/`; the grade's timing bounds from the
-kit are shared in `build/grade/`. For `wgc_eco1`, `make eco` builds `wgc`
-through its routed database first, and the placement and routing targets
-of a grade do not apply.
+default, `wgc125` with `LEVEL=wgc125`, or a change with `LEVEL=wgc_eco1` or
+`LEVEL=wgc_eco2`. A level's results are in `build/LEVEL/`; the grade's
+timing bounds from the kit are shared in `build/grade/`. For a change,
+`make eco` builds its base through the routed database first (`wgc` for
+`wgc_eco1`, and `wgc_eco1` for `wgc_eco2`), and the placement and routing
+targets of a grade do not apply.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model checks and the generated files, the four-state check, lock, design, bench, coverage and mutants of `wgc`, lock, design and bench of `wgc125`, each grade's flow through placement with its floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early sign-off, and for `wgc_eco1` the patched copy's lock, design and bench and the early sign-off of its synthesized netlist. |
+| `make ci` | The test command: model checks and the generated files, the four-state check, lock, design, bench, coverage and mutants of `wgc`, lock, design and bench of `wgc125`, each grade's flow through placement with its floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early sign-off, and for `wgc_eco1` and `wgc_eco2` the patched copy's lock, design and bench and the early sign-off of its synthesized netlist. |
 | `make synth` | The synthesized netlist in `build/LEVEL/synth/`. |
 | `make place` | The design through detailed placement, with its picture. |
 | `make groute` | The design through global routing, with the worst path of each class (memory reads and writes, query, lanes, fitter, ports) in the flow's reports. |
@@ -197,7 +212,10 @@ of a grade do not apply.
 | `make LEVEL=wgc_eco1 eco` | The patched copy in `build/wgc_eco1/source/`, its synthesis, the patch (`patch.json`) and the changed routed layout, from `wgc`'s routed database. |
 | `make LEVEL=wgc_eco1 final` | The change's views, read back, with its masked proof against `wgc`'s routed netlist (`equiv-change`), the abstract and pin order compared with `wgc`'s (`check-change-views`), the configuration held to the patch (`check-change-config`) and the counter-clear assertions over every bench run (`start-check`). |
 | `make LEVEL=wgc_eco1 change-picture` | The picture of the region that the change added cells to. |
-| `make signoff` | For `wgc`, `wgc125` and `wgc_eco1` in turn: the whole build from synthesis (the change from the `wgc` database that it builds), the whole sign-off with `--record`, and every own check. It fails unless every verdict is SIGNOFF PASS and every own check passes. `make signoff-level LEVEL=...` does one level. |
+| `make LEVEL=wgc_eco2 eco` | The twice-patched copy in `build/wgc_eco2/source/`, its synthesis, the patch mapped onto spares (`patch.json`, `spares_used.txt`) and the rewired routed layout, from `wgc_eco1`'s routed database. |
+| `make LEVEL=wgc_eco2 final` | As for `wgc_eco1`, with the masked proof against `wgc_eco1`'s routed netlist but for the `CONFIG` and `VERSION` reads, the clock nets and every shape on Metal4 and above compared with the start (`check-wires`), the cells compared with the start (`check-cells`) and the mask layers that differ between the two GDS files (`masks`). |
+| `make check-spares` | The spare cells of the finished layout against their list at placement, their ties and the 150 um reach. |
+| `make signoff` | For `wgc`, `wgc125`, `wgc_eco1` and `wgc_eco2` in turn: the whole build from synthesis (each change from the database of its base, which it builds), the whole sign-off with `--record`, each clock's own worst slack from its reports (`clock_slack.txt`), and every own check. It fails unless every verdict is SIGNOFF PASS and every own check passes. `make signoff-level LEVEL=...` does one level. |
 | `make cases` | The test cases, regenerated from the reference model. |
 
 Continuous integration runs `.ci/run`, which installs what the build needs
