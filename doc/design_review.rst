@@ -407,8 +407,13 @@ LEVEL=wgc_eco2``.
    * - R11
      - Gate count against the spare mix.
      - high
-     - The patch is 30 gates (12 NAND, 8 NOR, 9 inverters and one AND-OR),
-       taken from several groups. The count is in the run record.
+     - The patch is 28 gates (7 multiplexers, 8 NAND, 10 NOR, one
+       inverter), on 31 spares in six groups near the register block, with
+       AND-OR and OR-AND gates standing in for NAND and NOR and five spare
+       buffers on the long nets. The NAND and NOR counts were tight, as
+       found: the first mapping spread over six groups and missed the
+       transition limit, and a buffer joined the mix. The run record gives
+       the counts and attempts.
      - ``make LEVEL=wgc_eco2 eco`` (the stage fails if a type runs out).
    * - R12
      - Spares used before, and how the spare check counts used ones.

@@ -266,3 +266,67 @@ table, from the whole sign-off run named there.
      - 55,932 (``wgc``), 54,774 (``wgc125``), 56,415 (``wgc_eco1``) before
        fill
      - SIGNOFF PASS for each; every own check passes; *Release 1.3*
+   * - spares-a
+     - ef74e72 and the spare scripts, not yet committed
+     - both grades with groups of 14 spares, the 0.15 ns skew limit and the
+       routed ECO, four threads
+     - +1.104 (``wgc``), +0.820 (``wgc125``), sign-off slack only
+     - 0
+     - +0.123, +0.117, sign-off slack only
+     - 0
+     - 0
+     - 55,755 (``wgc``), 55,576 (``wgc125``) before fill, 742 spares
+     - *Spare cells in the base layout*
+   * - eco1-d
+     - 4d3dbc3
+     - ``wgc_eco1`` on ``wgc`` without spares, clock nets held in routing
+     - stopped: 21 new pins without an access point (DRT-0073), shut in by
+       held clock wires
+     -
+     -
+     -
+     -
+     -
+     - cured by keeping new cells clear of clock wires on Metal1 and Metal2
+   * - eco1-e
+     - 4d3dbc3
+     - the same with the keep-outs
+     - +1.042 (flow)
+     - 0
+     - +0.107 (flow)
+     - 0
+     - 0
+     - 529 added, 46 removed; 0 of 1,172 clock nets rewired
+     - the commit's message
+   * - eco1-f
+     - 5b4d291 (uncommitted until then)
+     - ``wgc_eco1`` on the spare layout of ``wgc``
+     - stopped: the electrical repair moved a held counter flip-flop by one
+       site to make room
+     -
+     -
+     -
+     -
+     -
+     - cured by locking the database's cells through repair
+   * - eco1-g
+     - 5b4d291
+     - ``wgc_eco1`` on the spare layout, cells locked through repair
+     - +0.969 (sign-off slack only)
+     - 0
+     - +0.106 (sign-off slack only)
+     - 0
+     - 0
+     - 524 added, 46 removed; 0 clock nets rewired
+     - frozen passes
+   * - eco2-a to eco2-e
+     - 5b4d291 and its working tree
+     - ``wgc_eco2``: five assignments of the patch onto spares, the last
+       on groups of 15 with a buffer
+     - +0.807 (last, sign-off slack only)
+     - 0
+     - +0.107 (last)
+     - 0
+     - 0 (each routed attempt)
+     - 31 spares used, 0 cells added, 61 nets rerouted
+     - *wgc_eco2: metal-only change* (attempts 1 to 6)

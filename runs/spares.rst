@@ -291,3 +291,22 @@ Not checked
   warns about it (``RSZ-9918``, 53 constant outputs) and leaves it so.
 - Through ``check-floorplan``, each grade's part of ``make ci`` now builds
   the routed layout, about 3 minutes more for each grade.
+
+A buffer in each group
+----------------------
+
+The figures above are those of the first mix, 14 cells a group. The first
+layouts of ``wgc_eco2`` showed that a size-1 spare cannot drive a changed
+net across the groups within the transition limit (*wgc_eco2: metal-only
+change*), so each group gained an ``sg13g2_buf_4`` in its upper row. The
+group is now 30.24 um wide, so a few grid points find no place: the
+rebuilt grades carry 51 groups of 15 cells, 765 spares, in the same grid.
+On the rebuilt ``wgc125`` (main build folder, four threads)::
+
+    check_spares: 765 spares, 0 inputs off their tie, 0 outputs connected
+    check_spares: 765 spares compared with build/wgc125/flow/results/ihp-sg13g2/wgc/eco/spares.txt, 0 missing or changed
+    check_spares: 52143 cells within 147.5 um of a group (limit 150 um), the farthest load_slew11398
+    check_spares: PASSED
+
+The sign-off figures of the rebuilt grades, against release 1.3, are in
+*Release 2.0*.
