@@ -526,9 +526,9 @@ check-wires: eco
 	python3 scripts/compare_wires.py $(WIRES_START) $(FINAL)/6_final.def --clock $(HELD_LAYERS) | tee $(BUILD)/compare_wires.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-# Picture of the region that a change added cells to
+# Picture of the region that a change added cells to, or whose spares it used
 change-picture: eco
-	sed -n 's/^change: added \([^ ]*\) .*/\1/p' $(FLOW_DIR)/change.log > $(BUILD)/added_cells.txt
+	$(if $(METAL_ONLY),cp $(FINAL)/spares_used.txt $(BUILD)/added_cells.txt,sed -n 's/^change: added \([^ ]*\) .*/\1/p' $(FLOW_DIR)/change.log > $(BUILD)/added_cells.txt)
 	DEF=$(FINAL)/6_final.def CELLS=$(BUILD)/added_cells.txt PNG=$(BUILD)/change_full.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/change_picture.tcl
 	convert $(BUILD)/change_full.png -colors 32 PNG8:runs/$(LEVEL)_region.png

@@ -711,15 +711,15 @@ layout of ``wgc``), and the spares are the smallest sizes of the same kinds.
      - 1
      - the constant 1 that a change may need; its output is open
 
-A group has 15 cells. The grid below gives 53 groups, 795 spares, in both
+A group has 15 cells. The grid below gives 51 groups, 765 spares, in both
 grades, which is 1.4% of the cells of ``wgc``'s routed layout before fill.
-The buffer joined the mix after the first layout of ``wgc_eco2``: its
+The first estimate of 1% of the cells, or 40 to 45 groups, was too low for
+the grid: the free rows alone cover 2.14 mm2, or 43 of its hexagons, and
+the points along the die edges, the stacks and the occupancy memory add the
+rest. The buffer joined the mix after the first layout of ``wgc_eco2``: its
 decode took NAND and NOR gates from six groups up to 400 um apart, and a
 size-1 gate driving six loads across them reached 1.13 ns of transition
-(*wgc_eco2: metal-only change* in the run records). The first estimate of 1% of the cells, or 40 to 45 groups, was too
-low for the grid: the free rows alone cover 2.14 mm2, or 43 of its
-hexagons, and the points along the die edges, the stacks and the occupancy
-memory add the rest.
+(*wgc_eco2: metal-only change* in the run records).
 
 The spare inputs are tied to the group's ``tielo`` and the spare gate
 outputs are open. The gates, the ties and the tie nets are held against
