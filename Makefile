@@ -230,7 +230,7 @@ ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 # Slew and capacitance margin of the new nets' repair, in percent
 CHANGE_SLEW_MARGIN ?= 15
-CHANGE_KEY = $(call hash,$(BASE_FINAL)/6_final.def.key $(SYNTH_DIR)/wgc.v flow/eco_change.tcl flow/eco_common.tcl flow/eco_hold.tcl scripts/change_patch.py)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(CHANGE_SLEW_MARGIN)
+CHANGE_KEY = $(call hash,$(BASE_FINAL)/6_final.def.key $(SYNTH_DIR)/wgc.v flow/eco_change.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/route_markers.tcl scripts/change_patch.py)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(CHANGE_SLEW_MARGIN)
 ECO_KEY = $(CHANGE_KEY)
 PLACED_DEF := $(FINAL)/6_final.def
 PLACED_TARGET := eco
@@ -273,7 +273,7 @@ SPARE_TYPES := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o
 	sg13g2_tielo sg13g2_tiehi
 # The changed nets are routed on Metal2 and Metal3 only, below the held clock trunks and grid.
 METAL_TOP_LAYER ?= Metal3
-METAL_KEY = $(call hash,$(BASE_FINAL)/6_final.def.key $(SYNTH_DIR)/wgc.v flow/eco_metal.tcl flow/eco_common.tcl \
+METAL_KEY = $(call hash,$(BASE_FINAL)/6_final.def.key $(SYNTH_DIR)/wgc.v flow/eco_metal.tcl flow/eco_common.tcl flow/route_markers.tcl \
 	flow/eco_hold.tcl scripts/spare_patch.py scripts/change_patch.py tools/synth_spares.tcl)-$(METAL_TOP_LAYER)
 ECO_KEY = $(METAL_KEY)
 PLACED_DEF := $(FINAL)/6_final.def

@@ -166,6 +166,7 @@ foreach name $changed_insts {
     }
 }
 set rerouted [destroy_wires $block $nets]
+drop_route_markers
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 puts "eco: $changes cell changes, $rerouted wires removed for rerouting"
 route_and_fill eco $::env(REPORTS_DIR)/5_eco_drc.rpt

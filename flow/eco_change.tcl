@@ -224,6 +224,7 @@ proc repair_and_route {block before touched round} {
         }
     }
     set rerouted [destroy_wires $block [dict keys $touched]]
+    drop_route_markers
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_change_$round.rpt
     puts "change: round $round: [dict size $touched] nets to route, $rerouted of them routed before"
     # The router would rewire clock leaf nets beside the patch, which sign-off's frozen clock tree

@@ -1,6 +1,7 @@
 # Shared steps of the routed ECOs
 
 source [file join [file dirname [info script]] eco_hold.tcl]
+source [file join [file dirname [info script]] route_markers.tcl]
 
 # Time the routed design with the grade, both corners loaded
 # The flow has dropped SDC_FILE by now, so the mode SDC comes under a name of its own.

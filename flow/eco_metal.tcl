@@ -88,6 +88,7 @@ if {[dict size $before] != [llength [$block getInsts]] || $changed_cells > 0} {
 # Route the changed nets, every other net held
 set rerouted [destroy_wires $block $metal_changed]
 puts "metal: $rerouted of [llength $metal_changed] changed nets had wires"
+drop_route_markers
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_metal.rpt
 set drc_report $::env(REPORTS_DIR)/5_metal_drc.rpt
 set markers [route_held others $drc_report $::env(WGC_METAL_TOP_LAYER) -droute_end_iter 64 -verbose 1]
