@@ -2,9 +2,12 @@ Ilsan-WGC integration notes
 ===========================
 
 ``wgc`` is delivered as a hard macro for IHP SG13G2, in two speed grades:
-``wgc`` at 115 MHz and ``wgc125`` at 125 MHz (see `Speed grades`_), and as
+``wgc`` at 115 MHz and ``wgc125`` at 125 MHz (see `Speed grades`_), as
 ``wgc_eco1``, the layout of ``wgc`` with counters that count one image (see
-`Functional change wgc_eco1`_). It is an
+`Functional change wgc_eco1`_), and as ``wgc_eco2``, the layout of
+``wgc_eco1`` with the ``CONFIG`` register, changed in metal only (see
+`Metal-only change wgc_eco2`_). Both grades carry spare cells for such
+changes (see `Spare cells`_). It is an
 L-shaped block whose northeast notch is left free for the edge-extraction
 front end. This document gives what the chip must provide around it. The ports and
 registers are in *Ilsan-WGC interface*, and the function, floorplan and
@@ -33,31 +36,67 @@ from its own folder.
      - ``build/wgc/views/``, from ``make final``
      - ``build/wgc125/views/``, from ``make LEVEL=wgc125 final``
    * - Setup and hold slack at sign-off
-     - +0.413 ns (slow), +0.126 ns (fast)
-     - +0.749 ns (slow), +0.106 ns (fast)
+     - +1.331 ns (slow), +0.108 ns (fast)
+     - +0.993 ns (slow), +0.096 ns (fast)
+   * - ``clk_reg``'s own setup and hold slack
+     - +1.904 ns (slow), +0.108 ns (fast)
+     - +1.425 ns (slow), +0.096 ns (fast)
    * - Timing views, worst slack through the functional view
-     - setup +1.426 ns at slow, hold +0.070 ns at fast
-     - setup +0.119 ns at slow, hold +0.062 ns at fast
+     - setup +1.838 ns at slow, hold +0.072 ns at fast
+     - setup +0.855 ns at slow, hold +0.036 ns at fast
    * - ``clk_core`` insertion at the flip-flops, slow and fast
-     - 1.906 to 2.060 ns, 0.797 to 0.891 ns
-     - 1.698 to 1.924 ns, 0.684 to 0.781 ns
+     - 1.926 to 2.215 ns, 0.769 to 0.925 ns
+     - 2.053 to 2.308 ns, 0.823 to 0.934 ns
    * - Memory clock pins, slow and fast
-     - 0.613 to 0.884 ns, 0.244 to 0.419 ns
-     - 0.590 to 0.875 ns, 0.236 to 0.419 ns
+     - 0.610 to 0.868 ns, 0.245 to 0.410 ns
+     - 0.604 to 0.868 ns, 0.241 to 0.410 ns
    * - Power on the workload, typical
-     - 55.33 mW
-     - 58.96 mW
+     - 55.76 mW
+     - 59.38 mW
    * - Static IR drop, VDD and VSS
-     - 0.095% (1.14 mV), 0.094%
-     - 0.102% (1.23 mV), 0.098%
+     - 0.079% (0.95 mV), 0.075%
+     - 0.101% (1.21 mV), 0.099%
    * - Parasitics, total wire capacitance at slow, typical, fast
-     - 636.3, 568.1, 499.9 pF
-     - 597.4, 533.4, 469.4 pF
+     - 641.5, 572.7, 504.0 pF
+     - 598.3, 534.2, 470.1 pF
 
 Both grades shift scan at 25 MHz with the same shift views' budgets, and
 both pass the same test bench at their own period. The figures above are
-from the release 1.2 run (commit 4726ff3); *Release 1.2* in the run
-records gives them in full.
+from the release 2.0 run (commit 0de5a8e); *Release 2.0* in the run
+records gives them in full. The clock tree of both grades was built with a
+0.15 ns skew limit, which the tree builder spends on timing: the flip-flops'
+clock arrivals spread wider than in release 1.3 (0.289 ns for ``wgc`` at
+slow), and setup gained (*wgc125: flip-flop clock skew*).
+
+Spare cells
+-----------
+
+Both grades carry 765 spare cells in 51 groups of 15, on a 240 um
+hexagonal grid over the standard-cell rows (*Ilsan-WGC specification*,
+Spare cells). Every standard cell outside the capture channels lies within
+150 um of a group. A group holds two inverters, two NAND, two NOR, an AND-OR
+and an OR-AND gate, two 2:1 multiplexers, an XOR gate, an ``sg13g2_buf_4``,
+a scan flip-flop, a ``tielo`` and a ``tiehi``, all named
+``spare_GG_KINDN``. The list with each spare's master, place and orientation
+is ``spares.txt`` beside the finished layout
+(``build/LEVEL/flow/results/ihp-sg13g2/wgc/eco/spares.txt``).
+
+- The gate inputs and the flip-flop's D are tied to the group's ``tielo``
+  net (``spare_GG_low``); the gate outputs and the ``tiehi`` output are
+  open. Gates, ties and tie nets carry dont_touch, so that no repair
+  removes, sizes or buffers them. Keep it so in any flow that reads the
+  block.
+- Each spare flip-flop is clocked from the tree of the logic around it and
+  reset by that domain's synchronized reset. The flip-flops of groups 01,
+  09, 10 and 25, around the register block, are on ``clk_reg``; the other 47
+  on ``clk_core``. They sit on the scan chains, which is why the chains are
+  933 and 934 flip-flops long, and a chip's scan patterns must expect them
+  to load and unload like any other flip-flop. In functional mode they hold
+  0 after reset.
+- A late change to the block is made as ``wgc_eco2`` was: the change's
+  RTL patch, a derived patch mapped onto the spares' types, and a route of
+  the changed nets on Metal2 and Metal3 with every other net held. Only the
+  metal masks Metal1 to Metal3 and Via1 and Via2 are then made again.
 
 Functional change wgc_eco1
 --------------------------

@@ -289,3 +289,56 @@ Not checked
   the fast corner was not checked on a routed layout.
 - Only the slow corner was read. The script reads the typical and fast
   corners too (``CORNER``), but they were not run.
+
+Routed with the limit (release 2.0)
+-----------------------------------
+
+The limit went in through ``tools/clock_tree_skew.tcl`` for both grades, in
+the same rebuild that added the spare cells (*Spare cells in the base
+layout*). The routed flip-flop skew did not fall. It rose in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` flip-flops, slow
+     - Builder's estimate
+     - Routed skew (slow, fast)
+     - Setup slack at sign-off
+   * - ``wgc`` release 1.3 (no limit, no spares)
+     - 65.8 ps
+     - 0.155 ns, 0.094 ns
+     - +0.413 ns
+   * - ``wgc`` with the limit, no spares (``spares-a`` baseline, four threads)
+     - 80.1 ps
+     - 0.175 ns at slow (``scripts/clock_sinks.tcl`` on its sign-off DEF)
+     - +1.297 ns (slack check only)
+   * - ``wgc`` release 2.0 (limit and spares)
+     - 99.3 ps
+     - 0.289 ns, 0.156 ns
+     - +1.331 ns
+   * - ``wgc125`` release 1.3
+     - 154.9 ps
+     - 0.227 ns, 0.096 ns
+     - +0.749 ns
+   * - ``wgc125`` release 2.0
+     - 143.3 ps
+     - 0.255 ns, 0.111 ns
+     - +0.993 ns
+
+Two causes add up. The limit is a ceiling, not a target: the builder
+balances to it and then spends the rest on timing, which the setup slack
+shows (+0.92 ns in ``wgc``, +0.24 ns in ``wgc125``). And the spare
+flip-flops, 47 of them on ``clk_core`` in the sparse corners of the west
+leg and along the die edges, change how the builder clusters the sinks
+there. In release 2.0 of ``wgc`` the eight earliest flip-flops (1.926 ns)
+share one leaf buffer, ``clkbuf_leaf_85_clk_core``, at depth 11, with
+450.5 um of leaf wire reaching from the clock divider's flip-flops at
+(15, 134) um to register counters at (110, 410) um; the latest (2.215 ns)
+are query storage flip-flops on depth-12 leaves. Between the 1% and 99%
+quantiles the spread is 0.203 ns. The limit alone, without spares, gave
+0.175 ns.
+
+No skew target is set beyond "as small as the tree gives", and sign-off's
+clock checks pass. A smaller limit (0.05 to 0.10 ns gave the same balance at
+the builder's estimate) or a tree that leaves the spare flip-flops out of
+the balance are the next steps; neither was run.

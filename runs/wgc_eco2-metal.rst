@@ -48,6 +48,31 @@ first, then does the following:
    The layout has no metal fill, only fill cells, which are base layers and
    stay, so no fill is renewed.
 
+The patched bench
+-----------------
+
+The patches of ``eco/wgc_eco2`` change two expectations of the bench that
+``wgc_eco1``'s patches left, each with its reason in the bench:
+
+- ``VERSION`` reads 0x57470003, not 0x57470002, because the version of the
+  level changes.
+- A read of 0x40 returns OKAY with ``CONFIG``, not SLVERR with data 0,
+  because ``CONFIG`` is mapped there. A write to 0x40 still returns SLVERR.
+
+No other check is dropped or eased. The new tests sit in the runs
+``regs``, ``core_reset`` and ``reg_reset``, so the bench still has 12 runs,
+and the bench takes the expected ``CONFIG`` from the model's sizes
+(``tests/cases/config.reg``). One check was added to the bench's monitor:
+read data and response stay still while ``rvalid`` is 0, which caught a
+mutant of the response load that survived the first mutant run. The
+patched copy passed lock, design and bench (12 runs), coverage (99.87% of
+lines, 99.42% of branches) and mutants (28 of 30, 20 of 20 in control);
+the two survivors lie outside the changed logic (a reporter count never
+reset, a query capture bit inverted). Each new check was seen to fail on
+a scratch copy of the RTL with ``CONFIG`` aliased at 0x44, a bit flipped,
+``CONFIG`` ORed with ``CTRL`` or into a held response, writes to 0x40
+accepted, or the decode taken from the write address.
+
 Spares used
 -----------
 
