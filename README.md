@@ -114,20 +114,32 @@ Known weaknesses of the tests and views:
   those that sign-off picks in its own session.
 - A direct equivalence proof of the routed netlist against the RTL stays
   undecided after 20 minutes, so it is proved through the placed netlist.
-- `wgc`'s setup margin fell from +0.547 ns in release 1.1 to +0.413 ns: with
-  the reads at their pins its worst path is now the candidate queue's read,
-  which the flow repaired less at 8.695 ns than at 8.0 ns.
-- The `clk_core` flip-flop skew of `wgc125` at slow stays 0.227 ns, against
-  0.155 ns in `wgc`, until the next rebuild takes the skew bound; the
-  bound's routed effect is not measured.
+- The 0.15 ns skew limit of the clock tree did not narrow the routed skew:
+  the `clk_core` flip-flops spread 0.289 ns in `wgc` and 0.255 ns in
+  `wgc125` at slow (0.155 and 0.227 ns in release 1.3). The builder spends
+  the limit on timing, and the spare flip-flops in the sparse corners
+  change its clusters; the limit without spares gave 0.175 ns in `wgc`
+  (*wgc125: flip-flop clock skew*). No skew target is set, and setup gained.
 - The change's patch reuses a routed net on equal random values where its
   cone has more than 16 inputs; a wrong reuse on plain random values was
   caught only by sign-off's equivalence. The patch is proved afterwards,
   not by its derivation.
-- The router rewired 14 clock leaf nets beside the change, so `wgc_eco1`'s
-  flip-flop clock arrivals differ from `wgc`'s by up to 0.014 ns at the
-  earliest (skew 0.140 ns against 0.155 ns). Sign-off's frozen clock tree
-  compares cells, places and sinks, not wires.
+- The functional change now routes with every clock net held, and keeps
+  its new cells off the clock wires on Metal1 and Metal2, so some new cells
+  stand farther from the cells they connect to than the placer would put
+  them.
+- `wgc_eco2` is not signed off: sign-off's `cells_added` counts the 5
+  spare buffers that the change wires in, while its placement and base
+  layer checks find no change. The item stays open as the command's error
+  in `signoff/pending`, and `make LEVEL=wgc_eco2 check-cells` stands in.
+- The spare buffers were the only way found to keep the metal-only
+  change's long nets within the transition limit; every other spare is
+  size 1. The assignment of spares is a seeded local search, not an
+  optimum.
+- The capture channels hold no spares; their capture flip-flops and
+  memory ties stand up to 827 um from a group (release 2.0, `wgc125`).
+- `flow/spares.tcl` sorts cells by kind with its own copy of the scan
+  stitch's rules.
 - The port-level bench cannot tell a clear one edge late from the right
   edge, since the interface leaves a read's sampling edge free; only the
   bound assertions catch it. Which offsets of the register-reset sweep
