@@ -207,7 +207,7 @@ register block and run over every bench run.
      - high
      - Cannot occur: the core was idle at the copy and takes no point until
        it runs. The clear wins, which matters only in scan capture. Stated.
-     - ``start-check`` (every count input 0 in that cycle, at 155 starts over
+     - ``start-check`` (every count input 0 in that cycle, at 154 starts over
        the 12 runs; seen to fail on a forced count, which the port-level
        bench alone missed).
    * - C2

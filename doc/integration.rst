@@ -101,13 +101,13 @@ is ``spares.txt`` beside the finished layout
 Functional change wgc_eco1
 --------------------------
 
-``wgc_eco1`` replaces ``wgc`` in a chip that was integrated with ``wgc`` of
-release 1.2. It was patched into the routed layout of ``wgc``, so its
-outline, pins, pin order, abstract, supply pins, port budgets, clock tree and
-scan chains are those of ``wgc``: its ``wgc.lef`` and ``wgc_pins.txt`` are
-byte for byte those of ``wgc`` (``make LEVEL=wgc_eco1 final`` checks both), and
-the chip's floorplan does not change. Take its views from
-``build/wgc_eco1/views/``, from ``make LEVEL=wgc_eco1 final``.
+``wgc_eco1`` replaces ``wgc`` in a chip that was integrated with ``wgc``. It
+is patched into the routed layout of ``wgc``, so its outline, pins, pin
+order, abstract, supply pins, port budgets, clock tree and scan chains are
+those of ``wgc``: its ``wgc.lef`` and ``wgc_pins.txt`` are byte for byte
+those of ``wgc`` (``make LEVEL=wgc_eco1 final`` checks both), and the chip's
+floorplan does not change. Take its views from ``build/wgc_eco1/views/``,
+from ``make LEVEL=wgc_eco1 final``.
 
 What changes for the chip:
 
@@ -117,10 +117,11 @@ What changes for the chip:
   to ``CTRL`` again.
 - ``VERSION`` reads 0x57470002. The views of ``wgc`` and ``wgc125`` carry
   0x57470001 and counters that only ``rst_core_n`` clears.
-- 529 cells were added (457 of the patch, 72 repair buffers) and 46 removed,
-  in the rows of the register block; no other cell moved or changed size.
-  The router rewired 14 clock leaf nets beside the patch, so the clock
-  figures below differ slightly from those of ``wgc``.
+- 524 cells were added (457 of the patch, 67 repair buffers) and 46
+  removed, in the rows of the register block; no other cell moved or
+  changed size, and no spare was used. Every clock net keeps its wires, but
+  new signal wires beside them shift a few clock arrivals: the earliest
+  ``clk_core`` flip-flop is 0.013 ns later than in ``wgc``.
 
 .. list-table::
    :header-rows: 1
@@ -129,31 +130,111 @@ What changes for the chip:
      - ``wgc``
      - ``wgc_eco1``
    * - Setup and hold slack at sign-off
-     - +0.413 ns (slow), +0.126 ns (fast)
-     - +0.413 ns (slow), +0.126 ns (fast)
-   * - Timing views, worst slack through the functional view
-     - setup +1.426 ns at slow, hold +0.070 ns at fast
-     - setup +1.447 ns at slow, hold +0.072 ns at fast
+     - +1.331 ns (slow), +0.108 ns (fast)
+     - +0.969 ns (slow), +0.106 ns (fast)
+   * - ``clk_reg``'s own setup slack, slow
+     - +1.904 ns
+     - +0.970 ns (the counter reads into the read data, which the patch
+       lengthened)
    * - ``clk_core`` insertion at the flip-flops, slow and fast
-     - 1.906 to 2.060 ns, 0.797 to 0.891 ns
-     - 1.920 to 2.060 ns, 0.798 to 0.891 ns
+     - 1.926 to 2.215 ns, 0.769 to 0.925 ns
+     - 1.939 to 2.215 ns, 0.769 to 0.925 ns
    * - Flip-flop skew, slow and fast
-     - 0.155 ns, 0.094 ns
-     - 0.140 ns, 0.094 ns
+     - 0.289 ns, 0.156 ns
+     - 0.276 ns, 0.156 ns
    * - Memory clock pins, slow and fast
-     - 0.613 to 0.884 ns, 0.244 to 0.419 ns
+     - 0.610 to 0.868 ns, 0.245 to 0.410 ns
      - the same
    * - Power on the workload, typical
-     - 55.33 mW
-     - 55.35 mW
+     - 55.76 mW
+     - 55.79 mW
    * - Static IR drop, VDD
-     - 0.095% (1.14 mV)
-     - 0.095% (1.14 mV)
+     - 0.079% (0.95 mV)
+     - 0.079% (0.95 mV)
    * - Cells placed before fill
-     - 55,932
-     - 56,415
+     - 56,163
+     - 56,641
 
-The ``wgc_eco1`` figures are from the release 1.3 run (*Release 1.3*).
+The figures are from the release 2.0 run (*Release 2.0*).
+
+Metal-only change wgc_eco2
+--------------------------
+
+``wgc_eco2`` replaces ``wgc_eco1`` once the base layers of a chip with
+``wgc_eco1`` are made: only metal and via masks are made again. It adds the
+read-only ``CONFIG`` register at 0x40 and reads ``VERSION`` 0x57470003 (see
+*Ilsan-WGC specification*, Configuration register); nothing else changes.
+Its outline, pins, pin order, abstract, supply pins, clock tree, scan chains
+and every cell with its place are those of ``wgc_eco1``, and its ``wgc.lef``
+and ``wgc_pins.txt`` are byte for byte those of ``wgc``. Take its views from
+``build/wgc_eco2/views/``, from ``make LEVEL=wgc_eco2 final``.
+
+The masks that change, read from the GDS files of ``wgc_eco1`` and
+``wgc_eco2`` layer by layer (``make LEVEL=wgc_eco2 masks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Change
+   * - Metal1 (8/0)
+     - only the landing pads of new Via1 cuts
+   * - Via1 (19/0)
+     - cuts of the spares' new pins
+   * - Metal2 (10/0), Metal3 (30/0)
+     - the rewired nets' wires
+   * - Via2 (29/0)
+     - cuts between them
+   * - all others, Activ to TopMetal1
+     - none; no cell, fill cell or via above Via2 differs
+
+The spares used, all in groups around the register block and its read data
+flip-flops (groups by number, as in ``spares.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (lower left, um)
+     - Spares
+   * - 01 (105, 98)
+     - 2 NAND, 2 NOR, AND-OR, OR-AND, XOR, buffer
+   * - 09 (0, 306)
+     - 2 NAND, 2 NOR, AND-OR, OR-AND, buffer
+   * - 10 (225, 306)
+     - NAND, NOR, AND-OR, OR-AND, 2 multiplexers, buffer
+   * - 11 (465, 306)
+     - multiplexer, buffer
+   * - 17 (105, 514)
+     - NAND, NOR, 2 multiplexers, buffer
+   * - 18 (345, 514)
+     - 2 multiplexers
+
+Five of the groups' ``tiehi`` cells give the multiplexers their constant 1.
+The other 729 spares are untouched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``wgc_eco1``
+     - ``wgc_eco2``
+   * - Setup and hold slack at sign-off
+     - +0.969 ns (slow), +0.106 ns (fast)
+     - +0.807 ns (slow), +0.107 ns (fast)
+   * - ``clk_reg``'s own setup slack, slow
+     - +0.970 ns
+     - +0.807 ns (a counter read now passes a spare multiplexer)
+   * - Power on the workload, typical
+     - 55.79 mW
+     - 55.79 mW
+   * - Static IR drop, VDD
+     - 0.079% (0.95 mV)
+     - 0.079% (0.95 mV)
+   * - Clock nets and shapes on Metal4 and above
+     - held as the start
+     - the same as ``wgc_eco1``
+
+The figures are from the release 2.0 run (*Release 2.0*).
 
 Views
 -----

@@ -84,7 +84,7 @@ netlist in CI. Each was seen to fail once on a bad input.
        in the cycle before the third start
      - ``count input 10000000000 in the cycle before the start``, exit 1; the
        port-level bench alone said ``BENCH PASS`` on that run
-     - added in release 1.3; 12 runs pass, 155 starts
+     - added in release 1.3; 12 runs pass, 154 starts (release 1.3 counted 155; its own logs sum to 154)
    * - Spare cells (``make check-floorplan``, ``make check-spares``)
      - a placed DEF of ``wgc`` with one group removed, two cells of another
        removed, one spare input untied and one output connected (*Spare

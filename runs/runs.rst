@@ -330,3 +330,18 @@ table, from the whole sign-off run named there.
      - 0 (each routed attempt)
      - 31 spares used, 0 cells added, 61 nets rerouted
      - *wgc_eco2: metal-only change* (attempts 1 to 6)
+   * - release 2.0
+     - 0de5a8e
+     - ``make signoff`` from a clean checkout for the four levels: both
+       grades with spares, ``wgc_eco1`` on ``wgc``, ``wgc_eco2`` on
+       ``wgc_eco1``, views with their read-backs, whole sign-off with
+       ``--record`` and own checks (131 minutes)
+     - +1.331 (``wgc``), +0.993 (``wgc125``), +0.969 (``wgc_eco1``), +0.807
+       (``wgc_eco2``), sign-off
+     - 0
+     - +0.108, +0.096, +0.106, +0.107, sign-off
+     - 0
+     - 0
+     - 56,163, 55,916, 56,641, 56,641 before fill
+     - SIGNOFF PASS for the first three, SIGNOFF OPEN for ``wgc_eco2`` on
+       its pending ``cells_added``; every own check passes; *Release 2.0*

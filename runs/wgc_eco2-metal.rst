@@ -6,7 +6,10 @@ specification*, Configuration register) to the routed layout of
 ``wgc_eco1`` in metal only: the logic is built from spare cells that are
 already placed, and no cell is added, moved, removed or resized. The runs
 below were made at commit 5b4d291 and the uncommitted changes that followed
-it, in the main build folder, at eight threads.
+it, in the main build folder, at eight threads. The release 2.0 run
+(commit 0de5a8e, a clean checkout) rebuilt the same patch, the same 31
+spares, the same 61 nets and the same slack; its whole sign-off and own
+checks are in *Release 2.0*.
 
 The stage
 ---------

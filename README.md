@@ -41,56 +41,65 @@ off their ties and wires them in, and only metal masks are made again, as
 
 The L-shaped die with the NW and SE stacks of slot banks, the capture
 channels with their routing bands and the capture flip-flops along the
-memory pins, the occupancy memory at the inner corner, and the notch left
-to the front end (the release 1.2 layout of `wgc`, commit 4726ff3; fill
-and decap cells not drawn). The layout of `wgc125` is in
-[runs/layout_wgc125.png](runs/layout_wgc125.png), and the cells that
-`wgc_eco1` added, among the register block's rows, in
-[runs/wgc_eco1_region.png](runs/wgc_eco1_region.png).
+memory pins, the occupancy memory at the inner corner, the spare groups as
+small blocks in the otherwise empty rows, and the notch left to the front
+end (the release 2.0 layout of `wgc`, commit 0de5a8e; fill and decap cells
+not drawn). The layout of `wgc125` is in
+[runs/layout_wgc125.png](runs/layout_wgc125.png), the cells that `wgc_eco1`
+added, among the register block's rows, in
+[runs/wgc_eco1_region.png](runs/wgc_eco1_region.png) (release 1.3), and
+the spares that `wgc_eco2` wired in, in green, in
+[runs/wgc_eco2_region.png](runs/wgc_eco2_region.png) (release 2.0; group 11,
+east of the picture, holds the other two).
 
 ## Status
 
-All three levels are **signed off**. The release 1.3 run, one `make signoff`
-in a clean checkout of commit a2d947b with an empty build folder at eight
-threads, took 101 minutes and ended with `SIGNOFF PASS wgc`, `SIGNOFF PASS
-wgc125` and `SIGNOFF PASS wgc_eco1`, and every own check of the three passed,
-so `make signoff` exited 0 (*Release 1.3*). `signoff/pending` is empty.
+Release 2.0: **`wgc`, `wgc125` and `wgc_eco1` are signed off; `wgc_eco2` is
+not**. The release run, one `make signoff` in a clean checkout of commit
+0de5a8e with an empty build folder at eight threads, took 131 minutes (7,872 s) and ended
+with `SIGNOFF PASS wgc`, `SIGNOFF PASS wgc125`, `SIGNOFF PASS wgc_eco1` and
+`SIGNOFF OPEN wgc_eco2`; every own check of the four levels passed, and `make signoff`
+exited 2, as it must while a level is not signed off (*Release 2.0*).
+`signoff/pending` holds one row: `wgc_eco2`'s `cells_added`, which sign-off
+gives as 5, the spare buffers that the change wires in, while its own
+placement and base-layer checks find no cell changed. The row's reason
+starts with `tool:`, and `make LEVEL=wgc_eco2 check-cells` stands in (0
+added, removed, moved or resized, fill included).
 
-Closed in release 1.3:
+Closed in release 2.0:
 
-- `wgc_eco1`, the first functional change, is made on the routed database of
-  `wgc` as `make` rebuilds it (*wgc_eco1: counters per image*). The patch is
-  derived from the changed RTL's netlist (457 cells); 529 cells are added,
-  46 left driving nothing are removed, and none of the database's cells
-  moves or changes size. Sign-off holds the ports, pins, pin order,
-  outline, placement and clock tree to the start, and the change's own
-  goals (none moved or resized, only the listed cells removed, at most 685
-  added) pass.
-- An own proof shows the changed routed netlist equal to `wgc`'s in every
-  output and every register's next state, but for the counters and the
-  `VERSION` read. The counter-clear assertions, bound into the register
-  block, pass over every bench run (155 starts).
-- The change was reviewed while its RTL patch was still an uncommitted
-  draft, from the change's text and the specification alone; its 14 cases are in
-  the design review, each with its test, and the specification and
-  interface say what a counter read returns around the clear.
-- `wgc` and `wgc125` give the figures of release 1.2, and `wgc`'s layout is
-  unchanged.
-- The cause of `wgc125`'s wider skew is found (*wgc125: flip-flop clock
-  skew*): the tree builder, with no skew bound, built a shallower tree of
-  weaker buffers. The fix for the next rebuild is a 0.15 ns skew bound; it
-  was tried on the placed layouts only.
-- The global-route report's `FAIL` line was seen to fire, and the route
-  target now fails on it as the global-route target does.
+- Both grades carry 765 spare cells in 51 groups of 15 on a hexagonal grid,
+  every standard cell outside the capture channels within 150 um of a group
+  (at most 148.5 um), placed by `flow/spares.tcl` after global placement,
+  tied, held against every repair, and the 51 spare flip-flops on the scan
+  chains (*Spare cells in the base layout*). The own spare check fails a
+  layout below the mix, beyond 150 um, with a free spare untied or loaded,
+  or with a spare moved since placement.
+- The clock tree of both grades has a 0.15 ns skew limit; its routed effect
+  is measured (*wgc125: flip-flop clock skew*).
+- `wgc_eco1` is rebuilt on the new `wgc` from the same patches, and its
+  routing holds every clock net: 0 of 1,172 clock nets differ from the start
+  (`make check-wires`, which found 14 on the release 1.3 route). The ECO
+  scripts share their steps in `flow/eco_common.tcl`.
+- `wgc_eco2` adds the `CONFIG` register in metal only, on the routed
+  `wgc_eco1`: 31 spares in six groups, 61 nets rerouted on Metal2 and
+  Metal3, no cell added, moved, removed or resized, 0 clock nets and 0
+  shapes from Metal4 up changed (*wgc_eco2: metal-only change*). It was
+  reviewed before its patches were written (*Ilsan-WGC design review*).
+- The review of release 1.3: the record of `wgc_eco1` now says that 44,476
+  counts the instances with the 9 memories and 44,467 the standard cells
+  alone; the table below gives `clk_reg`'s own slack for each level.
 
-Closed before: `wgc125` and the capture flip-flops at their pins (*wgc125:
-closure*), no overflow in any global route (*Routing overflow at the channel
-mouths*), the routed ECO stage (*Routed ECO stage*), the views and their
-read-back (*Views read-back*, *Hand-off views, release 1.1*), bench closure
-(*Bench closure*), the extraction tables (*Extraction tables against the
-metal stack*) and decap in the fill (*Decap in the fill*).
+Closed before: `wgc_eco1` (*wgc_eco1: counters per image*), `wgc125` and
+the capture flip-flops at their pins (*wgc125: closure*), no overflow in
+any global route (*Routing overflow at the channel mouths*), the routed ECO
+stage (*Routed ECO stage*), the views and their read-back (*Views
+read-back*, *Hand-off views, release 1.1*), bench closure (*Bench
+closure*), the extraction tables (*Extraction tables against the metal
+stack*) and decap in the fill (*Decap in the fill*).
 
-Open: nothing of the specification's limits. The weaknesses below stay listed.
+Open: `wgc_eco2`'s sign-off, on the one pending row above. No limit of the
+specification is misstated.
 
 Known weaknesses of the tests and views:
 
@@ -154,46 +163,48 @@ Known weaknesses of the tests and views:
 
 ## Targets and results
 
-Every figure comes from the release 1.3 run, `make signoff` in a clean
-checkout of commit a2d947b with an empty build folder at eight threads
-(101 minutes for the three levels), unless the row says otherwise.
-Sign-off's figures of the three levels are also in `runs/signoff.csv`.
+Every figure comes from the release 2.0 run, `make signoff` in a clean
+checkout of commit 0de5a8e with an empty build folder at eight threads
+(131 minutes (7,872 s) for the four levels), unless the row says otherwise. Sign-off's
+figures of the four levels are also in `runs/signoff.csv`.
 
-| Target | Requirement | `wgc`, 115 MHz | `wgc125`, 125 MHz | `wgc_eco1`, 115 MHz | Source |
-|---|---|---|---|---|---|
-| Core clock setup, functional | 8.695 ns for `wgc`, 8.0 ns for `wgc125`, 0.26 ns uncertainty, grade derates, slack >= 0 at every corner | +0.413 ns (slow; candidate queue read) | +0.749 ns (slow; candidate queue read) | +0.413 ns (slow; candidate queue read) | sign-off slack |
-| Register clock | 17.39 ns / 16.0 ns, 0.52 ns uncertainty | met (within the slack above) | met (within the slack above) | met (within the slack above) | sign-off slack |
-| Hold, every corner and mode | 0.05 ns uncertainty, slack >= 0 | +0.126 ns (fast, functional and shift) | +0.106 ns (fast, functional) | +0.126 ns (fast, functional and shift) | sign-off slack |
-| Scan shift | 40 ns, 10 ns budgets each way | setup +27.255 ns (slow), hold +0.126 ns (fast) | setup +27.363 ns (slow), hold +0.107 ns (fast) | setup +27.253 ns (slow), hold +0.126 ns (fast) | sign-off slack |
-| Capture flip-flops at the memory pins | each beside its output pin | 392 within 35.7 um of their pins; bank read wires 14.3 to 17.2 um on average, at most 20.1 um, no buffer; bank read +1.727 ns in the views' timing | 392 within 35.7 um; 14.4 to 17.2 um, at most 20.2 um, no buffer; bank read +0.963 ns at sign-off, +0.930 ns in the views' timing | as `wgc`: the same 392 flip-flops and read wires, at most 20.1 um, no buffer | own placed check and read-path report; sign-off slack (wgc125); the layout tool's timing of the views (both) |
-| Transition, capacitance, fanout | 0.8 ns data, 0.35 ns clock, fanout 8 | no pin over; worst data slew 0.779 ns, capacitance 14.5 of 64 fF, fanout 8 of 8 (slow) | no pin over; 0.728 ns, 13.2 of 64 fF, 8 of 8 (slow) | no pin over; worst data slew 0.754 ns (a counter's new data input), 14.5 of 64 fF, 8 of 8 (slow) | sign-off electrical |
-| Clock transition on extracted wires | 0.35 ns at slow | 0.262 ns slow, 0.189 ns fast (a memory branch buffer input) | 0.277 ns slow, 0.201 ns fast (the same buffer) | 0.262 ns slow, 0.189 ns fast (the same buffer) | own clock report, on the views' SPEF |
-| Clock | built tree, sharp edges, port registers near the mean | register clock slew 102.8 ps at typical (limit 150), port skew 0.067 ns at slow | 103.1 ps, port skew 0.102 ns | 102.8 ps, port skew 0.065 ns | sign-off clocks |
-| Flip-flop skew and memory clock lead | skew as small as the tree gives; memories early | clk_core flip-flops 0.155 ns slow, 0.094 ns fast; clk_reg 0.063 / 0.028 ns; memories lead by 1.159 ns slow, 0.447 ns fast on average | 0.227 / 0.096 ns; 0.044 / 0.018 ns; 1.006 / 0.358 ns | 0.140 / 0.094 ns; 0.063 / 0.027 ns; 1.160 / 0.447 ns | own clock report, on the views' SPEF |
-| Clock insertion, clk_core flip-flops | reported for the chip's tree | 1.906 to 2.060 ns slow, 0.797 to 0.891 ns fast; memory pins 0.613 to 0.884 / 0.244 to 0.419 ns | 1.698 to 1.924 ns slow, 0.684 to 0.781 ns fast; memory pins 0.590 to 0.875 / 0.236 to 0.419 ns | 1.920 to 2.060 ns slow, 0.798 to 0.891 ns fast; memory pins as `wgc` | own clock report, on the views' SPEF |
-| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | 234 trunk nets, all on Metal4 and Metal5, stubs at 531 pins (638.0 um), 3 via patches | 241 trunk nets, stubs at 537 pins (664.2 um), 3 via patches | as `wgc`: 234 trunk nets, stubs at 531 pins (638.0 um), 3 via patches | own clock report |
-| Grade | only tightens the kit | 39 values: 33 tighten, 6 equal the memories' own limits (shared by both grades) | same | same | grade comparison |
-| Routing overflow before detailed routing | none | none (first and final global route, ECO) | none | none (both rounds of the incremental route) | own overflow check |
-| DRC with the extra rules, LVS, antennas | no error | pass (862 KLayout rules, 1,686 s), LVS, antennas | pass (862 rules, 1,734 s), LVS, antennas | pass (862 rules, 1,906 s), LVS, antennas | sign-off |
-| Static IR drop | 3% per rail | 0.095% VDD (1.14 mV), 0.094% VSS | 0.102% VDD (1.23 mV), 0.098% VSS | 0.095% VDD (1.14 mV), 0.094% VSS | sign-off ir |
-| Power on the workload | reported, at the grade's clock | 55.33 mW at typical, 0.093 mW of it leakage | 58.96 mW, 0.093 mW leakage | 55.35 mW, 0.092 mW leakage | sign-off power |
-| Decap | in the fill where it fits, or a reason | 3.509 nF at typical, 3.340 nF at slow | 3.538 nF, 3.367 nF | 3.497 nF, 3.329 nF | own decap report |
-| Sustained rate | at most 10 cycles a segment at 5 candidates (2 lanes) | 10.00 cycles a segment at 4.72 candidates a segment | 10.00 at 4.72 | 10.00 at 4.72, patched bench | sign-off bench, locked bench of release 1.1 |
-| Coverage | 90% lines and branches | 99.87% lines, 99.42% branches | same | 99.87% lines, 99.42% branches, patched bench | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | 90%, 100% | 90% (27 of 30), 100% (20 of 20), patched bench | sign-off mutants |
-| Equivalence | netlist equal to the RTL | pass; placed netlist proved equal to the RTL, routed netlists to the placed one | same | pass; routed netlist equal to `wgc`'s but for the counters and the `VERSION` read (own masked proof) | sign-off equiv and rtl, own netlist proofs |
-| Utilization | 50% to 60% of the L | 56.7% after placement | 56.6% | 57.4% of the routed layout without fill (`wgc`'s routed layout 57.3%) | own floorplan check |
-| Die | L, 1.5:1, notch 40% x 45%, at most 4,575,200 um2 bounding box | 2,619.84 x 1,746.36 um, box 4,575,184 um2 | same | same | sign-off goals |
-| Size | about 33,000 instances | 44,079 synthesized, 55,932 placed and routed before fill | 44,125 synthesized, 54,774 placed | 44,467 synthesized from the patched RTL, 56,415 placed and routed before fill | sign-off size and placement |
-| Scan chains | eight, every flip-flop | 8 chains of 927 to 928 flip-flops; every flip-flop sampled at every one of 2,912 shifts, 0 errors | same | same chains; 2,912 shifts on the changed netlist, 0 errors | own scan checks |
-| Four-state check | no control output unknown after reset | passes on the RTL and the routed netlist | same | same | own four-state check |
-| Views | read back by the tools that use them | abstract, pin order, GDS, SPEF, five Liberty views and six plain SDC files pass; routed netlists proved equal to the placed one | same | same, and the abstract and pin order byte-equal to `wgc`'s | own view read-back |
-| Hand-off constraints | stand alone, same slack as the project's | every endpoint equal to 1 fs in both modes at three corners | same | same | own SDC read-back |
-| Hand-off parasitics | the corners that sign-off timed | 636.295 / 568.120 / 499.946 pF at slow / typical / fast | 597.371 / 533.367 / 469.363 pF | 647.819 / 578.410 / 509.001 pF | own SPEF read-back, sign-off parasitics |
-| Extraction table | consistent with the metal stack | platform's table within 13% below to 15% above Sakurai and Tamaru on minimum Metal2 and Metal4 wires (commit b710c59) | same table | same table | `make extraction-tables` |
-| Change: database kept | ports, pins, pin order, outline, placement and clock tree of the start | | | kept (sign-off frozen, start `wgc`'s routed database) | sign-off frozen |
-| Change: cells | none moved or resized; removed cells listed; added at most 685 (the patch's 457 and half again) | | | 0 moved, 0 resized, 46 removed (listed), 529 added; 1,189 nets rerouted | sign-off goals |
-| Change: counter clear | counters 0 after each start, no count in the cycle of the clear | | | 155 starts over the 12 bench runs, no assertion failed | own assertions (`make LEVEL=wgc_eco1 start-check`) |
+| Target | Requirement | `wgc`, 115 MHz | `wgc125`, 125 MHz | `wgc_eco1`, 115 MHz | `wgc_eco2`, 115 MHz | Source |
+|---|---|---|---|---|---|---|
+| Core clock setup, functional | 8.695 ns for `wgc`, 8.0 ns for `wgc125`, 0.26 ns uncertainty, grade derates, slack >= 0 at every corner | +1.331 ns (slow; candidate queue write) | +0.993 ns (slow) | +0.969 ns (slow) | +0.807 ns (slow; `clk_reg`, a counter read through a spare multiplexer) | sign-off slack |
+| Register clock, its own worst slack | 17.39 ns / 16.0 ns, 0.52 ns uncertainty | setup +1.904 ns (slow), hold +0.108 ns (fast) | setup +1.425 ns, hold +0.096 ns | setup +0.970 ns, hold +0.106 ns | setup +0.807 ns, hold +0.107 ns | sign-off slack, read per clock from its reports (`clock_slack.txt`) |
+| Hold, every corner and mode | 0.05 ns uncertainty, slack >= 0 | +0.108 ns (fast, `clk_reg`) | +0.096 ns (fast, `clk_reg`) | +0.106 ns (fast, `clk_reg`) | +0.107 ns (fast, `clk_reg`) | sign-off slack |
+| Scan shift | 40 ns, 10 ns budgets each way | setup +26.992 ns (slow), hold +0.108 ns (fast) | setup +27.348 ns, hold +0.097 ns | setup +26.991 ns, hold +0.106 ns | setup +26.991 ns, hold +0.107 ns | sign-off slack |
+| Capture flip-flops at the memory pins | each beside its output pin | 392 within 36.2 um of their pins; bank read wires 14.3 to 17.3 um on average, at most 20.5 um, no buffer | 392 within 36.2 um; 14.3 to 17.2 um, at most 20.5 um, no buffer | as `wgc` | as `wgc_eco1` | own placed check and read-path report |
+| Transition, capacitance, fanout | 0.8 ns data, 0.35 ns clock, fanout 8 | no pin over; worst data slew 0.754 ns (slow) | no pin over; 0.699 ns | no pin over; 0.754 ns | no pin over; 0.754 ns | sign-off electrical |
+| Clock transition on extracted wires | 0.35 ns at slow | 0.263 ns slow, 0.189 ns fast (a memory branch buffer input) | 0.273 ns slow, 0.197 ns fast | 0.263 ns slow, 0.189 ns fast | 0.263 ns slow, 0.189 ns fast | own clock report, on the views' SPEF |
+| Clock | built tree, sharp edges, port registers near the mean | register clock slew 103.2 ps at typical (limit 150), port skew 0.147 ns at slow | 102.7 ps, port skew 0.086 ns | 104.4 ps, port skew 0.120 ns | 104.4 ps, port skew 0.120 ns | sign-off clocks |
+| Flip-flop skew and memory clock lead | skew as small as the tree gives; memories early | clk_core flip-flops 0.289 ns slow, 0.156 ns fast; clk_reg 0.025 / 0.009 ns; memories lead by 1.288 ns slow, 0.493 ns fast on average | 0.255 / 0.111 ns; 0.051 / 0.023 ns; 1.355 / 0.495 ns | 0.276 / 0.156 ns; 0.046 / 0.016 ns; 1.293 / 0.494 ns | 0.276 / 0.156 ns; 0.045 / 0.015 ns; 1.293 / 0.494 ns | own clock report, on the views' SPEF |
+| Clock insertion, clk_core flip-flops | reported for the chip's tree | 1.926 to 2.215 ns slow, 0.769 to 0.925 ns fast; memory pins 0.610 to 0.868 / 0.245 to 0.410 ns | 2.053 to 2.308 ns slow, 0.823 to 0.934 ns fast; memory pins 0.604 to 0.868 / 0.241 to 0.410 ns | 1.939 to 2.215 ns slow, 0.769 to 0.925 ns fast; memory pins as `wgc` | as `wgc_eco1` | own clock report, on the views' SPEF |
+| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | 245 trunk nets, all on Metal4 and Metal5, stubs at 558 pins (647.8 um), 5 via patches | 253 trunk nets, stubs at 581 pins (678.1 um), 2 via patches | as `wgc` | as `wgc` | own clock report |
+| Grade | only tightens the kit | 39 values: 33 tighten, 6 equal the memories' own limits (shared by all levels) | same | same | same | grade comparison |
+| Routing overflow before detailed routing | none | none (final global route, ECO) | none | none (both rounds of the incremental route) | none (its incremental route) | own overflow check |
+| DRC with the extra rules, LVS, antennas | no error | pass (862 KLayout rules, 1,536 s), LVS, antennas | pass (1,509 s), LVS, antennas | pass (1,891 s), LVS, antennas | pass (1,942 s), LVS, antennas | sign-off |
+| Static IR drop | 3% per rail | 0.079% VDD (0.95 mV), 0.075% VSS | 0.101% VDD (1.21 mV), 0.099% VSS | 0.079% VDD (0.95 mV), 0.075% VSS | the same | sign-off ir |
+| Power on the workload | reported, at the grade's clock | 55.76 mW at typical, 0.092 mW of it leakage | 59.38 mW, 0.092 mW leakage | 55.79 mW, 0.092 mW leakage | 55.79 mW, 0.092 mW leakage | sign-off power |
+| Decap | in the fill where it fits, or a reason | 3.485 nF at typical, 3.318 nF at slow | 3.498 nF, 3.330 nF | 3.473 nF, 3.306 nF | the same | own decap report |
+| Sustained rate | at most 10 cycles a segment at 5 candidates (2 lanes) | 10.00 cycles a segment at 4.72 candidates a segment | 10.00 at 4.72 | 10.00 at 4.72, patched bench | 10.00 at 4.72, patched bench | sign-off bench, locked bench of release 1.1 |
+| Coverage | 90% lines and branches | 99.87% lines, 99.42% branches | same | 99.87% lines, 99.42% branches, patched bench | 99.87% lines, 99.42% branches, patched bench | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | 90%, 100% | 90% (27 of 30), 100% (20 of 20), patched bench | 93% (28 of 30), 100% (20 of 20), patched bench | sign-off mutants |
+| Equivalence | netlist equal to the RTL | pass; placed netlist proved equal to the RTL, routed netlists to the placed one | same | pass; routed netlist equal to `wgc`'s but for the counters and the `VERSION` read (own masked proof) | pass; routed netlist equal to `wgc_eco1`'s but for the `CONFIG` and `VERSION` reads (own masked proof) | sign-off equiv and rtl, own netlist proofs |
+| Utilization | 50% to 60% of the L | 57.0% after placement | 56.9% | 57.6% of the routed layout without fill | the same | own floorplan check |
+| Die | L, 1.5:1, notch 40% x 45%, at most 4,575,200 um2 bounding box | 2,619.84 x 1,746.36 um, box 4,575,184 um2 | same | same | same | sign-off goals |
+| Size | about 33,000 instances | 44,079 synthesized, 56,163 placed and routed before fill | 44,125 synthesized, 55,916 placed | 44,467 synthesized from the patched RTL, 56,641 placed and routed before fill | 44,465 synthesized from the twice-patched RTL, 56,641 as `wgc_eco1` | sign-off size and placement |
+| Spare cells | the planned mix in every group, every standard cell within 150 um of a group outside the channels | 765 in 51 groups of 15; within 147.6 um; all unchanged from placement, tied | same groups; within 148.5 um | the same 765, all free and tied; within 148.5 um | 36 used (31 gates and 5 ties), the rest free and tied; every group's mix in place | own spare check |
+| Scan chains | eight, every flip-flop | 8 chains of 933 to 934 flip-flops, the 51 spare flip-flops among them; every flip-flop sampled at every one of 2,930 shifts, 0 errors | same | same chains; 2,930 shifts on the changed netlist, 0 errors | same chains; 2,930 shifts, 0 errors | own scan checks |
+| Four-state check | no control output unknown after reset | passes on the RTL and the routed netlist | same | same | same | own four-state check |
+| Views | read back by the tools that use them | abstract, pin order, GDS, SPEF, five Liberty views and six plain SDC files pass; routed netlists proved equal to the placed one | same | same, and the abstract and pin order byte-equal to `wgc`'s | same, and the abstract and pin order byte-equal to `wgc`'s | own view read-back |
+| Hand-off constraints | stand alone, same slack as the project's | every endpoint equal to 1 fs in both modes at three corners | same | same | same | own SDC read-back |
+| Hand-off parasitics | the corners that sign-off timed | 641.460 / 572.732 / 504.004 pF at slow / typical / fast | 598.312 / 534.207 / 470.102 pF | 652.980 / 583.018 / 513.056 pF | 653.988 / 583.918 / 513.848 pF | own SPEF read-back, sign-off parasitics |
+| Extraction table | consistent with the metal stack | platform's table within 13% below to 15% above Sakurai and Tamaru on minimum Metal2 and Metal4 wires (commit b710c59) | same table | same table | same table | `make extraction-tables` |
+| Change: database kept | ports, pins, pin order, outline, placement and clock tree of the start; for `wgc_eco2` also the base layers and every layer from Metal4 up | | | kept (start `wgc`'s routed database) | kept, base layers and Metal4, Via4, Metal5, TopVia1 and TopMetal1 too (start `wgc_eco1`'s routed database) | sign-off frozen |
+| Change: cells | `wgc_eco1`: none moved or resized, removed cells listed, at most 685 added; `wgc_eco2`: none added, removed, moved or resized, at most 61 nets rerouted | | | 0 moved, 0 resized, 46 removed (listed), 524 added; 1,179 nets rerouted | 0 removed, moved or resized; 61 nets rerouted; sign-off's `cells_added` 5, the wired-in spare buffers (open, see Status), own check 0 added | sign-off goals; own cell check |
+| Change: clock wires | no clock net rewired | | | 0 of 1,172 clock nets differ | 0 clock nets differ; 0 shapes from Metal4 up | own wire comparison (`check-wires`) |
+| Change: counter clear | counters 0 after each start, no count in the cycle of the clear | | | 154 starts over the 12 bench runs, no assertion failed | 155 starts, no assertion failed | own assertions (`start-check`) |
 
 ## Building
 
