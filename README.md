@@ -242,15 +242,14 @@ targets of a grade do not apply.
 | `make cases` | The test cases, regenerated from the reference model. |
 
 Continuous integration runs `.ci/run`, which installs what the build needs
-and calls `make ci`. It took 227 s in a fresh clone with an empty home
-folder at commit 6ac2d8b (221 s at 6e83301), the two grades' flows and the
-change's synthesis and checks running side by side at four threads each,
-against 208 s for the
-two grades at release 1.2 and an aim of 20 minutes. The whole `make signoff`
-took 101 minutes at eight threads for the three levels in the release
-1.3 run, 89 of them in the three DRC runs. DRC's time varies with the
-machine: it has taken 26 to 231 minutes a level at eight threads, so allow
-up to ten hours for the three.
+and calls `make ci`. It took 233 s in a fresh clone with an empty home
+folder at commit 9ebc3df, the two grades' flows and both changes'
+synthesis and checks running side by side at four threads each (227 s at
+release 1.3 with one change), against an aim of 20 minutes. The whole
+`make signoff` took 131 minutes at eight threads for the four levels in the
+release 2.0 run, 115 of them in the four DRC runs. DRC's time varies with
+the machine: it has taken 25 to 231 minutes a level at eight threads, so
+allow up to fifteen hours for the four.
 
 Stages are redone when the content of their inputs changes. `build/` holds
 every result and is never committed.
