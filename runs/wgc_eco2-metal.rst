@@ -215,6 +215,22 @@ resized, fill included). On a functional change it fails as it should::
 (``wgc`` against ``wgc_eco1``: the added and removed cells are mostly fill
 that the functional change placed again.)
 
+The item was tried again on the release 2.0 build (clean checkout of
+0de5a8e), with the same sign-off command (1.6d), ``--only frozen,goals``
+with its own output folder:
+
+- as committed: frozen 12 of 12 items passed, ``cells_added`` 5 (at most
+  0), the other goals met;
+- with a scratch copy of the configuration that names the five spare
+  buffers (``spare_01_buf0``, ``spare_09_buf0``, ``spare_10_buf0``,
+  ``spare_11_buf0``, ``spare_17_buf0``) under ``frozen.except``, with a
+  reason: frozen fails with "5 frozen.except names that match no change",
+  and ``cells_added`` is still 5.
+
+The command's own comparison of the two layouts thus finds no change in
+these five cells, while its figure counts them as added. The item stays
+open with a ``tool:`` reason; the scratch copy was not kept.
+
 Not checked or weak
 -------------------
 
