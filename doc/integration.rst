@@ -97,6 +97,31 @@ is ``spares.txt`` beside the finished layout
   RTL patch, a derived patch mapped onto the spares' types, and a route of
   the changed nets on Metal2 and Metal3 with every other net held. Only the
   metal masks Metal1 to Metal3 and Via1 and Via2 are then made again.
+- Not every spare can be wired in without moving other wires. The base
+  route keeps no access for a free spare's open pins, so a Metal2 signal
+  wire may run over a pin's whole height on every Metal2 track above it;
+  with every other net held, the router then finds no access point for it.
+  Read from the release 2.0 layouts (clean checkout of 0de5a8e) with
+  ``scripts/shut_spares.tcl`` of the branch ``channel-spares`` (3fad7c3),
+  which is not yet in the main line's flow: 25 spares of ``wgc``, 33 of
+  ``wgc125``, 26 of ``wgc_eco1`` and 27 of ``wgc_eco2`` have such a pin.
+  None of them is among the spares that ``wgc_eco2`` uses. A next
+  metal-only change on ``wgc_eco2`` should leave these out, or reroute the
+  covering net as well: ``spare_03_xor0``, ``spare_04_inv0``,
+  ``spare_04_mux0``, ``spare_04_mux1``, ``spare_04_tiehi0``,
+  ``spare_05_tiehi0``, ``spare_10_inv0``, ``spare_12_inv1``,
+  ``spare_13_mux0``, ``spare_14_mux1``, ``spare_15_xor0``,
+  ``spare_16_tiehi0``, ``spare_17_xor0``, ``spare_18_inv1``,
+  ``spare_20_mux1``, ``spare_20_tiehi0``, ``spare_24_xor0``,
+  ``spare_27_inv1``, ``spare_28_tiehi0``, ``spare_31_inv1``,
+  ``spare_32_inv1``, ``spare_34_tiehi0``, ``spare_38_mux1``,
+  ``spare_38_tiehi0``, ``spare_38_xor0``, ``spare_39_xor0`` and
+  ``spare_43_inv1``. A ``tiehi`` in the list means that its group gives no
+  constant 1.
+- The capture channels hold no group, so their cells stand up to 825 um
+  from one. A trial with groups in the channels met the 150 um reach there
+  but missed the transition limit at sign-off (*Spare cells in the base
+  layout*, Groups in the capture channels).
 
 Functional change wgc_eco1
 --------------------------

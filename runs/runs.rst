@@ -345,3 +345,30 @@ table, from the whole sign-off run named there.
      - 56,163, 55,916, 56,641, 56,641 before fill
      - SIGNOFF PASS for the first three, SIGNOFF OPEN for ``wgc_eco2`` on
        its pending ``cells_added``; every own check passes; *Release 2.0*
+   * - cells-added retry
+     - 0de5a8e (release 2.0 build)
+     - ``wgc_eco2``: sign-off ``--only frozen,goals``, as committed and
+       with the five spare buffers under ``frozen.except`` in a scratch copy
+     -
+     -
+     -
+     -
+     -
+     - ``cells_added`` 5 both times; the scratch copy's frozen says the
+       five names match no change
+     - *wgc_eco2: metal-only change*, Sign-off's goals
+   * - channel-trial
+     - 3fad7c3 (branch ``channel-spares``), its working tree
+     - both grades with three spare groups in each capture channel through
+       the routed layout, own checks, whole sign-off of ``wgc``; ``wgc125``
+       sign-off ``--only parasitics,electrical,slack``; ``wgc_eco1`` and
+       ``wgc_eco2`` rebuilt on them
+     - +0.963 (``wgc``), +0.502 (``wgc125``), sign-off
+     - 0
+     - +0.115, +0.116, sign-off
+     - 0
+     - 0 (``wgc`` sign-off DRC)
+     - 945 spares in 63 groups
+     - SIGNOFF FAIL on transition (0.891 and 0.801 ns); ``wgc_eco2``'s
+       wire comparison fails on a Metal4 jog; not in the flow; *Spare
+       cells in the base layout*, Groups in the capture channels

@@ -310,3 +310,109 @@ On the rebuilt ``wgc125`` (main build folder, four threads)::
 
 The sign-off figures of the rebuilt grades, against release 1.3, are in
 *Release 2.0*.
+
+Groups in the capture channels: a trial
+---------------------------------------
+
+Every standard cell is to lie within 150 um of a spare group. The release
+2.0 layouts meet that outside the capture channels only: the channels' capture flip-flops, memory ties and repair
+buffers stand up to 825 um from a group. A trial gave each channel groups
+of its own. It is kept on the branch ``channel-spares`` (commit 3fad7c3)
+and is **not** in the flow of the main line, because its layouts missed the
+transition limit at sign-off and its metal-only change altered a Metal4
+shape (below). The runs were made in the main build folder at eight
+threads (``wgc125`` at four), from the branch's files before they were
+committed.
+
+What the trial changes:
+
+- ``flow/spares.tcl``: each channel with rows takes the fewest groups whose
+  reach covers every row place of the channel, measured from the farthest
+  row across the band, evenly along it, on the two rows next to the routing
+  band (the capture flip-flops keep the rows nearest their pins), on
+  alternate sides. The channel groups are numbered after the grid's, so the
+  grid groups keep their names. Their flip-flop takes the clock of the
+  facing memories' clock pins, since the capture flip-flops come to the
+  channel only later.
+- ``scripts/check_spares.tcl`` holds the channel cells to the 150 um limit.
+- ``scripts/shut_spares.tcl`` lists the spares with a pin whose Metal2
+  tracks are covered over the pin's height by other nets' wires, and the
+  spare assignment of a metal-only change leaves them out (see below).
+- The configurations of the two changes are renewed from their patches on
+  the new base.
+
+Results on ``wgc`` and ``wgc125``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``wgc`` trial
+     - ``wgc125`` trial
+   * - Groups, spares
+     - 63 groups (12 in the four channels with rows, three each), 945
+     - the same
+   * - Farthest cell from a group
+     - 145.4 um (56,047 cells), channel cells 131.2 um (2,945)
+     - 142.5 um (56,109 cells), channel cells 129.7 um (3,001)
+   * - Capture flip-flops from their pins
+     - 392 within 36.2 um (as release 2.0)
+     - not read
+   * - Scan chains
+     - 8 chains of 935 to 936
+     - not read
+   * - Flow's routed slack (setup, hold)
+     - +1.176, +0.096 ns
+     - +0.719, +0.092 ns
+   * - Sign-off transition at slow
+     - 2 pins over: 0.891 ns at ``load_slew21181/A`` (limit 0.8)
+     - 1 pin over: 0.801 ns at ``load_slew20738/A``
+   * - Sign-off setup, hold
+     - +0.963 (``clk_reg`` +1.718), +0.115 ns; whole sign-off: DRC, LVS,
+       antennas, IR drop and equivalence pass, SIGNOFF FAIL on the
+       transition and on the recorded setup (0.963 against 1.332 ns)
+     - +0.502, +0.116 ns (``--only parasitics,electrical,slack``)
+   * - Own checks (``make own-checks``)
+     - all pass
+     - all pass
+
+The spare check fails the release 2.0 layout of ``wgc``, which has no
+channel groups, as it should::
+
+    check_spares: FAIL 2800 of 55364 cells stand over 150 um from every group, the farthest u_slot_bank\[7\].u_ram.u_macro_1212 at 821.2 um
+    check_spares: 2903 of them in 6 channels, the farthest 821.2 um from a group (u_slot_bank\[7\].u_ram.u_macro_1212)
+    check_spares: FAILED (6)
+
+The two pins over the transition limit in ``wgc`` are a chain of two
+``buf_1`` repair buffers from the mouth of the lower SE channel, at
+(1804, 722) um, to (2278, 730) um inside it, on the upper rows next to the
+band, where the trial puts group 56 at (2211, 730) um. The flow's own
+check on its extraction found no pin over the limit; sign-off reads
+0.891 ns. ``wgc`` lost 0.37 ns of setup against release 2.0 (+1.331 ns) and
+``wgc125`` 0.49 ns (+0.993 ns). The channel groups therefore need their own closure work
+before they can go into the flow.
+
+The metal-only change on the trial base:
+
+- The first run stopped in the router: ``spare_17_mux0/X`` had no access
+  point, because a Metal2 signal wire (``u_regs.counter[5][20]``) ran
+  over the whole pin, and ``spare_18_tiehi0/L_HI`` had none for the same
+  reason (``eco1_00729_``). With every other net held, the router cannot
+  move them. In the base route, a free spare's open output has no access
+  kept for it.
+- ``scripts/shut_spares.tcl`` finds such pins before the assignment: 28 of
+  the 945 spares on the trial base, both of the above among them. On the
+  release 2.0 layout of ``wgc_eco1`` it finds 26 of 765, none of them
+  among the 36 cells that the release change uses, which routed.
+- With them left out, the change used 30 spares in six groups and routed
+  60 nets with 0 markers, no cell added, removed, moved or resized, 0
+  clock nets changed and no pin over a limit in the flow's check (setup
+  +0.506 ns from +1.026 ns, hold +0.092 ns). It failed the wire comparison:
+  ``eco1_00693_``, an old data input that the patch takes, had a
+  Via3–Metal4–Via3 jog in the start, which the reroute on Metal2 and
+  Metal3 removed, so the Metal4 mask would change. The stage destroys a
+  taken net's wires and routes it again; keeping its wiring from Metal4
+  up is the open part.
+
+None of the trial's layouts was signed off whole, and the release 2.0
+results stand as recorded.

@@ -64,7 +64,10 @@ exited 2, as it must while a level is not signed off (*Release 2.0*).
 gives as 5, the spare buffers that the change wires in, while its own
 placement and base-layer checks find no cell changed. The row's reason
 starts with `tool:`, and `make LEVEL=wgc_eco2 check-cells` stands in (0
-added, removed, moved or resized, fill included).
+added, removed, moved or resized, fill included). Tried again after the
+release on the same sign-off command (1.6d): the figure is still 5, and
+with the five buffers named under `frozen.except` the command answers that
+they match no change (*wgc_eco2: metal-only change*, Sign-off's goals).
 
 Closed in release 2.0:
 
@@ -147,6 +150,20 @@ Known weaknesses of the tests and views:
   optimum.
 - The capture channels hold no spares; their capture flip-flops and
   memory ties stand up to 827 um from a group (release 2.0, `wgc125`).
+  A trial on the branch `channel-spares` (3fad7c3) gave each channel three
+  groups and met the 150 um reach everywhere (145.4 um in `wgc`), but its
+  layouts missed the transition limit at sign-off (0.891 ns in `wgc`,
+  0.801 ns in `wgc125`) and lost 0.37 and 0.49 ns of setup, so it is not
+  in the flow (*Spare cells in the base layout*, Groups in the capture
+  channels).
+- The base route keeps no access for a free spare's open pins: in the
+  release 2.0 layouts 25 to 33 spares of each level have a pin whose Metal2
+  tracks other nets' wires cover, and a metal-only change that takes one
+  stops in the router, as the trial's change did. The main line's spare
+  assignment does not leave them out yet; the integration notes list them
+  for `wgc_eco2`. The same trial showed that the metal-only stage routes a
+  taken net again from scratch, so a net with wires on Metal4 in the start
+  would change that mask.
 - `flow/spares.tcl` sorts cells by kind with its own copy of the scan
   stitch's rules.
 - The port-level bench cannot tell a clear one edge late from the right
