@@ -273,7 +273,7 @@ SPARE_TYPES := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o
 	sg13g2_tielo sg13g2_tiehi
 # The changed nets are routed on Metal2 and Metal3 only, below the held clock trunks and grid.
 METAL_TOP_LAYER ?= Metal3
-METAL_KEY = $(call hash,$(BASE_FINAL)/6_final.def.key $(SYNTH_DIR)/wgc.v flow/eco_metal.tcl flow/eco_common.tcl flow/route_markers.tcl \
+METAL_KEY = $(call hash,$(BASE_FINAL)/6_final.def.key $(SYNTH_DIR)/wgc.v flow/eco_metal.tcl scripts/shut_spares.tcl flow/eco_common.tcl flow/route_markers.tcl \
 	flow/eco_hold.tcl scripts/spare_patch.py scripts/change_patch.py tools/synth_spares.tcl)-$(METAL_TOP_LAYER)
 ECO_KEY = $(METAL_KEY)
 PLACED_DEF := $(FINAL)/6_final.def
@@ -291,6 +291,9 @@ metal-run:
 	    | tee $(FLOW_DIR)/patch.log
 	$(SPARE_SYNTH_CMD) $(FINAL)/patch_logic.v $(FINAL)/patch_mapped.v $(SPARE_TYPES) > $(FLOW_DIR)/patch_synth.log 2>&1 \
 	    || { tail $(FLOW_DIR)/patch_synth.log; exit 1; }
+	ODB=$(BASE_FINAL)/6_final.odb OUT=$(FINAL)/spares_shut.txt $(PNR_EXE) -exit scripts/shut_spares.tcl > $(FLOW_DIR)/shut_spares.log 2>&1 \
+	    || { tail $(FLOW_DIR)/shut_spares.log; exit 1; }
+	grep "^shut_spares: .* spares shut in" $(FLOW_DIR)/shut_spares.log
 	set -o pipefail; python3 scripts/spare_patch.py assign $(BASE_FINAL)/6_final.v $(BASE_FINAL)/6_final.def $(FINAL) $(LIBERTY_SLOW) \
 	    | tee -a $(FLOW_DIR)/patch.log
 	cp $(BASE_FINAL)/6_final.odb $(FINAL)/5_metal_in.odb

@@ -14,7 +14,9 @@ with a tied input (a NAND or NOR from an AND-OR or OR-AND gate, an inverter from
 The spares start near the fixed points that each gate connects to (the registers it feeds and the
 drivers of the routed nets it takes), and a seeded search of moves and swaps then shortens the wires,
 weighing a size-1 net beyond 250 um ten times. A net that is still long takes the spare buffer nearest
-its driver. Constants come from the ties of the spare's own group.
+its driver. Constants come from the ties of the spare's own group. Spares listed in WORK/spares_shut.txt
+(scripts/shut_spares.tcl: a pin that held wires shut in) are left out, and a group whose tiehi is listed
+gives no constant 1.
 
 usage: spare_patch.py derive ROUTED.v NEW.v WORK LIBERTY...
        spare_patch.py assign ROUTED.v ROUTED.def WORK LIBERTY...
@@ -269,6 +271,17 @@ def assign(argv):
                 free.setdefault(master, []).append(name)
     print(f"spare_patch: {sum(len(v) for v in free.values())} free spare gates of {len(free)} types")
 
+    # Spares whose pins the held wires shut in (scripts/shut_spares.tcl) are left out; a group whose tiehi
+    # is shut in gives no constant 1
+    shut = set()
+    shut_path = work / "spares_shut.txt"
+    if shut_path.exists():
+        shut = {line.strip() for line in shut_path.read_text().splitlines() if line.strip() and not line.startswith("#")}
+        for master in free:
+            free[master] = [spare for spare in free[master] if spare not in shut]
+        print(f"spare_patch: {len(shut)} spares shut in by held wires, left out")
+    no_one = {int(SPARE.match(name).group(1)) for name in shut if "_tiehi" in name}
+
     def spare_place(spare):
         return places[spare][1] / units, places[spare][2] / units
 
@@ -313,6 +326,19 @@ def assign(argv):
     def options(master):
         return [entry[0] for entry in STAND_INS.get(master, [(master, None, None)])]
 
+    def needs_one(name, spare_master):
+        master, connections = mapped.instances[name]
+        for kind, mapping, fixed in STAND_INS.get(master, [(master, None, None)]):
+            if kind == spare_master:
+                pins = mapping.values() if mapping else connections
+                if any(constant_nets.get(connections.get(pin)) == 1 for pin in pins):
+                    return True
+                return any(level for level in (fixed or {}).values())
+        return False
+
+    def allowed(name, spare):
+        return not (int(SPARE.match(spare).group(1)) in no_one and needs_one(name, places[spare][0]))
+
     # Start each gate on the free spare nearest the middle of its fixed points, outputs first
     chosen = {}
     taken = set()
@@ -326,7 +352,8 @@ def assign(argv):
         points = centre[name] or [middle]
         x = sum(p[0] for p in points) / len(points)
         y = sum(p[1] for p in points) / len(points)
-        candidates = [spare for kind in options(mapped.instances[name][0]) for spare in free.get(kind, []) if spare not in taken]
+        candidates = [spare for kind in options(mapped.instances[name][0]) for spare in free.get(kind, [])
+                      if spare not in taken and allowed(name, spare)]
         if not candidates:
             print(f"spare_patch: FAIL no free spare can stand in for {name} ({mapped.instances[name][0]})")
             return 1
@@ -353,6 +380,8 @@ def assign(argv):
             other = generator.choice(gates)
             if other == name or mapped.instances[other][0] != master:
                 continue
+            if not (allowed(name, chosen[other]) and allowed(other, chosen[name])):
+                continue
             touched = set(gate_nets[name]) | set(gate_nets[other])
             before = sum(net_cost(net) for net in touched)
             chosen[name], chosen[other] = chosen[other], chosen[name]
@@ -361,7 +390,8 @@ def assign(argv):
             continue
         x, y = spare_place(chosen[name])
         candidates = [spare for kind in options(master) for spare in free.get(kind, [])
-                      if spare not in taken and abs(spare_place(spare)[0] - x) + abs(spare_place(spare)[1] - y) < 600]
+                      if spare not in taken and abs(spare_place(spare)[0] - x) + abs(spare_place(spare)[1] - y) < 600
+                      and allowed(name, spare)]
         if not candidates:
             continue
         spare = generator.choice(candidates)
