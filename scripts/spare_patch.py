@@ -382,7 +382,7 @@ def assign(argv):
                 continue
             if not (allowed(name, chosen[other]) and allowed(other, chosen[name])):
                 continue
-            touched = set(gate_nets[name]) | set(gate_nets[other])
+            touched = sorted(set(gate_nets[name]) | set(gate_nets[other]))
             before = sum(net_cost(net) for net in touched)
             chosen[name], chosen[other] = chosen[other], chosen[name]
             if sum(net_cost(net) for net in touched) >= before:
