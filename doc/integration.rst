@@ -102,12 +102,12 @@ is ``spares.txt`` beside the finished layout
   wire may run over a pin's whole height on every Metal2 track above it;
   with every other net held, the router then finds no access point for it.
   Read from the release 2.0 layouts (clean checkout of 0de5a8e) with
-  ``scripts/shut_spares.tcl`` of the branch ``channel-spares`` (3fad7c3),
-  which is not yet in the main line's flow: 25 spares of ``wgc``, 33 of
+  ``scripts/shut_spares.tcl``, which the metal-only stage runs before its
+  spare assignment since commit 24fabe0: 25 spares of ``wgc``, 33 of
   ``wgc125``, 26 of ``wgc_eco1`` and 27 of ``wgc_eco2`` have such a pin.
   None of them is among the spares that ``wgc_eco2`` uses. A next
-  metal-only change on ``wgc_eco2`` should leave these out, or reroute the
-  covering net as well: ``spare_03_xor0``, ``spare_04_inv0``,
+  metal-only change on ``wgc_eco2`` leaves these out, unless it reroutes
+  the covering net as well: ``spare_03_xor0``, ``spare_04_inv0``,
   ``spare_04_mux0``, ``spare_04_mux1``, ``spare_04_tiehi0``,
   ``spare_05_tiehi0``, ``spare_10_inv0``, ``spare_12_inv1``,
   ``spare_13_mux0``, ``spare_14_mux1``, ``spare_15_xor0``,

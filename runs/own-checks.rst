@@ -228,3 +228,10 @@ signoff`` runs all of them for both. These were added with ``wgc125``:
   the target. It was seen on constraints without a clock (see the
   table). Until release 1.3 the route target printed such a line without
   failing; it now fails on it too.
+- The shut-in spares of a metal-only change (``scripts/shut_spares.tcl``,
+  run by the metal-only stage): on the trial base of the branch
+  ``channel-spares``, where the router had stopped on
+  ``spare_17_mux0/X`` and ``spare_18_tiehi0/L_HI``, it listed both among
+  28 spares; its first version, which counted any wire over any part of a
+  pin, listed 574 and was replaced by the track-by-track test. It fails
+  when the database holds no spares or no Metal2 tracks.

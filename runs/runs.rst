@@ -372,3 +372,15 @@ table, from the whole sign-off run named there.
      - SIGNOFF FAIL on transition (0.891 and 0.801 ns); ``wgc_eco2``'s
        wire comparison fails on a Metal4 jog; not in the flow; *Spare
        cells in the base layout*, Groups in the capture channels
+   * - eco2-rebuild
+     - aee4e71 (release 2.0 build folder)
+     - ``wgc_eco2``'s metal-only stage again, with the shut-in spares left
+       out and the assignment's sum in sorted order
+     - +0.857 (the stage's own figure, on a DEF equal to release 2.0's)
+     -
+     - +0.088 (the stage's own figure)
+     - 0
+     - 0
+     - 31 spares, 61 nets, as release 2.0
+     - patch, DEF and netlist byte-equal to release 2.0, GDS but for its
+       date records; *wgc_eco2: metal-only change*, Not checked or weak

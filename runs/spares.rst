@@ -337,7 +337,8 @@ What the trial changes:
 - ``scripts/check_spares.tcl`` holds the channel cells to the 150 um limit.
 - ``scripts/shut_spares.tcl`` lists the spares with a pin whose Metal2
   tracks are covered over the pin's height by other nets' wires, and the
-  spare assignment of a metal-only change leaves them out (see below).
+  spare assignment of a metal-only change leaves them out (see below; this
+  part is in the main line too, since commit 24fabe0).
 - The configurations of the two changes are renewed from their patches on
   the new base.
 

@@ -42,6 +42,11 @@ first, then does the following:
    drivers it connects to, and a seeded search of moves and swaps shortens
    the wires. Nets longer than 250 um take the spare buffer beside their
    driver where one is free within 60 um.
+   Since commit 24fabe0, spares with a pin that held wires shut in
+   (``scripts/shut_spares.tcl``: every Metal2 track over the pin covered
+   by other nets over the pin's height) are left out first; on the
+   release 2.0 base that is 26 spares, none of which the patch had used,
+   and the patch is the same (at aee4e71, below).
 5. ``flow/eco_metal.tcl`` takes the spares' inputs off their group's tie,
    wires them to the patch nets, moves the seven register inputs onto the
    multiplexers, and checks that no cell changed. It routes the 61 changed
@@ -237,7 +242,18 @@ Not checked or weak
 - Buffers were the only way found to meet the transition limit: the
   decode's sources and the read data registers stand about 300 um apart,
   and every other spare is size 1.
-- The search is seeded and repeats exactly, but it is a local search: a
+- The search is seeded, but until commit aee4e71 it did not repeat
+  exactly: a swap's cost was summed over a set of nets, whose order
+  follows the process's string hashing, so equal costs compared either
+  way. Run eight times under different hash seeds on the release 2.0 base,
+  it gave two different assignments; release 2.0 and the earlier runs
+  recorded here had the same one of the two. With the sum in sorted order
+  it gives that one under every seed tried, and ``make LEVEL=wgc_eco2 eco``
+  at aee4e71 in the release 2.0 build folder rebuilt the release's patch,
+  DEF and netlist byte for byte, and its GDS but for the 276 date records.
+  The functional change's derivation gave the same patch under three
+  seeds.
+- The search is a local search: a
   better assignment may exist.
 - The masks that change, read from the two GDS files, are in the
   integration notes.

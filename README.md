@@ -159,9 +159,10 @@ Known weaknesses of the tests and views:
 - The base route keeps no access for a free spare's open pins: in the
   release 2.0 layouts 25 to 33 spares of each level have a pin whose Metal2
   tracks other nets' wires cover, and a metal-only change that takes one
-  stops in the router, as the trial's change did. The main line's spare
-  assignment does not leave them out yet; the integration notes list them
-  for `wgc_eco2`. The same trial showed that the metal-only stage routes a
+  stops in the router, as the trial's change did. Since commit 24fabe0 the
+  metal-only stage finds them first (`scripts/shut_spares.tcl`) and the
+  spare assignment leaves them out; on the release 2.0 base the patch is
+  unchanged. The integration notes list them for `wgc_eco2`. The same trial showed that the metal-only stage routes a
   taken net again from scratch, so a net with wires on Metal4 in the start
   would change that mask.
 - `flow/spares.tcl` sorts cells by kind with its own copy of the scan
