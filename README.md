@@ -69,6 +69,16 @@ release on the same sign-off command (1.6d): the figure is still 5, and
 with the five buffers named under `frozen.except` the command answers that
 they match no change (*wgc_eco2: metal-only change*, Sign-off's goals).
 
+After the release, the main line changed only the metal-only stage: it
+now leaves out spares whose pins held wires shut in (commit 24fabe0), and
+its spare assignment no longer depends on the process's string hashing
+(aee4e71), which had let it give either of two assignments from the same
+inputs. At aee4e71, `make LEVEL=wgc_eco2 eco` in the release build folder
+rebuilt the release's patch, DEF and netlist byte for byte, so the release
+2.0 figures below stand for it; no whole sign-off was run after the release.
+A trial of spare groups in the capture channels is kept apart on the branch
+`channel-spares` (see the weaknesses).
+
 Closed in release 2.0:
 
 - Both grades carry 765 spare cells in 51 groups of 15 on a hexagonal grid,
