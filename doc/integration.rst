@@ -332,7 +332,10 @@ corner loaded, because a session with several corners gives every view the
 slow corner's clock-to-output delays. The session reads the routed database,
 the corner's Liberty and the corner's SPEF, and then the mode's constraints
 with the grade of the corner and without the input drivers, since a view
-counts its driver into every arc.
+counts its driver into every arc. In the release 2.0 views of ``wgc``
+(functional mode), ``pt_ready``'s clock-to-output at the smallest load
+reads 1.250 ns at fast, 1.927 ns at typical and 3.151 ns at slow, so the
+fast view carries its own delays.
 
 .. list-table::
    :header-rows: 1
