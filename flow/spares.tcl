@@ -59,11 +59,13 @@ foreach blockage [$block getBlockages] {
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set macros {}
+set macro_insts {}
 set halos {}
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[[$inst getMaster] isBlock]} {
         lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend macro_insts $inst
         lappend halos [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     } elseif {[$inst isFixed]} {
@@ -86,6 +88,8 @@ foreach lower $macros {
         }
     }
 }
+# The channels' own rows take groups of their own later, clear of the blockages and fixed cells only
+set channel_obstacles $obstacles
 lappend obstacles {*}$halos {*}$channels
 puts "spares: [llength $macros] macros, [llength $channels] channels, [llength $obstacles] places without groups"
 
@@ -268,6 +272,7 @@ puts [format "spares: %d grid points, %d on free rows, %d free row places sample
 
 # Place a group near each grid point on free rows
 set groups {}
+set ::spare_outlines {}
 foreach point $on_rows {
     lassign $point x y
     set spot [spare_place $x $y $group_width $group_height $row_height $site $levels $obstacles]
@@ -279,6 +284,7 @@ foreach point $on_rows {
     spare_reach {*}$outline $cover 1
     lappend groups [list $x $y $gx $gy $cost]
     lappend obstacles $outline
+    lappend ::spare_outlines $outline
 }
 
 # Move each other point to the nearest free place, nearest first, and keep it where it reaches rows
@@ -311,6 +317,7 @@ foreach candidate [lsort -real -index 0 $candidates] {
     spare_reach {*}$outline $cover 1
     lappend groups [list $x $y $gx $gy $cost]
     lappend obstacles $outline
+    lappend ::spare_outlines $outline
     incr moved
 }
 set unreached [expr {[llength $::spare_covered] - [tcl::mathop::+ {*}$::spare_covered]}]
@@ -455,8 +462,138 @@ foreach inst [$block getInsts] {
 }
 puts "spares: [llength $flops] functional flip-flops, clock roots [dict values $clock_roots]"
 
-# Number the groups in grid order, south to north and west to east
+# Groups in the capture channels
+# The grid takes no group in a channel, whose rows lie in the memories' halos, yet its capture flip-flops
+# and memory ties stand up to 825 um from the mouth. Each channel with rows therefore takes its own groups,
+# evenly along it, on the two rows next to the routing band (the capture flip-flops take the rows nearest
+# their pins), on alternate sides of the band. The count is the fewest whose reach covers every row place
+# of the channel, from the farthest row on the other side of the band.
+set channel_groups {}
+set channel_samples {}
+set channel_number 0
+foreach channel [lsort -integer -index 1 [lsort -integer -index 0 $channels]] {
+    lassign $channel cx1 cy1 cx2 cy2
+    # The channel's rows, clipped to it
+    set inside {}
+    dict for {y spans} $levels {
+        if {$y < $cy1 || $y + $row_height > $cy2} continue
+        foreach span $spans {
+            lassign $span x1 x2 origin orient
+            set x1 [expr {max($x1, $cx1)}]
+            set x2 [expr {min($x2, $cx2)}]
+            if {$x1 < $x2} {
+                dict lappend inside $y [list $x1 $x2 $origin $orient]
+            }
+        }
+    }
+    set blocked $channel_obstacles
+    # The memories whose pin edges face the channel
+    set facing {}
+    foreach box $macros inst $macro_insts {
+        lassign $box mx1 my1 mx2 my2
+        if {($my2 == $cy1 || $my1 == $cy2) && max($mx1, $cx1) < min($mx2, $cx2)} {
+            lappend facing $inst
+        }
+    }
+    foreach outline $::spare_outlines {
+        lappend blocked $outline
+    }
+    set samples {}
+    dict for {y spans} $inside {
+        set free [spare_free $y $row_height $row_height $inside $channel_obstacles]
+        if {![llength $free]} continue
+        foreach span [lindex $free 1] {
+            lassign $span x1 x2
+            for {set x [expr {$x1 + $sample_step / 2}]} {$x < $x2} {incr x $sample_step} {
+                lappend samples [list $x [expr {$y + $row_height / 2}]]
+            }
+        }
+    }
+    if {![llength $samples]} continue
+    incr channel_number
+    # The two rows next to the band on each side: the free levels below and above the channel's middle
+    set middle [expr {($cy1 + $cy2) / 2}]
+    set low_levels {}
+    set high_levels {}
+    foreach sample $samples {
+        set level [expr {[lindex $sample 1] - $row_height / 2}]
+        if {$level < $middle} {
+            lappend low_levels $level
+        } else {
+            lappend high_levels $level
+        }
+    }
+    set sides {}
+    if {[llength $low_levels]} {
+        set top [tcl::mathfunc::max {*}$low_levels]
+        lappend sides [list [expr {$top + $row_height - $group_height}] [expr {$top + $row_height}]]
+    }
+    if {[llength $high_levels]} {
+        set bottom [tcl::mathfunc::min {*}$high_levels]
+        lappend sides [list $bottom [expr {$bottom + $group_height}]]
+    }
+    # Reach along the channel from the farthest row, across the band
+    set dy 0
+    foreach side $sides {
+        lassign $side gy1 gy2
+        foreach sample $samples {
+            set sy [lindex $sample 1]
+            set dy [expr {max($dy, $gy1 - $sy, $sy - $gy2)}]
+        }
+    }
+    if {$dy >= $cover} {
+        error [format "spares: channel %d is too tall for the reach (%.1f um across)" $channel_number [expr {double($dy) / $dbu}]]
+    }
+    set along [expr {sqrt(double($cover) * $cover - double($dy) * $dy)}]
+    set xs [lmap sample $samples {lindex $sample 0}]
+    set sx1 [tcl::mathfunc::min {*}$xs]
+    set sx2 [tcl::mathfunc::max {*}$xs]
+    set count [expr {max(1, int(ceil(($sx2 - $sx1) / (2 * $along + $group_width))))}]
+    puts [format "spares: channel %d (%.2f to %.2f um), %d row places, %.1f um across the band, %.1f um along it: %d groups" \
+        $channel_number [expr {double($cx1) / $dbu}] [expr {double($cx2) / $dbu}] [llength $samples] \
+        [expr {double($dy) / $dbu}] [expr {$along / $dbu}] $count]
+    for {set order 0} {$order < $count} {incr order} {
+        set x [expr {round($sx1 + ($order + 0.5) * ($sx2 - $sx1) / $count)}]
+        lassign [lindex $sides [expr {$order % [llength $sides]}]] gy1 gy2
+        set y [expr {($gy1 + $gy2) / 2}]
+        set spot [spare_place $x $y $group_width $group_height $row_height $site $inside $blocked]
+        if {![llength $spot] || [lindex $spot 2] != $gy1} {
+            error [format "spares: no free place for a group next to the band of channel %d near %.2f um" \
+                $channel_number [expr {double($x) / $dbu}]]
+        }
+        lassign $spot cost gx gy
+        set outline [list $gx $gy [expr {$gx + $group_width}] [expr {$gy + $group_height}]]
+        lappend blocked $outline
+        lappend ::spare_outlines $outline
+        lappend channel_groups [list $x $y $gx $gy $cost $facing]
+    }
+    lappend channel_samples {*}$samples
+}
+# Every channel row place must lie within reach of a group
+set out_of_reach 0
+foreach sample $channel_samples {
+    lassign $sample x y
+    set best {}
+    foreach outline $::spare_outlines {
+        lassign $outline x1 y1 x2 y2
+        set distance [expr {hypot(max($x1 - $x, 0, $x - $x2), max($y1 - $y, 0, $y - $y2))}]
+        if {$best eq {} || $distance < $best} {
+            set best $distance
+        }
+    }
+    if {$best > $cover} {
+        incr out_of_reach
+    }
+}
+puts [format "spares: %d groups in %d channels, %d channel row places, %d out of reach" \
+    [llength $channel_groups] $channel_number [llength $channel_samples] $out_of_reach]
+if {$out_of_reach} {
+    error "spares: $out_of_reach channel row places out of reach of every group"
+}
+
+# Number the groups in grid order, south to north and west to east, then the channels' groups
 set groups [lsort -integer -index 1 [lsort -integer -index 0 $groups]]
+lappend groups {*}$channel_groups
 
 # Create one cell of a group on its row
 proc spare_cell {block db name master_name x y levels} {
@@ -480,7 +617,7 @@ set held_nets {}
 set domain_counts {}
 set index 0
 foreach group $groups {
-    lassign $group x y gx gy cost
+    lassign $group x y gx gy cost facing
     set tag [format "spare_%02d" [incr index]]
     set row_y $gy
     set insts {}
@@ -540,11 +677,25 @@ foreach group $groups {
     }
     set nearest [lsort -real -index 0 $nearest]
     set votes {}
-    foreach entry $nearest {
-        set root [spare_flop_root [lindex $entry 1] $clock_roots]
-        if {$root eq {}} continue
-        dict incr votes $root
-        if {[tcl::mathop::+ {*}[dict values $votes]] >= 8} break
+    if {[llength $facing]} {
+        # In a channel, the logic around the group is the memories and their capture flip-flops, which the
+        # capture step moves there only later: take the clock of the memories' clock pins.
+        foreach inst $facing {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set root [spare_clock_root $iterm $clock_roots]
+                if {$root ne {}} {
+                    dict incr votes [$root getName]
+                }
+            }
+        }
+    } else {
+        foreach entry $nearest {
+            set root [spare_flop_root [lindex $entry 1] $clock_roots]
+            if {$root eq {}} continue
+            dict incr votes $root
+            if {[tcl::mathop::+ {*}[dict values $votes]] >= 8} break
+        }
     }
     if {![dict size $votes]} {
         error "spares: $tag finds no flip-flop clocked from a clock root"
@@ -579,7 +730,7 @@ foreach group $groups {
     [$flop findITerm CLK] connect $root
     [$flop findITerm RESET_B] connect $reset
     dict incr domain_counts [dict get $clock_roots $root_name]
-    puts [format "spares: %s at (%.2f, %.2f) um, %.1f um from grid point (%.2f, %.2f), %d gates, %s (%d of %d nearest), reset %s from %s (as %s)" \
+    puts [format "spares: %s at (%.2f, %.2f) um, %.1f um from grid point (%.2f, %.2f), %d gates, %s (%d of %d votes), reset %s from %s (as %s)" \
         $tag [expr {double($gx) / $dbu}] [expr {double($gy) / $dbu}] [expr {$cost / $dbu}] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $gates [dict get $clock_roots $root_name] \
         [dict get $votes $root_name] [tcl::mathop::+ {*}[dict values $votes]] [$reset getName] $reset_source $reset_from]

@@ -202,7 +202,7 @@ foreach lower $macros {
 }
 
 # Measure the distance from each standard cell's centre to the nearest group outline
-# Cells in a channel are reported apart: the channel rows are kept for the capture flip-flops and hold no group.
+# Every cell is held to the reach; cells in a channel are counted apart too, since the channels have groups of their own.
 set farthest 0.0
 set farthest_name {}
 set channel_farthest 0.0
@@ -242,7 +242,6 @@ foreach inst [$block getInsts] {
             set channel_farthest $nearest
             set channel_name $name
         }
-        continue
     }
     incr measured
     if {$nearest > $farthest} {
@@ -265,8 +264,12 @@ if {$measured == 0} {
     puts [format "check_spares: %d cells within %.1f um of a group (limit %.0f um), the farthest %s" \
         $measured $farthest $reach $farthest_name]
 }
-puts [format "check_spares: %d cells in %d channels, the farthest %.1f um from a group (%s), not held to the limit" \
-    $channel_cells [llength $channels] $channel_farthest $channel_name]
+if {$channel_cells == 0} {
+    fail "no cells found in the [llength $channels] channels"
+} else {
+    puts [format "check_spares: %d of them in %d channels, the farthest %.1f um from a group (%s)" \
+        $channel_cells [llength $channels] $channel_farthest $channel_name]
+}
 
 if {$failures} {
     puts "check_spares: FAILED ($failures)"

@@ -34,12 +34,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Only the patch's own nets are routed again: its 36 new nets (constant 1 from group ties among them), the 12
+# Only the patch's own nets are routed again: its 35 new nets (constant 1 from group ties among them), the 12
 # register outputs and 7 old data inputs that it takes, and the 6 group ties that it takes spare inputs off
 # (scripts/check_change_config.py holds the ceiling to the patch).
 [[goal]]
 figure = "nets_rerouted"
-max = 61
+max = 60
 
 # Modes
 [[mode]]
