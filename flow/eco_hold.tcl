@@ -185,3 +185,200 @@ proc clock_wire_keepouts {block} {
     }
     return $boxes
 }
+
+# Wiring of chosen nets above a layer, kept while their lower wiring is routed again
+# A net that a metal-only change reconnects is routed again on the layers up to top, but its
+# segments above top, and the vias that reach up to them, lie on held masks. upper_wiring reads
+# them from the nets' wires. anchor_upper_wiring gives each net a pin on the lower enclosure of one
+# of its kept vias, for the router to reach, and keeps the router clear of the other vias' lower
+# enclosures. restore_upper_wiring takes the pins away and writes the kept paths back, in their own
+# points, where the new route meets them.
+proc upper_wiring {block net_names top} {
+    set top_level [[[$block getTech] findLayer $top] getRoutingLevel]
+    set decoder [odb::dbWireDecoder]
+    set kept {}
+    foreach name $net_names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set items {}
+        $decoder begin [$net getWire]
+        set layer NULL
+        set last {}
+        while {1} {
+            set op [$decoder next]
+            if {$op == $::odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION
+                || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
+                set layer [$decoder getLayer]
+                set last {}
+            } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+                if {$op == $::odb::dbWireDecoder_POINT} {
+                    set here [concat [$decoder getPoint] {{}}]
+                } else {
+                    set here [$decoder getPoint_ext]
+                }
+                if {$last ne {} && [$layer getRoutingLevel] > $top_level
+                    && [lrange $last 0 1] ne [lrange $here 0 1]} {
+                    lappend items [list segment $layer $last $here]
+                }
+                set last $here
+            } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+                if {$op == $::odb::dbWireDecoder_TECH_VIA} {
+                    set via [$decoder getTechVia]
+                    set kind tech_via
+                } else {
+                    set via [$decoder getVia]
+                    set kind via
+                }
+                set bottom [$via getBottomLayer]
+                set upper [$via getTopLayer]
+                if {[$upper getRoutingLevel] > $top_level} {
+                    lappend items [list $kind $via [lrange $last 0 1]]
+                }
+                set layer [expr {[$layer getName] eq [$bottom getName] ? $upper : $bottom}]
+                set last [list {*}[lrange $last 0 1] {}]
+            } elseif {$op == $::odb::dbWireDecoder_RECT} {
+                if {[$layer getRoutingLevel] > $top_level} {
+                    lappend items [list rect $layer [lrange $last 0 1] [$decoder getRect]]
+                }
+            } elseif {$op == $::odb::dbWireDecoder_RULE} {
+                if {[$layer getRoutingLevel] > $top_level} {
+                    error "upper_wiring: net $name has a non-default rule above $top"
+                }
+            }
+        }
+        if {[llength $items] > 0} {
+            dict set kept $name $items
+        }
+    }
+    return $kept
+}
+
+# The lower enclosures, on the routed layers, of a net's kept vias that reach down to them
+proc lower_enclosures {block items top} {
+    set top_level [[[$block getTech] findLayer $top] getRoutingLevel]
+    set enclosures {}
+    foreach item $items {
+        lassign $item kind via point
+        if {$kind ni {tech_via via} || [[$via getBottomLayer] getRoutingLevel] > $top_level} {
+            continue
+        }
+        lassign $point x y
+        foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] eq [[$via getBottomLayer] getName]} {
+                lappend enclosures [list $layer $point [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        }
+    }
+    return $enclosures
+}
+
+proc anchor_upper_wiring {block kept top} {
+    set anchors {}
+    set obstructions {}
+    set count 0
+    dict for {name items} $kept {
+        set enclosures [lower_enclosures $block $items $top]
+        if {[llength $enclosures] == 0} {
+            error "anchor_upper_wiring: net $name keeps wiring above $top with no via down to the routed layers"
+        }
+        set net [$block findNet $name]
+        lassign [lindex $enclosures 0] layer point x1 y1 x2 y2
+        set bterm [odb::dbBTerm_create $net "metal_anchor_[incr count]"]
+        $bterm setIoType INOUT
+        $bterm setSigType SIGNAL
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus FIRM
+        dict set anchors $name [list $bterm $layer $point]
+        foreach enclosure [lrange $enclosures 1 end] {
+            lassign $enclosure layer point x1 y1 x2 y2
+            lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+        }
+    }
+    return [list $anchors $obstructions]
+}
+
+proc restore_upper_wiring {block kept anchored} {
+    lassign $anchored anchors obstructions
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    set decoder [odb::dbWireDecoder]
+    set encoder [odb::dbWireEncoder]
+    set paths 0
+    dict for {name items} $kept {
+        lassign [dict get $anchors $name] bterm anchor_layer anchor
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            error "restore_upper_wiring: net $name was not routed"
+        }
+        # The new route must end on the anchor's point, on its layer, and name no pin in its wire
+        set reached 0
+        $decoder begin $wire
+        set layer NULL
+        set last {}
+        while {1} {
+            set op [$decoder next]
+            if {$op == $::odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION
+                || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
+                set layer [$decoder getLayer]
+            } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+                set last [lrange [$decoder getPoint] 0 1]
+            } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+                set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+                set bottom [$via getBottomLayer]
+                set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
+            } elseif {$op == $::odb::dbWireDecoder_BTERM} {
+                error "restore_upper_wiring: the route of $name names its anchor pin"
+            }
+            if {$last eq $anchor && [$layer getName] eq [$anchor_layer getName]} {
+                set reached 1
+            }
+        }
+        if {!$reached} {
+            error "restore_upper_wiring: the route of $name does not reach [join $anchor { }] on [$anchor_layer getName]"
+        }
+        odb::dbBTerm_destroy $bterm
+        $encoder append $wire
+        foreach item $items {
+            lassign $item kind a b c
+            if {$kind eq "segment"} {
+                $encoder newPath $a ROUTED
+                foreach point [list $b $c] {
+                    lassign $point x y ext
+                    if {$ext eq {}} {
+                        $encoder addPoint $x $y
+                    } else {
+                        $encoder addPoint $x $y $ext
+                    }
+                }
+            } elseif {$kind eq "rect"} {
+                $encoder newPath $a ROUTED
+                $encoder addPoint {*}$b
+                $encoder addRect {*}$c
+            } else {
+                $encoder newPath [$a getBottomLayer] ROUTED
+                $encoder addPoint {*}$b
+                if {$kind eq "tech_via"} {
+                    $encoder addTechVia $a
+                } else {
+                    $encoder addVia $a
+                }
+            }
+            incr paths
+        }
+        $encoder end
+    }
+    return $paths
+}

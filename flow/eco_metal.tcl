@@ -86,15 +86,26 @@ if {[dict size $before] != [llength [$block getInsts]] || $changed_cells > 0} {
 }
 
 # Route the changed nets, every other net held
+# A changed net's wiring above the routed layers stays as it was, and its new route reaches it.
+set top $::env(WGC_METAL_TOP_LAYER)
+set kept [upper_wiring $block $metal_changed $top]
+set kept_items 0
+dict for {name items} $kept {
+    incr kept_items [llength $items]
+    puts "metal: $name keeps [llength $items] segments and vias above $top"
+}
 set rerouted [destroy_wires $block $metal_changed]
 puts "metal: $rerouted of [llength $metal_changed] changed nets had wires"
+set anchored [anchor_upper_wiring $block $kept $top]
 drop_route_markers
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_metal.rpt
 set drc_report $::env(REPORTS_DIR)/5_metal_drc.rpt
-set markers [route_held others $drc_report $::env(WGC_METAL_TOP_LAYER) -droute_end_iter 64 -verbose 1]
+set markers [route_held others $drc_report $top -droute_end_iter 64 -verbose 1]
 if {$markers > 0} {
     error "metal: detailed routing left $markers markers"
 }
+set restored [restore_upper_wiring $block $kept $anchored]
+puts "metal: [dict size $kept] changed nets keep $restored of $kept_items segments and vias above $top, joined to their new route"
 if {![design_is_routed]} {
     error "metal: nets left unrouted"
 }
