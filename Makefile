@@ -17,6 +17,11 @@ CHANGES := wgc_eco1 wgc_eco2
 LEVELS := $(GRADES) $(CHANGES)
 CORE_PERIOD_wgc := 8.695
 CORE_PERIOD_wgc125 := 8.0
+# Setup margin of the repair at global route, in ns. With none, the repair stops at zero and the slack
+# left over is what placement and buffering give: the release 2.0 layouts read 1.40 and 1.03 ns there,
+# and a base with more spares 1.20 and 0.82 ns, its worst path through a chain of nine fanout buffers.
+GROUTE_SETUP_MARGIN_wgc := 1.45
+GROUTE_SETUP_MARGIN_wgc125 := 1.1
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL); it must be one of $(LEVELS))
 endif
@@ -41,6 +46,7 @@ METAL_ONLY := $(METAL_ONLY_$(LEVEL))
 final_dir = build/$(1)/flow/results/ihp-sg13g2/wgc/$(if $(CHANGE_BASE_$(1)),$(if $(METAL_ONLY_$(1)),metal,change),eco)
 
 export WGC_CORE_PERIOD := $(CORE_PERIOD_$(LEVEL))
+export WGC_GROUTE_SETUP_MARGIN := $(GROUTE_SETUP_MARGIN_$(LEVEL))
 BUILD := build/$(LEVEL)
 LIMITS := signoff/$(LEVEL).limits.toml
 SOURCE := $(if $(CHANGE_BASE),$(BUILD)/source/,)
@@ -150,7 +156,7 @@ place-run:
 
 # Clock tree, routing and the finished layout
 CTS_KEY = $(call hash,$(PLACE_INPUTS) $(CTS_SCRIPTS) $(FLOW_TOOL_SCRIPTS))
-ROUTE_KEY = $(call hash,$(PLACE_INPUTS) $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(FLOW_TOOL_SCRIPTS))
+ROUTE_KEY = $(call hash,$(PLACE_INPUTS) $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(FLOW_TOOL_SCRIPTS))-$(WGC_GROUTE_SETUP_MARGIN)
 
 cts: place
 	@$(call stage,cts,$(CTS_KEY),$(RESULTS)/4_cts.odb,cts-run)
