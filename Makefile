@@ -241,7 +241,8 @@ ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 # Slew and capacitance margin of the new nets' repair, in percent
 CHANGE_SLEW_MARGIN ?= 15
-CHANGE_KEY = $(call hash,$(BASE_FINAL)/6_final.def.key $(SYNTH_DIR)/wgc.v flow/eco_change.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/route_markers.tcl scripts/change_patch.py)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(CHANGE_SLEW_MARGIN)
+CHANGE_SLEW_LIMIT ?= 0.8
+CHANGE_KEY = $(call hash,$(BASE_FINAL)/6_final.def.key $(SYNTH_DIR)/wgc.v flow/eco_change.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/route_markers.tcl scripts/change_patch.py)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(CHANGE_SLEW_MARGIN)-$(CHANGE_SLEW_LIMIT)
 ECO_KEY = $(CHANGE_KEY)
 PLACED_DEF := $(FINAL)/6_final.def
 PLACED_TARGET := eco
@@ -262,7 +263,7 @@ change-run:
 	cp $(BASE_FINAL)/5_route.sdc $(BASE_FINAL)/scan_chains.txt $(BASE_FINAL)/spares.txt $(FINAL)/
 	@$(call run_flow,$(FLOW_DIR)/change.log,run FLOW_VARIANT=change WGC_CHANGE_PATCH=$(CURDIR)/$(FINAL)/patch.tcl \
 	    WGC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) WGC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) WGC_CHANGE_SLEW_MARGIN=$(CHANGE_SLEW_MARGIN) \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_change.tcl RUN_LOG_NAME_STEM=5_5_change)
+	    WGC_CHANGE_SLEW_LIMIT=$(CHANGE_SLEW_LIMIT) RUN_SCRIPT=$(CURDIR)/flow/eco_change.tcl RUN_LOG_NAME_STEM=5_5_change)
 	grep -E "^change: (patch|before|patched|after|[0-9]+ )" $(FLOW_DIR)/change.log
 	grep -q "^change: done" $(FLOW_DIR)/change.log && test -s $(FINAL)/6_1_fill.odb
 	@$(call run_flow,$(FLOW_DIR)/change_finish.log,do-6_final.sdc do-6_report do-gds FLOW_VARIANT=change)

@@ -58,37 +58,8 @@ set clock_limit $::env(WGC_ECO_CLOCK_SLEW)
 set clock_drivers [slow_clock_drivers $block $clock_limit]
 puts "eco: [dict size $clock_drivers] clock drivers over $clock_limit ns of slew"
 
-# Count the data pins whose slew is over the limit less the margin
-# The flow's extraction read 0.793 ns where sign-off read 0.891 ns, on a buf_1 driving 486 um of wire
-# into a capture channel, so the routed design is held to a margin under the limit.
-proc data_slew_pins {block limit margin} {
-    set count 0
-    set worst 0.0
-    set worst_pin {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            set slew [get_property $pin slew_max]
-            if {$slew / $limit > $worst} {
-                set worst [expr {$slew / $limit}]
-                set worst_pin [get_full_name $pin]
-            }
-            if {$slew > $limit * (1.0 - $margin / 100.0)} {
-                incr count
-            }
-        }
-    }
-    puts [format "eco: worst data pin slew %.0f%% of its limit at %s" [expr {$worst * 100}] $worst_pin]
-    return $count
-}
 set slew_margin $::env(WGC_ECO_SLEW_MARGIN)
-set slew_pins [data_slew_pins $block $::env(WGC_ECO_SLEW_LIMIT) $slew_margin]
+set slew_pins [data_slew_pins $block $::env(WGC_ECO_SLEW_LIMIT) $slew_margin eco]
 puts "eco: $slew_pins data pins over the slew limit less $slew_margin%"
 
 # Choose the repairs that the routed design needs
@@ -206,7 +177,7 @@ route_and_fill eco $::env(REPORTS_DIR)/5_eco_drc.rpt
 read_routed_parasitics 6_1_fill
 report_routed_timing eco after
 report_tns -digits 3
-puts "eco: [data_slew_pins $block $::env(WGC_ECO_SLEW_LIMIT) $slew_margin] data pins over the slew limit less $slew_margin% after the ECO"
+puts "eco: [data_slew_pins $block $::env(WGC_ECO_SLEW_LIMIT) $slew_margin eco] data pins over the slew limit less $slew_margin% after the ECO"
 set clock_drivers [slow_clock_drivers $block $clock_limit]
 puts "eco: [dict size $clock_drivers] clock drivers over $clock_limit ns of slew after the ECO"
 if {[dict size $clock_drivers] > 0} {

@@ -237,9 +237,16 @@ proc repair_and_route {block before touched round} {
 
 estimate_parasitics -placement
 report_routed_timing change patched
+# A round is repeated while a data pin is over the limit less the margin on the extracted wires too:
+# a new gate placed far from its loads read 0.780 ns here where sign-off read 0.862 ns.
+proc margin_violations {block round} {
+    set pins [data_slew_pins $block $::env(WGC_CHANGE_SLEW_LIMIT) $::env(WGC_CHANGE_SLEW_MARGIN) change]
+    puts "change: round $round: $pins data pins over the slew limit less $::env(WGC_CHANGE_SLEW_MARGIN)%"
+    return $pins
+}
 set round 1
 repair_and_route $block $before $touched $round
-while {[electrical_violations] > 0 && $round < 3} {
+while {([electrical_violations] > 0 || [margin_violations $block $round] > 0) && $round < 3} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     incr round
     repair_and_route $block $before {} $round

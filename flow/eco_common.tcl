@@ -29,6 +29,35 @@ proc report_routed_timing {prefix label} {
     return [list $setup $hold [expr {$slew + $capacitance + $fanout}]]
 }
 
+# Count the data pins whose slew is over the limit less the margin, and report the worst
+# The flow's extraction read 0.793 ns where sign-off read 0.891 ns, on a buf_1 driving 486 um of wire
+# into a capture channel, so a routed design is held to a margin under the limit.
+proc data_slew_pins {block limit margin prefix} {
+    set count 0
+    set worst 0.0
+    set worst_pin {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slew [get_property $pin slew_max]
+            if {$slew / $limit > $worst} {
+                set worst [expr {$slew / $limit}]
+                set worst_pin [get_full_name $pin]
+            }
+            if {$slew > $limit * (1.0 - $margin / 100.0)} {
+                incr count
+            }
+        }
+    }
+    puts [format "%s: worst data pin slew %.0f%% of its limit at %s" $prefix [expr {$worst * 100}] $worst_pin]
+    return $count
+}
 # Lock the held cells, and return their statuses to give back
 proc lock_cells {block held} {
     set locked {}
