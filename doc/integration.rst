@@ -71,13 +71,16 @@ slow), and setup gained (*wgc125: flip-flop clock skew*).
 Spare cells
 -----------
 
-Both grades carry 765 spare cells in 51 groups of 15, on a 240 um
-hexagonal grid over the standard-cell rows (*Ilsan-WGC specification*,
-Spare cells). Every standard cell outside the capture channels lies within
-150 um of a group. A group holds two inverters, two NAND, two NOR, an AND-OR
+Both grades carry 945 spare cells in 63 groups of 15: 51 groups on a 240 um
+hexagonal grid over the standard-cell rows and 12 in the four capture
+channels with rows, three in each, on the rows beside the routing band
+(*Ilsan-WGC specification*, Spare cells). Every standard cell lies within
+150 um of a group (145.4 um in ``wgc`` and 142.5 um in ``wgc125`` at most,
+release 2.1). A group holds two inverters, two NAND, two NOR, an AND-OR
 and an OR-AND gate, two 2:1 multiplexers, an XOR gate, an ``sg13g2_buf_4``,
 a scan flip-flop, a ``tielo`` and a ``tiehi``, all named
-``spare_GG_KINDN``. The list with each spare's master, place and orientation
+``spare_GG_KINDN``; groups 01 to 51 are the grid's, 52 to 63 the
+channels'. The list with each spare's master, place and orientation
 is ``spares.txt`` beside the finished layout
 (``build/LEVEL/flow/results/ihp-sg13g2/wgc/eco/spares.txt``).
 
@@ -87,41 +90,43 @@ is ``spares.txt`` beside the finished layout
   removes, sizes or buffers them. Keep it so in any flow that reads the
   block.
 - Each spare flip-flop is clocked from the tree of the logic around it and
-  reset by that domain's synchronized reset. The flip-flops of groups 01,
-  09, 10 and 25, around the register block, are on ``clk_reg``; the other 47
-  on ``clk_core``. They sit on the scan chains, which is why the chains are
-  933 and 934 flip-flops long, and a chip's scan patterns must expect them
-  to load and unload like any other flip-flop. In functional mode they hold
-  0 after reset.
+  reset by that domain's synchronized reset. In ``wgc`` the flip-flops of
+  groups 01, 09, 10 and 25, around the register block, are on ``clk_reg``
+  and the other 59 on ``clk_core``; in ``wgc125`` those of 01, 09 and 25.
+  The channels' groups take the clock of the facing memories. The
+  flip-flops sit on the scan chains, which is why the chains are 935 and
+  936 flip-flops long, and a chip's scan patterns must expect them to load
+  and unload like any other flip-flop. In functional mode they hold 0
+  after reset.
 - A late change to the block is made as ``wgc_eco2`` was: the change's
   RTL patch, a derived patch mapped onto the spares' types, and a route of
-  the changed nets on Metal2 and Metal3 with every other net held. Only the
-  metal masks Metal1 to Metal3 and Via1 and Via2 are then made again.
+  the changed nets on Metal2 and Metal3 with every other net held. A
+  changed net's own wiring from Metal4 up stays as it was, and the new
+  route joins it. Only the metal masks Metal1 to Metal3 and Via1 and Via2
+  are then made again.
 - Not every spare can be wired in without moving other wires. The base
   route keeps no access for a free spare's open pins, so a Metal2 signal
   wire may run over a pin's whole height on every Metal2 track above it;
   with every other net held, the router then finds no access point for it.
-  Read from the release 2.0 layouts (clean checkout of 0de5a8e) with
-  ``scripts/shut_spares.tcl``, which the metal-only stage runs before its
-  spare assignment since commit 24fabe0: 25 spares of ``wgc``, 33 of
-  ``wgc125``, 26 of ``wgc_eco1`` and 27 of ``wgc_eco2`` have such a pin.
-  None of them is among the spares that ``wgc_eco2`` uses. A next
-  metal-only change on ``wgc_eco2`` leaves these out, unless it reroutes
-  the covering net as well: ``spare_03_xor0``, ``spare_04_inv0``,
-  ``spare_04_mux0``, ``spare_04_mux1``, ``spare_04_tiehi0``,
-  ``spare_05_tiehi0``, ``spare_10_inv0``, ``spare_12_inv1``,
-  ``spare_13_mux0``, ``spare_14_mux1``, ``spare_15_xor0``,
-  ``spare_16_tiehi0``, ``spare_17_xor0``, ``spare_18_inv1``,
-  ``spare_20_mux1``, ``spare_20_tiehi0``, ``spare_24_xor0``,
-  ``spare_27_inv1``, ``spare_28_tiehi0``, ``spare_31_inv1``,
-  ``spare_32_inv1``, ``spare_34_tiehi0``, ``spare_38_mux1``,
-  ``spare_38_tiehi0``, ``spare_38_xor0``, ``spare_39_xor0`` and
-  ``spare_43_inv1``. A ``tiehi`` in the list means that its group gives no
-  constant 1.
-- The capture channels hold no group, so their cells stand up to 825 um
-  from one. A trial with groups in the channels met the 150 um reach there
-  but missed the transition limit at sign-off (*Spare cells in the base
-  layout*, Groups in the capture channels).
+  Read from the release 2.1 layouts with ``scripts/shut_spares.tcl``,
+  which the metal-only stage runs before its spare assignment: 32 spares
+  of ``wgc``, 24 of ``wgc125``, 33 of ``wgc_eco1`` and 34 of ``wgc_eco2``
+  have such a pin, none of them in the channels' groups. None of them is
+  among the spares that ``wgc_eco2`` uses. A next metal-only change on
+  ``wgc_eco2`` leaves these out, unless it reroutes the covering net as
+  well: ``spare_04_inv1``, ``spare_04_tiehi0``,
+  ``spare_10_inv0``, ``spare_12_inv1``, ``spare_13_tiehi0``,
+  ``spare_14_xor0``, ``spare_15_xor0``, ``spare_17_mux0``,
+  ``spare_17_xor0``, ``spare_18_tiehi0``, ``spare_21_xor0``,
+  ``spare_22_inv1``, ``spare_22_tiehi0``, ``spare_23_xor0``,
+  ``spare_24_inv0``, ``spare_24_inv1``, ``spare_24_mux0``,
+  ``spare_24_mux1``, ``spare_28_mux1``, ``spare_30_inv1``,
+  ``spare_30_tiehi0``, ``spare_30_xor0``, ``spare_31_inv1``,
+  ``spare_31_mux1``, ``spare_32_inv1``, ``spare_35_inv1``,
+  ``spare_36_mux1``, ``spare_38_inv0``, ``spare_38_mux0``,
+  ``spare_38_xor0``, ``spare_39_xor0``, ``spare_41_inv1``,
+  ``spare_41_mux1`` and ``spare_43_inv1``. A ``tiehi`` in the list means
+  that its group gives no constant 1.
 
 Functional change wgc_eco1
 --------------------------

@@ -711,12 +711,14 @@ layout of ``wgc``), and the spares are the smallest sizes of the same kinds.
      - 1
      - the constant 1 that a change may need; its output is open
 
-A group has 15 cells. The grid below gives 51 groups, 765 spares, in both
-grades, which is 1.4% of the cells of ``wgc``'s routed layout before fill.
-The first estimate of 1% of the cells, or 40 to 45 groups, was too low for
-the grid: the free rows alone cover 2.14 mm2, or 43 of its hexagons, and
-the points along the die edges, the stacks and the occupancy memory add the
-rest. The buffer joined the mix after the first layout of ``wgc_eco2``: its
+A group has 15 cells. The grid below gives 51 groups, and the capture
+channels 12 more, 63 groups and 945 spares in both grades, which is 1.7%
+of the cells of ``wgc``'s routed layout before fill. The first estimate of
+1% of the cells, or 40 to 45 groups, was too low for the grid: the free
+rows alone cover 2.14 mm2, or 43 of its hexagons, and the points along the
+die edges, the stacks and the occupancy memory add the rest. The channels'
+rows lie in the memories' halos, where the grid places no group, and need
+groups of their own (see `Spare grid`_). The buffer joined the mix after the first layout of ``wgc_eco2``: its
 decode took NAND and NOR gates from six groups up to 400 um apart, and a
 size-1 gate driving six loads across them reached 1.13 ns of transition
 (*wgc_eco2: metal-only change* in the run records).
@@ -736,13 +738,12 @@ once the tree is built. No step of the flow, no repair and no change may
 remove, resize, buffer through or reuse a spare, except a change that is
 written to use it.
 
-The groups stand on a hexagonal grid over the standard-cell rows (see
-`Spare grid`_), so that every standard cell outside the capture channels
-lies within 150 um of a group, and a change finds the cells it needs near
-its loads. The capture rows of a channel are kept for the capture
-flip-flops and the memory ties, and hold no group. Their cells lie up to
-825 um from one, and a change to them takes its spares at the channel
-mouth.
+The groups stand on a hexagonal grid over the standard-cell rows and in
+the capture channels (see `Spare grid`_), so that every standard cell lies
+within 150 um of a group, and a change finds the cells it needs near its
+loads. In a channel, the rows nearest the memory pins are kept for the
+capture flip-flops, and the groups stand on the rows beside the routing
+band.
 
 Floorplan
 ---------
@@ -924,6 +925,22 @@ repair, the clock tree and hold repair put cells into rows that were empty
 at global placement. Taken on the cells, it left two buffers of the
 placement repair 181 and 195 um from every group in ``wgc``.
 
+Each capture channel with rows then takes groups of its own, since the
+grid gives none in it and its capture flip-flops, memory ties and repair
+buffers would otherwise stand up to 825 um from a group. They stand evenly
+along the channel on the two rows next to the routing band, on alternate
+sides of it, so that the capture flip-flops keep the rows nearest their
+pins. A group there reaches 58.6 um across the band to the farthest row,
+and so 135.5 um along the channel; the 824 um of each of the four
+channels with rows takes three groups. The channels' groups are numbered
+after the grid's (``spare_52`` to ``spare_63``), so that the grid's
+groups keep their names. Their flip-flop takes the clock of the facing
+memories' clock pins, since the capture flip-flops come to the channel
+only later. The script stops if a channel row place is left out of reach.
+A first layout with them put a ``buf_1`` driving 486 um of wire into a
+channel, which sign-off read at 0.891 ns of transition; the routed ECO
+therefore holds data pins 15% under the 0.8 ns limit.
+
 ``flow/spares.tcl`` finds the rows, memories, halos, channels and
 blockages by query, places the groups after global placement, before the
 capture flip-flops and the scan chains, and fixes them, so that
@@ -934,8 +951,8 @@ cell's centre to the nearest group's outline, and fails a placed or
 routed layout in any of these cases:
 
 - a group has fewer cells of a type than the mix;
-- a standard cell outside the capture channels is more than 150 um from
-  every group;
+- a standard cell, in a capture channel or not, is more than 150 um from
+  every group (cells in the channels are reported apart too);
 - a spare input is off its group's ``tielo``, or a spare gate output is
   connected, unless the spare is listed as used by a change (a used spare
   still counts toward the mix, and is reported as used);

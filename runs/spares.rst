@@ -311,13 +311,16 @@ On the rebuilt ``wgc125`` (main build folder, four threads)::
 The sign-off figures of the rebuilt grades, against release 1.3, are in
 *Release 2.0*.
 
-Groups in the capture channels: a trial
----------------------------------------
+Groups in the capture channels
+------------------------------
+
+The trial
+~~~~~~~~~
 
 Every standard cell is to lie within 150 um of a spare group. The release
 2.0 layouts meet that outside the capture channels only: the channels' capture flip-flops, memory ties and repair
 buffers stand up to 825 um from a group. A trial gave each channel groups
-of its own. It is kept on the branch ``channel-spares`` (commit 3fad7c3)
+of its own. It was kept on the branch ``channel-spares`` (commit 3fad7c3)
 and is **not** in the flow of the main line, because its layouts missed the
 transition limit at sign-off and its metal-only change altered a Metal4
 shape (below). The runs were made in the main build folder at eight
@@ -415,5 +418,51 @@ The metal-only change on the trial base:
   taken net's wires and routes it again; keeping its wiring from Metal4
   up is the open part.
 
-None of the trial's layouts was signed off whole, and the release 2.0
-results stand as recorded.
+None of the trial's layouts was signed off whole.
+
+Into the flow
+~~~~~~~~~~~~~
+
+The trial's groups went into the main line with three fixes, one for each
+miss, each found from the trial's reports (main build folder, eight
+threads, the same results as the release 2.1 run below):
+
+- Transition (commit dc8f0ce). The pin over the limit was the input of a
+  ``buf_1`` repair buffer at the far end of 486 um of wire along the SE
+  channel, from a ``buf_1`` at the channel's mouth, into the write data of
+  two memories. The flow's extraction read 0.793 ns there and sign-off
+  0.891 ns. The routed ECO now counts the data pins over 85% of the
+  0.8 ns limit and runs the electrical repair with a 15% slew margin when
+  there are any: it sized the driver up to ``buf_2``, and sign-off then
+  read at most 0.749 ns in both grades. In ``wgc125`` it sized up the
+  inverter before ``load_slew20738``.
+- Setup (commit 9129ffd). The worst path of ``wgc`` was a query path,
+  ``u_query.filter_mask[0]`` to ``u_query.storage[1][0][38]``, and far from
+  the channels. Read in the flow's timer on both layouts, the same
+  endpoint had 2.43 ns of slack in release 2.0 and 1.00 ns in the trial:
+  in the trial its select net ran through a chain of nine fanout buffers,
+  mostly ``buf_1`` (2.1 ns), where release 2.0 had one buffer. Placement
+  and repair differ everywhere once the groups are added, and the repair
+  at global route stopped at zero slack, so whatever slack the buffering
+  left was signed off: 308 endpoints were under 1.4 ns in the trial
+  against 63 in release 2.0. The repair at global route now works to a
+  margin, 1.45 ns in ``wgc`` and 1.1 ns in ``wgc125`` (about the release
+  2.0 layouts' slack there, 1.40 and 1.03 ns). In ``wgc`` it found 120
+  endpoints under the margin and brought them all over it (4,035 gates
+  resized, 694 buffers removed and 1,940 inserted, 0.3% more cell area);
+  the flow's routed slack rose from 1.176 to 1.369 ns, and sign-off's from
+  0.963 to 1.191 ns. In ``wgc125`` it found 292 and stopped short of the
+  margin at 1.05 ns, at the memories' read data into the capture
+  flip-flops (3,663 resized, 744 removed, 1,744 inserted, 0.3% more
+  area); sign-off's slack rose from 0.502 to 1.010 ns.
+- The Metal4 jog of a taken net (commit d1e9103). The metal-only stage now
+  keeps a changed net's segments above Metal3 and the vias that reach up
+  to them, gives the net a pin on the lower enclosure of one kept via for
+  the router to reach, and writes the kept paths back at the end, joined
+  to the new route there. Two simpler attempts failed first: writing the
+  kept paths back apart from the new route (the layout tool's extraction
+  refused a net with metal that reaches no pin) and writing them back as
+  fill (sign-off's frozen layers then found the ``Via3`` gone and a fill
+  shape new on Metal4). The attempts are in *wgc_eco2: metal-only
+  change*.
+

@@ -211,3 +211,29 @@ the counters masked (``NOT-EQUIVALENT`` at ``s_axi_rdata[0]``).
 
 Not checked: the hold-off of the clock leaf wires described above, and the
 change's effect on the timing views beyond the worst slack through them.
+
+On the base with channel groups
+-------------------------------
+
+Release 2.1 rebuilds ``wgc_eco1`` from the same patches on the ``wgc`` with
+spare groups in the capture channels (*Spare cells in the base layout*,
+Groups in the capture channels). The patch has 458 cells and removes 50,
+four of them buffers of the setup repair at global route whose only loads
+the patch moves (commit 0bba5bd renews the ``[frozen]`` exceptions).
+
+Its first sign-off in a release run (clean checkout of 0bba5bd) failed the
+transition limit: 10 pins over, the worst 0.862 ns at the D input of
+``u_regs.counter[2][17]``. The new gate ``eco1_38884_`` (``nor2_1``) stood
+at (423, 503) um, beside the other loads of its first input, while its
+second input came from (87, 484) um and its load stood at (85, 488) um:
+366 um of wire on its output. The flow's extraction read 0.780 ns there,
+under the limit, so the stage stopped after one round. Since commit
+494257f a round is repeated while a data pin stands over 85% of the limit
+on the extracted wires, as the routed ECO of the grades does. The stage now
+takes three rounds (12 pins over 85% after the first, 1 after the second,
+0 after the third), adds 528 cells, and sign-off's electrical check passes
+(worst data transition 0.760 ns; ``--only parasitics,electrical,slack``,
+main build folder, eight threads). The release 2.1 run at 494257f is in
+*Release 2.1*. The new gate still stands far from its second input and its load: the
+later rounds put repair buffers on its nets (``load_slew24992`` drives its
+output's 366 um now) rather than move it.

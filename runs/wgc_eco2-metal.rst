@@ -236,6 +236,99 @@ The command's own comparison of the two layouts thus finds no change in
 these five cells, while its figure counts them as added. The item stays
 open with a ``tool:`` reason; the scratch copy was not kept.
 
+On the base with channel groups
+-------------------------------
+
+Release 2.1 gives the capture channels spare groups of their own (*Spare
+cells in the base layout*, Groups in the capture channels), and rebuilds
+``wgc_eco1`` and ``wgc_eco2`` on that base from the same patches. The runs
+below were made in the main build folder at eight threads, from the
+commits named; the release 2.1 run rebuilt the same layouts (*Release
+2.1*).
+
+Attempts on this base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - 1: the stage as in release 2.0 (trial base, branch
+       ``channel-spares``)
+     - stopped in the router: ``spare_17_mux0/X`` and
+       ``spare_18_tiehi0/L_HI`` had no access point, each under a held
+       Metal2 wire over its whole height
+   * - 2: spares with such a pin left out (``scripts/shut_spares.tcl``,
+       commit 24fabe0)
+     - routed, 0 markers, no pin over a limit; the wire comparison failed:
+       ``eco1_00693_``, an old data input that the patch takes for the
+       multiplexer of read data bit 0, had a Via3–Metal4–Via3 jog in the
+       start, which the route on Metal2 and Metal3 replaced, so the Metal4
+       mask would change
+   * - 3: the taken net's segments above Metal3 and the vias up to them
+       read before its wire is removed, and written back after the route,
+       apart from it
+     - stopped at extraction: the layout tool's extractor refuses a net
+       with metal that reaches no pin
+   * - 4: the same shapes on Metal4 written back as fill instead
+     - routed and extracted; sign-off's frozen layers failed on Metal4 with
+       2 changes, the ``Via3`` of ``eco1_00693_`` gone and a fill shape
+       new in its place
+   * - 5: as 3, and the net given a pin on the Metal3 enclosure of one
+       kept ``Via3`` while it is routed, so that the route reaches it; the
+       pin is then removed and the kept paths written back where the
+       route meets them (commit d1e9103)
+     - routed, 0 markers; frozen 12 of 12 items passed, the wire
+       comparison passed with 0 shapes changed from Metal4 up
+
+In attempt 5 the route of ``eco1_00693_`` runs on Metal3 through the kept
+``Via3`` at (211.68, 453.18) um; the kept Metal4 segment leads from there
+to the other kept ``Via3`` at (211.68, 440.58) um, which now ends on its
+own Metal3 enclosure. The net carries 12.6 um of Metal4 that leads
+nowhere, as a stub of its own wiring. Only this net had wiring above
+Metal3 among the 25 taken nets.
+
+Spares used on this base, 30 gates in six groups and 5 ties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (lower left, um)
+     - Spares used
+     - Role
+   * - 01 (105, 98)
+     - 2 NAND, 2 NOR, the AND-OR (as NOR), the OR-AND (as NAND), the XOR
+       (as inverter), the buffer
+     - decode of the read word address, beside its register
+   * - 09 (0, 306)
+     - 2 NAND, 2 NOR, the AND-OR and the OR-AND (as NOR), 2 multiplexers,
+       the buffer
+     - decode of the read word address; read data bits 15 and 19
+   * - 10 (225, 306)
+     - 1 NAND, 1 NOR, the AND-OR (as NAND), the OR-AND (as NOR), 2
+       multiplexers, the buffer
+     - last decode stage of each read; read data bits 0 and 6
+   * - 17 (105, 514)
+     - 1 NAND, 1 NOR, 1 multiplexer, the buffer
+     - read data bit 1, the read state
+   * - 18 (345, 514)
+     - 1 multiplexer
+     - the SLVERR bit
+   * - 26 (225, 722)
+     - 1 multiplexer
+     - read data bit 29
+
+The groups' ties for the constant 1 are those of 01, 09, 10, 17 and 26. By
+type: 7 multiplexers, 6 NAND, 6 NOR, 3 AND-OR and 3 OR-AND standing in for
+NAND and NOR, 1 XOR standing in for an inverter, and 4 buffers. The farthest
+cell that a used spare connects to is 670.1 um away (x plus y), between
+the multiplexers of groups 09 and 26, which share the buffered select of
+the ``CONFIG`` read. 33 spares of ``wgc_eco1``'s layout were left out as
+shut in; none of the groups in the channels is among them or among the
+spares used. The change routes 60 nets: its 35 new nets, the 12 register
+outputs and 7 old data inputs that it takes, and the 6 group ties that it
+takes spare inputs off.
+
 Not checked or weak
 -------------------
 
