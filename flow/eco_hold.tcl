@@ -289,18 +289,20 @@ proc anchor_upper_wiring {block kept top} {
             error "anchor_upper_wiring: net $name keeps wiring above $top with no via down to the routed layers"
         }
         set net [$block findNet $name]
-        lassign [lindex $enclosures 0] layer point x1 y1 x2 y2
-        set bterm [odb::dbBTerm_create $net "metal_anchor_[incr count]"]
-        $bterm setIoType INOUT
-        $bterm setSigType SIGNAL
-        set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
-        $bpin setPlacementStatus FIRM
-        dict set anchors $name [list $bterm $layer $point]
-        foreach enclosure [lrange $enclosures 1 end] {
+        # Every kept via that reaches down gets a pin, so that no lower enclosure is left standing
+        # alone, below its layer's minimum area.
+        set pins {}
+        foreach enclosure $enclosures {
             lassign $enclosure layer point x1 y1 x2 y2
-            lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+            set bterm [odb::dbBTerm_create $net "metal_anchor_[incr count]"]
+            $bterm setIoType INOUT
+            $bterm setSigType SIGNAL
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+            $bpin setPlacementStatus FIRM
+            lappend pins [list $bterm $layer $point]
         }
+        dict set anchors $name $pins
     }
     return [list $anchors $obstructions]
 }
@@ -314,14 +316,13 @@ proc restore_upper_wiring {block kept anchored} {
     set encoder [odb::dbWireEncoder]
     set paths 0
     dict for {name items} $kept {
-        lassign [dict get $anchors $name] bterm anchor_layer anchor
         set net [$block findNet $name]
         set wire [$net getWire]
         if {$wire eq "NULL"} {
             error "restore_upper_wiring: net $name was not routed"
         }
-        # The new route must end on the anchor's point, on its layer, and name no pin in its wire
-        set reached 0
+        # The new route must end on each anchor's point, on its layer, and name no pin in its wire
+        set reached {}
         $decoder begin $wire
         set layer NULL
         set last {}
@@ -340,16 +341,19 @@ proc restore_upper_wiring {block kept anchored} {
                 set bottom [$via getBottomLayer]
                 set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
             } elseif {$op == $::odb::dbWireDecoder_BTERM} {
-                error "restore_upper_wiring: the route of $name names its anchor pin"
+                error "restore_upper_wiring: the route of $name names an anchor pin"
             }
-            if {$last eq $anchor && [$layer getName] eq [$anchor_layer getName]} {
-                set reached 1
+            if {$last ne {}} {
+                dict set reached "$last [$layer getName]" 1
             }
         }
-        if {!$reached} {
-            error "restore_upper_wiring: the route of $name does not reach [join $anchor { }] on [$anchor_layer getName]"
+        foreach pin [dict get $anchors $name] {
+            lassign $pin bterm anchor_layer anchor
+            if {![dict exists $reached "$anchor [$anchor_layer getName]"]} {
+                error "restore_upper_wiring: the route of $name does not reach [join $anchor { }] on [$anchor_layer getName]"
+            }
+            odb::dbBTerm_destroy $bterm
         }
-        odb::dbBTerm_destroy $bterm
         $encoder append $wire
         foreach item $items {
             lassign $item kind a b c
