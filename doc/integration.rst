@@ -36,37 +36,37 @@ from its own folder.
      - ``build/wgc/views/``, from ``make final``
      - ``build/wgc125/views/``, from ``make LEVEL=wgc125 final``
    * - Setup and hold slack at sign-off
-     - +1.331 ns (slow), +0.108 ns (fast)
-     - +0.993 ns (slow), +0.096 ns (fast)
+     - +1.191 ns (slow), +0.117 ns (fast)
+     - +1.010 ns (slow), +0.102 ns (fast)
    * - ``clk_reg``'s own setup and hold slack
-     - +1.904 ns (slow), +0.108 ns (fast)
-     - +1.425 ns (slow), +0.096 ns (fast)
+     - +2.158 ns (slow), +0.117 ns (fast)
+     - +1.639 ns (slow), +0.127 ns (fast)
    * - Timing views, worst slack through the functional view
-     - setup +1.838 ns at slow, hold +0.072 ns at fast
-     - setup +0.855 ns at slow, hold +0.036 ns at fast
+     - setup +2.004 ns at slow, hold +0.078 ns at fast
+     - setup +1.065 ns at slow, hold +0.058 ns at fast
    * - ``clk_core`` insertion at the flip-flops, slow and fast
-     - 1.926 to 2.215 ns, 0.769 to 0.925 ns
-     - 2.053 to 2.308 ns, 0.823 to 0.934 ns
+     - 1.776 to 2.007 ns, 0.730 to 0.822 ns
+     - 1.801 to 2.127 ns, 0.707 to 0.840 ns
    * - Memory clock pins, slow and fast
-     - 0.610 to 0.868 ns, 0.245 to 0.410 ns
-     - 0.604 to 0.868 ns, 0.241 to 0.410 ns
+     - 0.609 to 0.875 ns, 0.243 to 0.415 ns
+     - 0.614 to 0.854 ns, 0.242 to 0.399 ns
    * - Power on the workload, typical
-     - 55.76 mW
-     - 59.38 mW
+     - 56.33 mW
+     - 59.31 mW
    * - Static IR drop, VDD and VSS
-     - 0.079% (0.95 mV), 0.075%
-     - 0.101% (1.21 mV), 0.099%
+     - 0.136% (1.63 mV), 0.091%
+     - 0.116% (1.39 mV), 0.096%
    * - Parasitics, total wire capacitance at slow, typical, fast
-     - 641.5, 572.7, 504.0 pF
-     - 598.3, 534.2, 470.1 pF
+     - 647.1, 577.8, 508.5 pF
+     - 609.4, 544.1, 478.8 pF
 
 Both grades shift scan at 25 MHz with the same shift views' budgets, and
 both pass the same test bench at their own period. The figures above are
-from the release 2.0 run (commit 0de5a8e); *Release 2.0* in the run
+from the release 2.1 run (commit 494257f); *Release 2.1* in the run
 records gives them in full. The clock tree of both grades was built with a
 0.15 ns skew limit, which the tree builder spends on timing: the flip-flops'
-clock arrivals spread wider than in release 1.3 (0.289 ns for ``wgc`` at
-slow), and setup gained (*wgc125: flip-flop clock skew*).
+clock arrivals spread wider than in release 1.3 (0.231 ns for ``wgc`` and
+0.326 ns for ``wgc125`` at slow; *wgc125: flip-flop clock skew*).
 
 Spare cells
 -----------
@@ -147,11 +147,11 @@ What changes for the chip:
   to ``CTRL`` again.
 - ``VERSION`` reads 0x57470002. The views of ``wgc`` and ``wgc125`` carry
   0x57470001 and counters that only ``rst_core_n`` clears.
-- 524 cells were added (457 of the patch, 67 repair buffers) and 46
+- 528 cells were added (458 of the patch, 70 of its repair) and 50
   removed, in the rows of the register block; no other cell moved or
   changed size, and no spare was used. Every clock net keeps its wires, but
   new signal wires beside them shift a few clock arrivals: the earliest
-  ``clk_core`` flip-flop is 0.013 ns later than in ``wgc``.
+  ``clk_core`` flip-flop is 0.018 ns later than in ``wgc``.
 
 .. list-table::
    :header-rows: 1
@@ -160,32 +160,32 @@ What changes for the chip:
      - ``wgc``
      - ``wgc_eco1``
    * - Setup and hold slack at sign-off
-     - +1.331 ns (slow), +0.108 ns (fast)
-     - +0.969 ns (slow), +0.106 ns (fast)
+     - +1.191 ns (slow), +0.117 ns (fast)
+     - +1.192 ns (slow), +0.117 ns (fast)
    * - ``clk_reg``'s own setup slack, slow
-     - +1.904 ns
-     - +0.970 ns (the counter reads into the read data, which the patch
+     - +2.158 ns
+     - +1.517 ns (the counter reads into the read data, which the patch
        lengthened)
    * - ``clk_core`` insertion at the flip-flops, slow and fast
-     - 1.926 to 2.215 ns, 0.769 to 0.925 ns
-     - 1.939 to 2.215 ns, 0.769 to 0.925 ns
+     - 1.776 to 2.007 ns, 0.730 to 0.822 ns
+     - 1.794 to 2.006 ns, 0.737 to 0.822 ns
    * - Flip-flop skew, slow and fast
-     - 0.289 ns, 0.156 ns
-     - 0.276 ns, 0.156 ns
+     - 0.231 ns, 0.092 ns
+     - 0.213 ns, 0.085 ns
    * - Memory clock pins, slow and fast
-     - 0.610 to 0.868 ns, 0.245 to 0.410 ns
+     - 0.609 to 0.875 ns, 0.243 to 0.415 ns
      - the same
    * - Power on the workload, typical
-     - 55.76 mW
-     - 55.79 mW
+     - 56.33 mW
+     - 56.37 mW
    * - Static IR drop, VDD
-     - 0.079% (0.95 mV)
-     - 0.079% (0.95 mV)
+     - 0.136% (1.63 mV)
+     - 0.136% (1.63 mV)
    * - Cells placed before fill
-     - 56,163
-     - 56,641
+     - 57,265
+     - 57,743
 
-The figures are from the release 2.0 run (*Release 2.0*).
+The figures are from the release 2.1 run (*Release 2.1*).
 
 Metal-only change wgc_eco2
 --------------------------
@@ -229,18 +229,18 @@ flip-flops (groups by number, as in ``spares.txt``):
    * - 01 (105, 98)
      - 2 NAND, 2 NOR, AND-OR, OR-AND, XOR, buffer
    * - 09 (0, 306)
-     - 2 NAND, 2 NOR, AND-OR, OR-AND, buffer
+     - 2 NAND, 2 NOR, AND-OR, OR-AND, 2 multiplexers, buffer
    * - 10 (225, 306)
      - NAND, NOR, AND-OR, OR-AND, 2 multiplexers, buffer
-   * - 11 (465, 306)
-     - multiplexer, buffer
    * - 17 (105, 514)
-     - NAND, NOR, 2 multiplexers, buffer
+     - NAND, NOR, multiplexer, buffer
    * - 18 (345, 514)
-     - 2 multiplexers
+     - multiplexer
+   * - 26 (225, 722)
+     - multiplexer
 
-Five of the groups' ``tiehi`` cells give the multiplexers their constant 1.
-The other 729 spares are untouched.
+Five of the groups' ``tiehi`` cells (01, 09, 10, 17 and 26) give the
+multiplexers their constant 1. The other 910 spares are untouched.
 
 .. list-table::
    :header-rows: 1
@@ -249,22 +249,25 @@ The other 729 spares are untouched.
      - ``wgc_eco1``
      - ``wgc_eco2``
    * - Setup and hold slack at sign-off
-     - +0.969 ns (slow), +0.106 ns (fast)
-     - +0.807 ns (slow), +0.107 ns (fast)
+     - +1.192 ns (slow), +0.117 ns (fast)
+     - +0.954 ns (slow), +0.117 ns (fast)
    * - ``clk_reg``'s own setup slack, slow
-     - +0.970 ns
-     - +0.807 ns (a counter read now passes a spare multiplexer)
+     - +1.517 ns
+     - +0.954 ns (a counter read now passes a spare multiplexer)
    * - Power on the workload, typical
-     - 55.79 mW
-     - 55.79 mW
+     - 56.37 mW
+     - 56.37 mW
    * - Static IR drop, VDD
-     - 0.079% (0.95 mV)
-     - 0.079% (0.95 mV)
+     - 0.136% (1.63 mV)
+     - 0.136% (1.63 mV)
    * - Clock nets and shapes on Metal4 and above
      - held as the start
      - the same as ``wgc_eco1``
 
-The figures are from the release 2.0 run (*Release 2.0*).
+The figures are from the release 2.1 run (*Release 2.1*), in which
+``wgc_eco2`` failed sign-off on one Metal3 minimum-area marker; the stage
+has been fixed since, and the fixed layout has not been signed off whole
+(*Release 2.1*).
 
 Views
 -----

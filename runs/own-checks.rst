@@ -90,9 +90,11 @@ netlist in CI. Each was seen to fail once on a bad input.
        removed, one spare input untied and one output connected (*Spare
        cells in the base layout*)
      - ``FAILED (26)``, exit 1, and still failing with the two changed
-       spares listed as used
-     - release 2.0 builds: 765 spares in 51 groups, every cell outside the
-       channels within 150 um of a group
+       spares listed as used; since commit 1357ac5, the release 2.0 layout
+       of ``wgc``, which has no groups in the channels: ``FAILED (6)``,
+       2,800 cells over 150 um, the farthest at 821.2 um
+     - release 2.1 builds: 945 spares in 63 groups, every cell within
+       150 um of a group (145.4 um in ``wgc``, 142.5 um in ``wgc125``)
    * - Clock wires a change must hold (``make check-wires``)
      - the release 1.3 layouts of ``wgc`` and ``wgc_eco1``, whose router
        rewired clock leaf nets

@@ -384,3 +384,67 @@ table, from the whole sign-off run named there.
      - 31 spares, 61 nets, as release 2.0
      - patch, DEF and netlist byte-equal to release 2.0, GDS but for its
        date records; *wgc_eco2: metal-only change*, Not checked or weak
+   * - channel-fixes
+     - dc8f0ce to 0bba5bd (working trees, main build folder)
+     - the trial's groups with the routed ECO's slew margin, then the
+       setup margin at global route; sign-off ``--only
+       parasitics,electrical,slack`` for both grades
+     - +0.963 then +1.191 (``wgc``), +0.502 then +1.010 (``wgc125``),
+       sign-off
+     - 0
+     - +0.117, +0.102, sign-off
+     - 0
+     - not run
+     - 945 spares in 63 groups
+     - transition 0.749 ns at worst, then 0.722 and 0.759 ns; *Spare
+       cells in the base layout*, Into the flow
+   * - eco2-keep
+     - d1e9103 and its working trees
+     - ``wgc_eco2`` on the new base: kept Metal4 wiring written back apart
+       from the route, as fill, and joined through a pin; sign-off
+       ``--only frozen,goals``
+     - +1.025 (the stage's own figure)
+     -
+     - +0.095 (the stage's own figure)
+     - 0
+     - 0 (router)
+     - 30 spares, 60 nets
+     - extraction refused, then frozen Metal4 failed, then frozen passed
+       12 of 12; *wgc_eco2: metal-only change*, On the base with channel
+       groups
+   * - release 2.1, first run
+     - 0bba5bd
+     - ``make signoff`` from a clean checkout, stopped in ``wgc_eco1``'s
+       sign-off
+     - +1.191 (``wgc``), +1.010 (``wgc125``), sign-off
+     - 0
+     - +0.117, +0.102
+     - 0
+     - 0
+     - 57,265, 57,149 before fill
+     - SIGNOFF PASS ``wgc`` and ``wgc125``; ``wgc_eco1`` failed transition
+       (0.862 ns); *Release 2.1*
+   * - release 2.1
+     - 494257f
+     - ``make signoff`` from a clean checkout for the four levels
+       (140 minutes)
+     - +1.191 (``wgc``), +1.010 (``wgc125``), +1.192 (``wgc_eco1``),
+       +0.954 (``wgc_eco2``), sign-off
+     - 0
+     - +0.117, +0.102, +0.117, +0.117, sign-off
+     - 0
+     - 0
+     - 57,265, 57,149, 57,743, 57,743 before fill
+     - SIGNOFF PASS for the first three; SIGNOFF FAIL for ``wgc_eco2`` on a Metal3 minimum-area marker (routing, DRC), with ``cells_added`` open; every own check passes; *Release 2.1*
+   * - eco2-fix
+     - 2b7e8b0 (main build folder, eight threads)
+     - ``wgc_eco2``'s metal-only stage with a pin on every kept via; sign-off
+       ``--only frozen,goals,parasitics,electrical,slack,routing,drc``
+     - +0.957 (``clk_reg``), sign-off
+     - 0
+     - +0.117, sign-off
+     - 0
+     - 0 (sign-off DRC and routing check)
+     - 30 spares, 60 nets
+     - frozen, routing, DRC, parasitics, electrical and slack pass; ``cells_added`` 5, open; no whole sign-off; *wgc_eco2: metal-only change*, On the base with
+       channel groups

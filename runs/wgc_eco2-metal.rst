@@ -279,14 +279,29 @@ Attempts on this base:
        pin is then removed and the kept paths written back where the
        route meets them (commit d1e9103)
      - routed, 0 markers; frozen 12 of 12 items passed, the wire
-       comparison passed with 0 shapes changed from Metal4 up
+       comparison passed with 0 shapes changed from Metal4 up; in the
+       release 2.1 run (on the ``wgc_eco1`` of commit 494257f) sign-off's
+       routing check and DRC each found one Metal3 minimum-area marker at
+       (260.64, 441.00) um: the ``Via3`` at the jog's other end stood on its
+       lower enclosure alone
+   * - 6: a Metal3 patch of minimum area along the layer's direction over
+       that enclosure, kept clear while routing
+     - not routed: 104 markers, the patch's box against held Metal3 wires
+       of other nets
+   * - 7: a pin on the lower enclosure of every kept via (commit
+       2b7e8b0)
+     - routed, 0 markers; the router leaves its own minimum-area patch on
+       the second enclosure; the wire and cell comparisons pass;
+       sign-off ``--only frozen,goals,parasitics,electrical,slack,routing,drc`` at 2b7e8b0 (main build folder): frozen 12 of 12, 0 routing violations, 0 DRC markers, setup +0.957 ns, ``cells_added`` still 5
 
-In attempt 5 the route of ``eco1_00693_`` runs on Metal3 through the kept
-``Via3`` at (211.68, 453.18) um; the kept Metal4 segment leads from there
-to the other kept ``Via3`` at (211.68, 440.58) um, which now ends on its
-own Metal3 enclosure. The net carries 12.6 um of Metal4 that leads
-nowhere, as a stub of its own wiring. Only this net had wiring above
-Metal3 among the 25 taken nets.
+On the ``wgc_eco1`` of commit 494257f the jog of ``eco1_00693_`` runs on
+Metal4 from (260.64, 441.00) to (260.64, 453.18) um, with a ``Via3`` at
+each end. In attempt 7 the route runs on Metal3 through the upper via and
+ends on the lower one with the router's own Metal3 patch; the jog is a
+stub of 12.2 um of the net's own wiring. Only this net had wiring above
+Metal3 among the 25 taken nets. In attempt 5, on the earlier base, the
+jog ran from (211.68, 440.58) to (211.68, 453.18) um; that layout was not
+checked by DRC.
 
 Spares used on this base, 30 gates in six groups and 5 ties:
 
