@@ -85,10 +85,11 @@ is ``spares.txt`` beside the finished layout
 (``build/LEVEL/flow/results/ihp-sg13g2/wgc/eco/spares.txt``).
 
 - The gate inputs and the flip-flop's D are tied to the group's ``tielo``
-  net (``spare_GG_low``); the gate outputs and the ``tiehi`` output are
-  open. Gates, ties and tie nets carry dont_touch, so that no repair
-  removes, sizes or buffers them. Keep it so in any flow that reads the
-  block.
+  net (``spare_GG_low``), and the gate outputs are open. The ``tiehi``
+  drives the group's constant-1 net (``spare_GG_high``), which has no load
+  until a change moves an input onto it. Gates, ties and tie nets carry
+  dont_touch, so that no repair removes, sizes or buffers them. Keep it so
+  in any flow that reads the block.
 - Each spare flip-flop is clocked from the tree of the logic around it and
   reset by that domain's synchronized reset. In ``wgc`` the flip-flops of
   groups 01, 09, 10 and 25, around the register block, are on ``clk_reg``

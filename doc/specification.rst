@@ -709,7 +709,8 @@ layout of ``wgc``), and the spares are the smallest sizes of the same kinds.
      - ties every spare input of the group low
    * - ``sg13g2_tiehi``
      - 1
-     - the constant 1 that a change may need; its output is open
+     - the constant 1 that a change may need; it drives the group's net
+       ``spare_GG_high``, which has no load
 
 A group has 15 cells. The grid below gives 51 groups, and the capture
 channels 12 more, 63 groups and 945 spares in both grades, which is 1.7%
@@ -724,7 +725,11 @@ size-1 gate driving six loads across them reached 1.13 ns of transition
 (*wgc_eco2: metal-only change* in the run records).
 
 The spare inputs are tied to the group's ``tielo`` and the spare gate
-outputs are open. The gates, the ties and the tie nets are held against
+outputs are open. The ``tiehi`` drives a net of its own with no load, the
+group's constant 1, so that a metal-only change only moves input pins onto
+an existing net. A tie cell on no net at all is no cell in a netlist: a
+netlist comparison of a change that then connects it counts it as added.
+The gates, the ties and the tie nets are held against
 every repair, resizing and removal. The spare flip-flop is left to the clock
 tree builder, since a held flip-flop stops it. It is clocked by the clock of
 the logic around it (``clk_core`` or ``clk_reg``, the root net of that
@@ -953,8 +958,9 @@ routed layout in any of these cases:
 - a group has fewer cells of a type than the mix;
 - a standard cell, in a capture channel or not, is more than 150 um from
   every group (cells in the channels are reported apart too);
-- a spare input is off its group's ``tielo``, or a spare gate output is
-  connected, unless the spare is listed as used by a change (a used spare
-  still counts toward the mix, and is reported as used);
+- a spare input is off its group's ``tielo``, a spare gate output is
+  connected, or the ``tiehi`` drives no net or a net with a load, unless the
+  spare is listed as used by a change (a used spare still counts toward the
+  mix, and is reported as used);
 - given the list written at placement, a spare is missing or has another
   master, place or orientation.

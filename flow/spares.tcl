@@ -635,7 +635,11 @@ foreach group $groups {
     }
 
     # Tie every gate input and the flip-flop's D to the group's tielo
+    # The tiehi drives a net of its own with no load, the group's constant 1 (spare_GG_high), so that a
+    # metal-only change only moves input pins onto it. A tie with no net at all reads as no cell in a
+    # netlist, and then as a cell added once a change connects it.
     set low [odb::dbNet_create $block "${tag}_low"]
+    set high [odb::dbNet_create $block "${tag}_high"]
     set gates 0
     foreach {kind inst} $insts {
         switch -- $kind {
@@ -648,6 +652,11 @@ foreach group $groups {
                 lappend held_cells [$inst getName]
             }
             tiehi {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        $iterm connect $high
+                    }
+                }
                 lappend held_cells [$inst getName]
             }
             flop {
@@ -665,7 +674,7 @@ foreach group $groups {
             }
         }
     }
-    lappend held_nets [$low getName]
+    lappend held_nets [$low getName] [$high getName]
 
     # Find the domain of the eight nearest flip-flops
     set centre_x [expr {$gx + $group_width / 2}]

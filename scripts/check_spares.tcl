@@ -102,7 +102,8 @@ foreach group [lsort -dictionary [dict keys $groups]] {
         fail "group $group has [join $short {, }]"
     }
 
-    # Every input of a gate and the flip-flop's D on the group's tielo, every gate output open
+    # Every input of a gate and the flip-flop's D on the group's tielo, every gate output open, the tiehi's net
+    # without a load
     set low [group_low $insts]
     foreach inst $insts {
         set name [$inst getName]
@@ -124,7 +125,15 @@ foreach group [lsort -dictionary [dict keys $groups]] {
                 fail "$name/$pin is not on the group's tielo"
                 incr untied
             }
+            if {$master eq "sg13g2_tiehi" && [$iterm isOutputSignal] && $net eq "NULL"} {
+                fail "$name/$pin is on no net, not the group's constant-1 net"
+                incr driving
+            }
             if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                # The tiehi drives the group's constant-1 net, with no load until a change uses it
+                if {$master eq "sg13g2_tiehi" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+                    continue
+                }
                 fail "$name/$pin drives [$net getName], and no change uses it"
                 incr driving
             }
@@ -142,7 +151,7 @@ foreach master [dict keys $totals] {
         puts [format "check_spares: %-18s %4d (not in the mix)" $master [dict get $totals $master]]
     }
 }
-puts "check_spares: [dict size $spares] spares, $untied inputs off their tie, $driving outputs connected"
+puts "check_spares: [dict size $spares] spares, $untied inputs off their tie, $driving outputs wrongly connected"
 
 # Compare with the spares at placement: the same cells, masters and places
 if {[info exists ::env(SPARES)]} {

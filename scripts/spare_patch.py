@@ -442,15 +442,20 @@ def assign(argv):
             new_nets.append(net_of[net])
         return net_of[net]
 
+    used_ties = set()
+
     def tie_net(group, level):
         tie, net = ties.get((group, level), (None, None))
         if tie is None:
             raise ValueError(f"group {group} has no tie cell for {level}")
         if net is None:
+            # A base whose tiehi drives no net: the patch gives it one
             net = f"{PREFIX}group_{group}_one"
             ties[(group, level)] = (tie, net)
             new_nets.append(net)
             connect.append([tie, "L_HI", net])
+        changed.add(net)
+        used_ties.add(tie)
         return net
 
     uses = []
@@ -512,7 +517,7 @@ def assign(argv):
     patch = {"spares": uses, "connect": connect, "nets": new_nets, "moves": moves, "changed_nets": sorted(changed),
              "spans_um": {net_of.get(net, net): round(span, 1) for net, span in sorted(spans.items())}}
     (work / "patch.json").write_text(json.dumps(patch, indent=1) + "\n")
-    used = sorted({instance for instance, _, _ in connect})
+    used = sorted({instance for instance, _, _ in connect} | used_ties)
     (work / "spares_used.txt").write_text("\n".join(used) + "\n")
     with open(work / "patch.tcl", "w") as handle:
         handle.write("# Metal-only patch, written by scripts/spare_patch.py\n")

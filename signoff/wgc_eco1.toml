@@ -19,8 +19,8 @@ except = [
           "_37366_", "_37371_", "_37372_", "_37373_", "_37378_", "_37379_", "_37380_", "_37395_",
           "_37400_", "_37401_", "_37404_", "_37405_", "_37413_", "_37418_", "_37420_", "_37421_",
           "_37433_", "_37434_", "_37437_", "_37438_", "_37439_", "_37440_", "_37441_", "_37442_",
-          "_37443_", "_37444_", "_37445_", "load_slew11557", "rebuffer17482", "rebuffer22882", "rebuffer22883", "rebuffer22884",
-          "rebuffer22885", "remap18802"
+          "_37443_", "_37444_", "_37445_", "load_slew11557", "rebuffer17496", "rebuffer22879", "rebuffer22880", "rebuffer22881",
+          "rebuffer22882", "remap18804"
 ]
 reason = "routed cells whose only loads were data inputs that the patch moved onto new logic (read data bits 0 and 1 and some counter bits), so that they drive nothing after it; scripts/check_change_config.py holds this list to the patch"
 

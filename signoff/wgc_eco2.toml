@@ -34,9 +34,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Only the patch's own nets are routed again: its 35 new nets (constant 1 from group ties among them), the 12
-# register outputs and 7 old data inputs that it takes, and the 6 group ties that it takes spare inputs off
-# (scripts/check_change_config.py holds the ceiling to the patch).
+# Only the patch's own nets are routed again: its 30 new nets, the 12 register outputs and 7 old data inputs
+# that it takes, the 6 groups' tielo nets that it takes spare inputs off, and the 5 groups' constant-1 nets
+# that it moves inputs onto (scripts/check_change_config.py holds the ceiling to the patch).
 [[goal]]
 figure = "nets_rerouted"
 max = 60
