@@ -133,6 +133,49 @@ foreach group {"clk_core flip-flops" "clk_reg flip-flops"} {
         puts [format "clock_report: %s skew %.3f ns" $group [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
     }
 }
+
+# Where the skew comes from: the spread between percentiles, and the earliest and latest flip-flops with
+# their leaf drivers and places
+proc leaf_driver {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return "-"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return "-"
+}
+if {[dict exists $groups "clk_core flip-flops"]} {
+    set timed {}
+    foreach pin [dict get $groups "clk_core flip-flops"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            lappend timed [list $arrival $pin]
+        }
+    }
+    set timed [lsort -real -index 0 $timed]
+    set count [llength $timed]
+    if {$count > 0} {
+        set percentile {}
+        foreach share {0.01 0.50 0.99} {
+            lappend percentile [lindex $timed [expr {min($count - 1, int($share * $count))}] 0]
+        }
+        puts [format "clock_report: clk_core flip-flop arrivals: 1%% %.3f, median %.3f, 99%% %.3f ns, 1%% to 99%% %.3f ns" \
+            {*}$percentile [expr {[lindex $percentile 2] - [lindex $percentile 0]}]]
+        foreach {label entries} [list earliest [lrange $timed 0 4] latest [lreverse [lrange $timed end-4 end]]] {
+            foreach entry $entries {
+                lassign $entry arrival pin
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                lassign [$inst getLocation] x y
+                puts [format "clock_report: %s %.3f ns %s from %s at (%.1f, %.1f) um" $label $arrival [$inst getName] \
+                    [leaf_driver $inst] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            }
+        }
+    }
+}
 report_clock_skew
 
 # Walk the clock network from the root port
