@@ -36,37 +36,38 @@ from its own folder.
      - ``build/wgc/views/``, from ``make final``
      - ``build/wgc125/views/``, from ``make LEVEL=wgc125 final``
    * - Setup and hold slack at sign-off
-     - +1.191 ns (slow), +0.117 ns (fast)
-     - +1.010 ns (slow), +0.102 ns (fast)
+     - +1.156 ns (slow), +0.117 ns (fast)
+     - +1.054 ns (slow), +0.099 ns (fast)
    * - ``clk_reg``'s own setup and hold slack
-     - +2.158 ns (slow), +0.117 ns (fast)
-     - +1.639 ns (slow), +0.127 ns (fast)
+     - +2.066 ns (slow), +0.117 ns (fast)
+     - +1.627 ns (slow), +0.130 ns (fast)
    * - Timing views, worst slack through the functional view
-     - setup +2.004 ns at slow, hold +0.078 ns at fast
-     - setup +1.065 ns at slow, hold +0.058 ns at fast
+     - setup +2.086 ns at slow, hold +0.080 ns at fast
+     - setup +1.138 ns at slow, hold +0.056 ns at fast
    * - ``clk_core`` insertion at the flip-flops, slow and fast
-     - 1.776 to 2.007 ns, 0.730 to 0.822 ns
-     - 1.801 to 2.127 ns, 0.707 to 0.840 ns
+     - 1.775 to 1.992 ns, 0.728 to 0.819 ns
+     - 1.807 to 2.103 ns, 0.714 to 0.842 ns
    * - Memory clock pins, slow and fast
-     - 0.609 to 0.875 ns, 0.243 to 0.415 ns
-     - 0.614 to 0.854 ns, 0.242 to 0.399 ns
+     - 0.611 to 0.893 ns, 0.244 to 0.424 ns
+     - 0.609 to 0.876 ns, 0.240 to 0.410 ns
    * - Power on the workload, typical
-     - 56.33 mW
-     - 59.31 mW
+     - 56.36 mW
+     - 59.30 mW
    * - Static IR drop, VDD and VSS
-     - 0.136% (1.63 mV), 0.091%
-     - 0.116% (1.39 mV), 0.096%
+     - 0.127% (1.52 mV), 0.093%
+     - 0.105% (1.26 mV), 0.087%
    * - Parasitics, total wire capacitance at slow, typical, fast
-     - 647.1, 577.8, 508.5 pF
-     - 609.4, 544.1, 478.8 pF
+     - 650.0, 580.4, 510.7 pF
+     - 606.9, 541.9, 476.9 pF
 
 Both grades shift scan at 25 MHz with the same shift views' budgets, and
 both pass the same test bench at their own period. The figures above are
-from the release 2.1 run (commit 494257f); *Release 2.1* in the run
+from the release 2.2 run (commit 0457192); *Release 2.2* in the run
 records gives them in full. The clock tree of both grades was built with a
 0.15 ns skew limit, which the tree builder spends on timing: the flip-flops'
-clock arrivals spread wider than in release 1.3 (0.231 ns for ``wgc`` and
-0.326 ns for ``wgc125`` at slow; *wgc125: flip-flop clock skew*).
+clock arrivals spread wider than in release 1.3 (0.217 ns for ``wgc`` and
+0.296 ns for ``wgc125`` at slow; *wgc125: flip-flop clock skew*, and
+*Release 2.2*, Clock skew of wgc125).
 
 Spare cells
 -----------
@@ -75,8 +76,8 @@ Both grades carry 945 spare cells in 63 groups of 15: 51 groups on a 240 um
 hexagonal grid over the standard-cell rows and 12 in the four capture
 channels with rows, three in each, on the rows beside the routing band
 (*Ilsan-WGC specification*, Spare cells). Every standard cell lies within
-150 um of a group (145.4 um in ``wgc`` and 142.5 um in ``wgc125`` at most,
-release 2.1). A group holds two inverters, two NAND, two NOR, an AND-OR
+150 um of a group (145.4 um in ``wgc`` and 142.9 um in ``wgc125`` at most,
+release 2.2). A group holds two inverters, two NAND, two NOR, an AND-OR
 and an OR-AND gate, two 2:1 multiplexers, an XOR gate, an ``sg13g2_buf_4``,
 a scan flip-flop, a ``tielo`` and a ``tiehi``, all named
 ``spare_GG_KINDN``; groups 01 to 51 are the grid's, 52 to 63 the
@@ -109,25 +110,25 @@ is ``spares.txt`` beside the finished layout
   route keeps no access for a free spare's open pins, so a Metal2 signal
   wire may run over a pin's whole height on every Metal2 track above it;
   with every other net held, the router then finds no access point for it.
-  Read from the release 2.1 layouts with ``scripts/shut_spares.tcl``,
-  which the metal-only stage runs before its spare assignment: 32 spares
-  of ``wgc``, 24 of ``wgc125``, 33 of ``wgc_eco1`` and 34 of ``wgc_eco2``
-  have such a pin, none of them in the channels' groups. None of them is
-  among the spares that ``wgc_eco2`` uses. A next metal-only change on
-  ``wgc_eco2`` leaves these out, unless it reroutes the covering net as
-  well: ``spare_04_inv1``, ``spare_04_tiehi0``,
-  ``spare_10_inv0``, ``spare_12_inv1``, ``spare_13_tiehi0``,
-  ``spare_14_xor0``, ``spare_15_xor0``, ``spare_17_mux0``,
-  ``spare_17_xor0``, ``spare_18_tiehi0``, ``spare_21_xor0``,
-  ``spare_22_inv1``, ``spare_22_tiehi0``, ``spare_23_xor0``,
-  ``spare_24_inv0``, ``spare_24_inv1``, ``spare_24_mux0``,
-  ``spare_24_mux1``, ``spare_28_mux1``, ``spare_30_inv1``,
-  ``spare_30_tiehi0``, ``spare_30_xor0``, ``spare_31_inv1``,
-  ``spare_31_mux1``, ``spare_32_inv1``, ``spare_35_inv1``,
-  ``spare_36_mux1``, ``spare_38_inv0``, ``spare_38_mux0``,
-  ``spare_38_xor0``, ``spare_39_xor0``, ``spare_41_inv1``,
-  ``spare_41_mux1`` and ``spare_43_inv1``. A ``tiehi`` in the list means
-  that its group gives no constant 1.
+  Read from the release 2.2 layouts with ``scripts/shut_spares.tcl``,
+  which the metal-only stage runs before its spare assignment: 28 spares
+  of ``wgc``, 32 of ``wgc125``, 29 of ``wgc_eco1`` and 31 of ``wgc_eco2``
+  have such a pin; in the channels' groups only ``spare_62_inv1``
+  (``wgc`` and both changes) and ``spare_52_mux1`` and ``spare_59_mux1``
+  (``wgc125``). None of them is among the spares that ``wgc_eco2`` uses.
+  A next metal-only change on ``wgc_eco2`` leaves these out, unless it
+  reroutes the covering net as well: ``spare_04_inv1``,
+  ``spare_04_tiehi0``, ``spare_09_inv0``, ``spare_10_inv0``,
+  ``spare_12_inv1``, ``spare_13_tiehi0``, ``spare_14_xor0``,
+  ``spare_15_xor0``, ``spare_17_mux0``, ``spare_17_xor0``,
+  ``spare_18_tiehi0``, ``spare_21_inv1``, ``spare_21_xor0``,
+  ``spare_22_inv1``, ``spare_22_tiehi0``, ``spare_23_tiehi0``,
+  ``spare_24_inv0``, ``spare_24_mux0``, ``spare_24_mux1``,
+  ``spare_28_mux1``, ``spare_30_tiehi0``, ``spare_30_xor0``,
+  ``spare_31_inv1``, ``spare_32_inv1``, ``spare_38_inv0``,
+  ``spare_38_mux0``, ``spare_38_xor0``, ``spare_39_xor0``,
+  ``spare_41_tiehi0``, ``spare_43_inv1`` and ``spare_62_inv1``. A
+  ``tiehi`` in the list means that its group gives no constant 1.
 
 Functional change wgc_eco1
 --------------------------
@@ -148,11 +149,11 @@ What changes for the chip:
   to ``CTRL`` again.
 - ``VERSION`` reads 0x57470002. The views of ``wgc`` and ``wgc125`` carry
   0x57470001 and counters that only ``rst_core_n`` clears.
-- 528 cells were added (458 of the patch, 70 of its repair) and 50
+- 522 cells were added (458 of the patch, 64 of its repair) and 50
   removed, in the rows of the register block; no other cell moved or
   changed size, and no spare was used. Every clock net keeps its wires, but
   new signal wires beside them shift a few clock arrivals: the earliest
-  ``clk_core`` flip-flop is 0.018 ns later than in ``wgc``.
+  ``clk_core`` flip-flop is 0.017 ns later than in ``wgc``.
 
 .. list-table::
    :header-rows: 1
@@ -161,32 +162,32 @@ What changes for the chip:
      - ``wgc``
      - ``wgc_eco1``
    * - Setup and hold slack at sign-off
-     - +1.191 ns (slow), +0.117 ns (fast)
-     - +1.192 ns (slow), +0.117 ns (fast)
+     - +1.156 ns (slow), +0.117 ns (fast)
+     - +1.156 ns (slow), +0.117 ns (fast)
    * - ``clk_reg``'s own setup slack, slow
-     - +2.158 ns
-     - +1.517 ns (the counter reads into the read data, which the patch
+     - +2.066 ns
+     - +1.237 ns (the counter reads into the read data, which the patch
        lengthened)
    * - ``clk_core`` insertion at the flip-flops, slow and fast
-     - 1.776 to 2.007 ns, 0.730 to 0.822 ns
-     - 1.794 to 2.006 ns, 0.737 to 0.822 ns
+     - 1.775 to 1.992 ns, 0.728 to 0.819 ns
+     - 1.792 to 1.991 ns, 0.734 to 0.819 ns
    * - Flip-flop skew, slow and fast
-     - 0.231 ns, 0.092 ns
-     - 0.213 ns, 0.085 ns
+     - 0.217 ns, 0.091 ns
+     - 0.199 ns, 0.085 ns
    * - Memory clock pins, slow and fast
-     - 0.609 to 0.875 ns, 0.243 to 0.415 ns
+     - 0.611 to 0.893 ns, 0.244 to 0.424 ns
      - the same
    * - Power on the workload, typical
-     - 56.33 mW
-     - 56.37 mW
+     - 56.36 mW
+     - 56.39 mW
    * - Static IR drop, VDD
-     - 0.136% (1.63 mV)
-     - 0.136% (1.63 mV)
+     - 0.127% (1.52 mV)
+     - 0.127% (1.52 mV)
    * - Cells placed before fill
-     - 57,265
-     - 57,743
+     - 57,343
+     - 57,815
 
-The figures are from the release 2.1 run (*Release 2.1*).
+The figures are from the release 2.2 run (*Release 2.2*).
 
 Metal-only change wgc_eco2
 --------------------------
@@ -240,8 +241,9 @@ flip-flops (groups by number, as in ``spares.txt``):
    * - 26 (225, 722)
      - multiplexer
 
-Five of the groups' ``tiehi`` cells (01, 09, 10, 17 and 26) give the
-multiplexers their constant 1. The other 910 spares are untouched.
+The constant-1 nets of five groups (01, 09, 10, 17 and 26), driven by
+their ``tiehi`` cells, give the multiplexers their constant 1. The other
+910 spares are untouched.
 
 .. list-table::
    :header-rows: 1
@@ -250,25 +252,23 @@ multiplexers their constant 1. The other 910 spares are untouched.
      - ``wgc_eco1``
      - ``wgc_eco2``
    * - Setup and hold slack at sign-off
-     - +1.192 ns (slow), +0.117 ns (fast)
-     - +0.954 ns (slow), +0.117 ns (fast)
+     - +1.156 ns (slow), +0.117 ns (fast)
+     - +0.804 ns (slow), +0.118 ns (fast)
    * - ``clk_reg``'s own setup slack, slow
-     - +1.517 ns
-     - +0.954 ns (a counter read now passes a spare multiplexer)
+     - +1.237 ns
+     - +0.804 ns (a counter read now passes a spare multiplexer)
    * - Power on the workload, typical
-     - 56.37 mW
-     - 56.37 mW
+     - 56.39 mW
+     - 56.40 mW
    * - Static IR drop, VDD
-     - 0.136% (1.63 mV)
-     - 0.136% (1.63 mV)
+     - 0.127% (1.52 mV)
+     - 0.127% (1.52 mV)
    * - Clock nets and shapes on Metal4 and above
      - held as the start
      - the same as ``wgc_eco1``
 
-The figures are from the release 2.1 run (*Release 2.1*), in which
-``wgc_eco2`` failed sign-off on one Metal3 minimum-area marker; the stage
-has been fixed since, and the fixed layout has not been signed off whole
-(*Release 2.1*).
+The figures are from the release 2.2 run, which signed ``wgc_eco2`` off
+(*Release 2.2*).
 
 Views
 -----
@@ -343,8 +343,9 @@ the corner's Liberty and the corner's SPEF, and then the mode's constraints
 with the grade of the corner and without the input drivers, since a view
 counts its driver into every arc. In the release 2.0 views of ``wgc``
 (functional mode), ``pt_ready``'s clock-to-output at the smallest load
-reads 1.250 ns at fast, 1.927 ns at typical and 3.151 ns at slow, so the
-fast view carries its own delays.
+reads 1.250 ns at fast, 1.927 ns at typical and 3.151 ns at slow, and in
+the release 2.2 views ``s_axi_rdata[0]``'s reads 0.951, 1.423 and
+2.272 ns, so the fast view carries its own delays.
 
 .. list-table::
    :header-rows: 1

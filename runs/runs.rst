@@ -448,3 +448,30 @@ table, from the whole sign-off run named there.
      - 30 spares, 60 nets
      - frozen, routing, DRC, parasitics, electrical and slack pass; ``cells_added`` 5, open; no whole sign-off; *wgc_eco2: metal-only change*, On the base with
        channel groups
+   * - tie-nets
+     - 0457192 (main build folder, eight threads)
+     - ``wgc`` and ``wgc125`` rebuilt with each group's ``tiehi`` on its
+       own net, then both changes; sign-off ``--only`` of ``wgc_eco2``
+       (frozen, goals, parasitics, electrical, slack, routing)
+     - +1.156 (``wgc``), +1.054 (``wgc125``), +0.804 (``wgc_eco2``),
+       sign-off
+     - 0
+     - +0.117, +0.099, +0.118, sign-off
+     - 0
+     - 0 (sign-off routing check of ``wgc_eco2``)
+     - 30 spares and 5 constant-1 nets, 60 nets
+     - ``cells_added`` 0, frozen 12 of 12; *wgc_eco2: metal-only change*,
+       The groups' constant-1 nets
+   * - release 2.2
+     - 0457192
+     - ``make signoff`` from a clean checkout for the four levels
+       (146 minutes)
+     - +1.156 (``wgc``), +1.054 (``wgc125``), +1.156 (``wgc_eco1``),
+       +0.804 (``wgc_eco2``), sign-off
+     - 0
+     - +0.117, +0.099, +0.117, +0.118, sign-off
+     - 0
+     - 0
+     - 57,343, 57,259, 57,815, 57,815 before fill
+     - SIGNOFF PASS for all four levels; every own check passes;
+       ``make signoff`` passes; *Release 2.2*

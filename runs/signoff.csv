@@ -4,70 +4,70 @@ wgc,bench_cycles,10547
 wgc,bench_cycles_per_segment,10
 wgc,bench_workload_end_ns,93097
 wgc,bench_workload_start_ns,1391
-wgc,cell_area_um2,920376
+wgc,cell_area_um2,920904
 wgc,core_area_um2,4.57518e+06
 wgc,die_area_um2,4.57518e+06
 wgc,excepted_endpoints,18
 wgc,exceptions,6
-wgc,hold_slack_ns,0.116591
+wgc,hold_slack_ns,0.116812
 wgc,max_delays_ns,4.3
 wgc,period_ns,8.695
-wgc,power_mw,56.3304
-wgc,setup_slack_ns,1.19138
+wgc,power_mw,56.3592
+wgc,setup_slack_ns,1.1561
 wgc,synth_cells,44079
 wgc,timed_endpoints,32404
-wgc,wire_length_um,3.53166e+06
+wgc,wire_length_um,3.53437e+06
 wgc125,bench_candidates_per_segment,4.72
 wgc125,bench_cycles,10547
 wgc125,bench_cycles_per_segment,10
 wgc125,bench_workload_end_ns,85656
 wgc125,bench_workload_start_ns,1280
-wgc125,cell_area_um2,915149
+wgc125,cell_area_um2,916032
 wgc125,core_area_um2,4.57518e+06
 wgc125,die_area_um2,4.57518e+06
 wgc125,excepted_endpoints,18
 wgc125,exceptions,6
-wgc125,hold_slack_ns,0.101583
+wgc125,hold_slack_ns,0.099442
 wgc125,max_delays_ns,4.3
 wgc125,period_ns,8
-wgc125,power_mw,59.3101
-wgc125,setup_slack_ns,1.01018
+wgc125,power_mw,59.3039
+wgc125,setup_slack_ns,1.05412
 wgc125,synth_cells,44125
 wgc125,timed_endpoints,32404
-wgc125,wire_length_um,3.37055e+06
+wgc125,wire_length_um,3.36493e+06
 wgc_eco1,bench_candidates_per_segment,4.72
 wgc_eco1,bench_cycles,10547
 wgc_eco1,bench_cycles_per_segment,10
 wgc_eco1,bench_workload_end_ns,93097
 wgc_eco1,bench_workload_start_ns,1391
-wgc_eco1,cell_area_um2,924404
+wgc_eco1,cell_area_um2,924880
 wgc_eco1,core_area_um2,4.57518e+06
 wgc_eco1,die_area_um2,4.57518e+06
 wgc_eco1,excepted_endpoints,18
 wgc_eco1,exceptions,6
-wgc_eco1,hold_slack_ns,0.116778
+wgc_eco1,hold_slack_ns,0.117339
 wgc_eco1,max_delays_ns,4.3
 wgc_eco1,period_ns,8.695
-wgc_eco1,power_mw,56.3663
-wgc_eco1,setup_slack_ns,1.19212
+wgc_eco1,power_mw,56.3938
+wgc_eco1,setup_slack_ns,1.15607
 wgc_eco1,synth_cells,44467
 wgc_eco1,timed_endpoints,32404
-wgc_eco1,wire_length_um,3.59029e+06
+wgc_eco1,wire_length_um,3.59314e+06
 wgc_eco2,bench_candidates_per_segment,4.72
 wgc_eco2,bench_cycles,10547
 wgc_eco2,bench_cycles_per_segment,10
 wgc_eco2,bench_workload_end_ns,93097
 wgc_eco2,bench_workload_start_ns,1391
-wgc_eco2,cell_area_um2,924404
+wgc_eco2,cell_area_um2,924880
 wgc_eco2,core_area_um2,4.57518e+06
 wgc_eco2,die_area_um2,4.57518e+06
 wgc_eco2,excepted_endpoints,18
 wgc_eco2,exceptions,6
-wgc_eco2,hold_slack_ns,0.117069
+wgc_eco2,hold_slack_ns,0.117552
 wgc_eco2,max_delays_ns,4.3
 wgc_eco2,period_ns,8.695
-wgc_eco2,power_mw,56.3699
-wgc_eco2,setup_slack_ns,0.953998
+wgc_eco2,power_mw,56.3975
+wgc_eco2,setup_slack_ns,0.803792
 wgc_eco2,synth_cells,44465
 wgc_eco2,timed_endpoints,32404
-wgc_eco2,wire_length_um,3.59692e+06
+wgc_eco2,wire_length_um,3.59979e+06

@@ -206,7 +206,8 @@ placement, base layers, clock tree and the layers from Metal4 up, each with
 ``nets_rerouted`` 61, the patch's ceiling. It gave ``cells_added`` 5 against
 a ceiling of 0, while placement and base layers found 0 changes and every
 cell of the start and the final layout has the same master and place. The 5
-are the spare buffers that the change wires into nets. That figure is taken
+were taken to be the spare buffers that the change wires into nets (wrongly:
+see The groups' constant-1 nets). That figure is taken
 to be the sign-off command's error and stays open in ``signoff/pending``;
 ``make LEVEL=wgc_eco2 check-cells`` stands in (0 added, removed, moved or
 resized, fill included). On a functional change it fails as it should::
@@ -343,6 +344,79 @@ shut in; none of the groups in the channels is among them or among the
 spares used. The change routes 60 nets: its 35 new nets, the 12 register
 outputs and 7 old data inputs that it takes, and the 6 group ties that it
 takes spare inputs off.
+
+The groups' constant-1 nets
+---------------------------
+
+Sign-off's ``cells_added`` gave 5 on both bases, which the spare buffers
+(4 on the second base) could not explain. The frozen check's own netlists
+of the start and the final layout, in its output folder, have the same
+177,880 cells. Of the groups' 63 ``tiehi`` cells, all 63 stood in the
+start's netlist with no pin connected, as the fill and decap cells do,
+and 58 in the final's: the change had connected the ties of groups 01, 09,
+10, 17 and 26 for its constant 1. A cell with no connection reads as no
+cell in the netlist comparison, so the five connected ties counted as
+added. A scratch start (``wgc_eco1``'s routed DEF with each of the 63 ties
+given a net of its own, no other change; not kept) confirmed it:
+``--only frozen,goals`` then gave ``cells_added`` 0 and ``cells_removed``
+58, the ties left unconnected in the final.
+
+Commit 0457192 gives each group's ``tiehi`` a net of its own in the base,
+``spare_GG_high``, with no load: a group's constant 1 is then an existing
+net, and the change only moves spare inputs onto it. The patch lists a tie
+whose net it uses among the spares used, and counts the net among those it
+routes. The spare check accepts a tie on a net with no load, and fails a tie
+on no net: on the release 2.1 layout of ``wgc`` it fails all 63 groups
+(``check_spares: FAIL spare_01_tiehi0/L_HI is on no net, not the group's
+constant-1 net`` and 62 more). The base's placement shifts with the new
+nets, so ``wgc`` and ``wgc125`` are built again, and ``wgc_eco1``'s removed
+cells are renewed from its patch (6 repair cells renamed).
+
+On the rebuilt layouts (main build folder, eight threads, commit
+0457192), ``--only frozen,goals,parasitics,electrical,slack,routing`` of
+``wgc_eco2`` with its own output folder gave frozen 12 of 12, 0 routing
+violations, ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` 0 and ``nets_rerouted`` 60 (at most 60); the pending row
+is removed. The release 2.2 run rebuilt the same layouts, their DEF files
+byte for byte, and signed them off (*Release 2.2*).
+
+On this base the change uses the same 30 spare gates as on the base with
+channel groups (the table above), and the constant-1 nets of groups 01,
+09, 10, 17 and 26. It routes 60 nets: its 30 new nets, the 12 register
+outputs and 7 old data inputs that it takes, the 6 groups' ``tielo`` nets
+that it takes spare inputs off, and the 5 groups' constant-1 nets that it
+moves inputs onto. 29 spares of ``wgc_eco1``'s layout were left out as shut
+in. The farthest cell that a used spare connects to is 670.1 um away (x
+plus y), between the multiplexers of groups 09 and 26. The taken net
+``eco1_00693_`` keeps its Metal4 jog, joined to its new route. The picture
+of the changed region is ``runs/wgc_eco2_region.png`` (release 2.2 run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 2.2 run)
+     - ``wgc_eco1``
+     - ``wgc_eco2``
+   * - Setup, worst (sign-off, slow)
+     - +1.156 ns
+     - +0.804 ns, ``clk_reg``
+   * - Setup, ``clk_reg`` (sign-off, slow)
+     - +1.237 ns
+     - +0.804 ns
+   * - Hold, worst (sign-off, fast)
+     - +0.117 ns
+     - +0.118 ns
+   * - Worst data transition (sign-off, slow)
+     - 0.753 ns, ``u_regs.counter[7][27]``'s D
+     - 0.753 ns, the same pin
+   * - Flow's own figures before and after the stage
+     - setup +1.328 ns, hold +0.096 ns
+     - setup +0.856 ns, hold +0.096 ns, no pin over a limit
+
+The worst ``clk_reg`` path runs from ``u_bucket_writer.out_of_band_count``
+through ``wgc_eco1``'s counter logic into read data bit 29, 35 cells with
+the launching flip-flop, the last of them the spare multiplexer of group 26
+(0.390 ns) (*Release 2.2*).
 
 Not checked or weak
 -------------------

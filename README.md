@@ -43,43 +43,45 @@ The L-shaped die with the NW and SE stacks of slot banks, the capture
 channels with their routing bands and the capture flip-flops along the
 memory pins, the occupancy memory at the inner corner, the spare groups as
 small blocks in the otherwise empty rows and beside the channels' routing
-bands, and the notch left to the front end (the release 2.1 layout of
-`wgc`, commit 494257f; fill and decap cells not drawn). The layout of `wgc125` is in
+bands, and the notch left to the front end (the release 2.2 layout of
+`wgc`, commit 0457192; fill and decap cells not drawn). The layout of `wgc125` is in
 [runs/layout_wgc125.png](runs/layout_wgc125.png), the cells that `wgc_eco1`
 added, among the register block's rows, in
-[runs/wgc_eco1_region.png](runs/wgc_eco1_region.png) (release 1.3), and
+[runs/wgc_eco1_region.png](runs/wgc_eco1_region.png), and
 the spares that `wgc_eco2` wired in, in green, in
-[runs/wgc_eco2_region.png](runs/wgc_eco2_region.png) (release 2.1, groups
-01, 09, 10 and 17; groups 18 and 26, east and north of the picture, hold
-the other three).
+[runs/wgc_eco2_region.png](runs/wgc_eco2_region.png) (groups 01, 09, 10
+and 17; groups 18 and 26, east and north of the picture, hold the other
+two), all from the release 2.2 run.
 
 ## Status
 
-Release 2.1: **`wgc`, `wgc125` and `wgc_eco1` are signed off; `wgc_eco2` is
-not**. The release run, one `make signoff` in a clean checkout of commit
-494257f with an empty build folder at eight threads, took 140 minutes
-(8,397 s) and ended with `SIGNOFF PASS wgc`, `SIGNOFF PASS wgc125`,
-`SIGNOFF PASS wgc_eco1` and `SIGNOFF FAIL wgc_eco2`; every own check of the
-four levels passed, and `make signoff` failed, as it must (*Release 2.1*).
-`wgc_eco2` failed on one Metal3 minimum-area marker (DRC `M3.d` and the
-router's check, at (260.64, 441.00) um): the metal-only stage kept the
-Metal4 jog of the taken net `eco1_00693_` and joined its new route to one
-end, and the `Via3` at the other end stood on its lower enclosure alone.
-The stage now gives the route a pin on every kept via's enclosure
-(2b7e8b0): the router then leaves its own minimum-area patch there, the
-wire and cell comparisons pass, and sign-off's frozen, routing, DRC,
-parasitics, electrical and slack checks of the fixed layout pass (`--only`,
-main build folder at 2b7e8b0: frozen 12 of 12, 0 routing violations, 0 DRC
-markers, setup +0.957 ns). No whole sign-off has been run on the fix.
-`signoff/pending` holds one row: `wgc_eco2`'s `cells_added`, which
-sign-off gives as 5 against a ceiling of 0, while its own placement and
-base-layer checks find no cell changed. It is not the spare buffers that
-the change wires in, as the row first said: on the new base the change
-wires in 4 and the figure is still 5, and naming either the buffers or
-the five group ties under `frozen.except` is answered that they match no
-change. The row's reason starts with `tool:`, and `make LEVEL=wgc_eco2
-check-cells` stands in (0 added, removed, moved or resized, fill
-included) (*wgc_eco2: metal-only change*, Sign-off's goals).
+Release 2.2: **all four levels are signed off.** The release run, one
+`make signoff` in a clean checkout of commit 0457192 with an empty build
+folder at eight threads, took 146 minutes (8,754 s) and ended with
+`SIGNOFF PASS` for `wgc`, `wgc125`, `wgc_eco1` and `wgc_eco2`, every own
+check of the four levels passing, and `make signoff` passing
+(*Release 2.2*). `signoff/pending` is empty.
+
+Closed in release 2.2:
+
+- `wgc_eco2`'s sign-off. Release 2.1's Metal3 minimum-area marker is gone:
+  the metal-only stage gives a reconnected net's route a pin on every kept
+  via's lower enclosure (2b7e8b0), and the router leaves its own patch
+  there. Sign-off's `cells_added` had read 5 against 0 since release 2.0,
+  kept open as the command's error. It was not the command's error: each
+  group's `tiehi` stood with no pin connected, which a netlist reads as no
+  cell, so the five ties that the change connected for its constant 1
+  counted as added. Each `tiehi` now drives its own net (`spare_GG_high`,
+  no load) in the base, and the change moves inputs onto that net
+  (0457192): `cells_added` is 0, with `cells_removed`, `cells_moved` and
+  `cells_resized` 0, the base layers and every layer from Metal4 up
+  unchanged, and no clock net rerouted (*wgc_eco2: metal-only change*, The
+  groups' constant-1 nets). The own spare check fails a tie on no net, and
+  fails the release 2.1 layout on all 63 groups.
+- Which flip-flops of `wgc125` arrive latest: query capture and storage
+  flip-flops in the capture band, behind four stages of the smallest clock
+  buffer; the clock report now lists the earliest and latest flip-flops
+  (*Release 2.2*, Clock skew of wgc125).
 
 Closed in release 2.1:
 
@@ -94,8 +96,8 @@ Closed in release 2.1:
 - The first layouts with them missed the transition limit and lost 0.37
   and 0.49 ns of setup. The routed ECO now holds data pins 15% under the
   slew limit, and the repair at global route works to a setup margin
-  (1.45 ns in `wgc`, 1.1 ns in `wgc125`) instead of zero: setup is +1.191
-  and +1.010 ns at sign-off.
+  (1.45 ns in `wgc`, 1.1 ns in `wgc125`) instead of zero: setup was +1.191
+  and +1.010 ns at sign-off in release 2.1.
 - The metal-only stage keeps a changed net's wiring from Metal4 up, joined
   to its new route, so `wgc_eco2` on the new base changes no Metal4 shape;
   it leaves out spares whose pins held wires shut in, and its spare
@@ -115,8 +117,7 @@ route (*Routing overflow at the channel mouths*), the routed ECO stage
 extraction tables (*Extraction tables against the metal stack*) and decap
 in the fill (*Decap in the fill*).
 
-Open: `wgc_eco2`'s sign-off: the minimum-area fix above awaits a whole
-sign-off, and the pending row stays. No limit of the specification is
+Open: nothing of the specification. No limit of the specification is
 misstated.
 
 Known weaknesses of the tests and views:
@@ -142,12 +143,14 @@ Known weaknesses of the tests and views:
 - A direct equivalence proof of the routed netlist against the RTL stays
   undecided after 20 minutes, so it is proved through the placed netlist.
 - The 0.15 ns skew limit of the clock tree did not narrow the routed skew:
-  the `clk_core` flip-flops spread 0.231 ns in `wgc` and 0.326 ns in
+  the `clk_core` flip-flops spread 0.217 ns in `wgc` and 0.296 ns in
   `wgc125` at slow (0.155 and 0.227 ns in release 1.3). The builder spends
   the limit on timing, and the spare flip-flops change its clusters; the
   limit without spares gave 0.175 ns in `wgc` (*wgc125: flip-flop clock
-  skew*). Which flip-flops of `wgc125` arrive latest was not looked into.
-  No skew target is set.
+  skew*). In `wgc125` the latest flip-flops sit behind four stages of
+  `sg13g2_buf_2`; a trial without that buffer narrowed the skew to
+  0.259 ns but made every flip-flop 0.2 ns later and cost setup, and was
+  not taken (*Release 2.2*, Clock skew of wgc125). No skew target is set.
 - The change's patch reuses a routed net on equal random values where its
   cone has more than 16 inputs; a wrong reuse on plain random values was
   caught only by sign-off's equivalence. The patch is proved afterwards,
@@ -156,10 +159,6 @@ Known weaknesses of the tests and views:
   its new cells off the clock wires on Metal1 and Metal2, so some new cells
   stand farther from the cells they connect to than the placer would put
   them.
-- `wgc_eco2` is not signed off: sign-off's `cells_added` gives 5 while its
-  placement and base layer checks find no change; what the 5 are is not
-  known. The item stays open as the command's error in `signoff/pending`,
-  and `make LEVEL=wgc_eco2 check-cells` stands in.
 - The spare buffers were the only way found to keep the metal-only
   change's long nets within the transition limit; every other spare is
   size 1. The assignment of spares is a seeded local search, not an
@@ -175,7 +174,7 @@ Known weaknesses of the tests and views:
   bank on its side, whose capture flip-flop then stands 29 to 32 um along
   the row (within the 40 um of the placed check).
 - The base route keeps no access for a free spare's open pins: in the
-  release 2.1 layouts 24 to 34 spares of each level have a pin whose
+  release 2.2 layouts 28 to 32 spares of each level have a pin whose
   Metal2 tracks other nets' wires cover. The metal-only stage finds them
   first (`scripts/shut_spares.tcl`) and its assignment leaves them out;
   the integration notes list those of `wgc_eco2` for the next change.
@@ -200,46 +199,46 @@ Known weaknesses of the tests and views:
 
 ## Targets and results
 
-Every figure comes from the release 2.1 run, `make signoff` in a clean
-checkout of commit 494257f with an empty build folder at eight threads
-(140 minutes (8,397 s) for the four levels), unless the row says otherwise.
+Every figure comes from the release 2.2 run, `make signoff` in a clean
+checkout of commit 0457192 with an empty build folder at eight threads
+(146 minutes (8,754 s) for the four levels), unless the row says otherwise.
 Sign-off's figures of the four levels are also in `runs/signoff.csv`.
 
 | Target | Requirement | `wgc`, 115 MHz | `wgc125`, 125 MHz | `wgc_eco1`, 115 MHz | `wgc_eco2`, 115 MHz | Source |
 |---|---|---|---|---|---|---|
-| Core clock setup, functional | 8.695 ns for `wgc`, 8.0 ns for `wgc125`, 0.26 ns uncertainty, grade derates, slack >= 0 at every corner | +1.191 ns (slow; a query select into the candidate storage) | +1.010 ns (slow; the same kind of path) | +1.192 ns (slow; as `wgc`) | +0.954 ns (slow; `clk_reg`, a counter read through a spare multiplexer) | sign-off slack |
-| Register clock, its own worst slack | 17.39 ns / 16.0 ns, 0.52 ns uncertainty | setup +2.158 ns (slow), hold +0.117 ns (fast) | setup +1.639 ns, hold +0.127 ns | setup +1.517 ns, hold +0.117 ns | setup +0.954 ns, hold +0.117 ns | sign-off slack, read per clock from its reports (`clock_slack.txt`) |
-| Hold, every corner and mode | 0.05 ns uncertainty, slack >= 0 | +0.117 ns (fast) | +0.102 ns (fast) | +0.117 ns (fast) | +0.117 ns (fast) | sign-off slack |
-| Scan shift | 40 ns, 10 ns budgets each way | setup +27.279 ns (slow), hold +0.117 ns (fast) | setup +27.433 ns | setup +27.278 ns, hold +0.117 ns | setup +27.278 ns, hold +0.117 ns | sign-off slack |
+| Core clock setup, functional | 8.695 ns for `wgc`, 8.0 ns for `wgc125`, 0.26 ns uncertainty, grade derates, slack >= 0 at every corner | +1.156 ns (slow; a query write pointer into the candidate storage) | +1.054 ns (slow; a bank read into its capture flip-flop) | +1.156 ns (slow; as `wgc`) | +0.804 ns (slow; `clk_reg`, a counter read through a spare multiplexer) | sign-off slack |
+| Register clock, its own worst slack | 17.39 ns / 16.0 ns, 0.52 ns uncertainty | setup +2.066 ns (slow), hold +0.117 ns (fast) | setup +1.627 ns, hold +0.130 ns | setup +1.237 ns, hold +0.117 ns | setup +0.804 ns, hold +0.118 ns | sign-off slack, read per clock from its reports (`clock_slack.txt`) |
+| Hold, every corner and mode | 0.05 ns uncertainty, slack >= 0 | +0.117 ns (fast) | +0.099 ns (fast) | +0.117 ns (fast) | +0.118 ns (fast) | sign-off slack |
+| Scan shift | 40 ns, 10 ns budgets each way | setup +27.299 ns (slow), hold +0.117 ns (fast) | setup +27.495 ns, hold +0.100 ns | setup +27.295 ns, hold +0.117 ns | setup +27.295 ns, hold +0.118 ns | sign-off slack |
 | Capture flip-flops at the memory pins | each beside its output pin | 392 within 36.2 um of their pins; bank read wires 14.3 to 17.9 um on average, at most 32.0 um (bit 10 beside a channel group), no buffer | 392 within 36.2 um; 14.3 to 17.9 um, at most 32.1 um, no buffer | as `wgc` | as `wgc_eco1` | own placed check and read-path report |
-| Transition, capacitance, fanout | 0.8 ns data, 0.35 ns clock, fanout 8 | no pin over; worst data slew 0.722 ns (slow) | no pin over; 0.759 ns | no pin over; 0.760 ns (a counter register input) | no pin over; 0.762 ns (a spare multiplexer input) | sign-off electrical |
-| Clock transition on extracted wires | 0.35 ns at slow | 0.280 ns slow, 0.202 ns fast (a memory branch buffer input) | 0.241 ns slow, 0.170 ns fast | 0.280 ns slow, 0.202 ns fast | 0.280 ns slow, 0.202 ns fast | own clock report, on the views' SPEF |
-| Clock | built tree, sharp edges, port registers near the mean | register clock slew 99.0 ps at typical (limit 150), port skew 0.120 ns at slow | 100.7 ps, port skew 0.104 ns | 99.0 ps, port skew 0.105 ns | as `wgc_eco1`, port skew 0.105 ns | sign-off clocks |
-| Flip-flop skew and memory clock lead | skew as small as the tree gives; memories early | clk_core flip-flops 0.231 ns slow, 0.092 ns fast; clk_reg 0.014 / 0.009 ns; memories lead by 1.095 ns slow, 0.416 ns fast on average | 0.326 / 0.133 ns; 0.057 / 0.020 ns; 1.178 / 0.425 ns | 0.213 / 0.085 ns; 0.041 / 0.013 ns; 1.097 / 0.417 ns | 0.212 / 0.085 ns; 0.041 / 0.013 ns; 1.097 / 0.417 ns | own clock report, on the views' SPEF |
-| Clock insertion, clk_core flip-flops | reported for the chip's tree | 1.776 to 2.007 ns slow, 0.730 to 0.822 ns fast; memory pins 0.609 to 0.875 / 0.243 to 0.415 ns | 1.801 to 2.127 ns slow, 0.707 to 0.840 ns fast; memory pins 0.614 to 0.854 / 0.242 to 0.399 ns | 1.794 to 2.006 ns slow, 0.737 to 0.822 ns fast; memory pins as `wgc` | as `wgc_eco1` | own clock report, on the views' SPEF |
-| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | 256 trunk nets, all on Metal4 and Metal5, stubs at 557 pins (730.3 um), 3 via patches | 274 trunk nets, stubs at 685 pins (783.7 um), 1 via patch | as `wgc` | as `wgc` | own clock report |
+| Transition, capacitance, fanout | 0.8 ns data, 0.35 ns clock, fanout 8 | no pin over; worst data slew 0.737 ns (slow, a load buffer input) | no pin over; 0.724 ns | no pin over; 0.753 ns (a counter register input) | no pin over; 0.753 ns (the same pin) | sign-off electrical |
+| Clock transition on extracted wires | 0.35 ns at slow | 0.297 ns slow, 0.216 ns fast (a memory branch buffer input) | 0.265 ns slow, 0.190 ns fast (the same pin) | 0.297 ns slow, 0.216 ns fast | 0.297 ns slow, 0.216 ns fast | own clock report, on the views' SPEF |
+| Clock | built tree, sharp edges, port registers near the mean | register clock slew 100.0 ps at typical (limit 150), port skew 0.120 ns at slow | 103.2 ps, port skew 0.102 ns | 100.0 ps, port skew 0.105 ns | as `wgc_eco1`, port skew 0.105 ns | sign-off clocks |
+| Flip-flop skew and memory clock lead | skew as small as the tree gives; memories early | clk_core flip-flops 0.217 ns slow, 0.091 ns fast; clk_reg 0.014 / 0.009 ns; memories lead by 1.087 ns slow, 0.410 ns fast on average | 0.296 / 0.128 ns; 0.058 / 0.023 ns; 1.168 / 0.420 ns | 0.199 / 0.085 ns; 0.040 / 0.013 ns; 1.088 / 0.411 ns | 0.199 / 0.085 ns; 0.040 / 0.013 ns; 1.088 / 0.411 ns | own clock report, on the views' SPEF |
+| Clock insertion, clk_core flip-flops | reported for the chip's tree | 1.775 to 1.992 ns slow, 0.728 to 0.819 ns fast; memory pins 0.611 to 0.893 / 0.244 to 0.424 ns | 1.807 to 2.103 ns slow, 0.714 to 0.842 ns fast; memory pins 0.609 to 0.876 / 0.240 to 0.410 ns | 1.792 to 1.991 ns slow, 0.734 to 0.819 ns fast; memory pins as `wgc` | as `wgc_eco1` | own clock report, on the views' SPEF |
+| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | 256 trunk nets, all on Metal4 and Metal5, stubs at 568 pins (739.8 um), 3 via patches | 274 trunk nets, stubs at 669 pins (757.2 um), 1 via patch | as `wgc` | as `wgc` | own clock report |
 | Grade | only tightens the kit | 39 values: 33 tighten, 6 equal the memories' own limits (shared by all levels) | same | same | same | grade comparison |
 | Routing overflow before detailed routing | none | none (final global route, ECO) | none | none (all three rounds of the incremental route) | none (its incremental route) | own overflow check |
-| DRC with the extra rules, LVS, antennas | no error | pass (862 KLayout rules, 1,809 s), LVS, antennas | pass (1,735 s), LVS, antennas | pass (1,904 s), LVS, antennas | **fail**: 1 Metal3 minimum-area marker at (260.64, 441.00) um, on the lone lower enclosure of a kept `Via3` of `eco1_00693_`, in both DRC and the router's check; LVS and antennas pass (fixed since, see Status) | sign-off |
-| Static IR drop | 3% per rail | 0.136% VDD (1.63 mV), 0.091% VSS | 0.116% VDD (1.39 mV), 0.096% VSS | 0.136% VDD (1.63 mV), 0.091% VSS | the same as `wgc_eco1` | sign-off ir |
-| Power on the workload | reported, at the grade's clock | 56.33 mW at typical, 0.092 mW of it leakage | 59.31 mW | 56.37 mW | 56.37 mW | sign-off power |
-| Decap | in the fill where it fits, or a reason | 3.460 nF at typical, 3.293 nF at slow | 3.476 nF, 3.309 nF | 3.448 nF, 3.282 nF | the same | own decap report |
+| DRC with the extra rules, LVS, antennas | no error | pass (862 KLayout rules, 2,045 s), LVS, antennas | pass (1,747 s), LVS, antennas | pass (1,898 s), LVS, antennas | pass (1,936 s), LVS, antennas | sign-off |
+| Static IR drop | 3% per rail | 0.127% VDD (1.52 mV), 0.093% VSS | 0.105% VDD (1.26 mV), 0.087% VSS | 0.127% VDD (1.52 mV), 0.093% VSS | the same as `wgc_eco1` | sign-off ir |
+| Power on the workload | reported, at the grade's clock | 56.36 mW at typical, 0.092 mW of it leakage | 59.30 mW | 56.39 mW | 56.40 mW | sign-off power |
+| Decap | in the fill where it fits, or a reason | 3.458 nF at typical, 3.292 nF at slow | 3.473 nF, 3.306 nF | 3.447 nF, 3.281 nF | the same | own decap report |
 | Sustained rate | at most 10 cycles a segment at 5 candidates (2 lanes) | 10.00 cycles a segment at 4.72 candidates a segment | 10.00 at 4.72 | 10.00 at 4.72, patched bench | 10.00 at 4.72, patched bench | sign-off bench, locked bench of release 1.1 |
 | Coverage | 90% lines and branches | 99.87% lines, 99.42% branches | same | 99.87% lines, 99.42% branches, patched bench | 99.87% lines, 99.42% branches, patched bench | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | 90%, 100% | 90% (27 of 30), 100% (20 of 20), patched bench | 93% (28 of 30), 100% (20 of 20), patched bench | sign-off mutants |
 | Equivalence | netlist equal to the RTL | pass; placed netlist proved equal to the RTL, routed netlists to the placed one | same | pass; routed netlist equal to `wgc`'s but for the counters and the `VERSION` read (own masked proof) | pass; routed netlist equal to `wgc_eco1`'s but for the `CONFIG` and `VERSION` reads (own masked proof) | sign-off equiv and rtl, own netlist proofs |
 | Utilization | 50% to 60% of the L | 57.1% after placement | 57.0% | 57.9% of the routed layout without fill | the same | own floorplan check |
 | Die | L, 1.5:1, notch 40% x 45%, at most 4,575,200 um2 bounding box | 2,619.84 x 1,746.36 um, box 4,575,184 um2 | same | same | same | sign-off goals |
-| Size | about 33,000 instances | 44,079 synthesized, 57,265 placed and routed before fill | 44,125 synthesized, 57,149 placed | 44,467 synthesized from the patched RTL, 57,743 placed and routed before fill | 44,465 synthesized from the twice-patched RTL, 57,743 as `wgc_eco1` | sign-off size and placement |
-| Spare cells | the planned mix in every group, every standard cell within 150 um of a group | 945 in 63 groups of 15 (12 in the channels); within 145.4 um, channel cells 131.2 um; all unchanged from placement, tied | same groups; within 142.5 um, channel cells 129.7 um | the same 945, all free and tied; within 145.4 um | 35 used (30 gates and 5 ties), the rest free and tied; every group's mix in place | own spare check |
+| Size | about 33,000 instances | 44,079 synthesized, 57,343 placed and routed before fill | 44,125 synthesized, 57,259 placed | 44,467 synthesized from the patched RTL, 57,815 placed and routed before fill | 44,465 synthesized from the twice-patched RTL, 57,815 as `wgc_eco1` | sign-off size and placement |
+| Spare cells | the planned mix in every group, every standard cell within 150 um of a group | 945 in 63 groups of 15 (12 in the channels); within 145.4 um, channel cells 131.2 um; all unchanged from placement, tied, each `tiehi` on its group's constant-1 net with no load | same groups; within 142.9 um, channel cells 129.7 um | the same 945, all free and tied; within 145.4 um | 35 used (30 gates and 5 ties' constant-1 nets), the rest free and tied; every group's mix in place | own spare check |
 | Scan chains | eight, every flip-flop | 8 chains of 935 to 936 flip-flops, the 63 spare flip-flops among them; every flip-flop sampled at every one of 2,936 shifts, 0 errors | same | same chains; 2,936 shifts on the changed netlist, 0 errors | same chains; 2,936 shifts, 0 errors | own scan checks |
 | Four-state check | no control output unknown after reset | passes on the RTL and the routed netlist | same | same | same | own four-state check |
 | Views | read back by the tools that use them | abstract, pin order, GDS, SPEF, five Liberty views and six plain SDC files pass; routed netlists proved equal to the placed one | same | same, and the abstract and pin order byte-equal to `wgc`'s | same, and the abstract and pin order byte-equal to `wgc`'s | own view read-back |
 | Hand-off constraints | stand alone, same slack as the project's | every endpoint equal in both modes at three corners | same | same | same | own SDC read-back |
-| Hand-off parasitics | the corners that sign-off timed | 647.1 / 577.8 / 508.5 pF at slow / typical / fast | 609.4 / 544.1 / 478.8 pF | 659.1 / 588.5 / 517.9 pF | 660.3 / 589.5 / 518.8 pF | own SPEF read-back, sign-off parasitics |
+| Hand-off parasitics | the corners that sign-off timed | 650.0 / 580.4 / 510.7 pF at slow / typical / fast | 606.9 / 541.9 / 476.9 pF | 661.9 / 591.0 / 520.1 pF | 663.0 / 591.9 / 520.9 pF | own SPEF read-back, sign-off parasitics |
 | Extraction table | consistent with the metal stack | platform's table within 13% below to 15% above Sakurai and Tamaru on minimum Metal2 and Metal4 wires (commit b710c59) | same table | same table | same table | `make extraction-tables` |
 | Change: database kept | ports, pins, pin order, outline, placement and clock tree of the start; for `wgc_eco2` also the base layers and every layer from Metal4 up | | | kept (start `wgc`'s routed database) | kept, base layers and Metal4, Via4, Metal5, TopVia1 and TopMetal1 too (start `wgc_eco1`'s routed database) | sign-off frozen |
-| Change: cells | `wgc_eco1`: none moved or resized, removed cells listed, at most 687 added; `wgc_eco2`: none added, removed, moved or resized, at most 60 nets rerouted | | | 0 moved, 0 resized, 50 removed (listed), 528 added; 1,190 nets rerouted | 0 removed, moved or resized; 60 nets rerouted; sign-off's `cells_added` 5 (open, see Status), own check 0 added | sign-off goals; own cell check |
+| Change: cells | `wgc_eco1`: none moved or resized, removed cells listed, at most 687 added; `wgc_eco2`: none added, removed, moved or resized, at most 60 nets rerouted | | | 0 moved, 0 resized, 50 removed (listed), 522 added; 1,165 nets rerouted | 0 added, removed, moved or resized; 60 nets rerouted | sign-off goals; own cell check |
 | Change: clock wires | no clock net rewired | | | 0 of the clock nets differ | 0 clock nets differ; 0 shapes from Metal4 up | own wire comparison (`check-wires`) |
 | Change: counter clear | counters 0 after each start, no count in the cycle of the clear | | | 154 starts over the 12 bench runs, no assertion failed | 155 starts, no assertion failed | own assertions (`start-check`) |
 
@@ -282,8 +281,8 @@ Continuous integration runs `.ci/run`, which installs what the build needs
 and calls `make ci`. It took 237 s in a fresh clone with an empty home
 folder at commit fdd5b74, the two grades' flows and both changes'
 synthesis and checks running side by side at four threads each, against
-an aim of 20 minutes. The whole `make signoff` took 140 minutes (8,397 s) at eight
-threads for the four levels in the release 2.1 run, 122 of them in
+an aim of 20 minutes. The whole `make signoff` took 146 minutes (8,754 s) at eight
+threads for the four levels in the release 2.2 run, 127 of them in
 the four DRC runs. DRC's time varies with the machine: it has taken 25 to
 231 minutes a level at eight threads, so allow up to fifteen hours for the
 four.
