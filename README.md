@@ -278,8 +278,8 @@ targets of a grade do not apply.
 | `make cases` | The test cases, regenerated from the reference model. |
 
 Continuous integration runs `.ci/run`, which installs what the build needs
-and calls `make ci`. It took 237 s in a fresh clone with an empty home
-folder at commit fdd5b74, the two grades' flows and both changes'
+and calls `make ci`. It took 227 s in a fresh clone with an empty home
+folder at commit c427f67, the two grades' flows and both changes'
 synthesis and checks running side by side at four threads each, against
 an aim of 20 minutes. The whole `make signoff` took 146 minutes (8,754 s) at eight
 threads for the four levels in the release 2.2 run, 127 of them in
