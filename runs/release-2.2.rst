@@ -198,9 +198,11 @@ Clock skew of wgc125
 
 Release 2.1 left open which flip-flops of ``wgc125`` arrive latest. The
 clock report now lists the arrival percentiles and the earliest and latest
-flip-flops (commit 8be828c; read on the main build folder's layouts of
-commit 0457192, which the release run rebuilt with the same figures of
-0.296 and 0.217 ns):
+flip-flops (commit 8be828c, after the release commit). ``make
+clock-report`` at commit 9caf3aa in the release run's checkout and build
+folder rebuilt nothing, passed for all four levels, and gave the release's
+skews (0.296 ns for ``wgc125`` and 0.217 ns for ``wgc`` at slow) with these
+lines:
 
 - ``wgc125``: the ``clk_core`` flip-flops arrive from 1.807 to 2.103 ns at
   slow; 1% of them by 1.881 ns, the median at 1.966 ns, 99% by 2.090 ns,
