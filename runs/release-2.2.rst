@@ -159,11 +159,15 @@ placement itself came out equal was not compared. Margins that shrank:
   farthest cell is a load buffer that the repair placed.
 - ``wgc_eco1``'s ``clk_reg`` setup, from +1.517 to +1.237 ns, and
   ``wgc_eco2``'s, from +0.954 to +0.804 ns (the worst setup of that
-  level). The worst ``clk_reg`` path of ``wgc_eco1`` now starts at
-  ``u_bucket_writer.out_of_band_count`` and runs through the counter logic
-  into the read data, 35 cells with the launching flip-flop (release 2.1:
-  from ``u_fitter.segment_count``, 23 cells). The change's patch is derived from the routed netlist of its
-  base, which changed; why its counter logic came out deeper was not
+  level). The worst ``clk_reg`` path of ``wgc_eco1`` is now the carry
+  chain of ``u_bucket_writer.out_of_band_count`` into read data bit 31,
+  35 cells with the launching flip-flop, +1.237 ns. In release 2.1 the same
+  path had 33 cells and +1.525 ns, 0.008 ns behind the worst
+  (``u_fitter.segment_count``, 23 cells, +1.517 ns). Its data arrives
+  0.28 ns later: the base's repair sized and remapped the chain's cells
+  differently (several ``sg13g2_nand2_2`` are now ``sg13g2_nand2_1``, a
+  buffer after the flip-flop is now a pair of inverters, and one remapped
+  stage is now two). Why the repair chose so was not
   looked into. In ``wgc_eco2`` the same path ends through the spare
   multiplexer of group 26 (0.390 ns) in read data bit 29.
 

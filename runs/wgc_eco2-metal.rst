@@ -414,9 +414,10 @@ of the changed region is ``runs/wgc_eco2_region.png`` (release 2.2 run).
      - setup +0.856 ns, hold +0.096 ns, no pin over a limit
 
 The worst ``clk_reg`` path runs from ``u_bucket_writer.out_of_band_count``
-through ``wgc_eco1``'s counter logic into read data bit 29, 35 cells with
-the launching flip-flop, the last of them the spare multiplexer of group 26
-(0.390 ns) (*Release 2.2*).
+through the counter's carry chain into read data bit 29, 35 cells with the
+launching flip-flop, the last of them the spare multiplexer of group 26
+(0.390 ns). The chain arrives 0.28 ns later than on the release 2.1 base,
+where the base's repair had sized it differently (*Release 2.2*).
 
 Not checked or weak
 -------------------

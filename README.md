@@ -159,11 +159,11 @@ Known weaknesses of the tests and views:
   its new cells off the clock wires on Metal1 and Metal2, so some new cells
   stand farther from the cells they connect to than the placer would put
   them.
-- On the release 2.2 base, `wgc_eco1`'s worst `clk_reg` path runs through
-  35 cells of counter logic (23 in release 2.1), and its `clk_reg` setup
-  fell from +1.517 to +1.237 ns (`wgc_eco2`: +0.804 ns). The patch is
-  derived from the routed netlist of its base; why its counter logic came
-  out deeper was not looked into (*Release 2.2*).
+- On the release 2.2 base, `wgc_eco1`'s `clk_reg` setup fell from +1.517
+  to +1.237 ns (`wgc_eco2`: from +0.954 to +0.804 ns): the carry chain of a
+  counter into the read data arrives 0.28 ns later, because the base's
+  repair sized and remapped its cells differently. Why the repair chose so
+  was not looked into (*Release 2.2*).
 - The spare buffers were the only way found to keep the metal-only
   change's long nets within the transition limit; every other spare is
   size 1. The assignment of spares is a seeded local search, not an
