@@ -416,8 +416,9 @@ of the changed region is ``runs/wgc_eco2_region.png`` (release 2.2 run).
 The worst ``clk_reg`` path runs from ``u_bucket_writer.out_of_band_count``
 through the counter's carry chain into read data bit 29, 35 cells with the
 launching flip-flop, the last of them the spare multiplexer of group 26
-(0.390 ns). The chain arrives 0.28 ns later than on the release 2.1 base,
-where the base's repair had sized it differently (*Release 2.2*).
+(0.390 ns). The chain is slower than on the release 2.1 base, where the
+base's repair had sized it differently: on ``wgc_eco1``'s path into bit 31
+its data arrives 0.28 ns later (*Release 2.2*).
 
 Not checked or weak
 -------------------
