@@ -217,12 +217,14 @@ lines:
 - ``wgc``: 1.775 to 1.992 ns, the middle 98% 0.117 ns.
 
 Traced from the root, the latest branches of ``wgc125`` end in four stages
-of ``sg13g2_buf_2`` (0.21 to 0.29 ns each at slow), while the earliest end
-in ``sg13g2_buf_8`` and ``sg13g2_buf_16`` stages (0.16 to 0.22 ns); both
-have ten stages. ``wgc``'s latest branch has one ``sg13g2_buf_2``, at the
+of ``sg13g2_buf_2`` (0.21 to 0.28 ns each at slow), while the earliest end
+in an ``sg13g2_buf_8`` and an ``sg13g2_buf_16`` stage (0.22 and 0.18 ns);
+both have ten stages. ``wgc``'s latest branch has one ``sg13g2_buf_2``, at the
 leaf. A trial of ``wgc125`` with ``sg13g2_buf_2`` taken out of the tree's
-buffer list (scratch checkout, four threads, not kept) gave a skew of
+buffer list (a scratch checkout of commit 0457192 with only that list
+changed, at four threads, not kept; compared with the main build folder's
+layout of the same commit at eight threads) gave a skew of
 0.259 ns and a middle 98% of 0.176 ns, but every flip-flop 0.2 ns later
 (1.351 ns of memory lead against 1.168), setup 1.027 against 1.070 ns and
 hold 0.080 against 0.089 ns after the routed ECO. It was not taken: no
-skew target is set, and the later tree costs setup on the memory reads.
+skew target is set, and the later tree cost 0.043 ns of setup.
