@@ -1,6 +1,7 @@
 # Spare cells of wgc
 
 source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] cell_kinds.tcl]
 set plan [wgc_plan]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -324,40 +325,6 @@ set unreached [expr {[llength $::spare_covered] - [tcl::mathop::+ {*}$::spare_co
 puts [format "spares: %d groups, %d of them moved off their grid point, %d points dropped; %d free row places out of reach" \
     [llength $groups] $moved $dropped $unreached]
 
-# Sort a master into flip-flop, clock gate, buffer, inverter, tie or other, by its Liberty view
-proc spare_kind {master} {
-    set name [$master getName]
-    if {[dict exists $::spare_kinds $name]} {
-        return [dict get $::spare_kinds $name]
-    }
-    set kind other
-    set lib_cell [lindex [get_lib_cells -quiet $name] 0]
-    set function {}
-    set clocked 0
-    foreach pin [get_lib_pins -quiet $name/*] {
-        if {[get_property $pin direction] eq "output"} {
-            set function [$pin function]
-        }
-        if {[get_property $pin is_register_clock]} {
-            set clocked 1
-        }
-    }
-    if {$function in {0 1}} {
-        set kind tie
-    } elseif {$lib_cell ne {} && [get_property $lib_cell is_buffer]} {
-        set kind buffer
-    } elseif {$lib_cell ne {} && [get_property $lib_cell is_inverter]} {
-        set kind inverter
-    } elseif {[$master findMTerm GCLK] ne "NULL"} {
-        set kind clock_gate
-    } elseif {$clocked && [$master getType] eq "CORE"} {
-        set kind flop
-    }
-    dict set ::spare_kinds $name $kind
-    return $kind
-}
-set ::spare_kinds {}
-
 # Name the root net of each clock: the net of its source port or pin
 set clock_roots {}
 foreach clock [all_clocks] {
@@ -387,7 +354,7 @@ proc spare_clock_root {iterm roots} {
             return {}
         }
         set inst [$driver getInst]
-        switch -- [spare_kind [$inst getMaster]] {
+        switch -- [cell_kind [$inst getMaster]] {
             clock_gate { set net [[$inst findITerm CLK] getNet] }
             buffer {
                 set net NULL
@@ -416,8 +383,8 @@ proc spare_source {net} {
             return none
         }
         set inst [$driver getInst]
-        set kind [spare_kind [$inst getMaster]]
-        if {$kind eq "tie"} {
+        set kind [cell_kind [$inst getMaster]]
+        if {$kind in {tie_low tie_high}} {
             return [list tie [$inst getName]]
         }
         if {$kind ni {buffer inverter}} {
@@ -456,7 +423,7 @@ set ::spare_net_sources {}
 # Collect the functional flip-flops with their centres
 set flops {}
 foreach inst [$block getInsts] {
-    if {[spare_kind [$inst getMaster]] ne "flop" || ![$inst isPlaced]} continue
+    if {[cell_kind [$inst getMaster]] ni {flop scan_flop} || ![$inst isPlaced]} continue
     set box [$inst getBBox]
     lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
 }

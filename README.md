@@ -188,8 +188,6 @@ Known weaknesses of the tests and views:
   version left a kept via's Metal3 enclosure alone, below minimum area,
   which only sign-off's DRC and routing check found: the flow's own route
   reported 0 markers, since the via was written back after routing.
-- `flow/spares.tcl` sorts cells by kind with its own copy of the scan
-  stitch's rules.
 - The port-level bench cannot tell a clear one edge late from the right
   edge, since the interface leaves a read's sampling edge free; only the
   bound assertions catch it. Which offsets of the register-reset sweep
