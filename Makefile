@@ -11,17 +11,25 @@ PYTHON_EXE ?= python3
 
 # Speed grade: wgc at 115 MHz, the released grade, or wgc125 at 125 MHz, from the same RTL and scripts
 # Each grade builds in a folder of its own; the grade's timing bounds from the kit are shared.
+# wgc_lp is the low-power drop-in of wgc: its RTL, floorplan and scripts, with the settings below.
 LEVEL ?= wgc
-GRADES := wgc wgc125
+GRADES := wgc wgc125 wgc_lp
 CHANGES := wgc_eco1 wgc_eco2
-LEVELS := $(GRADES) $(CHANGES)
+LEVELS := wgc wgc125 $(CHANGES) wgc_lp
 CORE_PERIOD_wgc := 8.695
 CORE_PERIOD_wgc125 := 8.0
+CORE_PERIOD_wgc_lp := 8.695
 # Setup margin of the repair at global route, in ns. With none, the repair stops at zero and the slack
 # left over is what placement and buffering give: the release 2.0 layouts read 1.40 and 1.03 ns there,
 # and a base with more spares 1.20 and 0.82 ns, its worst path through a chain of nine fanout buffers.
 GROUTE_SETUP_MARGIN_wgc := 1.45
 GROUTE_SETUP_MARGIN_wgc125 := 1.1
+GROUTE_SETUP_MARGIN_wgc_lp := 0.35
+
+# Low-power settings of wgc_lp; the other levels leave them empty, and their scripts then run as before
+# Power recovery after the repair at global route gives the slack above the setup margin to smaller cells.
+RECOVER_POWER_wgc_lp := 100
+CTS_BUF_LIST_wgc_lp :=
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL); it must be one of $(LEVELS))
 endif
@@ -47,10 +55,13 @@ final_dir = build/$(1)/flow/results/ihp-sg13g2/wgc/$(if $(CHANGE_BASE_$(1)),$(if
 
 export WGC_CORE_PERIOD := $(CORE_PERIOD_$(LEVEL))
 export WGC_GROUTE_SETUP_MARGIN := $(GROUTE_SETUP_MARGIN_$(LEVEL))
+export WGC_RECOVER_POWER := $(RECOVER_POWER_$(LEVEL))
+export WGC_CTS_BUF_LIST := $(CTS_BUF_LIST_$(LEVEL))
+LEVEL_SETTINGS := $(strip $(WGC_RECOVER_POWER) $(WGC_CTS_BUF_LIST))
 BUILD := build/$(LEVEL)
 LIMITS := signoff/$(LEVEL).limits.toml
 SOURCE := $(if $(CHANGE_BASE),$(BUILD)/source/,)
-DESIGN := $(if $(CHANGE_BASE),$(SOURCE)design.json,$(if $(filter wgc,$(LEVEL)),design.json,design_$(LEVEL).json))
+DESIGN := $(if $(CHANGE_BASE),$(SOURCE)design.json,$(if $(filter wgc wgc_lp,$(LEVEL)),design.json,design_$(LEVEL).json))
 
 RTL_NAMES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 RTL := $(addprefix $(SOURCE),$(RTL_NAMES))
@@ -131,7 +142,7 @@ LATE_SCRIPTS := $(wildcard flow/cts*.tcl flow/route*.tcl flow/groute*.tcl flow/e
 CTS_SCRIPTS := $(wildcard flow/cts*.tcl)
 ROUTE_SCRIPTS := $(wildcard flow/route*.tcl flow/groute*.tcl)
 PLACE_INPUTS := $(SYNTH_DIR)/wgc.v $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*)) constraints/wgc_func.sdc $(GRADE_DIR)/grade.sdc
-PLACE_KEY = $(call hash,$(PLACE_INPUTS))-$(WGC_CORE_PERIOD)
+PLACE_KEY = $(call hash,$(PLACE_INPUTS))-$(WGC_CORE_PERIOD)$(if $(LEVEL_SETTINGS),-$(LEVEL_SETTINGS))
 
 # Run a stage of the flow with its log in full, show its errors, warnings and times, and fail with the
 # flow's own exit status and its first error line
@@ -155,8 +166,8 @@ place-run:
 	DEF=$(RESULTS)/3_place.def PNG=$(FLOW_DIR)/place.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/save_picture.tcl
 
 # Clock tree, routing and the finished layout
-CTS_KEY = $(call hash,$(PLACE_INPUTS) $(CTS_SCRIPTS) $(FLOW_TOOL_SCRIPTS))
-ROUTE_KEY = $(call hash,$(PLACE_INPUTS) $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(FLOW_TOOL_SCRIPTS))-$(WGC_GROUTE_SETUP_MARGIN)
+CTS_KEY = $(call hash,$(PLACE_INPUTS) $(CTS_SCRIPTS) $(FLOW_TOOL_SCRIPTS))$(if $(LEVEL_SETTINGS),-$(LEVEL_SETTINGS))
+ROUTE_KEY = $(call hash,$(PLACE_INPUTS) $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(FLOW_TOOL_SCRIPTS))-$(WGC_GROUTE_SETUP_MARGIN)$(if $(LEVEL_SETTINGS),-$(LEVEL_SETTINGS))
 
 cts: place
 	@$(call stage,cts,$(CTS_KEY),$(RESULTS)/4_cts.odb,cts-run)

@@ -66,7 +66,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 400
 # The tree leaves out sg13g2_buf_1, because its 146 inner buffers each drove up to eight
 # leaf buffers at 0.34 to 0.351 ns of slew at slow on extracted wires, at the 0.35 ns clock limit.
-export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_BUF_LIST = $(or $(WGC_CTS_BUF_LIST),sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16)
 
 # Routing: signals on Metal2 to Metal5, the grid above
 # Metal1 keeps the rails and the cell pins, which are reached from Metal2.
