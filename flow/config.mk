@@ -75,6 +75,14 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_final.tcl
 
+# Spare access: keep a Metal2 track over every free spare pin clear of other nets during detailed
+# routing, where a level asks for it with WGC_SPARE_ACCESS=1
+# Without the setting the route runs exactly as the released levels were routed.
+ifeq ($(WGC_SPARE_ACCESS),1)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)route_spare_keepouts.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)route_spare_release.tcl
+endif
+
 # Finishing: decap cells where they fit, fill cells elsewhere
 # They are placed after detailed routing. On the release 1.0 layout, decap placed so left no marker in
 # the kit's Metal1, Via1, Cont, GatPoly, Activ, pSD, NWell and PWell-block rules.
