@@ -34,6 +34,17 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 read_rtl -top wgc -parameter LANES=$lanes {*}$rtl_files
 
 read_sdc -read_dir /opt/signoff -read_dir $::env(GRADE_DIR) $sdc_file
+
+# Time the reset and scan-mode ports for clock gating, where the level asks for it
+# The gater takes no enable behind a clear that is untimed, and the scan bypass of the reset
+# synchronizers reaches nearly every clear. Synthesis alone then times these ports as core inputs
+# within the reset budget of 4.3 ns, and the constraints of layout and sign-off stay as they are.
+if {[info exists ::env(WGC_SYNTH_GATING_RESETS)] && $::env(WGC_SYNTH_GATING_RESETS) ne ""} {
+    set reset_ports [get_ports {rst_core_n rst_reg_n rst_por_n}]
+    unset_path_exceptions -setup -from $reset_ports
+    set_input_delay [expr {$::env(WGC_CORE_PERIOD) - 4.3}] -clock clk_core $reset_ports
+    set_input_delay 0 -clock clk_core [get_ports scan_mode]
+}
 synthesize -effort medium -stages $out_dir/stages
 report_results
 report_estimate -path_count 4 > $out_dir/estimate.txt
