@@ -27,9 +27,15 @@ GROUTE_SETUP_MARGIN_wgc125 := 1.1
 GROUTE_SETUP_MARGIN_wgc_lp := 0.35
 
 # Low-power settings of wgc_lp; the other levels leave them empty, and their scripts then run as before
+# Synthesis gates the clocks of enabled registers, which it does only where the reset ports are timed.
 # Power recovery after the repair at global route gives the slack above the setup margin to smaller cells.
+# The die keeps the height, and so the outline, of wgc, whatever area the gated netlist takes.
+# The clock tree leaves out sg13g2_buf_16, and detailed routing keeps a track open over each free spare pin.
+SYNTH_GATING_RESETS_wgc_lp := 1
+DIE_HEIGHT_wgc_lp := 1746.36
 RECOVER_POWER_wgc_lp := 100
-CTS_BUF_LIST_wgc_lp :=
+CTS_BUF_LIST_wgc_lp := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+SPARE_ACCESS_wgc_lp := 1
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL); it must be one of $(LEVELS))
 endif
@@ -57,7 +63,10 @@ export WGC_CORE_PERIOD := $(CORE_PERIOD_$(LEVEL))
 export WGC_GROUTE_SETUP_MARGIN := $(GROUTE_SETUP_MARGIN_$(LEVEL))
 export WGC_RECOVER_POWER := $(RECOVER_POWER_$(LEVEL))
 export WGC_CTS_BUF_LIST := $(CTS_BUF_LIST_$(LEVEL))
-LEVEL_SETTINGS := $(strip $(WGC_RECOVER_POWER) $(WGC_CTS_BUF_LIST))
+export WGC_SYNTH_GATING_RESETS := $(SYNTH_GATING_RESETS_$(LEVEL))
+export WGC_SPARE_ACCESS := $(SPARE_ACCESS_$(LEVEL))
+export WGC_DIE_HEIGHT := $(DIE_HEIGHT_$(LEVEL))
+LEVEL_SETTINGS := $(strip $(WGC_DIE_HEIGHT) $(WGC_SYNTH_GATING_RESETS) $(WGC_RECOVER_POWER) $(WGC_CTS_BUF_LIST) $(WGC_SPARE_ACCESS))
 BUILD := build/$(LEVEL)
 LIMITS := signoff/$(LEVEL).limits.toml
 SOURCE := $(if $(CHANGE_BASE),$(BUILD)/source/,)
@@ -87,7 +96,7 @@ lint: $(if $(CHANGE_BASE),change-source)
 CHANGE_PATCHES := $(foreach level,$(CHANGE_CHAIN_$(LEVEL)),$(foreach part,rtl model cases tb design,$(wildcard eco/$(level)/$(part).patch)))
 CHANGE_TREE := rtl tb model tests design.json
 
-.PHONY: change-source
+.PHONY: change-source check-drop-in
 change-source:
 	@test -n "$(CHANGE_BASE)" || { echo "change-source: $(LEVEL) is not a functional change"; exit 1; }
 	rm -rf $(SOURCE) && mkdir -p $(SOURCE)
@@ -124,7 +133,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/tools.mk design.json constraints/wgc_func.sdc grade/make_grade.tcl
 
 synth: grade $(if $(CHANGE_BASE),change-source)
-	@$(call stage,synth,$(call hash,$(SYNTH_INPUTS))-$(LANES)-$(WGC_CORE_PERIOD),$(SYNTH_DIR)/wgc.v,synth-run)
+	@$(call stage,synth,$(call hash,$(SYNTH_INPUTS))-$(LANES)-$(WGC_CORE_PERIOD)$(if $(WGC_SYNTH_GATING_RESETS),-gating-resets),$(SYNTH_DIR)/wgc.v,synth-run)
 
 synth-run:
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
@@ -480,7 +489,7 @@ equiv-final: views
 	exit $$status
 
 # The finished layout with its views, read back
-final: views check-views $(if $(CHANGE_BASE),equiv-change check-change-views check-change-config start-check check-wires masks,equiv-final) \
+final: views check-views $(if $(filter wgc_lp,$(LEVEL)),check-drop-in) $(if $(CHANGE_BASE),equiv-change check-change-views check-change-config start-check check-wires masks,equiv-final) \
 	$(if $(METAL_ONLY),check-cells)
 
 # Equivalence of a change's routed netlist with its base's, but for what the change alters: the counters
@@ -525,6 +534,12 @@ equiv-change: eco
 	tools/equiv_netlists.sh $(CHANGE_EQUIV)/base_masked.v $(CHANGE_EQUIV)/change_masked.v $(CHANGE_EQUIV)/proof
 
 # A change's abstract and pin order equal those of wgc, so that the chip's floorplan stays as it is
+# The low-power level is a drop-in of wgc: the same pin order, and an abstract that differs in antenna figures alone
+check-drop-in: views
+	$(MAKE) --no-print-directory LEVEL=wgc views
+	cmp build/wgc/views/wgc_pins.txt $(VIEWS)/wgc_pins.txt && echo "check-drop-in: the pin order equals that of wgc"
+	python3 scripts/compare_abstract.py build/wgc/views/wgc.lef $(VIEWS)/wgc.lef $(BUILD)/drop_in.txt
+
 check-change-views: views
 	$(MAKE) --no-print-directory LEVEL=wgc views
 	cmp build/wgc/views/wgc.lef $(VIEWS)/wgc.lef && echo "check-change-views: the abstract equals that of wgc"
@@ -629,6 +644,45 @@ clock-report: views
 	        $(PNR_EXE) -no_init -exit scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT_DIR)/clock_report_$$corner.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
+
+# Power by group and by unit at the typical corner, against sign-off's total
+# It times the finished layout with the views' typical SPEF, which the project's extraction writes with the
+# platform's nominal rules, and the pin activity of the level's sign-off run. Neither report rebuilds
+# anything: a missing input fails the target and names the step that makes it.
+ACTIVITY ?= $(BUILD)/signoff_full/activity/activity.tcl
+SIGNOFF_REPORT := $(BUILD)/signoff_full/report.json
+POWER_DIR := $(BUILD)/power_report
+TYPICAL_LIBERTY := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# usage: $(call need_file,TARGET,FILE,STEP THAT MAKES IT)
+need_file = test -s $(2) || { echo "$(1): FAIL no file $(2) ($(3))"; exit 1; }
+
+.PHONY: power-report area-report
+
+power-report:
+	@rm -rf $(POWER_DIR) $(BUILD)/power_report.txt $(BUILD)/power_report.tsv
+	@$(call need_file,power-report,$(FINAL)/6_final.def,make eco)
+	@$(call need_file,power-report,$(VIEWS)/wgc_typ.spef,make views)
+	@$(call need_file,power-report,$(GRADE_DIR)/grade.sdc,make grade)
+	@$(call need_file,power-report,$(ACTIVITY),make signoff-level writes it; ACTIVITY=FILE names another)
+	@case "$$(cat $(VIEWS)/wgc.lef.key 2>/dev/null)" in "$$(cat $(FINAL)/6_final.def.key)"-*) ;; \
+	    *) echo "power-report: FAIL $(VIEWS)/wgc_typ.spef was not extracted from $(FINAL)/6_final.def (make views)"; exit 1;; esac
+	@mkdir -p $(POWER_DIR)
+	@echo "power-report: $(LEVEL) with parasitics $(VIEWS)/wgc_typ.spef and activity $(ACTIVITY)"
+	@DEF=$(FINAL)/6_final.def SPEF=$(VIEWS)/wgc_typ.spef SDC=constraints/wgc_func.sdc ACTIVITY=$(ACTIVITY) OUT=$(POWER_DIR) \
+	    GRADE_DIR=$(GRADE_DIR) THREADS=$(THREADS) \
+	    $(PNR_EXE) -no_init -exit scripts/power_report.tcl > $(POWER_DIR)/power.log 2>&1; status=$$?; \
+	grep "^power_report:" $(POWER_DIR)/power.log; \
+	test $$status -eq 0 || { echo "power-report: FAIL the layout tool ended with status $$status ($(POWER_DIR)/power.log)"; exit 1; }
+	python3 scripts/power_breakdown.py $(POWER_DIR) $(TYPICAL_LIBERTY) $(SIGNOFF_REPORT) $(BUILD)/power_report.txt $(BUILD)/power_report.tsv
+
+# Area of the finished netlist against the synthesized one, by kind of change, against sign-off's cell area
+area-report:
+	@rm -f $(BUILD)/area_report.txt
+	@$(call need_file,area-report,$(SYNTH_DIR)/wgc.v,make synth)
+	@$(call need_file,area-report,$(FINAL)/6_final.v,make eco)
+	python3 scripts/area_report.py $(SYNTH_DIR)/wgc.v $(FINAL)/6_final.v $(TYPICAL_LIBERTY) \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SIGNOFF_REPORT) $(BUILD)/area_report.txt
 
 # Whole sign-off of both grades and of the changes, one after the other, each with its own checks
 # Each change follows the level whose routed database it starts from. It fails unless every verdict is

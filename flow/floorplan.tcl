@@ -25,6 +25,11 @@ set notch_height_share 0.45
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set height [expr {sqrt($core_target / ($aspect * (1.0 - $notch_width_share * $notch_height_share)))}]
 
+# Keep the die height of the level's given outline, for a drop-in of another level
+if {[info exists ::env(WGC_DIE_HEIGHT)] && $::env(WGC_DIE_HEIGHT) ne ""} {
+    set height $::env(WGC_DIE_HEIGHT)
+}
+
 # Snap the outline to whole rows and sites
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
