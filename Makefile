@@ -96,7 +96,7 @@ lint: $(if $(CHANGE_BASE),change-source)
 CHANGE_PATCHES := $(foreach level,$(CHANGE_CHAIN_$(LEVEL)),$(foreach part,rtl model cases tb design,$(wildcard eco/$(level)/$(part).patch)))
 CHANGE_TREE := rtl tb model tests design.json
 
-.PHONY: change-source check-drop-in
+.PHONY: change-source check-drop-in check-spare-access
 change-source:
 	@test -n "$(CHANGE_BASE)" || { echo "change-source: $(LEVEL) is not a functional change"; exit 1; }
 	rm -rf $(SOURCE) && mkdir -p $(SOURCE)
@@ -534,6 +534,14 @@ equiv-change: eco
 	tools/equiv_netlists.sh $(CHANGE_EQUIV)/base_masked.v $(CHANGE_EQUIV)/change_masked.v $(CHANGE_EQUIV)/proof
 
 # A change's abstract and pin order equal those of wgc, so that the chip's floorplan stays as it is
+# Free spares whose pins other nets' wires shut in, none allowed where the level keeps their access open
+check-spare-access: eco
+	ODB=$(FINAL)/6_final.odb OUT=$(BUILD)/spares_shut.txt $(PNR_EXE) -exit scripts/shut_spares.tcl > $(BUILD)/spares_shut.log 2>&1 \
+	    || { tail $(BUILD)/spares_shut.log; exit 1; }
+	grep "^shut_spares: .* spares shut in" $(BUILD)/spares_shut.log
+	grep -q "^shut_spares: .*, 0 spares shut in" $(BUILD)/spares_shut.log \
+	    || { echo "check-spare-access: FAIL free spares are shut in ($(BUILD)/spares_shut.txt)"; exit 1; }
+
 # The low-power level is a drop-in of wgc: the same pin order, and an abstract that differs in antenna figures alone
 check-drop-in: views
 	$(MAKE) --no-print-directory LEVEL=wgc views
@@ -712,7 +720,7 @@ signoff-level: eco
 
 own-checks: eco
 	$(MAKE) --no-print-directory -k check-floorplan check-spares check-scan check-routing scan-sim xcheck xcheck-netlist clock-report decap-report \
-	    read-paths power-sources grade final
+	    read-paths power-sources grade final $(if $(filter wgc_lp,$(LEVEL)),check-spare-access power-report area-report)
 
 # Global routing ends without overflow, in the flow and in the ECO
 # The router writes a congestion report only when it ends with overflow.

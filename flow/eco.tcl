@@ -173,7 +173,14 @@ set rerouted [destroy_wires $block $nets]
 drop_route_markers
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 puts "eco: $changes cell changes, $rerouted wires removed for rerouting"
+set spare_access [expr {[info exists ::env(WGC_SPARE_ACCESS)] && $::env(WGC_SPARE_ACCESS) eq "1"}]
+if {$spare_access} {
+    source [file join [file dirname [info script]] route_spare_keepouts.tcl]
+}
 route_and_fill eco $::env(REPORTS_DIR)/5_eco_drc.rpt
+if {$spare_access} {
+    source [file join [file dirname [info script]] route_spare_release.tcl]
+}
 read_routed_parasitics 6_1_fill
 report_routed_timing eco after
 report_tns -digits 3
