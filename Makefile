@@ -96,7 +96,7 @@ lint: $(if $(CHANGE_BASE),change-source)
 CHANGE_PATCHES := $(foreach level,$(CHANGE_CHAIN_$(LEVEL)),$(foreach part,rtl model cases tb design,$(wildcard eco/$(level)/$(part).patch)))
 CHANGE_TREE := rtl tb model tests design.json
 
-.PHONY: change-source check-drop-in check-spare-access
+.PHONY: change-source check-drop-in check-spare-access compare-release
 change-source:
 	@test -n "$(CHANGE_BASE)" || { echo "change-source: $(LEVEL) is not a functional change"; exit 1; }
 	rm -rf $(SOURCE) && mkdir -p $(SOURCE)
@@ -534,6 +534,13 @@ equiv-change: eco
 	tools/equiv_netlists.sh $(CHANGE_EQUIV)/base_masked.v $(CHANGE_EQUIV)/change_masked.v $(CHANGE_EQUIV)/proof
 
 # A change's abstract and pin order equal those of wgc, so that the chip's floorplan stays as it is
+# The finished layout against that of an earlier build of the same level, e.g. a release's build folder
+# (REFERENCE=/path/to/build), DEF byte for byte and GDS record by record with the dates blanked
+compare-release:
+	@test -n "$(REFERENCE)" || { echo "compare-release: FAIL name the earlier build folder with REFERENCE="; exit 1; }
+	python3 scripts/compare_layouts.py $(REFERENCE)/$(patsubst build/%,%,$(FINAL))/6_final.def $(FINAL)/6_final.def \
+	    $(REFERENCE)/$(patsubst build/%,%,$(FINAL))/6_final.gds $(FINAL)/6_final.gds
+
 # Free spares whose pins other nets' wires shut in, none allowed where the level keeps their access open
 check-spare-access: eco
 	ODB=$(FINAL)/6_final.odb OUT=$(BUILD)/spares_shut.txt $(PNR_EXE) -exit scripts/shut_spares.tcl > $(BUILD)/spares_shut.log 2>&1 \
@@ -728,7 +735,7 @@ check-routing: eco
 	python3 scripts/check_overflow.py $(ROUTING_CHECK)
 
 # The test command of continuous integration
-# The two grades' flows through the routed ECO run side by side, at four threads each, since the spare
+# The flows of the grades and of wgc_lp through the routed ECO run side by side, at four threads each, since the spare
 # check of the floorplan checks takes the finished layout too.
 CI_THREADS ?= 4
 
@@ -739,7 +746,7 @@ ci:
 	$(MAKE) --no-print-directory xcheck
 	@echo "ci: lock, design, bench, coverage and mutants of wgc"
 	signoff run signoff/wgc.toml --only lock,design,bench,coverage,mutants --out build/wgc/ci/signoff
-	@echo "ci: side by side: lock, design and bench of wgc125; each grade's flow through placement, floorplan"
+	@echo "ci: side by side: lock, design and bench of wgc125; the flow of each grade and of wgc_lp through placement, floorplan"
 	@echo "ci: and scan checks, equivalence and early sign-off; the patched copies of wgc_eco1 and wgc_eco2 with their"
 	@echo "ci: lock, design, bench and early sign-off of their synthesized netlists"
 	$(MAKE) --no-print-directory grade
