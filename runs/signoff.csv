@@ -71,3 +71,21 @@ wgc_eco2,setup_slack_ns,0.803792
 wgc_eco2,synth_cells,44465
 wgc_eco2,timed_endpoints,32404
 wgc_eco2,wire_length_um,3.59979e+06
+wgc_lp,bench_candidates_per_segment,4.72
+wgc_lp,bench_cycles,10547
+wgc_lp,bench_cycles_per_segment,10
+wgc_lp,bench_workload_end_ns,93097
+wgc_lp,bench_workload_start_ns,1391
+wgc_lp,cell_area_um2,815101
+wgc_lp,core_area_um2,4.57518e+06
+wgc_lp,die_area_um2,4.57518e+06
+wgc_lp,excepted_endpoints,18
+wgc_lp,exceptions,6
+wgc_lp,hold_slack_ns,0.127827
+wgc_lp,max_delays_ns,4.3
+wgc_lp,period_ns,8.695
+wgc_lp,power_mw,32.5713
+wgc_lp,setup_slack_ns,0.747276
+wgc_lp,synth_cells,30991
+wgc_lp,timed_endpoints,33802
+wgc_lp,wire_length_um,2.92695e+06
