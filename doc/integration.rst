@@ -3,6 +3,8 @@ Ilsan-WGC integration notes
 
 ``wgc`` is delivered as a hard macro for IHP SG13G2, in two speed grades:
 ``wgc`` at 115 MHz and ``wgc125`` at 125 MHz (see `Speed grades`_), as
+``wgc_lp``, a drop-in of ``wgc`` at lower power (see `Low-power drop-in
+wgc_lp`_), as
 ``wgc_eco1``, the layout of ``wgc`` with counters that count one image (see
 `Functional change wgc_eco1`_), and as ``wgc_eco2``, the layout of
 ``wgc_eco1`` with the ``CONFIG`` register, changed in metal only (see
@@ -69,6 +71,70 @@ clock arrivals spread wider than in release 1.3 (0.217 ns for ``wgc`` and
 0.296 ns for ``wgc125`` at slow; *wgc125: flip-flop clock skew*, and
 *Release 2.2*, Clock skew of wgc125).
 
+Low-power drop-in wgc_lp
+------------------------
+
+``wgc_lp`` has the function, clocks, outline, pins, pin order, supply pins,
+port budgets and scan ports of ``wgc``, and its abstract equals that of
+``wgc`` in everything but the antenna figures. You can swap it in for
+``wgc`` without changing the floorplan or the chip's constraints, but take
+all of its views from its own folder (``build/wgc_lp/views/``, from ``make
+LEVEL=wgc_lp final``). Its netlist gates the clock of 5,685 of the 7,418
+registers with 737 integrated clock gates (``sg13g2_slgcp_1``), which
+``scan_en`` opens in shift, so the block draws much less power, and its
+clock tree is later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``wgc``
+     - ``wgc_lp``
+   * - Power on the workload, typical
+     - 56.36 mW
+     - 32.57 mW
+   * - Standard-cell area, cells placed
+     - 920,904 um2, 57,343
+     - 815,101 um2, 42,632
+   * - Setup and hold slack at sign-off
+     - +1.156 ns (slow), +0.117 ns (fast)
+     - +0.747 ns (slow), +0.128 ns (fast)
+   * - ``clk_reg``'s own setup and hold slack
+     - +2.066 ns (slow), +0.117 ns (fast)
+     - +0.823 ns (slow), +0.140 ns (fast)
+   * - ``clk_core`` insertion at the flip-flops, slow and fast
+     - 1.775 to 1.992 ns, 0.728 to 0.819 ns
+     - 2.487 to 2.768 ns, 0.979 to 1.070 ns
+   * - Static IR drop, VDD
+     - 0.127% (1.52 mV)
+     - 0.062% (0.74 mV)
+   * - Parasitics, total wire capacitance at slow, typical, fast
+     - 650.0, 580.4, 510.7 pF
+     - 505.6, 451.5, 397.3 pF
+
+The port budgets are unchanged, but the later tree moves the Liberty
+views' port timing. At the slow corner the outputs' clock-to-output delays
+are 0.13 ns (``rpt_*``) to 0.74 ns (``s_axi_*``) later, the inputs'
+hold requirements 0.34 to 0.80 ns larger and their setup requirements
+0.21 to 0.71 ns smaller. At the fast corner the changes are a third of
+that: outputs up to 0.24 ns later and hold requirements up to 0.24 ns
+larger. ``scan_out`` in shift is up to 1.74 ns later at slow, within the
+10 ns shift budget. These figures compare the functional views of both
+levels at their sharpest clock and smallest load
+(``scripts/port_timing.py``), from the builds of commit 6dc4d9c, whose
+layouts the release 3.0 run rebuilt. If the chip closes its ports against
+the views of ``wgc``, time them again with those of ``wgc_lp``.
+
+The power falls because the clock of a gated register runs only in the
+cycles that load it. It is 32.57 mW by sign-off's count and 26.30 mW by
+the project's power report, which counts one Liberty group of the
+flip-flops' clock pins as a default rather than in full (*wgc_lp: power
+and area recovered at 115 MHz*). Both counts give ``wgc`` and ``wgc_lp``
+in the same way, so use either, but not a mix.
+
+Free spares of ``wgc_lp`` have their Metal2 access kept open: no other
+net's wire covers a free spare pin (`Spare cells`_).
+
 Spare cells
 -----------
 
@@ -106,8 +172,13 @@ is ``spares.txt`` beside the finished layout
   changed net's own wiring from Metal4 up stays as it was, and the new
   route joins it. Only the metal masks Metal1 to Metal3 and Via1 and Via2
   are then made again.
-- Not every spare can be wired in without moving other wires. The base
-  route keeps no access for a free spare's open pins, so a Metal2 signal
+- In ``wgc_lp`` every free spare can be wired in: its base route and
+  routed ECO keep a Metal2 track open over each spare pin that no net
+  reaches, and ``scripts/shut_spares.tcl`` finds none of its 945 spares
+  shut in (``make LEVEL=wgc_lp check-spare-access``).
+- In the other levels not every spare can be wired in without moving
+  other wires. Their base route keeps no access for a free spare's open
+  pins, so a Metal2 signal
   wire may run over a pin's whole height on every Metal2 track above it;
   with every other net held, the router then finds no access point for it.
   Read from the release 2.2 layouts with ``scripts/shut_spares.tcl``,

@@ -475,3 +475,52 @@ table, from the whole sign-off run named there.
      - 57,343, 57,259, 57,815, 57,815 before fill
      - SIGNOFF PASS for all four levels; every own check passes;
        ``make signoff`` passes; *Release 2.2*
+   * - lp-1
+     - f967775 (main build folder, eight threads)
+     - ``wgc_lp`` to the routed ECO: global-route margin 0.35 ns, power
+       recovery, leaf clusters of 16; sign-off ``--only placement,power``
+     - 
+     - 0
+     - 
+     - 0
+     - 
+     - 56,129
+     - 55.85 mW, 907,643 um2; the clusters stayed at eight (fanout
+       limit); *wgc_lp: power and area recovered at 115 MHz*
+   * - lp-2a, lp-2b
+     - f967775 with the tree list changed (own folders, six threads)
+     - lp-1 with a tree of ``sg13g2_buf_2``, ``_4`` and ``_8`` (2a) or of
+       ``_2`` and ``_4`` (2b); sign-off ``--only`` placement and power,
+       and for 2a parasitics, slack, electrical and clocks
+     - +0.362 (2a), sign-off
+     - 0
+     - +0.118 (2a), sign-off
+     - 0
+     - 
+     - 55,638 and 56,672
+     - 54.57 and 54.92 mW, 902,109 and 914,862 um2; 2a kept
+   * - lp-3
+     - 75f329e (main build folder, eight threads)
+     - lp-2a with the enabled registers' clocks gated in synthesis, the
+       die height of ``wgc`` and the spare keep-outs in the base route;
+       sign-off ``--only`` placement, power, parasitics, slack,
+       electrical, clocks and equiv
+     - +0.747, sign-off
+     - 0
+     - +0.128, sign-off
+     - 0
+     - 
+     - 42,632
+     - 32.57 mW, 815,100 um2; one spare pin shut in by the ECO's reroute
+   * - lp-4
+     - 70f2b30 (main build folder, eight threads)
+     - lp-3 with the keep-outs in the routed ECO too; ``make
+       signoff-level LEVEL=wgc_lp``
+     - +0.747, sign-off
+     - 0
+     - +0.128, sign-off
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 42,632 before fill
+     - SIGNOFF PASS, goals met (32.57 mW, 815,101 um2), 0 spares shut
+       in, every own check passes

@@ -26,6 +26,16 @@ the first, and one metal-only change of that:
   no cell is added, moved, removed or resized, and only Metal1 to Metal3
   and their vias change. Its patches are in `eco/wgc_eco2`, applied after
   those of `wgc_eco1`.
+- `wgc_lp`, the low-power drop-in of `wgc` at 115 MHz: the same RTL,
+  constraints, outline, floorplan, pins and pin order, and an abstract
+  that differs only in antenna figures. Synthesis gates the clocks of
+  5,685 of its 7,418 registers, and its own settings recover the slack
+  that `wgc` kept. It uses 32.57 mW on the workload against 56.36 mW, and
+  815,101 um2 of standard cells against 920,904 um2, and leaves every free
+  spare pin reachable for a metal-only change (*wgc_lp: power and area
+  recovered at 115 MHz*). It is for chips whose power budget is tight. Its
+  later clock tree moves the port timing of its Liberty views, so a chip
+  that swaps it in times its ports again with them.
 
 Each level is flat, so its flat timing is the sign-off's own timing.
 
@@ -207,43 +217,45 @@ checkout of commit 0457192 with an empty build folder at eight threads
 (146 minutes (8,754 s) for the four levels), unless the row says otherwise.
 Sign-off's figures of the four levels are also in `runs/signoff.csv`.
 
-| Target | Requirement | `wgc`, 115 MHz | `wgc125`, 125 MHz | `wgc_eco1`, 115 MHz | `wgc_eco2`, 115 MHz | Source |
-|---|---|---|---|---|---|---|
-| Core clock setup, functional | 8.695 ns for `wgc`, 8.0 ns for `wgc125`, 0.26 ns uncertainty, grade derates, slack >= 0 at every corner | +1.156 ns (slow; a query write pointer into the candidate storage) | +1.054 ns (slow; a bank read into its capture flip-flop) | +1.156 ns (slow; as `wgc`) | +0.804 ns (slow; `clk_reg`, a counter read through a spare multiplexer) | sign-off slack |
-| Register clock, its own worst slack | 17.39 ns / 16.0 ns, 0.52 ns uncertainty | setup +2.066 ns (slow), hold +0.117 ns (fast) | setup +1.627 ns, hold +0.130 ns | setup +1.237 ns, hold +0.117 ns | setup +0.804 ns, hold +0.118 ns | sign-off slack, read per clock from its reports (`clock_slack.txt`) |
-| Hold, every corner and mode | 0.05 ns uncertainty, slack >= 0 | +0.117 ns (fast) | +0.099 ns (fast) | +0.117 ns (fast) | +0.118 ns (fast) | sign-off slack |
-| Scan shift | 40 ns, 10 ns budgets each way | setup +27.299 ns (slow), hold +0.117 ns (fast) | setup +27.495 ns, hold +0.100 ns | setup +27.295 ns, hold +0.117 ns | setup +27.295 ns, hold +0.118 ns | sign-off slack |
-| Capture flip-flops at the memory pins | each beside its output pin | 392 within 36.2 um of their pins; bank read wires 14.3 to 17.9 um on average, at most 32.0 um (bit 10 beside a channel group), no buffer | 392 within 36.2 um; 14.3 to 17.9 um, at most 32.1 um, no buffer | as `wgc` | as `wgc_eco1` | own placed check and read-path report |
-| Transition, capacitance, fanout | 0.8 ns data, 0.35 ns clock, fanout 8 | no pin over; worst data slew 0.737 ns (slow, a load buffer input) | no pin over; 0.724 ns | no pin over; 0.753 ns (a counter register input) | no pin over; 0.753 ns (the same pin) | sign-off electrical |
-| Clock transition on extracted wires | 0.35 ns at slow | 0.297 ns slow, 0.216 ns fast (a memory branch buffer input) | 0.265 ns slow, 0.190 ns fast (the same pin) | 0.297 ns slow, 0.216 ns fast | 0.297 ns slow, 0.216 ns fast | own clock report, on the views' SPEF |
-| Clock | built tree, sharp edges, port registers near the mean | register clock slew 100.0 ps at typical (limit 150), port skew 0.120 ns at slow | 103.2 ps, port skew 0.102 ns | 100.0 ps, port skew 0.105 ns | as `wgc_eco1`, port skew 0.105 ns | sign-off clocks |
-| Flip-flop skew and memory clock lead | skew as small as the tree gives; memories early | clk_core flip-flops 0.217 ns slow, 0.091 ns fast; clk_reg 0.014 / 0.009 ns; memories lead by 1.087 ns slow, 0.410 ns fast on average | 0.296 / 0.128 ns; 0.058 / 0.023 ns; 1.168 / 0.420 ns | 0.199 / 0.085 ns; 0.040 / 0.013 ns; 1.088 / 0.411 ns | 0.199 / 0.085 ns; 0.040 / 0.013 ns; 1.088 / 0.411 ns | own clock report, on the views' SPEF |
-| Clock insertion, clk_core flip-flops | reported for the chip's tree | 1.775 to 1.992 ns slow, 0.728 to 0.819 ns fast; memory pins 0.611 to 0.893 / 0.244 to 0.424 ns | 1.807 to 2.103 ns slow, 0.714 to 0.842 ns fast; memory pins 0.609 to 0.876 / 0.240 to 0.410 ns | 1.792 to 1.991 ns slow, 0.734 to 0.819 ns fast; memory pins as `wgc` | as `wgc_eco1` | own clock report, on the views' SPEF |
-| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | 256 trunk nets, all on Metal4 and Metal5, stubs at 568 pins (739.8 um), 3 via patches | 274 trunk nets, stubs at 669 pins (757.2 um), 1 via patch | as `wgc` | as `wgc` | own clock report |
-| Grade | only tightens the kit | 39 values: 33 tighten, 6 equal the memories' own limits (shared by all levels) | same | same | same | grade comparison |
-| Routing overflow before detailed routing | none | none (final global route, ECO) | none | none (all three rounds of the incremental route) | none (its incremental route) | own overflow check |
-| DRC with the extra rules, LVS, antennas | no error | pass (862 KLayout rules, 2,045 s), LVS, antennas | pass (1,747 s), LVS, antennas | pass (1,898 s), LVS, antennas | pass (1,936 s), LVS, antennas | sign-off |
-| Static IR drop | 3% per rail | 0.127% VDD (1.52 mV), 0.093% VSS | 0.105% VDD (1.26 mV), 0.087% VSS | 0.127% VDD (1.52 mV), 0.093% VSS | the same as `wgc_eco1` | sign-off ir |
-| Power on the workload | reported, at the grade's clock | 56.36 mW at typical, 0.092 mW of it leakage | 59.30 mW | 56.39 mW | 56.40 mW | sign-off power |
-| Decap | in the fill where it fits, or a reason | 3.458 nF at typical, 3.292 nF at slow | 3.473 nF, 3.306 nF | 3.447 nF, 3.281 nF | the same | own decap report |
-| Sustained rate | at most 10 cycles a segment at 5 candidates (2 lanes) | 10.00 cycles a segment at 4.72 candidates a segment | 10.00 at 4.72 | 10.00 at 4.72, patched bench | 10.00 at 4.72, patched bench | sign-off bench, locked bench of release 1.1 |
-| Coverage | 90% lines and branches | 99.87% lines, 99.42% branches | same | 99.87% lines, 99.42% branches, patched bench | 99.87% lines, 99.42% branches, patched bench | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | 90%, 100% | 90% (27 of 30), 100% (20 of 20), patched bench | 93% (28 of 30), 100% (20 of 20), patched bench | sign-off mutants |
-| Equivalence | netlist equal to the RTL | pass; placed netlist proved equal to the RTL, routed netlists to the placed one | same | pass; routed netlist equal to `wgc`'s but for the counters and the `VERSION` read (own masked proof) | pass; routed netlist equal to `wgc_eco1`'s but for the `CONFIG` and `VERSION` reads (own masked proof) | sign-off equiv and rtl, own netlist proofs |
-| Utilization | 50% to 60% of the L | 57.1% after placement | 57.0% | 57.9% of the routed layout without fill | the same | own floorplan check |
-| Die | L, 1.5:1, notch 40% x 45%, at most 4,575,200 um2 bounding box | 2,619.84 x 1,746.36 um, box 4,575,184 um2 | same | same | same | sign-off goals |
-| Size | about 33,000 instances | 44,079 synthesized, 57,343 placed and routed before fill | 44,125 synthesized, 57,259 placed | 44,467 synthesized from the patched RTL, 57,815 placed and routed before fill | 44,465 synthesized from the twice-patched RTL, 57,815 as `wgc_eco1` | sign-off size and placement |
-| Spare cells | the planned mix in every group, every standard cell within 150 um of a group | 945 in 63 groups of 15 (12 in the channels); within 145.4 um, channel cells 131.2 um; all unchanged from placement, tied, each `tiehi` on its group's constant-1 net with no load | same groups; within 142.9 um, channel cells 129.7 um | the same 945, all free and tied; within 145.4 um | 35 used (30 gates and 5 ties' constant-1 nets), the rest free and tied; every group's mix in place | own spare check |
-| Scan chains | eight, every flip-flop | 8 chains of 935 to 936 flip-flops, the 63 spare flip-flops among them; every flip-flop sampled at every one of 2,936 shifts, 0 errors | same | same chains; 2,936 shifts on the changed netlist, 0 errors | same chains; 2,936 shifts, 0 errors | own scan checks |
-| Four-state check | no control output unknown after reset | passes on the RTL and the routed netlist | same | same | same | own four-state check |
-| Views | read back by the tools that use them | abstract, pin order, GDS, SPEF, five Liberty views and six plain SDC files pass; routed netlists proved equal to the placed one | same | same, and the abstract and pin order byte-equal to `wgc`'s | same, and the abstract and pin order byte-equal to `wgc`'s | own view read-back |
-| Hand-off constraints | stand alone, same slack as the project's | every endpoint equal in both modes at three corners | same | same | same | own SDC read-back |
-| Hand-off parasitics | the corners that sign-off timed | 650.0 / 580.4 / 510.7 pF at slow / typical / fast | 606.9 / 541.9 / 476.9 pF | 661.9 / 591.0 / 520.1 pF | 663.0 / 591.9 / 520.9 pF | own SPEF read-back, sign-off parasitics |
-| Extraction table | consistent with the metal stack | platform's table within 13% below to 15% above Sakurai and Tamaru on minimum Metal2 and Metal4 wires (commit b710c59) | same table | same table | same table | `make extraction-tables` |
-| Change: database kept | ports, pins, pin order, outline, placement and clock tree of the start; for `wgc_eco2` also the base layers and every layer from Metal4 up | | | kept (start `wgc`'s routed database) | kept, base layers and Metal4, Via4, Metal5, TopVia1 and TopMetal1 too (start `wgc_eco1`'s routed database) | sign-off frozen |
-| Change: cells | `wgc_eco1`: none moved or resized, removed cells listed, at most 687 added; `wgc_eco2`: none added, removed, moved or resized, at most 60 nets rerouted | | | 0 moved, 0 resized, 50 removed (listed), 522 added; 1,165 nets rerouted | 0 added, removed, moved or resized; 60 nets rerouted | sign-off goals; own cell check |
-| Change: clock wires | no clock net rewired | | | 0 of the clock nets differ | 0 clock nets differ; 0 shapes from Metal4 up | own wire comparison (`check-wires`) |
-| Change: counter clear | counters 0 after each start, no count in the cycle of the clear | | | 154 starts over the 12 bench runs, no assertion failed | 155 starts, no assertion failed | own assertions (`start-check`) |
+| Target | Requirement | `wgc`, 115 MHz | `wgc125`, 125 MHz | `wgc_eco1`, 115 MHz | `wgc_eco2`, 115 MHz | `wgc_lp`, 115 MHz | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock setup, functional | 8.695 ns for `wgc`, 8.0 ns for `wgc125`, 0.26 ns uncertainty, grade derates, slack >= 0 at every corner | +1.156 ns (slow; a query write pointer into the candidate storage) | +1.054 ns (slow; a bank read into its capture flip-flop) | +1.156 ns (slow; as `wgc`) | +0.804 ns (slow; `clk_reg`, a counter read through a spare multiplexer) | +0.747 ns (slow; a fitter cone register into its queue count) | sign-off slack |
+| Register clock, its own worst slack | 17.39 ns / 16.0 ns, 0.52 ns uncertainty | setup +2.066 ns (slow), hold +0.117 ns (fast) | setup +1.627 ns, hold +0.130 ns | setup +1.237 ns, hold +0.117 ns | setup +0.804 ns, hold +0.118 ns | setup +0.823 ns (slow), hold +0.140 ns (fast) | sign-off slack, read per clock from its reports (`clock_slack.txt`) |
+| Hold, every corner and mode | 0.05 ns uncertainty, slack >= 0 | +0.117 ns (fast) | +0.099 ns (fast) | +0.117 ns (fast) | +0.118 ns (fast) | +0.128 ns (fast) | sign-off slack |
+| Scan shift | 40 ns, 10 ns budgets each way | setup +27.299 ns (slow), hold +0.117 ns (fast) | setup +27.495 ns, hold +0.100 ns | setup +27.295 ns, hold +0.117 ns | setup +27.295 ns, hold +0.118 ns | setup +26.659 ns (slow), hold +0.128 ns (fast) | sign-off slack |
+| Capture flip-flops at the memory pins | each beside its output pin | 392 within 36.2 um of their pins; bank read wires 14.3 to 17.9 um on average, at most 32.0 um (bit 10 beside a channel group), no buffer | 392 within 36.2 um; 14.3 to 17.9 um, at most 32.1 um, no buffer | as `wgc` | as `wgc_eco1` | 392 within 36.2 um; 14.3 to 17.9 um, at most 31.6 um, no buffer | own placed check and read-path report |
+| Transition, capacitance, fanout | 0.8 ns data, 0.35 ns clock, fanout 8 | no pin over; worst data slew 0.737 ns (slow, a load buffer input) | no pin over; 0.724 ns | no pin over; 0.753 ns (a counter register input) | no pin over; 0.753 ns (the same pin) | no pin over; 0.754 ns (a load buffer input) | sign-off electrical |
+| Clock transition on extracted wires | 0.35 ns at slow | 0.297 ns slow, 0.216 ns fast (a memory branch buffer input) | 0.265 ns slow, 0.190 ns fast (the same pin) | 0.297 ns slow, 0.216 ns fast | 0.297 ns slow, 0.216 ns fast | 0.250 ns slow, 0.177 ns fast (the same pin) | own clock report, on the views' SPEF |
+| Clock | built tree, sharp edges, port registers near the mean | register clock slew 100.0 ps at typical (limit 150), port skew 0.120 ns at slow | 103.2 ps, port skew 0.102 ns | 100.0 ps, port skew 0.105 ns | as `wgc_eco1`, port skew 0.105 ns | 103.1 ps, port skew 0.078 ns | sign-off clocks |
+| Flip-flop skew and memory clock lead | skew as small as the tree gives; memories early | clk_core flip-flops 0.217 ns slow, 0.091 ns fast; clk_reg 0.014 / 0.009 ns; memories lead by 1.087 ns slow, 0.410 ns fast on average | 0.296 / 0.128 ns; 0.058 / 0.023 ns; 1.168 / 0.420 ns | 0.199 / 0.085 ns; 0.040 / 0.013 ns; 1.088 / 0.411 ns | 0.199 / 0.085 ns; 0.040 / 0.013 ns; 1.088 / 0.411 ns | 0.280 / 0.107 ns; 0.075 / 0.035 ns; 1.782 / 0.654 ns | own clock report, on the views' SPEF |
+| Clock insertion, clk_core flip-flops | reported for the chip's tree | 1.775 to 1.992 ns slow, 0.728 to 0.819 ns fast; memory pins 0.611 to 0.893 / 0.244 to 0.424 ns | 1.807 to 2.103 ns slow, 0.714 to 0.842 ns fast; memory pins 0.609 to 0.876 / 0.240 to 0.410 ns | 1.792 to 1.991 ns slow, 0.734 to 0.819 ns fast; memory pins as `wgc` | as `wgc_eco1` | 2.487 to 2.768 ns slow, 0.979 to 1.070 ns fast (tree without `sg13g2_buf_16`, behind 737 clock gates); memory pins 0.650 to 0.891 / 0.250 to 0.406 ns | own clock report, on the views' SPEF |
+| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | 256 trunk nets, all on Metal4 and Metal5, stubs at 568 pins (739.8 um), 3 via patches | 274 trunk nets, stubs at 669 pins (757.2 um), 1 via patch | as `wgc` | as `wgc` | 1,023 trunk nets, stubs at 1,878 pins (2,104.1 um), 1 via patch | own clock report |
+| Grade | only tightens the kit | 39 values: 33 tighten, 6 equal the memories' own limits (shared by all levels) | same | same | same | same | grade comparison |
+| Routing overflow before detailed routing | none | none (final global route, ECO) | none | none (all three rounds of the incremental route) | none (its incremental route) | none (final global route, ECO) | own overflow check |
+| DRC with the extra rules, LVS, antennas | no error | pass (862 KLayout rules, 2,045 s), LVS, antennas | pass (1,747 s), LVS, antennas | pass (1,898 s), LVS, antennas | pass (1,936 s), LVS, antennas | pass (1,869 s), LVS, antennas | sign-off |
+| Static IR drop | 3% per rail | 0.127% VDD (1.52 mV), 0.093% VSS | 0.105% VDD (1.26 mV), 0.087% VSS | 0.127% VDD (1.52 mV), 0.093% VSS | the same as `wgc_eco1` | 0.060% VDD (0.71 mV), 0.062% VSS | sign-off ir |
+| Power on the workload | reported, at the grade's clock; `wgc_lp` at most 50.7 mW | 56.36 mW at typical, 0.092 mW of it leakage | 59.30 mW | 56.39 mW | 56.40 mW | **32.57 mW** (goal 50.7 mW), 0.098 mW of it leakage; 26.30 mW by the own power report | sign-off power |
+| Standard-cell area | reported; `wgc_lp` at most 828,800 um2 | 920,904 um2 | 916,032 um2 | 924,880 um2 | 924,880 um2 | **815,101 um2** | sign-off placement and goals; own area report |
+| Free spares reachable | `wgc_lp`: no free spare pin shut in by other nets' Metal2 | 28 spares shut in (listed) | 32 | 29 | 31 | 0 | `scripts/shut_spares.tcl`; `make check-spare-access` for `wgc_lp` |
+| Decap | in the fill where it fits, or a reason | 3.458 nF at typical, 3.292 nF at slow | 3.473 nF, 3.306 nF | 3.447 nF, 3.281 nF | the same | 3.790 nF, 3.607 nF | own decap report |
+| Sustained rate | at most 10 cycles a segment at 5 candidates (2 lanes) | 10.00 cycles a segment at 4.72 candidates a segment | 10.00 at 4.72 | 10.00 at 4.72, patched bench | 10.00 at 4.72, patched bench | 10.00 at 4.72 | sign-off bench, locked bench of release 1.1 |
+| Coverage | 90% lines and branches | 99.87% lines, 99.42% branches | same | 99.87% lines, 99.42% branches, patched bench | 99.87% lines, 99.42% branches, patched bench | same as `wgc` | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | 90%, 100% | 90% (27 of 30), 100% (20 of 20), patched bench | 93% (28 of 30), 100% (20 of 20), patched bench | 90%, 100% | sign-off mutants |
+| Equivalence | netlist equal to the RTL | pass; placed netlist proved equal to the RTL, routed netlists to the placed one | same | pass; routed netlist equal to `wgc`'s but for the counters and the `VERSION` read (own masked proof) | pass; routed netlist equal to `wgc_eco1`'s but for the `CONFIG` and `VERSION` reads (own masked proof) | pass, as `wgc`, with the clock gates proved as enables | sign-off equiv and rtl, own netlist proofs |
+| Utilization | 50% to 60% of the L | 57.1% after placement | 57.0% | 57.9% of the routed layout without fill | the same | 54.3% after placement | own floorplan check |
+| Die | L, 1.5:1, notch 40% x 45%, at most 4,575,200 um2 bounding box | 2,619.84 x 1,746.36 um, box 4,575,184 um2 | same | same | same | same as `wgc` | sign-off goals |
+| Size | about 33,000 instances | 44,079 synthesized, 57,343 placed and routed before fill | 44,125 synthesized, 57,259 placed | 44,467 synthesized from the patched RTL, 57,815 placed and routed before fill | 44,465 synthesized from the twice-patched RTL, 57,815 as `wgc_eco1` | 30,991 synthesized, 42,632 placed and routed before fill | sign-off size and placement |
+| Spare cells | the planned mix in every group, every standard cell within 150 um of a group | 945 in 63 groups of 15 (12 in the channels); within 145.4 um, channel cells 131.2 um; all unchanged from placement, tied, each `tiehi` on its group's constant-1 net with no load | same groups; within 142.9 um, channel cells 129.7 um | the same 945, all free and tied; within 145.4 um | 35 used (30 gates and 5 ties' constant-1 nets), the rest free and tied; every group's mix in place | the same 945 in 63 groups; within 144.8 um, channel cells 130.3 um | own spare check |
+| Scan chains | eight, every flip-flop | 8 chains of 935 to 936 flip-flops, the 63 spare flip-flops among them; every flip-flop sampled at every one of 2,936 shifts, 0 errors | same | same chains; 2,936 shifts on the changed netlist, 0 errors | same chains; 2,936 shifts, 0 errors | same chains; 2,936 shifts, 0 errors, 737 clock gates opened by `scan_en` | own scan checks |
+| Four-state check | no control output unknown after reset | passes on the RTL and the routed netlist | same | same | same | same | own four-state check |
+| Views | read back by the tools that use them | abstract, pin order, GDS, SPEF, five Liberty views and six plain SDC files pass; routed netlists proved equal to the placed one | same | same, and the abstract and pin order byte-equal to `wgc`'s | same, and the abstract and pin order byte-equal to `wgc`'s | same, the pin order byte-equal to `wgc`'s and the abstract equal but for 2,354 antenna lines | own view read-back |
+| Hand-off constraints | stand alone, same slack as the project's | every endpoint equal in both modes at three corners | same | same | same | same | own SDC read-back |
+| Hand-off parasitics | the corners that sign-off timed | 650.0 / 580.4 / 510.7 pF at slow / typical / fast | 606.9 / 541.9 / 476.9 pF | 661.9 / 591.0 / 520.1 pF | 663.0 / 591.9 / 520.9 pF | 505.6 / 451.5 / 397.3 pF | own SPEF read-back, sign-off parasitics |
+| Extraction table | consistent with the metal stack | platform's table within 13% below to 15% above Sakurai and Tamaru on minimum Metal2 and Metal4 wires (commit b710c59) | same table | same table | same table | same table | `make extraction-tables` |
+| Change: database kept | ports, pins, pin order, outline, placement and clock tree of the start; for `wgc_eco2` also the base layers and every layer from Metal4 up | | | kept (start `wgc`'s routed database) | kept, base layers and Metal4, Via4, Metal5, TopVia1 and TopMetal1 too (start `wgc_eco1`'s routed database) |  | sign-off frozen |
+| Change: cells | `wgc_eco1`: none moved or resized, removed cells listed, at most 687 added; `wgc_eco2`: none added, removed, moved or resized, at most 60 nets rerouted | | | 0 moved, 0 resized, 50 removed (listed), 522 added; 1,165 nets rerouted | 0 added, removed, moved or resized; 60 nets rerouted |  | sign-off goals; own cell check |
+| Change: clock wires | no clock net rewired | | | 0 of the clock nets differ | 0 clock nets differ; 0 shapes from Metal4 up |  | own wire comparison (`check-wires`) |
+| Change: counter clear | counters 0 after each start, no count in the cycle of the clear | | | 154 starts over the 12 bench runs, no assertion failed | 155 starts, no assertion failed |  | own assertions (`start-check`) |
 
 ## Building
 
@@ -264,7 +276,7 @@ targets of a grade do not apply.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model checks and the generated files, the four-state check, lock, design, bench, coverage and mutants of `wgc`, lock, design and bench of `wgc125`, each grade's flow through placement with its floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early sign-off, and for `wgc_eco1` and `wgc_eco2` the patched copy's lock, design and bench and the early sign-off of its synthesized netlist. |
+| `make ci` | The test command: model checks and the generated files, the four-state check, lock, design, bench, coverage and mutants of `wgc`, lock, design and bench of `wgc125`, each grade's flow through placement with its floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early sign-off, and for `wgc_eco1` and `wgc_eco2` the patched copy's lock, design and bench and the early sign-off of its synthesized netlist. `wgc_lp`'s flow runs beside the grades' with the same checks. |
 | `make synth` | The synthesized netlist in `build/LEVEL/synth/`. |
 | `make place` | The design through detailed placement, with its picture. |
 | `make groute` | The design through global routing, with the worst path of each class (memory reads and writes, query, lanes, fitter, ports) in the flow's reports. |
@@ -277,14 +289,17 @@ targets of a grade do not apply.
 | `make LEVEL=wgc_eco2 eco` | The twice-patched copy in `build/wgc_eco2/source/`, its synthesis, the patch mapped onto spares (`patch.json`, `spares_used.txt`) and the rewired routed layout, from `wgc_eco1`'s routed database. |
 | `make LEVEL=wgc_eco2 final` | As for `wgc_eco1`, with the masked proof against `wgc_eco1`'s routed netlist but for the `CONFIG` and `VERSION` reads, the clock nets and every shape on Metal4 and above compared with the start (`check-wires`), the cells compared with the start (`check-cells`) and the mask layers that differ between the two GDS files (`masks`). |
 | `make check-spares` | The spare cells of the finished layout against their list at placement, their ties and the 150 um reach. |
-| `make signoff` | For `wgc`, `wgc125`, `wgc_eco1` and `wgc_eco2` in turn: the whole build from synthesis (each change from the database of its base, which it builds), the whole sign-off with `--record`, each clock's own worst slack from its reports (`clock_slack.txt`), and every own check. It fails unless every verdict is SIGNOFF PASS and every own check passes. `make signoff-level LEVEL=...` does one level. |
+| `make power-report`, `make area-report` | Power by group and by unit at typical on the level's sign-off workload activity, against sign-off's figure, and cell area by kind of change against the synthesized netlist (`build/LEVEL/power_report.txt`, `area_report.txt`). |
+| `make LEVEL=wgc_lp check-drop-in`, `check-spare-access` | `wgc_lp`'s pin order and abstract against `wgc`'s (`build/wgc_lp/drop_in.txt` lists the antenna lines that differ), and no free spare shut in. Both are among its own checks. |
+| `make compare-release REFERENCE=DIR` | The level's finished layout against another build folder's, DEF byte for byte and GDS with its dates blanked. |
+| `make signoff` | For `wgc`, `wgc125`, `wgc_eco1`, `wgc_eco2` and `wgc_lp` in turn: the whole build from synthesis (each change from the database of its base, which it builds), the whole sign-off with `--record`, each clock's own worst slack from its reports (`clock_slack.txt`), and every own check. It fails unless every verdict is SIGNOFF PASS and every own check passes. `make signoff-level LEVEL=...` does one level. |
 | `make cases` | The test cases, regenerated from the reference model. |
 
 Continuous integration runs `.ci/run`, which installs what the build needs
-and calls `make ci`. It took 227 s in a fresh clone with an empty home
-folder at commit c427f67, the two grades' flows and both changes'
-synthesis and checks running side by side at four threads each, against
-an aim of 20 minutes. The whole `make signoff` took 146 minutes (8,754 s) at eight
+and calls `make ci`. It took 229 s in a fresh clone with an empty home
+folder at commit 550b1b0, the flows of the two grades and of `wgc_lp` and
+both changes' synthesis and checks running side by side at four threads
+each, against an aim of 20 minutes. The whole `make signoff` took 146 minutes (8,754 s) at eight
 threads for the four levels in the release 2.2 run, 127 of them in
 the four DRC runs. DRC's time varies with the machine: it has taken 25 to
 231 minutes a level at eight threads, so allow up to fifteen hours for the
