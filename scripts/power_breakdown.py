@@ -4,9 +4,11 @@
 usage: power_breakdown.py TABLES LIBERTY SIGNOFF_REPORT TEXT TSV
 """
 import csv
+import itertools
 import json
 import re
 import sys
+import textwrap
 from collections import Counter, defaultdict
 from pathlib import Path
 
@@ -28,7 +30,11 @@ UNITS = [
     ("other", "other"),
 ]
 CLOCK_KINDS = ("clock_buffer", "clock_gate")
+SIGNOFF_GROUPS = [("clock", "clock tree cells"), ("sequential", "flip-flops"), ("combinational", "other cells"), ("macro", "memories")]
+PIN_KINDS = ["flip-flop clock pins", "other flip-flop pins", "clock gate pins", "other cells' pins"]
 AGREEMENT = 2.0
+WIDTH = 106
+CONDITIONS = {}
 
 
 def fail(message):
@@ -155,33 +161,46 @@ def read_signoff(path):
     return figures
 
 
-def read_clock_groups(path, masters):
-    """Return {master: list of (condition or None, rise table, fall table)} of the clock pin's internal-power
-    groups. A table is (slews in ns, energies in pJ)."""
+def read_split_groups(path, masters):
+    """Return {master: {pin: (clock, groups)}} for the input pins that have internal-power groups both with and
+    without a condition, each group as (condition or None, rise table, fall table); a master that the file
+    lacks maps to None. A table is (slews in ns, energies in pJ)."""
     text = Path(path).read_text()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
-    groups = {}
+    starts = {cell.group(1): cell.end() - 1 for cell in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text)}
+    split = {}
     for master in masters:
-        start = re.search(r"\bcell\s*\(\s*\"?%s\"?\s*\)\s*\{" % re.escape(master), text)
-        if not start:
-            fail(f"no cell {master} in {path}")
-        body = block(text, start.end() - 1)
-        groups[master] = []
+        if master not in starts:
+            split[master] = None
+            continue
+        body = block(text, starts[master])
+        split[master] = {}
         for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
             pin_body = block(body, pin.end() - 1)
-            if not re.search(r"\bclock\s*:\s*true\b", pin_body):
+            if not re.search(r"\bdirection\s*:\s*\"?input\b", pin_body):
                 continue
+            groups = []
             for power in re.finditer(r"\binternal_power\s*\(\s*\)\s*\{", pin_body):
                 power_body = block(pin_body, power.end() - 1)
+                # Refuse a table that also takes the load, which an input pin's groups never do
+                if "index_2" in power_body:
+                    fail(f"{master} pin {pin.group(1)} has a two-dimensional internal-power table in {path}")
                 condition = re.search(r'\bwhen\s*:\s*"([^"]*)"', power_body)
-                groups[master].append((condition.group(1) if condition else None,
-                                       table(power_body, "rise_power"), table(power_body, "fall_power")))
-    return groups
+                groups.append((condition.group(1) if condition else None,
+                               table(power_body, "rise_power"), table(power_body, "fall_power")))
+            conditions = [condition for condition, _, _ in groups]
+            if None not in conditions or conditions.count(None) == len(conditions):
+                continue
+            split[master][pin.group(1)] = (bool(re.search(r"\bclock\s*:\s*true\b", pin_body)), groups)
+    return split
 
 
-def probability(condition, duties):
-    """Return the share of time that a Liberty condition holds, with its pins taken as independent."""
+def parse_condition(condition):
+    """Return a Liberty condition as a tree of ("pin", name), ("constant", value), ("not", term) and
+    ("and" | "xor" | "or", term, term)."""
     tokens = re.findall(r"[A-Za-z_]\w*|[!()*&+|^']|[01]", condition)
+    if "".join(tokens) != re.sub(r"\s+", "", condition):
+        fail(f"condition {condition} cannot be parsed")
     position = 0
 
     def peek():
@@ -189,49 +208,97 @@ def probability(condition, duties):
 
     def take():
         nonlocal position
+        if position == len(tokens):
+            fail(f"condition {condition} ends too early")
         position += 1
         return tokens[position - 1]
 
     def factor():
         token = take()
         if token == "!":
-            value = 1 - factor()
+            term = ("not", factor())
         elif token == "(":
-            value = either()
-            take()
+            term = either()
+            if take() != ")":
+                fail(f"condition {condition} has an unclosed parenthesis")
         elif token in ("0", "1"):
-            value = float(token)
-        elif token in duties:
-            value = duties[token]
+            term = ("constant", float(token))
+        elif re.match(r"[A-Za-z_]", token):
+            term = ("pin", token)
         else:
-            fail(f"condition {condition} names {token}, which has no duty")
+            fail(f"condition {condition} has {token} where a pin belongs")
         while peek() == "'":
             take()
-            value = 1 - value
-        return value
+            term = ("not", term)
+        return term
 
     def both():
-        value = factor()
+        term = factor()
         while peek() not in (None, ")", "+", "|"):
             if peek() == "^":
                 take()
-                other = factor()
-                value = value * (1 - other) + other * (1 - value)
+                term = ("xor", term, factor())
                 continue
             if peek() in ("*", "&"):
                 take()
-            value *= factor()
-        return value
+            term = ("and", term, factor())
+        return term
 
     def either():
-        value = both()
+        term = both()
         while peek() in ("+", "|"):
             take()
-            other = both()
-            value = value + other - value * other
-        return value
+            term = ("or", term, both())
+        return term
 
-    return either()
+    tree = either()
+    if position != len(tokens):
+        fail(f"condition {condition} has more after {' '.join(tokens[:position])}")
+    return tree
+
+
+def condition_pins(term):
+    """Return the pins that a condition tree names, once for each time it names them."""
+    if term[0] == "pin":
+        return [term[1]]
+    return [name for part in term[1:] if isinstance(part, tuple) for name in condition_pins(part)]
+
+
+def probability(condition, duties):
+    """Return the share of time that a Liberty condition holds, with its pins taken as independent."""
+    if condition not in CONDITIONS:
+        tree = parse_condition(condition)
+        counts = Counter(condition_pins(tree))
+        CONDITIONS[condition] = (tree, sorted(counts), sorted(name for name, count in counts.items() if count > 1))
+    tree, names, repeated = CONDITIONS[condition]
+    for name in names:
+        if name not in duties:
+            fail(f"condition {condition} names {name}, which has no duty")
+
+    def value(term, fixed):
+        operation = term[0]
+        if operation == "pin":
+            return fixed.get(term[1], duties[term[1]])
+        if operation == "constant":
+            return term[1]
+        if operation == "not":
+            return 1 - value(term[1], fixed)
+        left, right = value(term[1], fixed), value(term[2], fixed)
+        if operation == "and":
+            return left * right
+        if operation == "xor":
+            return left * (1 - right) + right * (1 - left)
+        return left + right - left * right
+
+    # Fix each pin that the condition names more than once to 0 and to 1 in turn, because the rules for
+    # and, or and xor above hold only where the two sides share no pin.
+    share = 0.0
+    for values in itertools.product((0.0, 1.0), repeat=len(repeated)):
+        weight = 1.0
+        for name, level in zip(repeated, values):
+            weight *= duties[name] if level else 1 - duties[name]
+        share += weight * value(tree, dict(zip(repeated, values)))
+    return share
 
 
 def block(text, open_brace):
@@ -270,24 +337,75 @@ def energy(lookup, slew):
     return energies[index - 1] + (energies[index] - energies[index - 1]) * (slew - low) / (high - low)
 
 
-def unconditional_clock_power(instances, liberty):
-    """Return the watts by which the clock pins' groups without a condition would rise if they were counted
-    in full beside the conditional groups, rather than for the share of time that no condition covers."""
-    flops = [row for row in instances.values() if row["kind"] == "flip_flop" and row["rate_per_s"] != "-"]
-    groups = read_clock_groups(liberty, sorted({row["master"] for row in flops}))
-    total = 0.0
-    for row in flops:
-        duties = {pin: float(duty) for pin, duty in (item.split("=") for item in row["duties"].split(","))}
-        rise_slew, fall_slew = float(row["slew_rise_ns"]), float(row["slew_fall_ns"])
-        covered = 0.0
-        picojoules = 0.0
-        for condition, rise, fall in groups[row["master"]]:
-            if condition is None:
-                picojoules += (energy(rise, rise_slew) + energy(fall, fall_slew)) / 2
+def signoff_group(kind):
+    """Return the sign-off power group that an instance of the kind falls in."""
+    if kind in CLOCK_KINDS:
+        return "clock"
+    return {"flip_flop": "sequential", "memory": "macro"}.get(kind, "combinational")
+
+
+def read_pins(path, instances):
+    """Return {instance: {pin: (rate per second, duty, rise slew in ns, fall slew in ns)}} from the pin table."""
+    if not path.is_file():
+        fail(f"no pin table {path}")
+    pins = defaultdict(dict)
+    columns = ["instance", "pin", "rate_per_s", "duty", "slew_rise_ns", "slew_fall_ns"]
+    with open(path) as handle:
+        if handle.readline().rstrip("\n").split("\t") != columns:
+            fail(f"{path} does not begin with the columns {' '.join(columns)}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                instance, pin = fields[0], fields[1]
+                values = tuple(float(field) for field in fields[2:])
+            except (ValueError, IndexError):
+                values = ()
+            if len(fields) != len(columns) or len(values) != 4:
+                fail(f"{path} line {number} has no valid rate, duty and slews: {line.strip()}")
+            if instance not in instances:
+                fail(f"{path} line {number} names {instance}, which the instance table lacks")
+            pins[instance][pin] = values
+    if not pins:
+        fail(f"no pins in {path}")
+    return pins
+
+
+def unconditional_input_power(instances, pins, liberty):
+    """Return {(pin kind, sign-off group): [pins, watts]}: how far the input pins' groups without a condition
+    would raise the power if they were counted in full beside the conditional groups, rather than for the
+    share of time that no condition covers."""
+    masters = sorted({row["master"] for row in instances.values() if row["kind"] != "memory"})
+    split = read_split_groups(liberty, masters)
+    missing = sorted(master for master, pin_groups in split.items() if pin_groups is None)
+    if missing:
+        fail(f"no cells {', '.join(missing[:5])} in {liberty}")
+    added = defaultdict(lambda: [0, 0.0])
+    for name, row in instances.items():
+        pin_groups = split.get(row["master"])
+        if not pin_groups:
+            continue
+        activity = pins.get(name, {})
+        duties = {pin: values[1] for pin, values in activity.items()}
+        for pin, (clock, groups) in pin_groups.items():
+            # Leave out an unconnected pin, which never switches
+            if pin not in activity:
+                continue
+            rate, _, rise_slew, fall_slew = activity[pin]
+            covered = 0.0
+            picojoules = 0.0
+            for condition, rise, fall in groups:
+                if condition is None:
+                    picojoules += (energy(rise, rise_slew) + energy(fall, fall_slew)) / 2
+                else:
+                    covered += probability(condition, duties)
+            if row["kind"] == "flip_flop":
+                kind = "flip-flop clock pins" if clock else "other flip-flop pins"
             else:
-                covered += probability(condition, duties)
-        total += min(1.0, covered) * picojoules * 1e-12 * float(row["rate_per_s"])
-    return total
+                kind = "clock gate pins" if row["kind"] == "clock_gate" else "other cells' pins"
+            entry = added[(kind, signoff_group(row["kind"]))]
+            entry[0] += 1
+            entry[1] += min(1.0, covered) * picojoules * 1e-12 * rate
+    return added
 
 
 def main(argv):
@@ -297,7 +415,8 @@ def main(argv):
     tables, liberty, signoff_path, text_path, tsv_path = (Path(item) for item in argv)
     instances = read_instances(tables / "instances.tsv")
     loads, drivers = read_nets(tables / "nets.tsv")
-    print(f"power_breakdown: {len(instances)} instances and their nets read from {tables}")
+    pins = read_pins(tables / "pins.tsv", instances)
+    print(f"power_breakdown: {len(instances)} instances, their pins and their nets read from {tables}")
 
     # Round away the minus sign of values that print as zero
     mw = lambda watts: 0.0 if abs(watts) < 5e-7 else watts * 1e3
@@ -424,41 +543,63 @@ def main(argv):
         difference = 100 * (mw(total) - reference) / reference
         lines.append(f"{'':<40} {'this report':>12} {'sign-off':>10} {'difference':>11}")
         lines.append(f"{'total':<40} {mw(total):>12.3f} {reference:>10.3f} {difference:>10.1f}%")
-        by_kind = defaultdict(float)
+        by_group = defaultdict(float)
         for row in instances.values():
-            kind = row["kind"]
-            key = "clock" if kind in CLOCK_KINDS else "sequential" if kind == "flip_flop" else "macro" if kind == "memory" else "combinational"
-            by_kind[key] += row["internal_w"] + row["switching_w"] + row["leakage_w"]
-        worst = None
-        parts = {}
-        for key, label in (("clock", "clock tree cells"), ("sequential", "flip-flops"),
-                           ("combinational", "other cells"), ("macro", "memories")):
-            figure = signoff.get(f"{key}_power_mw")
-            if figure is None:
-                continue
-            figure = float(figure)
-            part = 100 * (mw(by_kind[key]) - figure) / figure if figure else 0.0
-            parts[key] = part
-            lines.append(f"{'  ' + label + ' (sign-off ' + key + ')':<40} {mw(by_kind[key]):>12.3f} {figure:>10.3f} {part:>10.1f}%")
-            if worst is None or abs(mw(by_kind[key]) - figure) > abs(worst[1]):
-                worst = (key, mw(by_kind[key]) - figure)
+            by_group[signoff_group(row["kind"])] += row["internal_w"] + row["switching_w"] + row["leakage_w"]
+        figures = {key: float(signoff[f"{key}_power_mw"]) for key, _ in SIGNOFF_GROUPS if signoff.get(f"{key}_power_mw") is not None}
+
+        # List each sign-off group beside this report's
+        def compare(powers):
+            rows = []
+            for key, label in SIGNOFF_GROUPS:
+                if key in figures:
+                    part = 100 * (powers[key] - figures[key]) / figures[key] if figures[key] else 0.0
+                    rows.append(f"{'  ' + label + ' (sign-off ' + key + ')':<40} {powers[key]:>12.3f} {figures[key]:>10.3f} {part:>10.1f}%")
+            return rows
+
+        powers = {key: mw(by_group[key]) for key, _ in SIGNOFF_GROUPS}
+        lines += compare(powers)
+        worst = max(figures, key=lambda key: abs(powers[key] - figures[key]), default=None)
         if abs(difference) <= AGREEMENT:
             verdict = f"agrees with sign-off's {reference:.3f} mW within {AGREEMENT:.0f}% ({difference:+.1f}%)"
         else:
             verdict = f"differs from sign-off's {reference:.3f} mW by {difference:+.1f}%, outside {AGREEMENT:.0f}%"
-            lines.append("")
-            extra = mw(unconditional_clock_power(instances, liberty))
-            explained = 100 * (mw(total) + extra - reference) / reference
-            if worst and worst[0] == "sequential" and abs(explained) <= AGREEMENT:
-                lines.append("Likely cause: the flip-flops' clock pins. Their Liberty groups are state-dependent, with one group")
-                lines.append("without a condition. Sign-off's power engine counts that group in full beside the conditional ones,")
-                lines.append("where the layout tool counts it only for the share of time that no condition covers. At the measured")
-                lines.append(f"clock rates, duties and slews, counting it in full adds {extra:.3f} mW. With that, this report's total")
-                others = max((abs(part) for key, part in parts.items() if key != "sequential"), default=0.0)
-                lines.append(f"would be {mw(total) + extra:.3f} mW, {explained:+.1f}% from sign-off. The other groups agree within {others:.1f}%.")
+
+            # Count the input pins' groups without a condition in full
+            added = unconditional_input_power(instances, pins, liberty)
+            extra = mw(sum(watts for _, watts in added.values()))
+            reconciled = mw(total) + extra
+            explained = 100 * (reconciled - reference) / reference
+            print(f"power_breakdown: {sum(entry[0] for entry in added.values())} input pins with groups both with and without "
+                  f"a condition add {extra:.3f} mW when those without are counted in full")
+            for (_, group), (_, watts) in added.items():
+                powers[group] += mw(watts)
+            raised = {group for (_, group), (_, watts) in added.items() if watts > 0}
+            found = worst in raised and abs(explained) <= AGREEMENT
+            left = max(figures, key=lambda key: abs(powers[key] - figures[key]), default=None)
+            if found:
+                cause = "Likely cause: the cells' input pins."
             else:
-                lines.append(f"Likely cause: not found. The largest difference is in sign-off's {worst[0] if worst else 'total'} group.")
-                lines.append("Look for parasitics extracted from another layout, another Liberty release or activity of another run.")
+                cause = (f"Likely cause: not found. The largest difference is in sign-off's {left or 'total'} group. Look for "
+                         "parasitics extracted from another layout, another Liberty release or activity of another run. "
+                         "The cells' input pins do not explain it.")
+            lines.append("")
+            lines += textwrap.wrap(
+                f"{cause} Where an input pin's Liberty groups are state-dependent, with one group without a condition, "
+                "sign-off's power engine counts that group in full beside the conditional ones, where the layout tool "
+                "counts it only for the share of time that no condition covers. Counting it in full, at each pin's "
+                "measured rate and slew, with the conditions weighed by the measured duties of the cell's pins, adds:", WIDTH)
+            lines.append(f"{'  pins':<40} {'count':>12} {'added mW':>10}")
+            for kind in PIN_KINDS:
+                count = sum(entry[0] for (name, _), entry in added.items() if name == kind)
+                watts = sum(entry[1] for (name, _), entry in added.items() if name == kind)
+                lines.append(f"{'  ' + kind:<40} {count:>12} {mw(watts):>10.3f}")
+            lines.append(f"{'  total':<40} {sum(entry[0] for entry in added.values()):>12} {extra:>10.3f}")
+            lines.append(f"{'counted so':<40} {'this report':>12} {'sign-off':>10} {'difference':>11}")
+            lines.append(f"{'total':<40} {reconciled:>12.3f} {reference:>10.3f} {explained:>10.1f}%")
+            lines += compare(powers)
+            inside = "within" if abs(explained) <= AGREEMENT else "outside"
+            lines.append(f"Counted so, the total would be {reconciled:.3f} mW, {explained:+.1f}% from sign-off, {inside} {AGREEMENT:.0f}%.")
     if verdict:
         lines.append(f"The total {verdict}.")
     Path(text_path).write_text("\n".join(lines) + "\n")

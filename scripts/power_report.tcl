@@ -200,7 +200,7 @@ proc instance_kind {inst} {
 # Take each instance's power
 set scene [sta::cmd_scene]
 set table [open $::env(OUT)/instances.tsv w]
-puts $table [join {instance master kind internal_w switching_w leakage_w clock_pin_w clock_pin rate_per_s slew_rise_ns slew_fall_ns duties} \t]
+puts $table [join {instance master kind internal_w switching_w leakage_w clock_pin_w} \t]
 set powers {}
 set total 0.0
 foreach cell [get_cells *] {
@@ -215,29 +215,38 @@ puts [format "power_report: %d instances, %.3f mW in all" [dict size $powers] [e
 # Write the tool's own total beside the table
 report_power -digits 6 -format json > $::env(OUT)/design_power.json
 
+# Write each pin's rate, duty and slew
+set pin_table [open $::env(OUT)/pins.tsv w]
+puts $pin_table [join {instance pin rate_per_s duty slew_rise_ns slew_fall_ns} \t]
+set written 0
+foreach pin [get_pins -hierarchical *] {
+    set name [activity_name $pin]
+    if {![info exists activity($name)]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign $activity($name) density duty
+    puts $pin_table [join [list [string map {\\ {}} [[$iterm getInst] getName]] [[$iterm getMTerm] getName] $density $duty \
+        [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]] \t]
+    incr written
+}
+close $pin_table
+puts "power_report: wrote the rate, duty and slew of $written pins"
+
 # Take the flip-flops' clock-pin share
 # With every other pin of the flip-flops held still at its measured duty, a flip-flop's internal power is
 # what its clock pin's own Liberty groups draw, at the clock pin's slew and rate.
 set still_groups {}
-set clock_pins {}
-set duties {}
 dict for {name cell} $flops {
-    set pin_duties {}
     foreach pin [get_pins -of_objects $cell] {
         set pin_name [activity_name $pin]
-        if {![info exists activity($pin_name)]} {
+        if {![info exists activity($pin_name)] || [get_property $pin is_register_clock]} {
             continue
         }
-        lassign $activity($pin_name) density duty
-        lappend pin_duties [get_property $pin lib_pin_name]=$duty
-        if {[get_property $pin is_register_clock]} {
-            dict set clock_pins $name [list [get_property $pin lib_pin_name] $density \
-                [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
-        } elseif {[get_property $pin direction] in {input output}} {
-            dict lappend still_groups $duty $pin
+        if {[get_property $pin direction] in {input output}} {
+            dict lappend still_groups [lindex $activity($pin_name) 1] $pin
         }
     }
-    dict set duties $name [join $pin_duties ,]
 }
 dict for {duty pins} $still_groups {
     set_power_activity -pins $pins -density 0 -duty $duty
@@ -255,12 +264,10 @@ puts [format "power_report: %d flip-flops draw %.3f mW at their clock pins" [dic
 dict for {name values} $powers {
     lassign $values master kind internal switching leakage
     set share 0.0
-    set pin {- - - - -}
     if {[dict exists $clock_pin $name]} {
         set share [dict get $clock_pin $name]
-        set pin [concat [dict get $clock_pins $name] [list [dict get $duties $name]]]
     }
-    puts $table [join [list $name $master $kind $internal $switching $leakage $share {*}$pin] \t]
+    puts $table [join [list $name $master $kind $internal $switching $leakage $share] \t]
 }
 close $table
 
@@ -298,4 +305,4 @@ foreach net [$block getNets] {
     puts $table [join [list [string map {\\ {}} [$net getName]] [join $drivers " "] [join $loads " "]] \t]
 }
 close $table
-puts "power_report: wrote $::env(OUT)/instances.tsv and $::env(OUT)/nets.tsv"
+puts "power_report: wrote $::env(OUT)/instances.tsv, $::env(OUT)/pins.tsv and $::env(OUT)/nets.tsv"
