@@ -90,18 +90,22 @@ shared by several units 4.68 mW, the bucket writer 4.28 mW, the fitter
 of the cells that it drives.
 
 The report's total is 24.9% under sign-off's 56.36 mW, which misses the
-2% that a breakdown should agree within. The cause is one Liberty group.
-Each flip-flop's clock pin has seven state-dependent internal-power groups
-and one without a condition. The layout tool weights that last group by
-the share of time that no condition covers, as a default. Sign-off's power
-engine adds it at full weight beside the others, so each clock edge of a
-flip-flop counts about twice. At the measured rates, duties and slews this
-adds 13.65 mW, and with it the report reads 55.98 mW, 0.7% under
-sign-off. Every other group agrees within 0.6%: the clock tree cells
-12.433 against 12.436 mW, the memories 5.393 against 5.393 mW and the
-other cells 5.019 against 5.050 mW. The goal is judged on sign-off's
-figure, so this record gives sign-off's count wherever a power goal is
-compared, and the report's count beside it.
+2% that a breakdown should agree within. The cause is one kind of Liberty
+group. Each flip-flop's clock pin, and a few other input pins, has
+state-dependent internal-power groups and one without a condition. The
+layout tool weights that last group by the share of time that no
+condition covers, as a default. Sign-off's power engine adds it at full
+weight beside the others, so each clock edge of a flip-flop counts about
+twice. The report models this pin by pin at the measured rates, duties
+and slews: counted as sign-off counts, the flip-flops' clock pins add
+13.647 mW, their other pins 0.232 mW and other cells' pins 0.030 mW, and
+the total becomes 56.239 mW, 0.2% under sign-off. Counted so, the clock
+tree cells give 12.435 against 12.436 mW, the flip-flops 33.364 against
+33.480 mW, the other cells 5.047 against 5.050 mW and the memories 5.393
+against 5.393 mW. The goals are judged on sign-off's figure, so this
+record compares sign-off's count with them and gives the report's count
+beside it. Which reading of the Liberty is right does not change which
+measures pay, since the flip-flops' clock pins lead by either count.
 
 Either way the flip-flops are the largest share: 33.5 mW of sign-off's
 56.36 mW (17.9 mW by the report) goes to clocking 7,481 scan flip-flops on
@@ -370,6 +374,9 @@ of its own sign-off run:
    * - Total, this report
      - 42.330
      - 26.299
+   * - Total, counted as sign-off counts the default groups
+     - 56.239
+     - 32.473
    * - Total, sign-off
      - 56.359
      - 32.571
@@ -508,11 +515,20 @@ Candidates for a later RTL release
 Not done, and weaknesses
 ------------------------
 
-- Sign-off's power counts each flip-flop clock pin's unconditional Liberty
-  group in full. This record gives sign-off's figures for the goal, which
-  both counts meet.
+- Sign-off's power counts a Liberty group without a condition in full
+  beside the state-dependent groups of the same pin. This record gives
+  sign-off's figures for the goals. By the report's count ``wgc_lp`` reads
+  26.30 mW against 42.33 mW for ``wgc``, 38% lower.
+- The reconciled totals leave about 0.1 mW in the flip-flops on both
+  levels, which comes from their output pins' groups and is not modelled.
+- The power report reads the kit's typical Liberty, while sign-off reads
+  the flow platform's copy, an older release whose power tables differ
+  in some combinational cells (not in the flip-flops and clock gates).
 - The power report's clock-pin share rests on the layout tool's weighting
   of that group; clock gates and memory clock pins are not split.
+- The reconciliation above comes from the report as of commit d3da314,
+  run on the same layouts and activity as the release run's own report,
+  which still modelled the clock pins alone (wgc_lp -3.0%).
 - The activity comes from sign-off's run of the workload, without cell
   delays, so glitch power is left out on both counts.
 - Global placement of ``wgc_lp`` was not compared with that of ``wgc``.
