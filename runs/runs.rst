@@ -524,3 +524,17 @@ table, from the whole sign-off run named there.
      - 42,632 before fill
      - SIGNOFF PASS, goals met (32.57 mW, 815,101 um2), 0 spares shut
        in, every own check passes
+   * - release 3.0
+     - 6dc4d9c
+     - ``make signoff`` from a clean checkout for the five levels
+       (166 minutes)
+     - +1.156 (``wgc``), +1.054 (``wgc125``), +1.156 (``wgc_eco1``),
+       +0.804 (``wgc_eco2``), +0.747 (``wgc_lp``), sign-off
+     - 0
+     - +0.117, +0.099, +0.117, +0.118, +0.128, sign-off
+     - 0
+     - 0
+     - 57,343, 57,259, 57,815, 57,815, 42,632 before fill
+     - SIGNOFF PASS for all five levels; every own check passes;
+       ``make signoff`` passes; the four released layouts and their
+       figures equal release 2.2's; *Release 3.0*

@@ -61,16 +61,43 @@ added, among the register block's rows, in
 the spares that `wgc_eco2` wired in, in green, in
 [runs/wgc_eco2_region.png](runs/wgc_eco2_region.png) (groups 01, 09, 10
 and 17; groups 18 and 26, east and north of the picture, hold the other
-two), all from the release 2.2 run.
+two), all from the release 2.2 run, whose layouts release 3.0 rebuilt
+unchanged. The layout of `wgc_lp` is in
+[runs/layout_wgc_lp.png](runs/layout_wgc_lp.png), from the layout that
+the release 3.0 run rebuilt byte for byte.
 
 ## Status
 
-Release 2.2: **all four levels are signed off.** The release run, one
-`make signoff` in a clean checkout of commit 0457192 with an empty build
-folder at eight threads, took 146 minutes (8,754 s) and ended with
-`SIGNOFF PASS` for `wgc`, `wgc125`, `wgc_eco1` and `wgc_eco2`, every own
-check of the four levels passing, and `make signoff` passing
-(*Release 2.2*). `signoff/pending` is empty.
+Release 3.0: **all five levels are signed off**, with the new low-power
+drop-in `wgc_lp`. The release run, one `make signoff` in a clean checkout
+of commit 6dc4d9c with an empty build folder at eight threads, took
+166 minutes (9,932 s) and ended with `SIGNOFF PASS` for `wgc`,
+`wgc125`, `wgc_eco1`, `wgc_eco2` and `wgc_lp`, every own check of the
+five levels passing, and `make signoff` passing (*Release 3.0*). The four
+released levels' layouts equal release 2.2's (DEF byte for byte, GDS but
+for its dates) and so do all their sign-off figures. `signoff/pending` is
+empty.
+
+Closed in release 3.0:
+
+- `wgc_lp` meets both of its goals: 32.57 mW on the workload against the
+  50.7 mW goal (56.36 mW for `wgc`), and 815,101 um2 of standard cells
+  against 828,800 um2 (920,904 um2). Synthesis now gates the clocks of
+  5,685 registers, once the reset and scan-mode ports are timed for it in
+  synthesis alone; the global-route setup margin is derived (0.35 ns),
+  power recovery gives the slack above it to smaller cells, and the clock
+  tree leaves out `sg13g2_buf_16`. Its setup slack is +0.747 ns (*wgc_lp:
+  power and area recovered at 115 MHz*).
+- `wgc_lp` leaves every free spare reachable: its base route and routed
+  ECO keep a Metal2 track open over each spare pin that no net reaches,
+  and no spare is shut in, for 137 um of wire on `wgc`.
+- `wgc_lp`'s pin order equals `wgc`'s byte for byte, and its abstract
+  differs only in 2,354 antenna lines (`runs/wgc_lp-drop-in.txt`).
+- Power and area are broken down by group, unit and kind of cell
+  (`make power-report`, `make area-report`).
+- The spare placement and the scan stitch sort cells by one definition
+  of their kinds (`flow/cell_kinds.tcl`), with the released layouts
+  unchanged.
 
 Closed in release 2.2:
 
@@ -185,10 +212,13 @@ Known weaknesses of the tests and views:
 - The repair at global route works to a setup margin set per grade
   (1.45 and 1.1 ns) from the release 2.0 layouts' slack, not derived from
   the specification; in `wgc125` it stops short of it at a bank read.
+  Only `wgc_lp`'s margin (0.35 ns) is derived, from the 0.27 ns by which
+  the flow's routed timing of `wgc` read more slack than sign-off.
 - In each channel the middle spare group stands beside bit 10's pin of the
   bank on its side, whose capture flip-flop then stands 29 to 32 um along
   the row (within the 40 um of the placed check).
-- The base route keeps no access for a free spare's open pins: in the
+- The base route of the four released levels keeps no access for a free
+  spare's open pins (only `wgc_lp`'s does): in the
   release 2.2 layouts 28 to 32 spares of each level have a pin whose
   Metal2 tracks other nets' wires cover. The metal-only stage finds them
   first (`scripts/shut_spares.tcl`) and its assignment leaves them out;
@@ -206,16 +236,32 @@ Known weaknesses of the tests and views:
   the end of the idle run.
 - The counter-clear assertions run in the simulator only, not in the
   sign-off's bench, which must not reach inside the block.
+- `wgc_lp`'s synthesis times the reset and scan-mode ports as core inputs
+  so that it may gate clocks, while layout and sign-off time them by the
+  constraints' maximum delay. Sign-off passes on the constraints, but
+  synthesis built the reset paths against another budget.
+- `wgc_lp` has 992 hold buffers against 385 in `wgc`, most of them on
+  scan data inputs between registers behind different clock gates; this
+  was not traced path by path. Its tree is later (2.49 to 2.77 ns at the
+  flip-flops, slow) and spreads 0.280 ns, and its views' port timing moves
+  with it (*Ilsan-WGC integration notes*, Low-power drop-in wgc_lp).
+- Sign-off's power counts a Liberty group without a condition in full
+  beside the state-dependent groups of the same pin, where the layout tool
+  counts it as a default; on the flip-flops' clock pins that is 13.6 mW of
+  `wgc`'s 56.36 mW. The goals are judged on sign-off's figure; the power
+  report gives both counts and reconciles them within 0.3%.
 - The specification once counted 512 capture flip-flops; the netlist has
   384 at the banks, since the top 16 bits of a record are never read, and
   the specification now says so.
 
 ## Targets and results
 
-Every figure comes from the release 2.2 run, `make signoff` in a clean
-checkout of commit 0457192 with an empty build folder at eight threads
-(146 minutes (8,754 s) for the four levels), unless the row says otherwise.
-Sign-off's figures of the four levels are also in `runs/signoff.csv`.
+Every figure comes from the release 3.0 run, `make signoff` in a clean
+checkout of commit 6dc4d9c with an empty build folder at eight threads
+(166 minutes (9,932 s) for the five levels), unless the row says otherwise.
+The four released levels' layouts and sign-off figures equal release
+2.2's (*Release 3.0*). Sign-off's figures of the five levels are also in
+`runs/signoff.csv`.
 
 | Target | Requirement | `wgc`, 115 MHz | `wgc125`, 125 MHz | `wgc_eco1`, 115 MHz | `wgc_eco2`, 115 MHz | `wgc_lp`, 115 MHz | Source |
 |---|---|---|---|---|---|---|---|
@@ -299,11 +345,11 @@ Continuous integration runs `.ci/run`, which installs what the build needs
 and calls `make ci`. It took 229 s in a fresh clone with an empty home
 folder at commit 550b1b0, the flows of the two grades and of `wgc_lp` and
 both changes' synthesis and checks running side by side at four threads
-each, against an aim of 20 minutes. The whole `make signoff` took 146 minutes (8,754 s) at eight
-threads for the four levels in the release 2.2 run, 127 of them in
-the four DRC runs. DRC's time varies with the machine: it has taken 25 to
-231 minutes a level at eight threads, so allow up to fifteen hours for the
-four.
+each, against an aim of 20 minutes. The whole `make signoff` took 166 minutes (9,932 s) at eight
+threads for the five levels in the release 3.0 run, 143 of them in
+the five DRC runs. DRC's time varies with the machine: it has taken 25 to
+231 minutes a level at eight threads, so allow up to twenty hours for the
+five.
 
 Stages are redone when the content of their inputs changes. `build/` holds
 every result and is never committed.
