@@ -134,8 +134,8 @@ figure comparison). None of them changes a build step.
 Not run, or open
 ----------------
 
-- The continuous integration was not run again on the commits after
-  550b1b0, which change no build step.
+- The continuous integration ran again on commit 24523f1 and passed in
+  224 s in a fresh clone with an empty home folder.
 - The power report in this run's own checks of ``wgc_lp`` still modelled
   only the flip-flops' clock pins; the pin-by-pin reconciliation in the
   level's record was run afterwards on the same layout and activity.
