@@ -290,9 +290,10 @@ and ``power`` checks and, for the runs that were kept, by its ``slack``,
      - the level as signed off
 
 Runs 1 and 2a recover 1.8 mW and 18,800 um2, about a third of the power
-goal and a fifth of the area goal. What limits them is that layout can
-only touch the quarter of the power that lies outside the flip-flops and
-the memories, and the scan flip-flops and the logic that synthesis built.
+goal and a fifth of the area goal. Layout alone reaches only the
+power outside the flip-flops and memories, under a third of the total, and
+none of the area of the scan flip-flops and of the logic that synthesis
+built.
 
 Synthesis gates a register's enable only where the clear of that register
 is timed or is a reset. In ``wgc`` nearly every clear passes the scan
