@@ -15,7 +15,8 @@ PYTHON_EXE ?= python3
 LEVEL ?= wgc
 GRADES := wgc wgc125 wgc_lp
 CHANGES := wgc_eco1 wgc_eco2
-LEVELS := wgc wgc125 $(CHANGES) wgc_lp
+DERIVATIVES := wgc8k
+LEVELS := wgc wgc125 $(CHANGES) wgc_lp $(DERIVATIVES)
 CORE_PERIOD_wgc := 8.695
 CORE_PERIOD_wgc125 := 8.0
 CORE_PERIOD_wgc_lp := 8.695
@@ -36,6 +37,18 @@ DIE_HEIGHT_wgc_lp := 1746.36
 RECOVER_POWER_wgc_lp := 100
 CTS_BUF_LIST_wgc_lp := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 SPARE_ACCESS_wgc_lp := 1
+
+# Derivative wgc8k for an 8,192-pixel line: the sources of wgc_eco2 built at that line width, with the
+# patches in derivative/wgc8k for its CONFIG layout and VERSION, as a full layout of its own
+# It takes the level settings of wgc_lp but the die height, so that its outline follows its own netlist.
+CORE_PERIOD_wgc8k := 8.695
+LINE_PIXELS_wgc8k := 8192
+PATCH_DIRS_wgc8k := eco/wgc_eco1 eco/wgc_eco2 derivative/wgc8k
+GROUTE_SETUP_MARGIN_wgc8k := 0.35
+SYNTH_GATING_RESETS_wgc8k := 1
+RECOVER_POWER_wgc8k := 100
+CTS_BUF_LIST_wgc8k := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+SPARE_ACCESS_wgc8k := 1
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL); it must be one of $(LEVELS))
 endif
@@ -56,6 +69,16 @@ METAL_ONLY_wgc_eco2 := 1
 CHANGE_BASE := $(CHANGE_BASE_$(LEVEL))
 METAL_ONLY := $(METAL_ONLY_$(LEVEL))
 
+# Line width in pixels, 4,096 unless the level sets it
+# The RTL, bench, model and case generator read it as WGC_LINE_PIXELS, which stays unset at the default.
+LINE_PIXELS := $(or $(LINE_PIXELS_$(LEVEL)),4096)
+ifneq ($(LINE_PIXELS),4096)
+export WGC_LINE_PIXELS := $(LINE_PIXELS)
+endif
+SIM_DEFINES := $(if $(WGC_LINE_PIXELS),+define+WGC_LINE_PIXELS=$(WGC_LINE_PIXELS))
+MEMORY_DEPTH := $(if $(filter 8192,$(LINE_PIXELS)),1024,512)
+MEMORIES := RM_IHPSG13_1P_$(MEMORY_DEPTH)x64_c2_bm_bist RM_IHPSG13_1P_$(MEMORY_DEPTH)x16_c2_bm_bist
+
 # Finished layout of a level: the routed ECO of a grade, or a change's own stage
 final_dir = build/$(1)/flow/results/ihp-sg13g2/wgc/$(if $(CHANGE_BASE_$(1)),$(if $(METAL_ONLY_$(1)),metal,change),eco)
 
@@ -66,11 +89,13 @@ export WGC_CTS_BUF_LIST := $(CTS_BUF_LIST_$(LEVEL))
 export WGC_SYNTH_GATING_RESETS := $(SYNTH_GATING_RESETS_$(LEVEL))
 export WGC_SPARE_ACCESS := $(SPARE_ACCESS_$(LEVEL))
 export WGC_DIE_HEIGHT := $(DIE_HEIGHT_$(LEVEL))
-LEVEL_SETTINGS := $(strip $(WGC_DIE_HEIGHT) $(WGC_SYNTH_GATING_RESETS) $(WGC_RECOVER_POWER) $(WGC_CTS_BUF_LIST) $(WGC_SPARE_ACCESS))
+LEVEL_SETTINGS := $(strip $(WGC_DIE_HEIGHT) $(WGC_SYNTH_GATING_RESETS) $(WGC_RECOVER_POWER) $(WGC_CTS_BUF_LIST) $(WGC_SPARE_ACCESS) $(WGC_LINE_PIXELS))
 BUILD := build/$(LEVEL)
 LIMITS := signoff/$(LEVEL).limits.toml
-SOURCE := $(if $(CHANGE_BASE),$(BUILD)/source/,)
-DESIGN := $(if $(CHANGE_BASE),$(SOURCE)design.json,$(if $(filter wgc wgc_lp,$(LEVEL)),design.json,design_$(LEVEL).json))
+# A change or derivative builds from a patched copy of the tree
+PATCH_DIRS := $(or $(PATCH_DIRS_$(LEVEL)),$(foreach level,$(CHANGE_CHAIN_$(LEVEL)),eco/$(level)))
+SOURCE := $(if $(PATCH_DIRS),$(BUILD)/source/,)
+DESIGN := $(if $(SOURCE),$(SOURCE)design.json,$(if $(filter wgc wgc_lp,$(LEVEL)),design.json,design_$(LEVEL).json))
 
 RTL_NAMES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 RTL := $(addprefix $(SOURCE),$(RTL_NAMES))
@@ -88,24 +113,27 @@ model-test:
 	python3 model/test_model.py
 
 # Lint of the RTL
-lint: $(if $(CHANGE_BASE),change-source)
-	verilator --lint-only -Wall -Wno-fatal --top-module wgc $(RTL)
+lint: $(if $(SOURCE),change-source)
+	verilator --lint-only -Wall -Wno-fatal $(if $(WGC_LINE_PIXELS),-DWGC_LINE_PIXELS=$(WGC_LINE_PIXELS)) --top-module wgc $(RTL)
 
-# Patched copy of a functional change: the tree with the change's patches applied in order, and its
-# design description, whose paths lead into the copy
-CHANGE_PATCHES := $(foreach level,$(CHANGE_CHAIN_$(LEVEL)),$(foreach part,rtl model cases tb design,$(wildcard eco/$(level)/$(part).patch)))
+# Patched copy of a functional change or a derivative: the tree with the level's patches applied in order,
+# and its design description, whose paths lead into the copy
+# A derivative's description also carries the line width, and its bench reads the cases of that width.
+CHANGE_PATCHES := $(foreach dir,$(PATCH_DIRS),$(foreach part,rtl model cases tb design,$(wildcard $(dir)/$(part).patch)))
 CHANGE_TREE := rtl tb model tests design.json
+CASES := tests/cases$(if $(WGC_LINE_PIXELS),/line$(WGC_LINE_PIXELS))
 
 .PHONY: change-source check-drop-in check-spare-access compare-release
 change-source:
-	@test -n "$(CHANGE_BASE)" || { echo "change-source: $(LEVEL) is not a functional change"; exit 1; }
+	@test -n "$(SOURCE)" || { echo "change-source: $(LEVEL) builds from the tree itself, not from a patched copy"; exit 1; }
 	rm -rf $(SOURCE) && mkdir -p $(SOURCE)
 	cp -r $(CHANGE_TREE) $(SOURCE)
 	set -e; for patch in $(CHANGE_PATCHES); do \
 	    echo "change-source: applying $$patch"; \
 	    patch --no-backup-if-mismatch -s -p1 -d $(SOURCE) < $$patch; \
 	done
-	python3 scripts/change_design.py $(SOURCE)design.json $(SOURCE) $(SOURCE)design.json
+	python3 scripts/change_design.py $(SOURCE)design.json $(SOURCE) $(SOURCE)design.json \
+	    $(if $(WGC_LINE_PIXELS),--define WGC_LINE_PIXELS=$(WGC_LINE_PIXELS) --cases $(CASES))
 
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -132,12 +160,20 @@ grade-run:
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/tools.mk design.json constraints/wgc_func.sdc grade/make_grade.tcl
 
-synth: grade $(if $(CHANGE_BASE),change-source)
-	@$(call stage,synth,$(call hash,$(SYNTH_INPUTS))-$(LANES)-$(WGC_CORE_PERIOD)$(if $(WGC_SYNTH_GATING_RESETS),-gating-resets),$(SYNTH_DIR)/wgc.v,synth-run)
+# SYNTH_FROM=FOLDER takes a trial netlist and its reports from another build in place of synthesis.
+SYNTH_FROM ?=
+
+synth: grade $(if $(SOURCE),change-source)
+	@$(call stage,synth,$(call hash,$(SYNTH_INPUTS) $(if $(SYNTH_FROM),$(SYNTH_FROM)/wgc.v))-$(LANES)-$(WGC_CORE_PERIOD)$(if $(WGC_SYNTH_GATING_RESETS),-gating-resets)$(if $(WGC_LINE_PIXELS),-line-$(WGC_LINE_PIXELS)),$(SYNTH_DIR)/wgc.v,synth-run)
 
 synth-run:
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+ifeq ($(SYNTH_FROM),)
 	GRADE_DIR=$(GRADE_DIR) $(SYNTH_CMD) $(SYNTH_DIR) constraints/wgc_func.sdc $(LANES) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+else
+	cp -r $(SYNTH_FROM)/. $(SYNTH_DIR)/ && rm -f $(SYNTH_DIR)/wgc.v.key
+	echo "synth: took the trial netlist $(SYNTH_FROM)/wgc.v" | tee -a $(SYNTH_DIR)/synth.log
+endif
 	test -s $(SYNTH_DIR)/wgc.v
 
 # Layout flow
@@ -256,7 +292,7 @@ FINAL := $(FLOW_DIR)/results/ihp-sg13g2/wgc/change
 RESULTS := $(FINAL)
 REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/wgc/change
 LIBERTY_SLOW := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach memory,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist,$(KIT_LIBS)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
+	$(foreach memory,$(MEMORIES),$(KIT_LIBS)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 # Slew and capacitance margin of the new nets' repair, in percent
@@ -299,7 +335,7 @@ FINAL := $(call final_dir,$(LEVEL))
 RESULTS := $(FINAL)
 REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/wgc/metal
 LIBERTY_SLOW := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach memory,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist,$(KIT_LIBS)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
+	$(foreach memory,$(MEMORIES),$(KIT_LIBS)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
 # The spares' gate types, as the specification plans them
 SPARE_TYPES := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 \
 	sg13g2_tielo sg13g2_tiehi
@@ -364,7 +400,7 @@ scan-sim: views
 	printf '%s\n' $(SIM_GATE_FLAGS) +incdir+$(SCAN_SIM_DIR) \
 	    $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+	    $(foreach memory,$(MEMORIES),$(KIT)/sg13g2_sram/verilog/$(memory).v) \
 	    $(VIEWS)/wgc.v $(SOURCE)tb/scan_shift_tb.sv > $(SCAN_SIM_DIR)/files.f
 	$(SIM_CMD) -f $(SCAN_SIM_DIR)/files.f $(SIM_TOP) scan_shift_tb $(SIM_SEED) $(SEED) +CHAINS=$(VIEWS)/wgc_scan_chains.txt | tee $(SCAN_SIM_DIR)/sim.log
 	grep -q "BENCH PASS" $(SCAN_SIM_DIR)/sim.log
@@ -508,7 +544,7 @@ START_CHECK_DIR := $(BUILD)/start_check
 
 start-check: change-source
 	rm -rf $(START_CHECK_DIR) && mkdir -p $(START_CHECK_DIR)
-	printf '%s\n' +define+FUNCTIONAL $(RTL) $(CELL_MODELS) $(MEMORY_MODELS) $(SOURCE)tb/wgc_tb.sv \
+	printf '%s\n' +define+FUNCTIONAL $(SIM_DEFINES) $(RTL) $(CELL_MODELS) $(MEMORY_MODELS) $(SOURCE)tb/wgc_tb.sv \
 	    $(SOURCE)tb/wgc_start_check.sv > $(START_CHECK_DIR)/files.f
 	python3 -c 'import json; [print(run) for run in json.load(open("$(DESIGN)"))["bench"]["plusargs"]]' \
 	    > $(START_CHECK_DIR)/runs.txt
@@ -626,27 +662,30 @@ extraction-tables:
 # Four-state check: no control output unknown after reset, on the RTL and on the routed netlist
 XCHECK_DIR := $(BUILD)/xcheck
 MEMORY_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v
+	$(foreach memory,$(MEMORIES),$(KIT)/sg13g2_sram/verilog/$(memory).v)
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-xcheck: $(if $(CHANGE_BASE),change-source)
+xcheck: $(if $(SOURCE),change-source)
 	mkdir -p $(XCHECK_DIR)
-	printf '%s\n' +define+FUNCTIONAL $(RTL) $(CELL_MODELS) $(MEMORY_MODELS) $(SOURCE)tb/wgc_xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
+	printf '%s\n' +define+FUNCTIONAL $(SIM_DEFINES) $(RTL) $(CELL_MODELS) $(MEMORY_MODELS) $(SOURCE)tb/wgc_xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
 	$(SIM_CMD) -f $(XCHECK_DIR)/rtl.f $(SIM_TOP) wgc_xcheck_tb $(SIM_SEED) $(SEED) | tee $(XCHECK_DIR)/rtl.log
 	grep -q "BENCH PASS" $(XCHECK_DIR)/rtl.log
 
 xcheck-netlist: eco
 	mkdir -p $(XCHECK_DIR)
-	printf '%s\n' +define+FUNCTIONAL $(SIM_GATE_FLAGS) $(CELL_MODELS) $(MEMORY_MODELS) $(FINAL)/6_final.v $(SOURCE)tb/wgc_xcheck_tb.sv \
+	printf '%s\n' +define+FUNCTIONAL $(SIM_DEFINES) $(SIM_GATE_FLAGS) $(CELL_MODELS) $(MEMORY_MODELS) $(FINAL)/6_final.v $(SOURCE)tb/wgc_xcheck_tb.sv \
 	    > $(XCHECK_DIR)/netlist.f
 	$(SIM_CMD) -f $(XCHECK_DIR)/netlist.f $(SIM_TOP) wgc_xcheck_tb $(SIM_SEED) $(SEED) | tee $(XCHECK_DIR)/netlist.log
 	grep -q "BENCH PASS" $(XCHECK_DIR)/netlist.log
 
-# Feed points of the IR-drop check, from the routed grid, against the committed list that both grades share
+# Feed points of the IR-drop check, from the routed grid, against the committed list that the levels on the
+# outline of wgc share, or the derivative's own
+POWER_SOURCES := signoff/$(if $(filter $(DERIVATIVES),$(LEVEL)),$(LEVEL),wgc)_sources.toml
+
 power-sources: eco
 	python3 scripts/power_sources.py $(FINAL)/6_final.def $(BUILD)/power_sources.toml
-	diff -q $(BUILD)/power_sources.toml signoff/wgc_sources.toml || \
-	    { echo "power-sources: the feed points of $(LEVEL) differ from signoff/wgc_sources.toml ($(BUILD)/power_sources.toml)"; exit 1; }
+	diff -q $(BUILD)/power_sources.toml $(POWER_SOURCES) || \
+	    { echo "power-sources: the feed points of $(LEVEL) differ from $(POWER_SOURCES) ($(BUILD)/power_sources.toml)"; exit 1; }
 
 # Clock figures and the trunk report at both corners, on the views' extracted parasitics
 CLOCK_REPORT_DIR := $(BUILD)

@@ -8,8 +8,12 @@ from the project's root. A case's image counters (.img), which the patched cases
 several images, join its bench data, and so do the register files (.reg) of the copy's cases, such as
 the CONFIG value that a metal-only change's bench reads. The specification stays the project's own.
 
-usage: change_design.py DESIGN PREFIX OUT
+A derivative built at another line width gives the width as a define of the RTL and the bench, and
+names its own case folder in the copy, whose case files then make up the bench data.
+
+usage: change_design.py DESIGN PREFIX OUT [--define NAME=VALUE ...] [--cases FOLDER]
 """
+import argparse
 import json
 import os
 import sys
@@ -27,23 +31,35 @@ def lead(paths, prefix):
 
 
 def main(argv):
-    if len(argv) != 3:
-        print(__doc__.strip().splitlines()[-1].strip(), file=sys.stderr)
-        return 2
-    source, prefix, out = argv
+    parser = argparse.ArgumentParser(usage=__doc__.strip().splitlines()[-1].strip().removeprefix("usage: "))
+    parser.add_argument("source")
+    parser.add_argument("prefix")
+    parser.add_argument("out")
+    parser.add_argument("--define", action="append", default=[])
+    parser.add_argument("--cases", default="tests/cases")
+    args = parser.parse_args(argv)
+    source, prefix, out = args.source, args.prefix, args.out
     design = json.load(open(source))
     try:
         design["files"] = lead(design["files"], prefix)
         design["bench"]["files"] = lead(design["bench"]["files"], prefix)
-        design["bench"]["data"] = lead(design["bench"]["data"], prefix)
+        data = design["bench"]["data"]
+        if args.cases != "tests/cases":
+            folder = os.path.join(prefix, args.cases)
+            data = [os.path.join(args.cases, name) for name in sorted(os.listdir(folder))
+                    if name.endswith((".rules", ".pts", ".rpt", ".cnt"))]
+        design["bench"]["data"] = lead(data, prefix)
         images = [path[:-4] + ".img" for path in design["bench"]["data"] if path.endswith(".cnt")]
         design["bench"]["data"] += [path for path in images if os.path.exists(path)]
-        registers = sorted(os.path.join(prefix, "tests/cases", name)
-                           for name in os.listdir(os.path.join(prefix, "tests/cases")) if name.endswith(".reg"))
+        registers = sorted(os.path.join(prefix, args.cases, name)
+                           for name in os.listdir(os.path.join(prefix, args.cases)) if name.endswith(".reg"))
         design["bench"]["data"] += registers
         design["model"] = lead([design["model"]], prefix)[0]
-        cases = lead(["tests/cases"], prefix)[0] + "/"
+        cases = lead([args.cases], prefix)[0] + "/"
         design["bench"]["plusargs"] = [f"{run} +cases={cases}" for run in design["bench"]["plusargs"]]
+        if args.define:
+            design["defines"] = design.get("defines", []) + args.define
+            design["bench"]["defines"] = design["bench"].get("defines", []) + args.define
     except (FileNotFoundError, KeyError) as error:
         print(f"change_design: FAIL {error}")
         return 1
