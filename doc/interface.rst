@@ -8,7 +8,9 @@ The function behind them is in *Ilsan-WGC specification*. The speed grade
 its ``VERSION`` (see *Ilsan-WGC specification*, Counters per image). The
 metal-only change ``wgc_eco2`` is ``wgc_eco1`` with the read-only ``CONFIG``
 register at 0x40 and its own ``VERSION`` (see *Ilsan-WGC specification*,
-Configuration register).
+Configuration register). The derivative ``wgc8k`` for an 8,192-pixel line
+has the ports and registers of ``wgc_eco2``, with the differences given in
+`Line width of 8,192 pixels`_.
 
 Ports
 -----
@@ -174,6 +176,56 @@ Report (``rpt_data``)
 The order of reports is free: reports of one segment, and of segments in
 flight together, can leave in any order. A test must compare reports as a
 multiset.
+
+Line width of 8,192 pixels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``wgc8k`` has the same ports, widths, clocks and handshakes. Three things
+differ. The edge point's x takes all of ``pt_data[15:0]`` (0 to 8191.875
+pixels), so bit 15 is no longer ignored. The report takes one more bit of
+x and one less of the filed segment's tag. ``CONFIG`` and ``VERSION`` read
+other values, and ``VERSION`` bits 15:12 tell software which ``CONFIG``
+layout it reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rpt_data`` bits
+     - Field in ``wgc8k``
+   * - 15:0
+     - x of the first point of the new segment
+   * - 31:16
+     - y of the first point of the new segment
+   * - 47:32
+     - tag of the new segment
+   * - 54:48
+     - low 7 bits of the tag of the filed segment (0 when unchecked)
+   * - 61:55
+     - distance, 1/8 pixel (0 when unchecked)
+   * - 63:62
+     - kind, as above
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - ``wgc_eco2``
+     - ``wgc8k``
+   * - ``VERSION`` (0x1C)
+     - 0x57470003, ``CONFIG`` layout 0
+     - 0x57471003, ``CONFIG`` layout 1
+   * - ``CONFIG`` (0x40)
+     - 0x20088042: 3:0 lanes (2), 7:4 rows in the band (4), 15:8 bucket
+       columns (128), 23:16 records a bucket holds (8), 31:24 bucket edge
+       in pixels (32)
+     - 0x80810042: 3:0 lanes (2), 7:4 rows in the band (4), 19:8 bucket
+       columns (256), 25:20 records a bucket holds (8), 31:26 bucket edge
+       in pixels (32)
+
+``VERSION`` bits 15:12 give the ``CONFIG`` layout and bits 11:0 the function
+revision. Software that reads ``CONFIG`` must check both. Everything else
+at the ports and registers, the register map, the outcomes where requests
+meet, and every reset, is as in ``wgc_eco2``.
 
 Register clock
 --------------

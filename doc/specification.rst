@@ -23,6 +23,24 @@ the clock periods changed (see `Speed grades`_). Ports and registers
 are given in the interface document (*Ilsan-WGC interface*), which you need
 beside this one to verify the block.
 
+The level ``wgc8k`` is the block for an inspection line whose camera gives
+8,192 pixels a line at the same 460 Mpixel/s. It has the function of
+``wgc_eco2`` (see `Counters per image`_ and `Configuration register`_) at
+twice the line width: 256 bucket columns, a 16-bit x coordinate, and slot
+banks and an occupancy memory twice as deep. Its clocks, grade,
+constraints, port list, pin sides, ``LANES`` = 2, slot schedule, rules,
+resets, counters, register map and rates are those of ``wgc``. The
+sections below give what differs in paragraphs of their own. The line
+width is one build setting, ``LINE_PIXELS`` (4,096 by default, 8,192 for
+``wgc8k``), which reaches the RTL and the testbench as the define
+``WGC_LINE_PIXELS`` and the reference model and case generator as the
+environment variable of that name. At the default the RTL elaborates
+exactly as in the released levels, whose netlists and layouts do not
+change. ``wgc8k`` builds from the sources of ``wgc_eco2`` at 8,192 pixels,
+with the patches in ``derivative/wgc8k`` for its ``CONFIG`` layout and
+``VERSION``, and lays them out on a floorplan of its own (see `Floorplan of
+wgc8k`_).
+
 Units
 -----
 
@@ -74,6 +92,10 @@ bits (13 integer, 3 fraction) and wraps every 8,192 lines on a continuous
 scan, so the block never compares two y values directly, only their
 difference modulo 2\ :sup:`16`.
 
+In ``wgc8k`` an x coordinate has 16 bits (13 integer, 3 fraction) and
+covers the 8,192-pixel line, and the edge point carries it in all of
+``pt_data[15:0]``.
+
 A normal is an 8-bit angle in 1/256 of a turn. Angle ``a`` stands for the
 unit vector ``(cos(2*pi*a/256), sin(2*pi*a/256))`` in the x-y frame of the
 image. A normal points from the conductor into the space.
@@ -93,7 +115,8 @@ Buckets and records
 
 A bucket is 32 x 32 pixels. For a point ``(x, y)`` the bucket column is
 ``x[14:8]`` (0 to 127), the bucket row is ``y[15:8]`` (0 to 255, wrapping) and
-the offsets within the bucket are ``x[7:0]`` and ``y[7:0]``.
+the offsets within the bucket are ``x[7:0]`` and ``y[7:0]``. In ``wgc8k``
+the column is ``x[15:8]`` (0 to 255).
 
 Every segment lies in one bucket (see `Fitter`_), and is filed in that
 bucket. A filed segment is held as a 64-bit record:
@@ -179,6 +202,11 @@ A valid bit for each address (512 flip-flops) says whether the occupancy
 word of that bucket is live. With the bit clear, the bucket's count is 0,
 whatever the memory holds.
 
+In ``wgc8k`` the address is ``{q[1:0], c[7:0]}`` (10 bits), there are 1,024
+valid bits, and a row slot that enters the band has its 256 valid bits
+cleared in one cycle. Everything else in this section holds as written,
+with 1,024 valid bits in place of 512.
+
 ``R`` is the newest row filed, and rows ``R-2`` to ``R+1`` are held. For a
 segment in row ``r`` the row distance is ``d = (r - R) mod 256``, read as a
 signed 8-bit number:
@@ -215,8 +243,8 @@ a cycle, for nine buckets in this order of column and row offsets::
 
     (0,0), (-1,-1), (0,-1), (+1,-1), (-1,0), (+1,0), (-1,+1), (0,+1), (+1,+1)
 
-A neighbor whose column lies outside 0 to 127 is skipped and gives no
-candidates. After the reads, the slot writes the record into bank
+A neighbor whose column lies outside 0 to 127 (0 to 255 in ``wgc8k``) is
+skipped and gives no candidates. After the reads, the slot writes the record into bank
 ``count`` at the home address, writes ``count + 1`` into the occupancy
 memory and sets the home bucket's valid bit, where ``count`` is the home
 bucket's count as read. A home bucket that holds 8 records refuses the
@@ -300,6 +328,27 @@ or after the violations of that segment.
    * - 63:62
      - kind: 0 width, 1 gap, 2 unchecked (bucket full), 3 unchecked (out
        of band)
+
+In ``wgc8k`` x takes one more bit and the tag of ``S`` one less, and the
+record keeps its 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field in ``wgc8k``
+   * - 15:0
+     - x of the first point of ``N``
+   * - 31:16
+     - y of the first point of ``N``
+   * - 47:32
+     - tag of ``N``
+   * - 54:48
+     - low 7 bits of the tag of ``S`` (0 in an unchecked record)
+   * - 61:55
+     - distance in 1/8 pixel (0 in an unchecked record)
+   * - 63:62
+     - kind, as above
 
 Rules and start
 ---------------
@@ -417,7 +466,10 @@ slot waits only for queue room.
 
 With a lane free, a bucket read reaches its first distance decision within
 10 cycles: read, capture, filter, queue and a lane pipeline of at most five
-stages.
+stages. In ``wgc8k`` an assertion in the RTL, elaborated only at 8,192
+pixels, fails any bench run in which a read does not reach its first
+decision within these 10 cycles, because the longer capture wires of its
+floorplan may call for another register stage (see `Floorplan of wgc8k`_).
 
 ``rpt_ready`` low fills the reporter, then the lanes, the candidate queue
 and the segment queue, and finally drops ``pt_ready``.
@@ -584,6 +636,40 @@ unmapped: a read returns SLVERR with data 0, and a write SLVERR. A read of
 held until ``rready`` like any other. ``rst_core_n`` does not touch it.
 Software that finds ``VERSION`` below 0x57470003 must not rely on
 ``CONFIG``, which is unmapped there.
+
+``wgc8k`` has 256 bucket columns, which the 8-bit column field cannot
+hold, so its ``CONFIG`` has a second layout, and its ``VERSION`` says which
+layout software reads. ``VERSION`` bits 15:12 give the ``CONFIG`` layout, 0
+for the layout above and 1 for that of ``wgc8k``, and bits 11:0 the function
+revision, 3 for the function of ``wgc_eco2``. ``VERSION`` reads 0x57471003
+in ``wgc8k``, and ``CONFIG`` reads 0x80810042:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field in layout 1
+     - Value in ``wgc8k``
+   * - 3:0
+     - distance lanes (``LANES``)
+     - 2
+   * - 7:4
+     - bucket rows in the band
+     - 4
+   * - 19:8
+     - bucket columns (8,192 / 32 pixels)
+     - 256
+   * - 25:20
+     - records a bucket holds, one for each slot bank
+     - 8
+   * - 31:26
+     - bucket edge, in pixels
+     - 32
+
+Every field is again a plain count, taken from the sizes that the RTL is
+built with, and an assertion at elaboration holds the value to 0x80810042
+at ``LANES`` = 2. The address, decode, responses and reset behavior of
+``CONFIG`` and ``VERSION`` are those of ``wgc_eco2``.
 
 In the layout the change adds logic only in front of the read data and
 response flip-flops: a decode of the CONFIG and ``VERSION`` word addresses
