@@ -467,3 +467,61 @@ LEVEL=wgc_eco2``.
        loads and of the drivers it takes from. The distances are in the run
        record.
      - ``make LEVEL=wgc_eco2 eco`` (the patch log).
+
+Review of the derivative wgc8k
+------------------------------
+
+The plan of ``wgc8k`` changes the memories, the outline and the floorplan,
+so it was reviewed before any design work by a reviewer who had no part in
+it and was given only the requirements, the released plan and the
+derivative's plan. The reviewer worked cases by reading and arithmetic.
+Checking D2 against the read budget also corrected the capture flip-flop's
+setup in the plan to 0.30 ns, which leaves the 1024-deep read at -0.11 to
++0.05 ns with no clock lead (*Ilsan-WGC specification*, Memories).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The west SE pair spans x 1,502 to 2,287 um, so its pins east of
+       x 1,895 um are nearer the inner corner through the street between
+       the SE pairs than through its own mouth. With both pairs in it the
+       street must carry about 313 signals, and the clock branches that
+       reach the east channel only through it, against about 219 tracks.
+       The same branches bring each mouth to about 217 of 219.
+     - medium
+     - The west pair's channel opens west only, and a routing blockage
+       closes its east end, so the street carries only the east pair's
+       signals. The street is counted on its own vertical layers, and is
+       made two channels wide if one does not carry them.
+     - The crossing counts of every mouth and of the street against their
+       tracks at global route of ``wgc8k``, with no overflow (run record
+       *wgc8k: floorplan*).
+   * - D2
+     - Placement cannot shorten capture to filter. The far corners of the
+       NW and SE channels are 4.50 mm apart, so one of them is at least
+       2.25 mm from the filter wherever it stands (2.46 mm at the inner
+       corner, about 1.92 mm in ``wgc``).
+     - medium
+     - The path is budgeted at the trial placement, with the long capture
+       nets on the upper signal layers. If it misses, a register stage at
+       the inner corner is added in the 8,192-pixel build only, paid for
+       by one lane stage, so a read still reaches its first decision in 10
+       cycles.
+     - The placed and routed timing of the capture-to-filter paths from the
+       farthest pins (run record *wgc8k: trial netlist and placement*),
+       and the RTL's latency assertion in every bench run at 8,192 pixels.
+   * - D3
+     - 133 pins on the west edge at the released 5.62 um pitch take 747 um,
+       but only about 584 um is left below the NW stack.
+     - low
+     - The west pitch is set from the port table, at most 4.39 um (4.32 um,
+       nine Metal3 tracks).
+     - ``check-floorplan`` (pin sides and pitch) and the placed layout of
+       ``wgc8k``.
