@@ -7,8 +7,8 @@ candidate=$(realpath "$2")
 work=$3
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib"
+$(for memory in ${WGC_MEMORIES:-RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}; do
+    echo $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib; done)"
 
 # Start from an empty folder, inputs one folder below
 echo "equiv_netlists: preparing $work"
