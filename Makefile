@@ -78,6 +78,9 @@ endif
 SIM_DEFINES := $(if $(WGC_LINE_PIXELS),+define+WGC_LINE_PIXELS=$(WGC_LINE_PIXELS))
 MEMORY_DEPTH := $(if $(filter 8192,$(LINE_PIXELS)),1024,512)
 MEMORIES := RM_IHPSG13_1P_$(MEMORY_DEPTH)x64_c2_bm_bist RM_IHPSG13_1P_$(MEMORY_DEPTH)x16_c2_bm_bist
+ifneq ($(LINE_PIXELS),4096)
+export WGC_MEMORIES := $(MEMORIES)
+endif
 
 # Finished layout of a level: the routed ECO of a grade, or a change's own stage
 final_dir = build/$(1)/flow/results/ihp-sg13g2/wgc/$(if $(CHANGE_BASE_$(1)),$(if $(METAL_ONLY_$(1)),metal,change),eco)
@@ -101,7 +104,7 @@ RTL_NAMES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 RTL := $(addprefix $(SOURCE),$(RTL_NAMES))
 hash = $(shell cat $(1) 2>/dev/null | sha1sum | cut -c1-12)
 
-.PHONY: all cases model-test lint grade grade-run synth synth-run place place-run cts cts-run route route-run groute groute-run eco eco-run check-scan scan-sim check-floorplan equiv-place early check-cases xcheck xcheck-netlist power-sources clock-report signoff-level own-checks check-routing ci-flow check-levels layout-picture views views-run final extraction-tables decap-report read-paths ci signoff clean
+.PHONY: all cases model-test lint grade grade-run synth synth-run place place-run cts cts-run route route-run groute groute-run eco eco-run check-scan scan-sim check-floorplan equiv-place early check-cases xcheck xcheck-netlist power-sources clock-report signoff-level own-checks check-routing ci-flow ci-derivative check-levels layout-picture views views-run final extraction-tables decap-report read-paths ci signoff clean
 
 all: synth
 
@@ -147,7 +150,7 @@ stage = if [ "$$(cat $(3).key 2>/dev/null)" = "$(2)" ] && [ -s $(3) ]; then \
 	fi
 
 # Grade from the installed kit
-GRADE_DIR := build/grade
+GRADE_DIR := build/grade$(if $(WGC_LINE_PIXELS),_line$(WGC_LINE_PIXELS))
 
 grade:
 	@mkdir -p $(BUILD) $(GRADE_DIR)
@@ -422,7 +425,7 @@ check-spares: eco
 
 # Equivalence of the placed netlist with the RTL
 equiv-place: place
-	tools/equiv.sh $(RESULTS)/3_place.v $(BUILD)/equiv_place $(LANES) $(SYNTH_DIR)/stages
+	$(if $(SOURCE),DESIGN=$(DESIGN)) tools/equiv.sh $(RESULTS)/3_place.v $(BUILD)/equiv_place $(LANES) $(SYNTH_DIR)/stages
 
 # Early sign-off of the placed design
 early: place
@@ -519,7 +522,7 @@ EQUIV_FINAL := $(BUILD)/equiv_final
 # in the fitter's cone registers, because repair after placement remapped some of their logic.
 equiv-final: views
 	@status=0; \
-	tools/equiv.sh $(RESULTS)/3_place.v $(EQUIV_FINAL)/placed $(LANES) $(SYNTH_DIR)/stages || status=1; \
+	$(if $(SOURCE),DESIGN=$(DESIGN)) tools/equiv.sh $(RESULTS)/3_place.v $(EQUIV_FINAL)/placed $(LANES) $(SYNTH_DIR)/stages || status=1; \
 	tools/equiv_netlists.sh $(RESULTS)/3_place.v $(VIEWS)/wgc.v $(EQUIV_FINAL)/routed || status=1; \
 	tools/equiv_netlists.sh $(RESULTS)/3_place.v $(VIEWS)/wgc_sim.v $(EQUIV_FINAL)/simulation || status=1; \
 	exit $$status
@@ -787,9 +790,10 @@ ci:
 	signoff run signoff/wgc.toml --only lock,design,bench,coverage,mutants --out build/wgc/ci/signoff
 	@echo "ci: side by side: lock, design and bench of wgc125; the flow of each grade and of wgc_lp through placement, floorplan"
 	@echo "ci: and scan checks, equivalence and early sign-off; the patched copies of wgc_eco1 and wgc_eco2 with their"
-	@echo "ci: lock, design, bench and early sign-off of their synthesized netlists"
+	@echo "ci: lock, design, bench and early sign-off of their synthesized netlists; the patched copy of wgc8k with its"
+	@echo "ci: lock, design and bench, and its flow through placement with the same checks"
 	$(MAKE) --no-print-directory grade
-	@status=0; pids=""; mkdir -p build/wgc125/ci $(foreach level,$(CHANGES),build/$(level)/ci); \
+	@status=0; pids=""; mkdir -p build/wgc125/ci $(foreach level,$(CHANGES) $(DERIVATIVES),build/$(level)/ci); \
 	signoff run signoff/wgc125.toml --only lock,design,bench --out build/wgc125/ci/signoff > build/wgc125/ci/signoff.log 2>&1 & \
 	pids="$$!"; \
 	for level in $(CHANGES); do \
@@ -801,6 +805,10 @@ ci:
 	    $(MAKE) --no-print-directory LEVEL=$$level THREADS=$(CI_THREADS) ci-flow > build/$$level/ci/flow.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	done; \
+	for level in $(DERIVATIVES); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level THREADS=$(CI_THREADS) ci-derivative > build/$$level/ci/flow.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	echo "ci: wgc125 sign-off log build/wgc125/ci/signoff.log:"; \
 	cat build/wgc125/ci/signoff.log; \
@@ -808,7 +816,7 @@ ci:
 	    echo "ci: $$level log build/$$level/ci/change.log:"; \
 	    grep -E "^(change-source: |change_design: |ci-change: |SIGNOFF |[A-Z]+ +[a-z]+ )" build/$$level/ci/change.log; \
 	done; \
-	for level in $(GRADES); do \
+	for level in $(GRADES) $(DERIVATIVES); do \
 	    echo "ci: $$level flow log build/$$level/ci/flow.log:"; \
 	    grep -E "^(check_[a-z_]+: |equiv: |equiv_netlists: |ci-flow: |SIGNOFF |flow: )" build/$$level/ci/flow.log \
 	        | grep -vE "^check_[a-z_]+: [0-9]+ [a-z]"; \
@@ -824,6 +832,12 @@ ci-change:
 	$(MAKE) --no-print-directory synth
 	signoff run signoff/$(LEVEL).toml --early $(SYNTH_DIR)/wgc.v --out $(BUILD)/ci/early
 	@echo "ci-change: $(LEVEL) passed"
+
+# A derivative's part of continuous integration: the patched copy's lock, design and bench, then its flow
+ci-derivative:
+	$(MAKE) --no-print-directory change-source
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench --out $(BUILD)/ci/signoff
+	$(MAKE) --no-print-directory ci-flow
 
 # One grade's part of continuous integration
 ci-flow:

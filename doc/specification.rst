@@ -724,6 +724,48 @@ flip-flops stand within 13 um of their pins, and the occupancy ones, behind
 that memory's 20 um halo, within 36 um. ``A_DLY`` is tied high, and the
 BIST ports are tied off in the wrappers. The memory clock pins take an early branch of the clock tree.
 
+In ``wgc8k`` every memory is twice as deep, at the same width and the same
+pin edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro in ``wgc8k``
+     - Size (um)
+     - Clock to output at slow
+   * - ``u_slot_bank[0..7]``
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 784.48 x 336.46
+     - 7.27 to 7.41 ns (8.09 to 8.25 ns derated)
+   * - ``u_occupancy``
+     - ``RM_IHPSG13_1P_1024x16_c2_bm_bist``
+     - 236.8 x 336.46
+     - 7.12 to 7.25 ns (7.92 to 8.07 ns derated)
+
+The deeper arrays are slower, and the read no longer closes without the
+memory clock's lead. A bank read into its capture flip-flop has 8.695 ns
+less the 0.26 ns setup uncertainty and the flip-flop's setup of about
+0.30 ns, 8.14 ns, against the derated 8.09 to 8.25 ns of the access (the
+late derate is 1.113, 1.05 for variation times 1.06 for aging). With the
+clock at the macro and at the flip-flop at one time the slack is -0.11 to
++0.05 ns. The memory clock branch must therefore lead the capture
+flip-flops by at least 0.6 ns at the slow corner, counted from the late
+arrival at the macro's clock pin to the early arrival at the capture
+flip-flop's, for about 0.5 ns of slack. Counted so, the tree of ``wgc``
+gives about 0.7 ns (1.09 ns between the mean arrivals). The occupancy read
+is 0.16 ns faster and closes with the same lead. The capture flip-flops
+still stand at their pins with nothing in front of them.
+
+The lead is paid for on the memory inputs, whose setup is counted against
+the early macro clock. Their Liberty figures are those of the 512-deep
+macros: address setup -0.74 to -0.20 ns, ``A_MEN`` setup 0.31 to 0.85 ns
+and data-in hold 0.52 to 1.05 ns. The address and enable registers in the
+bucket writer drive eight banks up to about 3 mm apart, so those paths
+have one cycle less the lead, the setup and about 2.5 mm of buffered wire,
+and the hold buffers on the data inputs stay as in ``wgc``. No 125 MHz
+grade of ``wgc8k`` is planned, since the read leaves no room for it.
+
 Size
 ----
 

@@ -36,6 +36,9 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C}
 set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+if {[info exists ::env(WGC_MEMORIES)] && $::env(WGC_MEMORIES) ne ""} {
+    set memories $::env(WGC_MEMORIES)
+}
 
 proc read_text {path} {
     if {![file readable $path]} {

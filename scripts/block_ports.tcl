@@ -20,7 +20,8 @@ array set memory_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_
 
 # Time the block as its views were written: extracted wires, grade, no drivers
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix($corner).lib
-foreach memory {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
+source [file join [file dirname [info script]] memories.tcl]
+foreach memory $memory_names {
     read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_suffix($corner).lib
 }
 read_db $::env(ODB)

@@ -25,8 +25,9 @@ foreach name {LEF DEF} {
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach size {512x64 512x16} {
-    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
+source [file join [file dirname [info script]] memories.tcl]
+foreach memory $memory_names {
+    read_lef $kit/sg13g2_sram/lef/$memory.lef
 }
 read_lef $::env(LEF)
 read_def $::env(DEF)

@@ -50,7 +50,8 @@ puts "check_sdc_views: $session session of $mode at $corner in [pwd]"
 # Read the corner's libraries, the netlist and its parasitics
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix($corner).lib
-foreach memory {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
+source [file join [file dirname [info script]] memories.tcl]
+foreach memory $memory_names {
     read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_suffix($corner).lib
 }
 read_verilog $netlist

@@ -38,9 +38,10 @@ if {[info exists ::env(FLOW_HOME)]} {
 read_lef $tech_lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$liberty_corner.lib
-foreach size {512x64 512x16} {
-    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
-    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$memory_corner.lib
+source [file join [file dirname [info script]] memories.tcl]
+foreach memory $memory_names {
+    read_lef $kit/sg13g2_sram/lef/$memory.lef
+    read_liberty $kit/sg13g2_sram/lib/$memory_$memory_corner.lib
 }
 read_def $::env(DEF)
 set db [ord::get_db]

@@ -19,8 +19,9 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-foreach size {512x64 512x16} {
-    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$memory_corner.lib
+source [file join [file dirname [info script]] memories.tcl]
+foreach memory $memory_names {
+    read_liberty $kit/sg13g2_sram/lib/$memory_$memory_corner.lib
 }
 puts "clock_sinks: read $::env(DEF) at the $corner corner"
 

@@ -14,7 +14,8 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 # estimates (2 ohm a cut), where the technology LEF gives 20 ohm for Via1 to Via4.
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach memory {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
+source [file join [file dirname [info script]] memories.tcl]
+foreach memory $memory_names {
     read_lef $kit/sg13g2_sram/lef/$memory.lef
 }
 read_def $::env(DEF)

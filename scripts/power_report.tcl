@@ -27,7 +27,8 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach memory {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
+source [file join [file dirname [info script]] memories.tcl]
+foreach memory $memory_names {
     read_lef $kit/sg13g2_sram/lef/$memory.lef
     read_liberty $kit/sg13g2_sram/lib/${memory}_typ_1p20V_25C.lib
 }

@@ -1,5 +1,7 @@
 # Reading of a placed or routed layout for the project's layout scripts
 
+source [file join [file dirname [info script]] memories.tcl]
+
 # read_layout SCRIPT ?NAMES?: stop unless DEF, PDK_ROOT, FLOW_HOME and the NAMES are set in the
 # environment, then read the platform's and the memories' LEFs and the DEF.
 proc read_layout {script {names {}}} {
@@ -13,7 +15,8 @@ proc read_layout {script {names {}}} {
     set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
     read_lef $platform/sg13g2_tech.lef
     read_lef $platform/sg13g2_stdcell.lef
-    read_lef $memories/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-    read_lef $memories/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+    foreach memory $::memory_names {
+        read_lef $memories/$memory.lef
+    }
     read_def $::env(DEF)
 }

@@ -32,7 +32,8 @@ array set role {slow slow typ typical fast fast}
 
 # Read the corner's libraries, the routed netlist and its parasitics
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix($corner).lib
-foreach memory {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
+source [file join [file dirname [info script]] memories.tcl]
+foreach memory $memory_names {
     read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_suffix($corner).lib
 }
 read_verilog $views/wgc.v
