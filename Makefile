@@ -628,6 +628,13 @@ change-picture: eco
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/change_picture.tcl
 	convert $(BUILD)/change_full.png -colors 32 PNG8:runs/$(LEVEL)_region.png
 
+# Hold buffers of the finished layout, traced to their endpoints and the clock branches of both ends
+.PHONY: hold-trace
+
+hold-trace: eco
+	python3 scripts/hold_trace.py $(FINAL)/6_final.v $(BUILD)/hold_trace.tsv | tee $(BUILD)/hold_trace.txt; \
+	test $${PIPESTATUS[0]} -eq 0
+
 # Routed wire of the memory read paths, from each output pin to its capture flip-flops
 read-paths: eco
 	DEF=$(FINAL)/6_final.def $(PNR_EXE) -no_init -exit scripts/read_path_wires.tcl 2>&1 | tee $(BUILD)/read_path_wires.log; \
