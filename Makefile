@@ -49,6 +49,9 @@ SYNTH_GATING_RESETS_wgc8k := 1
 RECOVER_POWER_wgc8k := 100
 CTS_BUF_LIST_wgc8k := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 SPARE_ACCESS_wgc8k := 1
+# The scan chains gather each clock gate's flip-flops, because in wgc_lp 4,185 of 7,443 scan links joined
+# two clock branches and 428 of its hold-buffered endpoints were scan inputs between gated branches.
+SCAN_BY_BRANCH_wgc8k := 1
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL); it must be one of $(LEVELS))
 endif
@@ -92,7 +95,8 @@ export WGC_CTS_BUF_LIST := $(CTS_BUF_LIST_$(LEVEL))
 export WGC_SYNTH_GATING_RESETS := $(SYNTH_GATING_RESETS_$(LEVEL))
 export WGC_SPARE_ACCESS := $(SPARE_ACCESS_$(LEVEL))
 export WGC_DIE_HEIGHT := $(DIE_HEIGHT_$(LEVEL))
-LEVEL_SETTINGS := $(strip $(WGC_DIE_HEIGHT) $(WGC_SYNTH_GATING_RESETS) $(WGC_RECOVER_POWER) $(WGC_CTS_BUF_LIST) $(WGC_SPARE_ACCESS) $(WGC_LINE_PIXELS))
+export WGC_SCAN_BY_BRANCH := $(SCAN_BY_BRANCH_$(LEVEL))
+LEVEL_SETTINGS := $(strip $(WGC_DIE_HEIGHT) $(WGC_SYNTH_GATING_RESETS) $(WGC_RECOVER_POWER) $(WGC_CTS_BUF_LIST) $(WGC_SPARE_ACCESS) $(WGC_LINE_PIXELS) $(if $(WGC_SCAN_BY_BRANCH),scan-by-branch))
 BUILD := build/$(LEVEL)
 LIMITS := signoff/$(LEVEL).limits.toml
 # A change or derivative builds from a patched copy of the tree

@@ -211,6 +211,39 @@ foreach unit [lsort -integer -index 1 [lsort -integer -index 0 $units]] {
 }
 lappend bands $band
 
+# Name the clock branch of a flip-flop: the clock gate that drives its clock pin, or the root
+proc clock_branch {inst} {
+    set source [net_source [[$inst findITerm CLK] getNet]]
+    if {[lindex $source 0] eq "cell"} {
+        set gate [[lindex $source 1] getInst]
+        if {[cell_kind [$gate getMaster]] eq "clock_gate"} {
+            return [$gate getName]
+        }
+    }
+    return root
+}
+
+# Move each gated branch's units up to the branch's first unit, keeping their order otherwise
+proc branch_order {units} {
+    set first {}
+    set keyed {}
+    set index 0
+    foreach unit $units {
+        set branch [clock_branch [lindex $unit 2 0]]
+        if {$branch eq "root"} {
+            set key $index
+        } else {
+            if {![dict exists $first $branch]} {
+                dict set first $branch $index
+            }
+            set key [dict get $first $branch]
+        }
+        lappend keyed [list $key $index $unit]
+        incr index
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
 # Order each band as a serpentine of an even number of strips
 # With an even count, every chain starts and ends at the west edge, where its ports are.
 set chains {}
@@ -231,6 +264,13 @@ foreach band $bands {
         lappend keyed [list $strip $key $unit]
     }
     set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+
+    # Gather each clock gate's flip-flops where the chain first meets them, where the level asks for it
+    # A link between two gated branches is a hold path across their skew, so the chain crosses from one
+    # branch to another as seldom as its serpentine allows.
+    if {[info exists ::env(WGC_SCAN_BY_BRANCH)] && $::env(WGC_SCAN_BY_BRANCH) eq "1"} {
+        set ordered [branch_order $ordered]
+    }
     set members {}
     foreach unit $ordered {
         lappend members {*}[lindex $unit 2]
