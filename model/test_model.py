@@ -33,9 +33,22 @@ def counters(checker):
     return dict(zip(model.COUNTER_NAMES, checker.counter_values()))
 
 
+# Report fields as (lowest bit, width) at each line width
+REPORT_FIELDS = {
+    4096: {"x": (0, 15), "y": (15, 16), "tag": (31, 16), "filed_tag": (47, 8),
+           "distance": (55, 7), "kind": (62, 2)},
+    8192: {"x": (0, 16), "y": (16, 16), "tag": (32, 16), "filed_tag": (48, 7),
+           "distance": (55, 7), "kind": (62, 2)},
+}[model.LINE_PIXELS]
+
+
 def expected_report(x, y, tag, filed_tag, distance, kind):
-    return (x | y << 15 | tag << 31 | filed_tag << 47 | distance << 55
-            | kind << 62)
+    values = {"x": x, "y": y, "tag": tag, "filed_tag": filed_tag,
+              "distance": distance, "kind": kind}
+    word = 0
+    for name, (low, width) in REPORT_FIELDS.items():
+        word |= (values[name] & ((1 << width) - 1)) << low
+    return word
 
 
 # Width between the two edges of one conductor
@@ -189,6 +202,83 @@ check("five in every later segment",
       all(len(entry["candidates"]) == 5 for entry in rest))
 check("width and gap reports", {word >> 62 for word in checker.reports}
       == {model.KIND_WIDTH, model.KIND_GAP})
+
+# Line width
+print(f"line: {model.LINE_PIXELS} pixels, columns 0 and the last")
+LAST = {4096: 127, 8192: 255}[model.LINE_PIXELS]
+LINE_END = {4096: 0x7FFF, 8192: 0xFFFF}[model.LINE_PIXELS]
+check("bucket columns and line end",
+      model.COLUMNS == LAST + 1 and model.LINE_END == LINE_END)
+point = Point.from_word(Point(LINE_END, 0xFFFF, 0xFF, 0xFFFF, True).word())
+check("x at the line end read back in the last column",
+      point.x == LINE_END and point.bucket() == (LAST, 255))
+check("bit 15 of a point is x at 8,192 pixels and ignored at 4,096",
+      Point.from_word(0x8123).x
+      == {4096: 0x0123, 8192: 0x8123}[model.LINE_PIXELS])
+
+# Report layout, one field at a time
+ones = {"x": LINE_END, "y": 0xFFFF, "tag": 0xFFFF, "filed_tag": 0xFFFF,
+        "distance": 127, "kind": 3}
+for name, (low, width) in REPORT_FIELDS.items():
+    values = dict.fromkeys(ones, 0)
+    values[name] = ones[name]
+    first = Point(values["x"], values["y"], 0, values["tag"])
+    segment = model.Segment(first, first, 2)
+    word = model.report_word(segment, values["kind"], values["filed_tag"],
+                             values["distance"])
+    check(f"report {name} in bits {low + width - 1}:{low}",
+          word == ((1 << width) - 1) << low)
+
+# Facing edges at the two line ends, only neighbors if the columns wrapped
+line_ends = [Point(0, 16, 128, 1), Point(0, 200, 128, 1, last=True),
+             Point(LINE_END - 15, 16, 0, 2),
+             Point(LINE_END - 15, 200, 0, 2, last=True)]
+check("columns 0 and the last do not read each other",
+      counters(run(line_ends))["CANDIDATES"] == 0
+      and counters(run(line_ends[2:] + line_ends[:2]))["CANDIDATES"] == 0)
+inner = [Point(LAST * 256 - 20, 16, 128, 1),
+         Point(LAST * 256 - 20, 200, 128, 1, last=True),
+         Point(LAST * 256 + 12, 16, 0, 2),
+         Point(LAST * 256 + 12, 200, 0, 2, last=True)]
+checker = run(inner)
+check("the last column reads the column before it",
+      checker.log[1]["candidates"] == [((-1, 0), 1)]
+      and checker.reports == [expected_report(LAST * 256 + 12, 16, 2, 1, 32,
+                                              model.KIND_WIDTH)])
+
+# Upper half of an 8,192-pixel line
+if model.LINE_PIXELS == 8192:
+    print("line: x from 4,096 pixels up")
+    middle = [Point(0x8000 - 20, 16, 128, 0x181),
+              Point(0x8000 - 20, 200, 128, 0x181, last=True),
+              Point(0x8000 + 12, 16, 0, 0x182),
+              Point(0x8000 + 12, 200, 0, 0x182, last=True)]
+    checker = run(middle)
+    check("column 128 reads column 127",
+          checker.log[1]["column"] == 128
+          and checker.log[1]["candidates"] == [((-1, 0), 0x181)])
+    check("report x from 0x8000 and the filed tag's low 7 bits",
+          checker.reports == [0x8000 + 12 | 16 << 16 | 0x182 << 32
+                              | 0x01 << 48 | 32 << 55])
+    aliases = [Point(20 * 256 + 100, 16, 128, 1),
+               Point(20 * 256 + 100, 200, 128, 1, last=True),
+               Point(148 * 256 + 120, 16, 0, 2),
+               Point(148 * 256 + 120, 200, 0, 2, last=True)]
+    check("columns 20 and 148 are apart",
+          counters(run(aliases))["CANDIDATES"] == 0)
+
+    # Bait in column 200, then a probe in its row slot after the band moved
+    bait = edge(6412, 2 * 32 + 2, 2 * 32 + 25, 128, 1)
+    filler = []
+    for row in (3, 4, 5):
+        filler += edge(40, row * 32 + 2, row * 32 + 25, 0, 0x10 + row)
+    probe = edge(6417, 6 * 32 + 2, 6 * 32 + 25, 0, 2)
+    near = edge(6417, 3 * 32 + 2, 3 * 32 + 25, 0, 2)
+    check("bait in column 200 read from the next row",
+          counters(run(bait + near))["CANDIDATES"] == 1)
+    checker = run(bait + filler + probe)
+    check("band advance clears column 200 of the recycled row",
+          counters(checker)["CANDIDATES"] == 0 and checker.reports == [])
 
 print(f"{results['passed']} passed, {results['failed']} failed")
 sys.exit(1 if results["failed"] else 0)

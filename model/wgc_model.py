@@ -1,10 +1,20 @@
 #!/usr/bin/env python3
 """Reference model of wgc"""
+import os
+
 from gen_trig import cos_table, sin_table
 
 MARKER = 0xFFFF_FFFF_FFFF_FFFF
 
-COLUMNS = 128
+# Line width from the build setting
+LINE_PIXELS = int(os.environ.get("WGC_LINE_PIXELS", "4096"))
+if LINE_PIXELS not in (4096, 8192):
+    raise ValueError(f"WGC_LINE_PIXELS is {LINE_PIXELS}, not 4096 or 8192")
+
+# Coordinate width and bucket columns
+X_BITS = (LINE_PIXELS * 8 - 1).bit_length()
+LINE_END = (1 << X_BITS) - 1
+COLUMNS = LINE_PIXELS // 32
 ROW_SLOTS = 4
 BANKS = 8
 LENGTH_LIMIT = 65536
@@ -52,7 +62,8 @@ class Point:
 
     @staticmethod
     def from_word(word):
-        return Point(word & 0x7FFF, (word >> 16) & 0xFFFF, (word >> 32) & 0xFF,
+        x = word & LINE_END
+        return Point(x, (word >> 16) & 0xFFFF, (word >> 32) & 0xFF,
                      (word >> 40) & 0xFFFF, bool((word >> 56) & 1))
 
     def bucket(self):
@@ -171,12 +182,23 @@ def measure_pair(segment, record, column_offset, row_offset):
     return kind, min(distances)
 
 
+# Report fields above x
+#
+# The filed tag keeps only the low bits that fit below the distance, 8 at
+# 4,096 pixels and 7 at 8,192.
+Y_SHIFT = X_BITS
+TAG_SHIFT = Y_SHIFT + 16
+FILED_TAG_SHIFT = TAG_SHIFT + 16
+DISTANCE_SHIFT = 55
+FILED_TAG_MASK = (1 << (DISTANCE_SHIFT - FILED_TAG_SHIFT)) - 1
+
+
 def report_word(segment, kind, filed_tag=0, distance=0):
     return (segment.first.x
-            | segment.first.y << 15
-            | segment.first.tag << 31
-            | (filed_tag & 0xFF) << 47
-            | distance << 55
+            | segment.first.y << Y_SHIFT
+            | segment.first.tag << TAG_SHIFT
+            | (filed_tag & FILED_TAG_MASK) << FILED_TAG_SHIFT
+            | distance << DISTANCE_SHIFT
             | kind << 62)
 
 
