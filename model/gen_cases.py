@@ -16,7 +16,19 @@ CASE_DIR = os.path.normpath(os.path.join(os.path.dirname(
     os.path.abspath(__file__)), "..", "tests", "cases"))
 LANES = 2
 BUCKET = 256
-LINE_END = 0x7FFF
+LINE_END = model.LINE_END
+
+
+# Case folder of a wider line
+#
+# Cases of a wider line go into a folder of their own beside the 4,096-pixel
+# ones, and WGC_CASE_DIR can name another folder.
+if model.LINE_PIXELS != 4096:
+    CASE_DIR = os.path.join(CASE_DIR, f"line{model.LINE_PIXELS}")
+CASE_DIR = os.path.abspath(os.environ.get("WGC_CASE_DIR", CASE_DIR))
+
+# Bucket columns that a wider line adds, none at 4,096 pixels
+UPPER = model.COLUMNS - 128
 
 
 # Point builders, all lengths in 1/8 pixel
@@ -116,8 +128,11 @@ def words_of(points):
 WORKLOAD_RULES = Rules(width_min=72, gap_min=80, cutoff=128, chord_tol=4,
                        facing_tol=16)
 WORKLOAD_TARGET = {2: 5, 3: 7, 4: 10}[LANES]
-WORKLOAD_COLUMN = 40
 WORKLOAD_ROW = 60
+
+# At 8,192 pixels the units start at column 111, so that a conductor pair
+# stands on columns 127 and 128 and the run reads across the middle
+WORKLOAD_COLUMN = 40 if UPPER == 0 else 111
 
 
 def workload_case():
@@ -415,6 +430,16 @@ def workload_statistics(checker, target=WORKLOAD_TARGET):
 RANDOM_RULES = Rules(width_min=40, gap_min=48, cutoff=96, chord_tol=4,
                      facing_tol=20)
 
+# Windows of the shapes' centres along the line, in pixels
+#
+# At 8,192 pixels five windows spread over the line, one across its middle
+# and one at its end. Together they are as wide as the one window at 4,096
+# pixels, so the image keeps its density.
+RANDOM_WINDOWS = {
+    4096: ((30, 1000),),
+    8192: ((30, 224), (2000, 2194), (3999, 4193), (6000, 6194), (7966, 8160)),
+}[model.LINE_PIXELS]
+
 
 def polygon_samples(vertices, spacing):
     area = sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1)
@@ -523,7 +548,10 @@ def random_case():
     top = first_strip * 32
     placed = []
     while sum(len(samples) for samples, _, _ in placed) < 1400:
-        center_x = rng.uniform(30, 1000)
+        low, high = RANDOM_WINDOWS[0]
+        if len(RANDOM_WINDOWS) > 1:
+            low, high = rng.choice(RANDOM_WINDOWS)
+        center_x = rng.uniform(low, high)
         center_y = rng.uniform(top + 4, top + strips * 32 - 4)
         clearance = rng.choice((rng.uniform(3.5, 6.5), rng.uniform(6, 14)))
         samples, radius = random_shape(rng, center_x, center_y)
@@ -539,13 +567,14 @@ def random_case():
                        for x, y, normal in samples]
             center_x += shift_x
             center_y += shift_y
-        if not 30 < center_x < 1000:
+        if not any(low < center_x < high for low, high in RANDOM_WINDOWS):
             continue
         if any(math.hypot(center_x - other_x, center_y - other_y)
                < radius + other_radius + clearance
                for _, (other_x, other_y), other_radius in placed):
             continue
-        if not all(top < y < top + strips * 32 for _, y, _ in samples):
+        if not all(top < y < top + strips * 32 and 0 <= x <= LINE_END / 8
+                   for x, y, _ in samples):
             continue
         placed.append((samples, (center_x, center_y), radius))
 
@@ -561,7 +590,11 @@ def random_case():
         coords = [(round(x * 8), round(y * 8), normal) for x, y, normal in run]
         for point in contour_piece(coords, tag):
             noise = rng.getrandbits(8)
-            word = point.word() | (noise & 1) << 15 | (noise >> 1) << 57
+            word = point.word() | (noise >> 1) << 57
+
+            # Set the ignored bit 15 too, where x has 15 bits
+            if model.X_BITS == 15:
+                word |= (noise & 1) << 15
             assert word != MARKER
             words.append(word)
     write_case("random", [RANDOM_RULES], words)
@@ -627,6 +660,12 @@ def probe(row, column, tag):
     return vertical(bucket_x(column, 140), row, 0, tag)
 
 
+# Columns of the baits, at 8,192 pixels also on both sides of the middle of
+# the line, at its end and in its upper half
+BAIT_COLUMNS = (20, 21) + ((127, 128, 254, 255) if UPPER else ())
+REUSED_COLUMNS = (60,) + ((190,) if UPPER else ())
+
+
 def band_case():
     points = []
     tag = 0x10
@@ -640,21 +679,22 @@ def band_case():
     row = 10
     for step in (2, 3, 5, 1):
         for bait_row in range(row, row + 4):
-            points += bait(bait_row, 20, next_tag())
-            points += bait(bait_row, 21, next_tag())
+            for column in BAIT_COLUMNS:
+                points += bait(bait_row, column, next_tag())
         row += 3 + step
-        points += probe(row, 20, next_tag())
-        points += probe(row, 21, next_tag())
+        for column in BAIT_COLUMNS:
+            points += probe(row, column, next_tag())
         row += 2
 
     # Leave column 60 untouched for five rows, then use it again
     row += 1
-    points += bait(row, 60, next_tag())
-    points += bait(row + 1, 60, next_tag())
-    points += bait(row + 2, 60, next_tag())
+    for bait_row in range(row, row + 3):
+        for column in REUSED_COLUMNS:
+            points += bait(bait_row, column, next_tag())
     for quiet_row in range(row + 3, row + 8):
         points += vertical(bucket_x(10, 60), quiet_row, 0, next_tag())
-    points += probe(row + 8, 60, next_tag())
+    for column in REUSED_COLUMNS:
+        points += probe(row + 8, column, next_tag())
     row += 8
 
     # Segments two and more rows back are out of band and not filed
@@ -702,15 +742,41 @@ def facing_pair(row, column, left, right, left_normal, right_normal, tag):
             + vertical(bucket_x(column, right), row, right_normal, tag + 1))
 
 
+def middle_pieces(row):
+    """Edges across the bucket boundary at 4,096 pixels, columns 127 and 128"""
+    middle = bucket_x(128, 0)
+
+    # A conductor 4 pixels wide, then a space 4.5 pixels wide
+    points = vertical(middle - 20, row, 128, 0xE5, top=4, bottom=120,
+                      upward=True)
+    points += vertical(middle + 12, row, 0, 0xE6, top=4, bottom=120)
+    points += vertical(middle - 16, row, 0, 0xE7, top=136, bottom=252)
+    points += vertical(middle + 20, row, 128, 0xE8, top=136, bottom=252,
+                       upward=True)
+
+    # A diagonal conductor 4.5 pixels wide in the next row. Its edges cross
+    # into column 128 at different heights, so that a segment on each side
+    # of the boundary has a valid endpoint test against the other edge.
+    ys = range((row + 1) * BUCKET + 10, (row + 2) * BUCKET - 4, 16)
+    shift = middle - (row + 1) * BUCKET - 128
+    points += piece([(y + shift, y) for y in ys], 96, 0xE9)
+    points += piece([(y + shift + 51, y) for y in reversed(ys)], 224, 0xEA)
+    return points
+
+
 def edges_case():
     row = 5
     points = []
 
-    # Line ends: neighbors beyond columns 0 and 127 are skipped
+    # Line ends: neighbors beyond the first and the last column are skipped
     points += vertical(LINE_END - 15, row, 0, 0xE1)
     points += vertical(0, row, 128, 0xE2, upward=True)
     points += vertical(40, row, 0, 0xE3)
     points += vertical(LINE_END, row, 128, 0xE4, upward=True)
+
+    # Middle of a wider line
+    if UPPER:
+        points += middle_pieces(row)
 
     # Width and gap at the rule and one below
     points += facing_pair(row, 10, 60, 100, 128, 0, 0x10)
@@ -831,26 +897,30 @@ def conductor_rows(first_row, rows, column, tag, width, gap):
 def restart_case():
     points = []
 
+    # Move the images to the upper half of a wider line, where each start
+    # must hide the records of the image before too
+    column = 40 + UPPER
+
     # Image A: widths of 44 fail the first rules
-    points += conductor_rows(100, 3, 40, 0xA0, 44, 52)
-    points += piece(offsets(42, 102, ((20, 2), (20, 82), (28, 162),
-                                     (44, 242), (44, 252))), 64, 0xA8)
-    points += vertical(bucket_x(44, 60), 102, 128, 0xA9, upward=True)
-    points += vertical(bucket_x(44, 100), 102, 0, 0xAA, last=False)
+    points += conductor_rows(100, 3, column, 0xA0, 44, 52)
+    points += piece(offsets(column + 2, 102, ((20, 2), (20, 82), (28, 162),
+                                             (44, 242), (44, 252))), 64, 0xA8)
+    points += vertical(bucket_x(column + 4, 60), 102, 128, 0xA9, upward=True)
+    points += vertical(bucket_x(column + 4, 100), 102, 0, 0xAA, last=False)
     points.append(MARKER)
 
     # Image B starts three rows above the last row of A
-    points += conductor_rows(99, 3, 40, 0xB0, 44, 52)
-    points += piece(offsets(42, 100, ((20, 2), (20, 82), (28, 162),
-                                     (44, 242), (44, 252))), 64, 0xB8)
-    points += vertical(bucket_x(44, 60), 101, 0, 0xB9)
-    points += vertical(bucket_x(44, 150), 101, 128, 0xBA, upward=True)
+    points += conductor_rows(99, 3, column, 0xB0, 44, 52)
+    points += piece(offsets(column + 2, 100, ((20, 2), (20, 82), (28, 162),
+                                             (44, 242), (44, 252))), 64, 0xB8)
+    points += vertical(bucket_x(column + 4, 60), 101, 0, 0xB9)
+    points += vertical(bucket_x(column + 4, 150), 101, 128, 0xBA, upward=True)
     points.append(MARKER)
 
     # Image C far down the scan, where facing must be exact
-    points += conductor_rows(200, 2, 90, 0xC0, 40, 12)
-    points += facing_pair(200, 92, 60, 100, 0, 129, 0xC8)
-    points += facing_pair(201, 92, 60, 100, 0, 128, 0xCA)
+    points += conductor_rows(200, 2, column + 50, 0xC0, 40, 12)
+    points += facing_pair(200, column + 52, 60, 100, 0, 129, 0xC8)
+    points += facing_pair(201, column + 52, 60, 100, 0, 128, 0xCA)
 
     write_case("restart", list(RESTART_RULES), words_of(points))
 
@@ -907,6 +977,10 @@ DENSE_GROUPS = 9
 DENSE_COLUMN = 6
 DENSE_ROW = 140
 DENSE_COUNTS = (1, 2, 3, 4, 5, 6, 7, 8, 8, 8, 9, 10)
+
+# Columns from one period to the next, 30 at 8,192 pixels so that the
+# periods spread over the whole line
+DENSE_STRIDE = 4 if UPPER == 0 else 30
 
 # Normals of the two sides, some tilted by up to 2.8 degrees
 VERTICAL_NORMALS = ((0, 0, 0, 2, 254), (128, 128, 128, 126, 130))
@@ -982,7 +1056,7 @@ def dense_case():
             groups.reverse()
         upper = []
         for group in groups:
-            column = DENSE_COLUMN + 4 * group
+            column = DENSE_COLUMN + DENSE_STRIDE * group
             below = dense_horizontals(rng, column + 2, row, 204, 252, tags)
             if rng.random() < 1 / 3:
                 points += joined(below)
@@ -996,7 +1070,7 @@ def dense_case():
         points += upper
 
         # Send one segment from the blank row behind the band
-        column = DENSE_COLUMN + 4 * rng.randrange(DENSE_GROUPS)
+        column = DENSE_COLUMN + DENSE_STRIDE * rng.randrange(DENSE_GROUPS)
         points += vertical(bucket_x(column, 128), row - 1, 0, next(tags))
     checker = write_case("dense", [DENSE_RULES], words_of(points))
     reported = sum(1 for word in checker.reports if word >> 62 < 2)
