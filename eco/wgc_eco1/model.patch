@@ -1,6 +1,6 @@
 --- a/model/wgc_model.py
 +++ b/model/wgc_model.py
-@@ -183,7 +183,6 @@
+@@ -205,7 +205,6 @@
  class Checker:
      def __init__(self, rules):
          self.rules = rules
@@ -8,7 +8,7 @@
          self.reports = []
          self.log = []
          self.valid = [False] * (ROW_SLOTS * COLUMNS)
-@@ -194,9 +193,11 @@
+@@ -216,9 +215,11 @@
  
      # Start and stop
      def start(self, rules):
@@ -20,7 +20,7 @@
  
      def stop(self):
          if self.open:
-@@ -336,15 +337,24 @@
+@@ -358,15 +359,24 @@
  
  
  def run(words, rule_sets):
@@ -48,7 +48,7 @@
      return checker
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -91,16 +91,29 @@
+@@ -103,16 +103,29 @@
      counters = checker.counter_values()
      write_file(base + ".cnt", len(counters), hex_lines(counters, 8))
  
@@ -85,7 +85,7 @@
  
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -172,6 +172,28 @@
+@@ -185,6 +185,28 @@
  check("closing at 32 pixels", checker.log[0]["segment"].count == 2
        and counters(checker)["SEGMENTS"] == 1)
  

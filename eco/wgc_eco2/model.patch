@@ -1,6 +1,6 @@
 --- a/model/wgc_model.py
 +++ b/model/wgc_model.py
-@@ -9,6 +9,14 @@
+@@ -19,6 +19,14 @@
  BANKS = 8
  LENGTH_LIMIT = 65536
  
@@ -15,7 +15,7 @@
  KIND_WIDTH = 0
  KIND_GAP = 1
  KIND_FULL = 2
-@@ -56,7 +64,7 @@
+@@ -67,7 +75,7 @@
                       (word >> 40) & 0xFFFF, bool((word >> 56) & 1))
  
      def bucket(self):
@@ -24,7 +24,7 @@
  
  
  class Segment:
-@@ -66,10 +74,10 @@
+@@ -77,10 +85,10 @@
          self.count = count
  
      def column(self):
@@ -37,7 +37,7 @@
  
      def record(self):
          return {
-@@ -336,6 +344,19 @@
+@@ -358,6 +366,19 @@
          return [self.counters[name] & 0xFFFF_FFFF for name in COUNTER_NAMES]
  
  
@@ -65,10 +65,10 @@
  LANES = 2
 -BUCKET = 256
 +BUCKET = model.BUCKET
- LINE_END = 0x7FFF
+ LINE_END = model.LINE_END
  
  
-@@ -1067,6 +1067,13 @@
+@@ -1141,6 +1141,13 @@
      write_case("sparse", list(SPARSE_RULES), words_of(points))
  
  
@@ -82,7 +82,7 @@
  def main():
      os.makedirs(CASE_DIR, exist_ok=True)
      print(f"writing cases to {CASE_DIR}")
-@@ -1081,6 +1088,7 @@
+@@ -1155,6 +1162,7 @@
      unchecked_case()
      dense_case()
      sparse_case()
@@ -92,7 +92,7 @@
  if __name__ == "__main__":
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -194,6 +194,36 @@
+@@ -207,6 +207,36 @@
  check("a start with no points leaves every counter 0",
        not any(checker.counter_values()) and len(checker.reports) == 1)
  
