@@ -113,11 +113,23 @@ hash = $(shell cat $(1) 2>/dev/null | sha1sum | cut -c1-12)
 all: synth
 
 # Reference model and generated cases
+# The cases at 8,192 pixels come from wgc8k's patched copy of the model, since its function is wgc_eco2's.
+.PHONY: cases-derivative model-test-derivative
+
 cases:
 	python3 model/gen_cases.py
+	$(MAKE) --no-print-directory LEVEL=wgc8k cases-derivative
+
+cases-derivative: change-source
+	WGC_CASE_DIR=$(CASES) python3 $(SOURCE)model/gen_cases.py
 
 model-test:
 	python3 model/test_model.py
+	WGC_LINE_PIXELS=8192 python3 model/test_model.py
+	$(MAKE) --no-print-directory LEVEL=wgc8k model-test-derivative
+
+model-test-derivative: change-source
+	python3 $(SOURCE)model/test_model.py
 
 # Lint of the RTL
 lint: $(if $(SOURCE),change-source)
@@ -438,8 +450,10 @@ early: place
 # Generated cases equal their generator's output
 check-cases:
 	mkdir -p $(BUILD)
-	python3 model/gen_cases.py > $(BUILD)/gen_cases.log
+	$(MAKE) --no-print-directory cases > $(BUILD)/gen_cases.log
 	git diff --exit-code --stat tests/cases
+	@test -z "$$(git status --porcelain --untracked-files=all tests/cases)" \
+	    || { echo "check-cases: FAIL files in tests/cases that the generators do not write:"; git status --porcelain tests/cases; exit 1; }
 
 # Hand-off views, each timing view in a session of its own
 VIEWS := $(BUILD)/views
