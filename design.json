@@ -6,8 +6,10 @@
     "rtl/wgc_reset_sync.sv",
     "rtl/wgc_clock_gate.sv",
     "rtl/wgc_clocks.sv",
-    "rtl/wgc_slot_ram.sv",
-    "rtl/wgc_occupancy_ram.sv",
+    "rtl/wgc_slot_ram_4096.sv",
+    "rtl/wgc_slot_ram_8192.sv",
+    "rtl/wgc_occupancy_ram_4096.sv",
+    "rtl/wgc_occupancy_ram_8192.sv",
     "rtl/wgc_regs.sv",
     "rtl/wgc_fitter.sv",
     "rtl/wgc_bucket_writer.sv",

@@ -1,4 +1,8 @@
 // Width and gap checker
+
+// Join two words into one name
+`define WGC_JOIN(head, tail) head``tail
+
 module wgc import wgc_pkg::*; #(
   parameter int LANES = 2
 ) (
@@ -131,7 +135,7 @@ module wgc import wgc_pkg::*; #(
 
   // Bucket writer
   logic ram_read;
-  logic [8:0] ram_addr;
+  logic [ADDRESS_BITS-1:0] ram_addr;
   logic [7:0] bank_write;
   logic [63:0] bank_wdata;
   logic occ_write;
@@ -176,8 +180,10 @@ module wgc import wgc_pkg::*; #(
   );
 
   // Slot banks and occupancy memory
+  // Each wrapper is named for the line width, such as wgc_slot_ram_4096. A generate branch on the width
+  // would choose too, but it would put the memories of the released build under other instance names.
   for (genvar bank = 0; bank < 8; bank++) begin : u_slot_bank
-    wgc_slot_ram u_ram (
+    `WGC_JOIN(wgc_slot_ram_, `WGC_LINE_PIXELS) u_ram (
       .clk(clk_core),
       .read(ram_read),
       .write(bank_write[bank]),
@@ -187,7 +193,7 @@ module wgc import wgc_pkg::*; #(
     );
   end
 
-  wgc_occupancy_ram u_occupancy (
+  `WGC_JOIN(wgc_occupancy_ram_, `WGC_LINE_PIXELS) u_occupancy (
     .clk(clk_core),
     .read(ram_read),
     .write(occ_write),

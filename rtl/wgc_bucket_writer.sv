@@ -7,7 +7,7 @@ module wgc_bucket_writer import wgc_pkg::*; (
   output logic        seg_ready,
   input  segment_t    seg,
   output logic        ram_read,
-  output logic [8:0]  ram_addr,
+  output logic [ADDRESS_BITS-1:0] ram_addr,
   output logic [7:0]  bank_write,
   output logic [63:0] bank_wdata,
   output logic        occ_write,
@@ -73,7 +73,7 @@ module wgc_bucket_writer import wgc_pkg::*; (
   logic       slot_active;
   logic [3:0] step;
   segment_t   current;
-  logic [6:0] home_column;
+  logic [COLUMN_BITS-1:0] home_column;
   logic [1:0] home_slot;
   logic       home_live;
   logic [1:0] home_track;
@@ -84,7 +84,7 @@ module wgc_bucket_writer import wgc_pkg::*; (
   // Band state
   logic         started;
   logic [7:0]   newest_row;
-  logic [127:0] live_bits [4];
+  logic [BUCKET_COLUMNS-1:0] live_bits [4];
 
   // Classify the waiting segment against the band
   logic [7:0] waiting_row;
@@ -126,7 +126,7 @@ module wgc_bucket_writer import wgc_pkg::*; (
   // Read the home bucket first, then the eight neighbors
   logic signed [1:0] step_dc;
   logic signed [1:0] step_dr;
-  logic [7:0]        neighbor_column;
+  logic [COLUMN_BITS:0] neighbor_column;
   logic [1:0]        neighbor_slot;
   logic              neighbor_inside;
   logic              neighbor_live;
@@ -146,10 +146,10 @@ module wgc_bucket_writer import wgc_pkg::*; (
     endcase
   end
 
-  assign neighbor_column = {1'b0, home_column} + 8'(step_dc);
+  assign neighbor_column = {1'b0, home_column} + (COLUMN_BITS + 1)'(step_dc);
   assign neighbor_slot = home_slot + 2'(step_dr);
-  assign neighbor_inside = !neighbor_column[7];
-  assign neighbor_live = neighbor_inside && live_bits[neighbor_slot][neighbor_column[6:0]];
+  assign neighbor_inside = !neighbor_column[COLUMN_BITS];
+  assign neighbor_live = neighbor_inside && live_bits[neighbor_slot][neighbor_column[COLUMN_BITS-1:0]];
   assign issue = slot_active && step <= 4'd8 && read_room;
 
   // Run the slot
@@ -180,7 +180,7 @@ module wgc_bucket_writer import wgc_pkg::*; (
   always_ff @(posedge clk) begin
     if (begin_slot) begin
       current <= waiting;
-      home_column <= waiting.ax[14:8];
+      home_column <= waiting.ax[X_BITS-1:8];
       home_slot <= waiting_row[1:0];
     end
     if (issue && step == 4'd0) begin
@@ -268,7 +268,7 @@ module wgc_bucket_writer import wgc_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (issue && neighbor_live) begin
-      ram_addr <= {neighbor_slot, neighbor_column[6:0]};
+      ram_addr <= {neighbor_slot, neighbor_column[COLUMN_BITS-1:0]};
     end else if (set_live) begin
       ram_addr <= {home_slot, home_column};
     end
@@ -310,7 +310,7 @@ module wgc_bucket_writer import wgc_pkg::*; (
       unchecked.tag <= waiting.tag;
     end
     unchecked.distance <= 7'd0;
-    unchecked.filed_tag <= 8'd0;
+    unchecked.filed_tag <= '0;
   end
 
   assign idle = queue_count == 3'd0

@@ -22,7 +22,7 @@ module wgc_fitter import wgc_pkg::*; (
     logic [15:0] tag;
     logic [7:0]  normal;
     logic [15:0] y;
-    logic [14:0] x;
+    logic [X_BITS-1:0] x;
   } point_t;
 
   typedef struct packed {
@@ -76,7 +76,7 @@ module wgc_fitter import wgc_pkg::*; (
     c.v.y = signed'({forward_y[8], forward_y});
     c.zero = (p.x[7:0] == origin.x[7:0]) && (p.y[7:0] == origin.y[7:0]);
     c.same_tag = p.tag == origin.tag;
-    c.same_bucket = (p.x[14:8] == origin.x[14:8]) && (p.y[15:8] == origin.y[15:8]);
+    c.same_bucket = (p.x[X_BITS-1:8] == origin.x[X_BITS-1:8]) && (p.y[15:8] == origin.y[15:8]);
 
     // Offset each axis by the tolerance, ahead of the choice of the minor axis
     tol = signed'({2'b00, tolerance});
@@ -113,7 +113,7 @@ module wgc_fitter import wgc_pkg::*; (
   logic two_or_more;
   point_t first_point;
   logic [15:0] end_y;
-  logic [14:0] end_x;
+  logic [X_BITS-1:0] end_x;
   logic cone_valid;
   vector_t cone_lo;
   vector_t cone_hi;
@@ -136,7 +136,7 @@ module wgc_fitter import wgc_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      input_point <= {pt_data[56:16], pt_data[14:0]};
+      input_point <= {pt_data[56:16], pt_data[X_BITS-1:0]};
     end
   end
 

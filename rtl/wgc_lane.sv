@@ -27,10 +27,10 @@ module wgc_lane import wgc_pkg::*; (
   logic signed [8:0]  test_sin;
   logic signed [8:0]  new_cos;
   logic signed [8:0]  new_sin;
-  logic [14:0]        new_x;
+  logic [X_BITS-1:0]  new_x;
   logic [15:0]        new_y;
   logic [15:0]        new_tag;
-  logic [7:0]         filed_tag;
+  logic [FILED_TAG_BITS-1:0] filed_tag;
 
   // Product stage
   logic               product_valid;
@@ -59,10 +59,10 @@ module wgc_lane import wgc_pkg::*; (
   logic [12:0]       nearest;
 
   // Pair context for the report
-  logic [14:0]       report_x;
+  logic [X_BITS-1:0] report_x;
   logic [15:0]       report_y;
   logic [15:0]       report_tag;
-  logic [7:0]        report_filed_tag;
+  logic [FILED_TAG_BITS-1:0] report_filed_tag;
 
   logic advance;
   logic take;
@@ -140,7 +140,7 @@ module wgc_lane import wgc_pkg::*; (
       new_x <= pair.new_seg.ax;
       new_y <= pair.new_seg.ay;
       new_tag <= pair.new_seg.tag;
-      filed_tag <= pair.filed.tag[7:0];
+      filed_tag <= pair.filed.tag[FILED_TAG_BITS-1:0];
     end else if (advance && busy) begin
       for (int k = 0; k < 3; k++) begin
         offset_x[k] <= offset_x[k + 1];

@@ -1,14 +1,28 @@
 // Shared types
+`ifndef WGC_LINE_PIXELS
+`define WGC_LINE_PIXELS 4096
+`endif
+
 package wgc_pkg;
+
+  // Line width and the sizes that follow from it
+  // An x coordinate counts 1/8 pixel, and its bits above the 8 offset bits give the bucket column.
+  // The report word stays 64 bits wide, so the filed tag gives up one bit for each added bit of x.
+  localparam int LINE_PIXELS = `WGC_LINE_PIXELS;
+  localparam int X_BITS = $clog2(LINE_PIXELS) + 3;
+  localparam int COLUMN_BITS = X_BITS - 8;
+  localparam int BUCKET_COLUMNS = 2 ** COLUMN_BITS;
+  localparam int ADDRESS_BITS = 2 + COLUMN_BITS;
+  localparam int FILED_TAG_BITS = 64 - 2 - 7 - 16 - 16 - X_BITS;
 
   // Segment with absolute end points
   typedef struct packed {
-    logic [15:0] tag;
-    logic [7:0]  normal;
-    logic [15:0] by;
-    logic [14:0] bx;
-    logic [15:0] ay;
-    logic [14:0] ax;
+    logic [15:0]       tag;
+    logic [7:0]        normal;
+    logic [15:0]       by;
+    logic [X_BITS-1:0] bx;
+    logic [15:0]       ay;
+    logic [X_BITS-1:0] ax;
   } segment_t;
 
   // Filed record, as held in a slot bank
@@ -32,12 +46,12 @@ package wgc_pkg;
 
   // Report record
   typedef struct packed {
-    logic [1:0]  kind;
-    logic [6:0]  distance;
-    logic [7:0]  filed_tag;
-    logic [15:0] tag;
-    logic [15:0] y;
-    logic [14:0] x;
+    logic [1:0]                kind;
+    logic [6:0]                distance;
+    logic [FILED_TAG_BITS-1:0] filed_tag;
+    logic [15:0]               tag;
+    logic [15:0]               y;
+    logic [X_BITS-1:0]         x;
   } report_t;
 
   localparam logic [1:0] KIND_WIDTH = 2'd0;

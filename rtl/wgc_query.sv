@@ -31,7 +31,7 @@ module wgc_query import wgc_pkg::*; #(
     logic [1:0]        segment;
     logic signed [1:0] dc;
     logic signed [1:0] dr;
-    logic [7:0]        tag;
+    logic [FILED_TAG_BITS-1:0] tag;
     logic [7:0]        normal;
     logic [7:0]        by;
     logic [7:0]        bx;
@@ -40,7 +40,7 @@ module wgc_query import wgc_pkg::*; #(
   } entry_t;
 
   typedef struct packed {
-    logic [7:0] tag;
+    logic [FILED_TAG_BITS-1:0] tag;
     logic [7:0] normal;
     logic [7:0] by;
     logic [7:0] bx;
@@ -174,7 +174,7 @@ module wgc_query import wgc_pkg::*; #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      filter_candidate[i].tag <= capture_record[i].tag[7:0];
+      filter_candidate[i].tag <= capture_record[i].tag[FILED_TAG_BITS-1:0];
       filter_candidate[i].normal <= capture_record[i].normal;
       filter_candidate[i].by <= capture_record[i].by;
       filter_candidate[i].bx <= capture_record[i].bx;
@@ -279,7 +279,7 @@ module wgc_query import wgc_pkg::*; #(
     if (load) begin
       pair.new_seg <= segments[head_entry.segment];
       pair.filed.zero <= 8'd0;
-      pair.filed.tag <= {8'd0, head_entry.tag};
+      pair.filed.tag <= 16'(head_entry.tag);
       pair.filed.normal <= head_entry.normal;
       pair.filed.by <= head_entry.by;
       pair.filed.bx <= head_entry.bx;

@@ -1,5 +1,5 @@
-// Slot bank memory
-module wgc_slot_ram (
+// Slot bank memory, 4,096-pixel line
+module wgc_slot_ram_4096 (
   input  logic        clk,
   input  logic        read,
   input  logic        write,

@@ -1,0 +1,31 @@
+// Occupancy memory, 8,192-pixel line
+module wgc_occupancy_ram_8192 (
+  input  logic        clk,
+  input  logic        read,
+  input  logic        write,
+  input  logic [9:0]  addr,
+  input  logic [15:0] wdata,
+  output logic [15:0] rdata
+);
+
+  RM_IHPSG13_1P_1024x16_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (read | write),
+    .A_WEN       (write),
+    .A_REN       (read),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        ({16{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (10'd0),
+    .A_BIST_DIN  (16'd0),
+    .A_BIST_BM   (16'd0)
+  );
+
+endmodule
