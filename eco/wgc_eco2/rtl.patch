@@ -51,7 +51,7 @@
            read_word = counter_next[ar_word[2:0]];
 --- a/rtl/wgc.sv
 +++ b/rtl/wgc.sv
-@@ -69,44 +69,6 @@
+@@ -73,44 +73,6 @@
    logic core_run;
    logic core_start;
  
@@ -96,7 +96,7 @@
    // Fitter
    logic seg_valid;
    logic seg_ready;
-@@ -268,6 +230,58 @@
+@@ -274,6 +236,58 @@
      .idle(reporter_idle)
    );
  
