@@ -7,14 +7,28 @@ set rtl_files [lrange $argv 3 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir $out_dir
 
+# Take the line width from the build, 4,096 pixels unless it sets one
+set line_pixels 4096
+set line_define {}
+if {[info exists ::env(WGC_LINE_PIXELS)] && $::env(WGC_LINE_PIXELS) ne ""} {
+    set line_pixels $::env(WGC_LINE_PIXELS)
+    set line_define [list -define WGC_LINE_PIXELS=$line_pixels]
+}
+switch -- $line_pixels {
+    4096 {set words 512}
+    8192 {set words 1024}
+    default {error "synth: the kit has no memories for a line of $line_pixels pixels"}
+}
+puts "synth: line of $line_pixels pixels, memories of $words words"
+
 # Read the slow corner, memories last
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${words}x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${words}x16_c2_bm_bist_slow_1p08V_125C.lib
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${words}x64_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${words}x16_c2_bm_bist.lef
 
 # Keep cells the layout cannot use
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_*probe* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_IOPad*}
@@ -31,7 +45,7 @@ set_design_rules -same_polarity
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 
 # Read the RTL
-read_rtl -top wgc -parameter LANES=$lanes {*}$rtl_files
+read_rtl -top wgc -parameter LANES=$lanes {*}$line_define {*}$rtl_files
 
 read_sdc -read_dir /opt/signoff -read_dir $::env(GRADE_DIR) $sdc_file
 
