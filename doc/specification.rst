@@ -75,10 +75,12 @@ Units
      - Register-clock divider gate, ``reg_phase``, reset synchronizers and
        scan bypass.
    * - Wrappers
-     - ``wgc_slot_ram``, ``wgc_occupancy_ram``, ``wgc_clock_gate``,
-       ``wgc_reset_sync``
+     - ``wgc_slot_ram_4096``, ``wgc_occupancy_ram_4096`` (``_8192`` in
+       ``wgc8k``), ``wgc_clock_gate``, ``wgc_reset_sync``
      - The SRAM macros, the clock gate cell and the two-flop reset
-       synchronizer.
+       synchronizer. The memory wrappers are named for the line width,
+       and ``wgc`` takes the pair that the width names, so that the
+       default build keeps the instance names of the released levels.
 
 ``LANES`` is a parameter of ``wgc`` from 2 to 4, set to 2 by the first
 synthesis (see `Size`_).
