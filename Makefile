@@ -152,7 +152,7 @@ change-source:
 	    patch --no-backup-if-mismatch -s -p1 -d $(SOURCE) < $$patch; \
 	done
 	python3 scripts/change_design.py $(SOURCE)design.json $(SOURCE) $(SOURCE)design.json \
-	    $(if $(WGC_LINE_PIXELS),--define WGC_LINE_PIXELS=$(WGC_LINE_PIXELS) --cases $(CASES))
+	    $(if $(WGC_LINE_PIXELS),--define WGC_LINE_PIXELS=$(WGC_LINE_PIXELS) --cases $(CASES) $(addprefix --macro ,$(MEMORIES)))
 
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 

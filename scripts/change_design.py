@@ -9,9 +9,10 @@ several images, join its bench data, and so do the register files (.reg) of the 
 the CONFIG value that a metal-only change's bench reads. The specification stays the project's own.
 
 A derivative built at another line width gives the width as a define of the RTL and the bench, and
-names its own case folder in the copy, whose case files then make up the bench data.
+names its own case folder in the copy, whose case files then make up the bench data, and the
+memories of its width.
 
-usage: change_design.py DESIGN PREFIX OUT [--define NAME=VALUE ...] [--cases FOLDER]
+usage: change_design.py DESIGN PREFIX OUT [--define NAME=VALUE ...] [--cases FOLDER] [--macro NAME ...]
 """
 import argparse
 import json
@@ -37,6 +38,7 @@ def main(argv):
     parser.add_argument("out")
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--cases", default="tests/cases")
+    parser.add_argument("--macro", action="append", default=[])
     args = parser.parse_args(argv)
     source, prefix, out = args.source, args.prefix, args.out
     design = json.load(open(source))
@@ -57,6 +59,8 @@ def main(argv):
         design["model"] = lead([design["model"]], prefix)[0]
         cases = lead([args.cases], prefix)[0] + "/"
         design["bench"]["plusargs"] = [f"{run} +cases={cases}" for run in design["bench"]["plusargs"]]
+        if args.macro:
+            design["macros"] = args.macro
         if args.define:
             design["defines"] = design.get("defines", []) + args.define
             design["bench"]["defines"] = design["bench"].get("defines", []) + args.define
