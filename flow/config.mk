@@ -3,7 +3,15 @@
 FLOW_SCRIPTS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)..)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+
+# Memories: 512 words deep for the line of 4,096 pixels, 1,024 for 8,192
+# A bucket row holds one word for each 32 pixels of the line, and the band four rows.
+LINE_WIDTH := $(or $(WGC_LINE_PIXELS),$(LINE_PIXELS),4096)
+MEMORY_DEPTH := $(if $(filter 4096,$(LINE_WIDTH)),512,$(if $(filter 8192,$(LINE_WIDTH)),1024))
+ifeq ($(MEMORY_DEPTH),)
+$(error flow/config.mk: no memories for a line of $(LINE_WIDTH) pixels)
+endif
+MEMORIES = RM_IHPSG13_1P_$(MEMORY_DEPTH)x64_c2_bm_bist RM_IHPSG13_1P_$(MEMORY_DEPTH)x16_c2_bm_bist
 
 # Design
 export DESIGN_NAME = wgc

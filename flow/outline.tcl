@@ -1,5 +1,29 @@
 # Floorplan of wgc
 
+# Return the memory masters of the block, as {bank occupancy}
+# The slot banks are the 64-bit wide memories and the occupancy memory the 16-bit wide one, at
+# whatever depth the line width gives them.
+proc wgc_memory_masters {} {
+    set found {bank {} occupancy {}}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[regexp {^RM_IHPSG13_1P_\d+x64_c2_bm_bist$} $name]} {
+            dict lappend found bank $name
+        } elseif {[regexp {^RM_IHPSG13_1P_\d+x16_c2_bm_bist$} $name]} {
+            dict lappend found occupancy $name
+        }
+    }
+    set masters {}
+    foreach key {bank occupancy} {
+        set names [lsort -unique [dict get $found $key]]
+        if {[llength $names] != 1} {
+            error "wgc_memory_masters: expected one $key memory master, found [llength $names] ($names)"
+        }
+        lappend masters [lindex $names 0]
+    }
+    return $masters
+}
+
 # Return the plan in microns: the L read from the die polygon, and the stacks, channels and halos
 proc wgc_plan {} {
     set block [ord::get_db_block]
@@ -33,7 +57,8 @@ proc wgc_plan {} {
     # Size the macros from their masters
     set site [[lindex [$block getRows] 0] getSite]
     set row [ord::dbu_to_microns [$site getHeight]]
-    foreach {key name} {bank RM_IHPSG13_1P_512x64_c2_bm_bist occupancy RM_IHPSG13_1P_512x16_c2_bm_bist} {
+    lassign [wgc_memory_masters] bank_master occupancy_master
+    foreach {key name} [list bank $bank_master occupancy $occupancy_master] {
         set master [[ord::get_db] findMaster $name]
         if {$master eq "NULL"} {
             error "wgc_plan: no master $name"
@@ -56,6 +81,7 @@ proc wgc_plan {} {
     set stack_height [expr {2 * $pair_height + $pair_gap}]
 
     return [dict create width $width height $height notch_x $notch_x notch_y $notch_y row $row \
+        bank_master $bank_master occupancy_master $occupancy_master \
         bank_width $bank_width bank_height $bank_height \
         occupancy_width $occupancy_width occupancy_height $occupancy_height \
         halo $halo channel $channel keepout $keepout capture $capture band $band \

@@ -20,7 +20,8 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # VDD! reaches only 38.8 um in from the pin edge and VDDARRAY! covers the rest, so the first
 # power stripe lies 8 um from the pin edge: at the bottom for R0, at the top for MX.
 # A pair every 40 um leaves nine tenths of Metal5 over the stacks to the clock trunks and crossing signals.
-set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+source [file join [file dirname [info script]] outline.tcl]
+set memories [wgc_memory_masters]
 foreach {grid orient first} {memory_up R0 POWER memory_down MX GROUND} {
     define_pdn_grid -name $grid -macro -cells $memories -orient $orient -halo 2.0 -grid_over_boundary
     add_pdn_stripe -grid $grid -layer Metal5 -width 2.0 -spacing 18.0 -pitch 40.0 -offset 8.0 -starts_with $first

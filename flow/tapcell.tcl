@@ -43,7 +43,7 @@ foreach row [$block getRows] {
 # Without rows the band has no rails, so no rail-to-TopMetal1 via stacks take its Metal3 and Metal5 tracks.
 set bands 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist" || [$inst getOrient] ne "R0"} continue
+    if {[[$inst getMaster] getName] ne $bank_master || [$inst getOrient] ne "R0"} continue
     set box [$inst getBBox]
     set band_y1 [expr {[$box yMin] - [ord::microns_to_dbu [expr {$channel - $keepout - $capture}]]}]
     set band_y2 [expr {$band_y1 + [ord::microns_to_dbu $band]}]

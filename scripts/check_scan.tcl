@@ -25,7 +25,7 @@ if {[info exists ::env(FLOW_HOME)]} {
 }
 read_lef $tech_lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x*_c2_bm_bist.lef] {
+foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_1P_{512,1024}x{64,16}_c2_bm_bist.lef] {
     read_lef $lef
 }
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
