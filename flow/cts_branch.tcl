@@ -88,7 +88,8 @@ set core [$block getCoreArea]
 
 # Pair the clock pins that face each other across a channel
 # Pins of one pair share their x and lie less than 120 um apart, above the 83 um channel and well below the
-# 382 um between pairs; the occupancy memory's pin stays alone.
+# 382 um between the pairs of a stack of 512-word banks (680 um at 1,024 words); pairs side by side
+# differ in x, and the occupancy memory's pin stays alone.
 set groups {}
 foreach entry $::macro_clock_pins {
     lassign $entry macro_name pin_name

@@ -10,16 +10,14 @@ set banks {}
 set occupancy {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    switch -- [[$inst getMaster] getName] {
-        RM_IHPSG13_1P_512x64_c2_bm_bist {
-            if {![regexp {slot_bank\D*(\d+)} $name -> index]} {
-                error "macros: cannot tell the bank index of $name"
-            }
-            lappend banks [list $index $inst]
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq $bank_master} {
+        if {![regexp {slot_bank\D*(\d+)} $name -> index]} {
+            error "macros: cannot tell the bank index of $name"
         }
-        RM_IHPSG13_1P_512x16_c2_bm_bist {
-            lappend occupancy $inst
-        }
+        lappend banks [list $index $inst]
+    } elseif {$master_name eq $occupancy_master} {
+        lappend occupancy $inst
     }
 }
 set banks [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
@@ -27,7 +25,7 @@ if {[llength $banks] != 8 || [llength $occupancy] != 1} {
     error "macros: expected 8 slot banks and 1 occupancy memory, found [llength $banks] and [llength $occupancy]"
 }
 
-# Check that both stacks fit the outline
+# Check that the NW stack and the SE banks fit the outline
 set west_leg_width $notch_x
 set south_leg_height $notch_y
 set east_leg_width [expr {$width - $notch_x}]
@@ -36,11 +34,19 @@ puts [format "macros: stack %.2f x %.2f um (channels %.2f um with a %.2f um band
 puts [format "macros: SE leg %.2f x %.2f um, west leg %.2f x %.2f um" \
     $east_leg_width $south_leg_height $west_leg_width $height]
 set misfits {}
-if {$stack_height > $south_leg_height} {
-    lappend misfits [format "the SE stack is %.2f um tall and the SE leg %.2f um" $stack_height $south_leg_height]
-}
-if {$bank_width > $east_leg_width} {
-    lappend misfits [format "a bank is %.2f um wide and the SE leg %.2f um" $bank_width $east_leg_width]
+if {$se_arrangement eq "stack"} {
+    if {$bank_width > $east_leg_width} {
+        lappend misfits [format "a bank is %.2f um wide and the SE leg %.2f um" $bank_width $east_leg_width]
+    }
+} else {
+    puts [format "macros: the SE stack is %.2f um tall and the SE leg %.2f um, so the SE pairs stand side by side, %.2f um wide with a %.2f um street" \
+        $stack_height $south_leg_height [expr {$width - $se_x}] $street]
+    if {$pair_height > $south_leg_height} {
+        lappend misfits [format "a pair is %.2f um tall and the SE leg %.2f um" $pair_height $south_leg_height]
+    }
+    if {$se_x - $halo < $bank_width + $halo} {
+        lappend misfits [format "the SE pairs reach %.2f um from the west edge, into the column of the NW stack and its mouths" $se_x]
+    }
 }
 if {$stack_height > $height} {
     lappend misfits [format "the NW stack is %.2f um tall and the west leg %.2f um" $stack_height $height]
@@ -72,16 +78,22 @@ foreach {upper lower} [lrange $banks 0 3] {
 }
 set nw_bottom [expr {$top + $pair_gap}]
 
-# Place the SE stack from the bottom edge up: banks 4 and 5, then 6 and 7
-set x [expr {$width - $bank_width}]
+# Place the SE banks from the bottom edge up: banks 4 and 5, then 6 and 7
+# As a stack the second pair stands on the first, and as pairs side by side it stands east of
+# the street, flush with the east edge.
+set x $se_x
 set bottom 0.0
 foreach {lower upper} [lrange $banks 4 7] {
     place_bank $lower $x $bottom MX
     place_bank $upper $x [expr {$bottom + $bank_height + $channel}] R0
     lappend channels [list east [expr {$bottom + $bank_height}] [expr {$bottom + $bank_height + $channel}] $x]
-    set bottom [expr {$bottom + $pair_height + $pair_gap}]
+    if {$se_arrangement eq "stack"} {
+        set bottom [expr {$bottom + $pair_height + $pair_gap}]
+    } else {
+        set x [expr {$x + $bank_width + $street}]
+    }
 }
-set se_top [expr {$bottom - $pair_gap}]
+set se_top [expr {$se_arrangement eq "stack" ? $bottom - $pair_gap : $pair_height}]
 
 # Place the occupancy memory at the inner corner, against the notch, pins down
 set occupancy [lindex $occupancy 0]
@@ -116,9 +128,9 @@ foreach inst $banks {
     }
 }
 
-# Block the strip between the SE stack and the notch when it is too narrow for useful rows
+# Block the strip between the SE banks and the notch when it is too narrow for useful rows
 if {$south_leg_height - $se_top < 2 * $halo} {
-    keep_out [expr {$width - $bank_width - $halo}] $se_top $width $south_leg_height
+    keep_out [expr {$se_x - $halo}] $se_top $width $south_leg_height
     puts [format "macros: blocked the %.2f um strip above the SE stack" [expr {$south_leg_height - $se_top}]]
 }
 
@@ -143,4 +155,25 @@ foreach channel_entry $channels {
     set band_bottom [expr {$y1 + $keepout + $capture}]
     keep_out $x $band_bottom [expr {$x + $bank_width}] [expr {$band_bottom + $band}]
 }
-puts [format "macros: placed 9 memories, NW stack down to %.2f um, SE stack up to %.2f um" $nw_bottom $se_top]
+# Close the east end of the west pair's channel to signals
+# Its pins east of the street's top are nearer the inner corner through the street than through
+# the west mouth, so without the closure the street would carry both pairs' signals. The closure
+# is a strip 2 um wide inside the channel's end, beyond the last pins, so that the street keeps its
+# whole width where the east pair's signals turn into it. Cells are kept off the strip and off the
+# street's halo beside it.
+if {$se_arrangement eq "pairs"} {
+    set closed_x [expr {$se_x + $bank_width}]
+    set closed_y1 $bank_height
+    set closed_y2 [expr {$bank_height + $channel}]
+    set closure 2.0
+    keep_out [expr {$closed_x - $closure}] $closed_y1 [expr {$closed_x + $halo}] $closed_y2
+    set tech [ord::get_db_tech]
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [ord::microns_to_dbu [expr {$closed_x - $closure}]] [ord::microns_to_dbu $closed_y1] \
+            [ord::microns_to_dbu $closed_x] [ord::microns_to_dbu $closed_y2]
+    }
+    puts [format "macros: closed the west pair's channel from x = %.2f to %.2f um, y = %.2f to %.2f um, on Metal2 to Metal5" \
+        [expr {$closed_x - $closure}] $closed_x $closed_y1 $closed_y2]
+}
+puts [format "macros: placed 9 memories, NW stack down to %.2f um, SE banks up to %.2f um" $nw_bottom $se_top]

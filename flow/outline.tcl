@@ -80,11 +80,26 @@ proc wgc_plan {} {
     set pair_gap [expr {2 * $row}]
     set stack_height [expr {2 * $pair_height + $pair_gap}]
 
+    # Arrange the SE banks: a stack like the NW one where it fits below the notch, otherwise
+    # two pairs side by side on the south edge, with a street one channel wide between them
+    # The street takes the east pair's signals from its mouth up to the logic below the notch.
+    set street $channel
+    if {$stack_height <= $notch_y} {
+        set se_arrangement stack
+        set se_x [expr {$width - $bank_width}]
+        set se_height $stack_height
+    } else {
+        set se_arrangement pairs
+        set se_x [expr {$width - 2 * $bank_width - $street}]
+        set se_height $pair_height
+    }
+
     return [dict create width $width height $height notch_x $notch_x notch_y $notch_y row $row \
         bank_master $bank_master occupancy_master $occupancy_master \
         bank_width $bank_width bank_height $bank_height \
         occupancy_width $occupancy_width occupancy_height $occupancy_height \
         halo $halo channel $channel keepout $keepout capture $capture band $band \
         pair_height $pair_height pair_gap $pair_gap \
-        stack_height $stack_height]
+        stack_height $stack_height \
+        se_arrangement $se_arrangement se_x $se_x se_height $se_height street $street]
 }

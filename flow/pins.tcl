@@ -62,9 +62,11 @@ proc place_group {names edge from to layer} {
 # Edge points, clock and core reset on the notch's inner edge, above the occupancy memory
 place_group $notch_pins notch [expr {$notch_y + $occupancy_height + 2 * $halo}] [expr {$height - $halo}] Metal3
 
-# Reports on the south edge, under the lanes and west of the SE stack
+# Reports on the south edge, under the lanes and west of the SE banks
 set report_span 400.0
-place_group $south_pins south [expr {$notch_x - $report_span}] [expr {$notch_x - $halo}] Metal4
+set report_end [expr {min($notch_x, $se_x)}]
+place_group $south_pins south [expr {$report_end - $report_span}] [expr {$report_end - $halo}] Metal4
 
 # Registers, resets and scan on the west edge, below the NW stack
+# Their pitch follows from the port count and the edge left below the stack's halo.
 place_group $west_pins west $halo [expr {$height - $stack_height - 2 * $halo}] Metal3
