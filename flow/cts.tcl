@@ -76,6 +76,17 @@ proc rise_arrival {inst pin_name} {
     return $arrival
 }
 
+# Find a pin's rising arrival at the slow corner, early (min) or late (max), in ns
+proc slow_arrival {pin_name min_max} {
+    sta::redirect_string_begin
+    report_arrival -scene slow -digits 3 [get_pins $pin_name]
+    set text [sta::redirect_string_end]
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no rising arrival at $pin_name at the slow corner"
+    }
+    return [expr {$min_max eq "min" ? $early : $late}]
+}
+
 # Time with the built tree
 # The flow has dropped SDC_FILE by now, so the mode SDC comes under a name of its own.
 set ::clock_tree_built 1
@@ -85,8 +96,9 @@ if {![info exists ::env(WGC_MODE_SDC)]} {
 source $::env(WGC_MODE_SDC)
 estimate_parasitics -placement
 
-# Find the capture flip-flops behind the memory outputs
+# Find the capture flip-flops behind the memory outputs, all together and by memory
 set capture {}
+set memory_capture {}
 foreach entry $::macro_clock_pins {
     set macro [$block findInst [lindex $entry 0]]
     foreach iterm [$macro getITerms] {
@@ -109,6 +121,7 @@ foreach entry $::macro_clock_pins {
                     }
                 } elseif {[[$load getMTerm] getName] eq "D"} {
                     dict set capture [$inst getName] $inst
+                    dict set memory_capture [lindex $entry 0] [$inst getName] $inst
                 }
             }
         }
@@ -160,6 +173,25 @@ set capture_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "cts: memory clock arrival %.3f to %.3f ns, %d capture flip-flops %.3f ns on average, lead %.3f to %.3f ns" \
     [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] [llength $arrivals] $capture_mean \
     [expr {$capture_mean - [tcl::mathfunc::max {*}$macro_arrivals]}] [expr {$capture_mean - [tcl::mathfunc::min {*}$macro_arrivals]}]]
+
+# Report each memory's lead at the slow corner, from the late arrival at its clock pin to the
+# earliest arrival at its capture flip-flops, since that is what the read path gains
+set leads {}
+foreach entry $::macro_clock_pins {
+    lassign $entry macro_name pin_name
+    if {![dict exists $memory_capture $macro_name]} continue
+    set late [slow_arrival "$macro_name/$pin_name" max]
+    set early {}
+    dict for {name inst} [dict get $memory_capture $macro_name] {
+        lappend early [slow_arrival "$name/CLK" min]
+    }
+    set early [tcl::mathfunc::min {*}$early]
+    lappend leads [list [expr {$early - $late}] $macro_name $late $early]
+    puts [format "cts: slow lead of %s: late %.3f ns at its clock pin, early %.3f ns at the first of %d capture flip-flops, %.3f ns" \
+        $macro_name $late $early [dict size [dict get $memory_capture $macro_name]] [expr {$early - $late}]]
+}
+lassign [lindex [lsort -real -index 0 $leads] 0] lead macro_name
+puts [format "cts: slow lead at least %.3f ns, at %s" $lead $macro_name]
 report_clock_skew
 
 # Repair timing on the built tree
