@@ -11,8 +11,8 @@ close $handle
 # A class that cannot be reported prints a FAIL line, which fails the global-route target, and the
 # route goes on.
 if {[catch {
-    set banks [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
-    set occupancy [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x16_c2_bm_bist"]
+    set banks [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*x64_c2_bm_bist"]
+    set occupancy [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*x16_c2_bm_bist"]
     set classes [list \
         bank_read [list -from $banks] \
         occupancy_read [list -from $occupancy] \
@@ -83,6 +83,12 @@ foreach corner {slow fast} {
     } message]} {
         puts "groute_report: FAIL $corner hold: $message"
     }
+}
+
+# Report the paths from each memory's capture flip-flops at the slow corner
+source [file join [file dirname [info script]] groute_capture.tcl]
+if {[catch {report_capture_paths slow} message]} {
+    puts "groute_report: FAIL the capture paths: $message"
 }
 report_tns -max -digits 3
 report_tns -min -digits 3
