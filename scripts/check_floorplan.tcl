@@ -76,8 +76,10 @@ proc box_of {inst} {
     list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
 
-# Macro orientation: every slot bank faces a partner across a channel
-set banks [lmap inst $macros {expr {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist" ? $inst : [continue]}}]
+# Macro orientation: every slot bank stands R0 or MX and faces a partner across a channel
+# The banks are never rotated, so that their upright Metal4 supply pins cross the Metal5 stripes.
+set banks [lmap inst $macros {expr {[[$inst getMaster] getName] eq $bank_master ? $inst : [continue]}}]
+set turned [lmap inst $banks {expr {[$inst getOrient] in {R0 MX} ? [continue] : "[$inst getName] [$inst getOrient]"}}]
 set channels {}
 foreach upper $banks {
     if {[dict get $pin_edges $upper] ne "bottom"} continue
@@ -95,35 +97,105 @@ foreach channel_entry $channels {
     lappend paired [lindex $channel_entry 0] [lindex $channel_entry 1]
 }
 set lonely [lmap inst $banks {expr {$inst in $paired ? [continue] : [$inst getName]}}]
-report [expr {[llength $banks] == 8 && [llength $channels] == 4 && ![llength $lonely]}] orientation \
-    [format "%d slot banks in %d pin-facing pairs across %.0f to %.0f um channels%s" [llength $banks] [llength $channels] \
-    $channel_low $channel_high [expr {[llength $lonely] ? ", unpaired: $lonely" : ""}]]
+report [expr {[llength $banks] == 8 && [llength $channels] == 4 && ![llength $lonely] && ![llength $turned]}] orientation \
+    [format "%d slot banks (%s) in %d pin-facing pairs across %.0f to %.0f um channels%s%s" [llength $banks] $bank_master \
+    [llength $channels] $channel_low $channel_high [expr {[llength $lonely] ? ", unpaired: $lonely" : ""}] \
+    [expr {[llength $turned] ? ", not R0 or MX: $turned" : ""}]]
 
-# Stacks flush with the die edges: NW at the west and north, SE at the east and south
+# Sort the banks by the edges that they stand flush with
 set flush {}
+set nw_bottom $height
 foreach inst $banks {
     lassign [box_of $inst] x1 y1 x2 y2
     if {$x1 == 0.0} {
         lappend flush [expr {$y2 == $height ? "NW" : "W"}]
+        set nw_bottom [expr {min($nw_bottom, $y1)}]
     } elseif {$x2 == $width} {
         lappend flush [expr {$y1 == 0.0 ? "SE" : "E"}]
     }
 }
 set west_count [llength [lsearch -all -regexp $flush {^N?W$}]]
 set east_count [llength [lsearch -all -regexp $flush {^S?E$}]]
-report [expr {"NW" in $flush && "SE" in $flush && $west_count == 4 && $east_count == 4}] stacks \
-    "$west_count banks on the west edge up to the north edge, $east_count on the east edge down to the south edge"
+set se_west $width
+foreach inst $banks {
+    lassign [box_of $inst] x1 y1 x2 y2
+    if {$x1 > 0.0} {
+        set se_west [expr {min($se_west, $x1)}]
+    }
+}
 
-# Occupancy memory at the inner corner, pins toward the core
-set occupancy [lmap inst $macros {expr {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x16_c2_bm_bist" ? $inst : [continue]}}]
+# Stacks and pairs as the outline and the memories call for them
+# A SE stack stands flush with the east and south edges. SE pairs stand side by side on the south
+# edge, the east pair flush with the east edge and a street one channel wide between them. The
+# east pair's channel opens into the street, and the west pair's channel is closed at its east
+# end to signals on Metal2 to Metal5.
+set closed_ends {}
+if {$se_arrangement eq "stack"} {
+    report [expr {"NW" in $flush && "SE" in $flush && $west_count == 4 && $east_count == 4}] stacks \
+        "$west_count banks on the west edge up to the north edge, $east_count on the east edge down to the south edge"
+} else {
+    set problems {}
+    set street 0.0
+    if {"NW" ni $flush || $west_count != 4} {
+        lappend problems "$west_count banks on the west edge up to the north edge"
+    }
+    set se_channels [lsort -real -index 2 [lmap entry $channels {expr {[lindex $entry 2] > 0.0 ? $entry : [continue]}}]]
+    if {[llength $se_channels] != 2} {
+        lappend problems "[llength $se_channels] SE pairs"
+    } else {
+        lassign $se_channels west_pair east_pair
+        lassign [box_of [lindex $west_pair 1]] wx1 wy1 wx2 wy2
+        lassign [box_of [lindex $east_pair 1]] ex1 ey1 ex2 ey2
+        set street [expr {$ex1 - $wx2}]
+        if {$wy1 != 0.0 || $ey1 != 0.0} {
+            lappend problems "a pair off the south edge"
+        }
+        if {$ex2 != $width} {
+            lappend problems [format "the east pair %.2f um short of the east edge" [expr {$width - $ex2}]]
+        }
+        if {$street < $channel_low || $street > $channel_high} {
+            lappend problems [format "a street of %.2f um, not %.0f to %.0f um" $street $channel_low $channel_high]
+        }
+        if {[lindex $west_pair 3] != [lindex $east_pair 3] || [lindex $west_pair 5] != [lindex $east_pair 5]} {
+            lappend problems "channels at different heights"
+        }
+
+        # Find the layers whose obstructions span the west channel's height within a halo of its east end
+        set channel_y1 [lindex $west_pair 3]
+        set channel_y2 [lindex $west_pair 5]
+        set closed {}
+        set closure_x $wx2
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[um [$box xMin]] < $wx2 + $halo && [um [$box xMax]] > $wx2 - $halo \
+                && [um [$box yMin]] <= $channel_y1 && [um [$box yMax]] >= $channel_y2} {
+                lappend closed [[$box getTechLayer] getName]
+                set closure_x [expr {min($closure_x, [um [$box xMin]])}]
+            }
+        }
+        set open_layers [lmap layer {Metal2 Metal3 Metal4 Metal5} {expr {$layer in $closed ? [continue] : $layer}}]
+        if {[llength $open_layers]} {
+            lappend problems "the west channel open to the street on [join $open_layers {, }]"
+        }
+        lappend closed_ends [list "closed end of [[lindex $west_pair 0] getName]" $closure_x $channel_y1 [expr {$wx2 + $halo}] $channel_y2]
+    }
+    report [expr {![llength $problems]}] stacks \
+        [format "%d banks on the west edge up to the north edge; SE pairs on the south edge from x = %.2f um with a %.2f um street%s" \
+        $west_count $se_west $street [expr {[llength $problems] ? "; wrong: [join $problems {; }]" : ", the west channel closed at its east end"}]]
+}
+
+# Occupancy memory at the inner corner, against the notch edge, pins down toward the core
+set occupancy [lmap inst $macros {expr {[[$inst getMaster] getName] eq $occupancy_master ? $inst : [continue]}}]
+set occupancy_top $height
 if {[llength $occupancy] == 1} {
     set inst [lindex $occupancy 0]
     lassign [box_of $inst] x1 y1 x2 y2
-    set reach [expr {hypot(max(0.0, $notch_x - $x2, $x1 - $notch_x), max(0.0, $notch_y - $y2, $y1 - $notch_y))}]
+    set occupancy_top $y2
     set edge [dict get $pin_edges $inst]
-    set inward [expr {($edge eq "bottom" && $y1 > 0.0) || ($edge eq "top" && $y2 < $height)}]
-    report [expr {$reach <= $corner_reach && $inward}] occupancy \
-        [format "%.0f um from the inner corner, pins on its %s edge" $reach $edge]
+    set at_corner [expr {abs($x2 - $notch_x) < 0.001 && abs($y1 - $notch_y) < 0.001}]
+    report [expr {$at_corner && $edge eq "bottom"}] occupancy \
+        [format "%s with its lower right corner at (%.2f, %.2f) um, the inner corner at (%.2f, %.2f) um, pins on its %s edge" \
+        $occupancy_master $x2 $y1 $notch_x $notch_y $edge]
 } else {
     report 0 occupancy "found [llength $occupancy] occupancy memories"
 }
@@ -132,8 +204,8 @@ if {[llength $occupancy] == 1} {
 set keepouts {}
 foreach inst $macros {
     lassign [box_of $inst] x1 y1 x2 y2
-    set below [expr {[dict get $pin_edges $inst] eq "bottom" && [[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist" ? $keepout : $halo}]
-    set above [expr {[dict get $pin_edges $inst] eq "top" && [[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist" ? $keepout : $halo}]
+    set below [expr {[dict get $pin_edges $inst] eq "bottom" && [[$inst getMaster] getName] eq $bank_master ? $keepout : $halo}]
+    set above [expr {[dict get $pin_edges $inst] eq "top" && [[$inst getMaster] getName] eq $bank_master ? $keepout : $halo}]
     lappend keepouts [list "halo of [$inst getName]" [expr {$x1 - $halo}] [expr {$y1 - $below}] [expr {$x2 + $halo}] [expr {$y2 + $above}]]
 }
 foreach channel_entry $channels {
@@ -146,6 +218,7 @@ foreach channel_entry $channels {
     set band_bottom [expr {$y1 + $keepout + $capture}]
     lappend keepouts [list "band below [$upper getName]" $x1 $band_bottom $x2 [expr {$band_bottom + $band}]]
 }
+lappend keepouts {*}$closed_ends
 set intruders {}
 foreach inst $cells {
     lassign [box_of $inst] x1 y1 x2 y2
@@ -165,7 +238,7 @@ dict for {name names} $intruders {
     puts "check_floorplan:   [llength $names] cells in the $name, such as [lindex $names 0]"
 }
 report [expr {$intruder_count == 0}] keep-outs \
-    [format "%d cells inside %d halos, mouths and bands (%.1f um halo, %.2f um at pin edges in channels, %.2f um bands)" \
+    [format "%d cells inside %d halos, mouths, bands and closed ends (%.1f um halo, %.2f um at pin edges in channels, %.2f um bands)" \
     $intruder_count [llength $keepouts] $halo $keepout $band]
 
 # Pin sides
@@ -173,6 +246,7 @@ report [expr {$intruder_count == 0}] keep-outs \
 set notch_gap [um [[$tech findLayer Metal3] getSpacing]]
 set misplaced {}
 set counts {west 0 south 0 notch 0}
+set spans {west {} south {} notch {}}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -195,6 +269,9 @@ foreach bterm [$block getBTerms] {
                 south { set found [expr {$y1 == 0.0 && $layer in {Metal2 Metal4}}] }
                 notch { set found [expr {abs($x2 + $notch_gap - $notch_x) < 0.001 && $y1 >= $notch_y && $layer in {Metal3 Metal5}}] }
             }
+            if {$found} {
+                dict lappend spans $side [expr {$side eq "south" ? ($x1 + $x2) / 2 : ($y1 + $y2) / 2}]
+            }
         }
     }
     if {$found} {
@@ -205,6 +282,38 @@ foreach bterm [$block getBTerms] {
 }
 report [expr {![llength $misplaced]}] pin-sides \
     "[dict get $counts notch] on the notch edge, [dict get $counts south] on the south edge, [dict get $counts west] on the west edge[expr {[llength $misplaced] ? ", off their edge: [lrange $misplaced 0 9]" : ""}]"
+
+# Pin spans: edge points above the occupancy memory, reports west of the SE banks and the notch,
+# registers and scan below the NW stack's halo
+proc span_of {spans side} {
+    set places [dict get $spans $side]
+    if {![llength $places]} {
+        return {0.0 0.0}
+    }
+    return [list [tcl::mathfunc::min {*}$places] [tcl::mathfunc::max {*}$places]]
+}
+lassign [span_of $spans notch] notch_low notch_high
+lassign [span_of $spans south] south_low south_high
+lassign [span_of $spans west] west_low west_high
+set report_limit [expr {min($notch_x, $se_west) - $halo}]
+set west_limit [expr {$nw_bottom - $halo}]
+report [expr {$notch_low >= $occupancy_top && $south_high <= $report_limit && $west_high <= $west_limit}] pin-spans \
+    [format "notch pins %.2f to %.2f um above the occupancy memory's top at %.2f um, reports %.2f to %.2f um up to %.2f um, west pins %.2f to %.2f um up to %.2f um" \
+    $notch_low $notch_high $occupancy_top $south_low $south_high $report_limit $west_low $west_high $west_limit]
+
+# West pitch: the pins spread evenly over the edge below the NW stack's halo, from one halo above
+# the south edge to a second halo below the stack's, within a Metal3 pitch
+set west_count [dict get $counts west]
+set metal3_pitch [um [[$tech findLayer Metal3] getPitch]]
+if {$west_count > 1} {
+    set pitch [expr {($west_high - $west_low) / ($west_count - 1)}]
+    set planned [expr {($nw_bottom - 3 * $halo) / $west_count}]
+    report [expr {abs($pitch - $planned) <= $metal3_pitch / ($west_count - 1) + 0.001 && $pitch >= 2 * $metal3_pitch}] west-pitch \
+        [format "%d pins %.3f um apart (%.2f Metal3 pitches), planned %.3f um from %.2f um of edge below the NW stack" \
+        $west_count $pitch [expr {$pitch / $metal3_pitch}] $planned [expr {$nw_bottom - 3 * $halo}]]
+} else {
+    report 0 west-pitch "found $west_count pins on the west edge"
+}
 
 # Routing layers in the flow settings
 set handle [open $config]
