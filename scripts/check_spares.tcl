@@ -210,6 +210,25 @@ foreach lower $macros {
     }
 }
 
+# Find the street: the gap between two channels at one height, whose banks stand side by side
+set streets {}
+foreach west $channels {
+    lassign $west wx1 wy1 wx2 wy2
+    foreach east $channels {
+        lassign $east ex1 ey1 ex2 ey2
+        if {$ex1 > $wx2 && $ey1 == $wy1 && $ey2 == $wy2 && $ex1 - $wx2 < 2 * $channel_height + 4 * $halo} {
+            set top $wy2
+            foreach macro $macros {
+                lassign $macro mx1 my1 mx2 my2
+                if {$mx2 == $wx2 - $halo || $mx1 == $ex1 + $halo} {
+                    set top [expr {max($top, $my2)}]
+                }
+            }
+            lappend streets [list [expr {$wx2 - $halo}] 0 [expr {$ex1 + $halo}] $top]
+        }
+    }
+}
+
 # Measure the distance from each standard cell's centre to the nearest group outline
 # Every cell is held to the reach; cells in a channel are counted apart too, since the channels have groups of their own.
 set farthest 0.0
@@ -218,6 +237,9 @@ set channel_farthest 0.0
 set channel_name {}
 set measured 0
 set channel_cells 0
+set street_farthest 0.0
+set street_name {}
+set street_cells 0
 set far 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -243,6 +265,16 @@ foreach inst [$block getInsts] {
         if {$x >= $cx1 && $x < $cx2 && $y >= $cy1 && $y < $cy2} {
             set in_channel 1
             break
+        }
+    }
+    foreach street $streets {
+        lassign $street sx1 sy1 sx2 sy2
+        if {$x >= $sx1 && $x < $sx2 && $y >= $sy1 && $y < $sy2} {
+            incr street_cells
+            if {$nearest > $street_farthest} {
+                set street_farthest $nearest
+                set street_name $name
+            }
         }
     }
     if {$in_channel} {
@@ -278,6 +310,15 @@ if {$channel_cells == 0} {
 } else {
     puts [format "check_spares: %d of them in %d channels, the farthest %.1f um from a group (%s)" \
         $channel_cells [llength $channels] $channel_farthest $channel_name]
+}
+
+if {![llength $streets]} {
+    puts "check_spares: no street between side-by-side pairs"
+} elseif {$street_cells == 0} {
+    puts "check_spares: no cells in the street"
+} else {
+    puts [format "check_spares: %d of them in the street, the farthest %.1f um from a group (%s)" \
+        $street_cells $street_farthest $street_name]
 }
 
 if {$failures} {
