@@ -271,6 +271,39 @@ puts [format "spares: %d grid points, %d on free rows, %d free row places sample
     [expr {[llength $on_rows] + [llength $off_rows]}] [llength $on_rows] [llength $::spare_samples] \
     [expr {double($sample_step) / $dbu}]]
 
+# Keep the groups off the capture rows below the occupancy memory's read pins
+# The capture flip-flops are placed after the groups, in the rows nearest their pins beyond the
+# halo, and a group under the pins pushed one of them 40.3 um from its pin. The rows are kept
+# where a capture flip-flop centred on a read pin would stand, and still count as places that a
+# group must reach.
+set capture_depth [expr {round(([dict get $plan halo] + [dict get $plan capture]) * $dbu)}]
+foreach inst $macro_insts {
+    if {[[$inst getMaster] getName] ne [dict get $plan occupancy_master]} continue
+    set pins_x {}
+    set flop_width 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+                set flop_width [expr {max($flop_width, [[[$load getInst] getMaster] getWidth])}]
+                set pin [$iterm getBBox]
+                lappend pins_x [$pin xMin] [$pin xMax]
+            }
+        }
+    }
+    if {![llength $pins_x]} continue
+    set x1 [expr {[tcl::mathfunc::min {*}$pins_x] - $flop_width / 2}]
+    set x2 [expr {[tcl::mathfunc::max {*}$pins_x] + $flop_width / 2}]
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        lappend obstacles [list $x1 [expr {[$box yMin] - $capture_depth}] $x2 [$box yMin]]
+    } else {
+        lappend obstacles [list $x1 [$box yMax] $x2 [expr {[$box yMax] + $capture_depth}]]
+    }
+    puts [format "spares: no group below the read pins of %s, from x = %.2f to %.2f um" [$inst getName] \
+        [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}]]
+}
+
 # Place a group near each grid point on free rows
 set groups {}
 set ::spare_outlines {}
