@@ -158,9 +158,11 @@ foreach channel_entry $channels {
 # Close the east end of the west pair's channel to signals
 # Its pins east of the street's top are nearer the inner corner through the street than through
 # the west mouth, so without the closure the street would carry both pairs' signals. The closure
-# is a strip 2 um wide inside the channel's end, beyond the last pins, so that the street keeps its
-# whole width where the east pair's signals turn into it. Cells are kept off the strip and off the
-# street's halo beside it.
+# is a strip 2 um wide inside the channel's end, beyond the last pins, on the horizontal layers
+# Metal3 and Metal5, on which alone a global route crosses it. The street so keeps its whole width
+# where the east pair's signals turn into it, and its vertical tracks at the strip's ends: a strip
+# on Metal2 and Metal4 too overflowed the global route by two tracks at both ends. Cells are kept
+# off the strip and off the street's halo beside it.
 if {$se_arrangement eq "pairs"} {
     set closed_x [expr {$se_x + $bank_width}]
     set closed_y1 $bank_height
@@ -168,12 +170,12 @@ if {$se_arrangement eq "pairs"} {
     set closure 2.0
     keep_out [expr {$closed_x - $closure}] $closed_y1 [expr {$closed_x + $halo}] $closed_y2
     set tech [ord::get_db_tech]
-    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    foreach layer {Metal3 Metal5} {
         odb::dbObstruction_create $block [$tech findLayer $layer] \
             [ord::microns_to_dbu [expr {$closed_x - $closure}]] [ord::microns_to_dbu $closed_y1] \
             [ord::microns_to_dbu $closed_x] [ord::microns_to_dbu $closed_y2]
     }
-    puts [format "macros: closed the west pair's channel from x = %.2f to %.2f um, y = %.2f to %.2f um, on Metal2 to Metal5" \
+    puts [format "macros: closed the west pair's channel from x = %.2f to %.2f um, y = %.2f to %.2f um, on Metal3 and Metal5" \
         [expr {$closed_x - $closure}] $closed_x $closed_y1 $closed_y2]
 }
 puts [format "macros: placed 9 memories, NW stack down to %.2f um, SE banks up to %.2f um" $nw_bottom $se_top]

@@ -231,7 +231,7 @@ if {[llength $channels] != 4} {
 }
 set die [$block getDieArea]
 
-# Tell whether obstructions close a channel end on every signal layer, within a gcell of it
+# Tell whether obstructions close a channel end on both horizontal layers, within a gcell of it
 # An end at the die edge needs no count. A closed end is counted at the gcell boundary nearest to
 # it, which the global router's edges across the obstruction cross.
 proc end_closed {x y1 y2} {
@@ -243,7 +243,7 @@ proc end_closed {x y1 y2} {
             dict set closed [[$box getTechLayer] getName] 1
         }
     }
-    return [expr {[dict size $closed] >= 4}]
+    return [expr {[dict exists $closed Metal3] && [dict exists $closed Metal5]}]
 }
 
 # Count each mouth and each closed end inside the die on the horizontal layers

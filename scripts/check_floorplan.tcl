@@ -128,7 +128,7 @@ foreach inst $banks {
 # A SE stack stands flush with the east and south edges. SE pairs stand side by side on the south
 # edge, the east pair flush with the east edge and a street one channel wide between them. The
 # east pair's channel opens into the street, and the west pair's channel is closed at its east
-# end to signals on Metal2 to Metal5.
+# end to signals on the horizontal layers Metal3 and Metal5.
 set closed_ends {}
 if {$se_arrangement eq "stack"} {
     report [expr {"NW" in $flush && "SE" in $flush && $west_count == 4 && $east_count == 4}] stacks \
@@ -173,7 +173,7 @@ if {$se_arrangement eq "stack"} {
                 set closure_x [expr {min($closure_x, [um [$box xMin]])}]
             }
         }
-        set open_layers [lmap layer {Metal2 Metal3 Metal4 Metal5} {expr {$layer in $closed ? [continue] : $layer}}]
+        set open_layers [lmap layer {Metal3 Metal5} {expr {$layer in $closed ? [continue] : $layer}}]
         if {[llength $open_layers]} {
             lappend problems "the west channel open to the street on [join $open_layers {, }]"
         }
