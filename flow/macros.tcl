@@ -149,6 +149,15 @@ foreach channel_entry $channels {
     }
 }
 
+# Keep placement out of a corridor beside the NW stack's mouths, softly, where the SE banks stand as pairs
+# With 1,024-word banks the stack is 1,520 um tall, and the upper pair's signals run south past the
+# lower pair's mouth beside it. With cells up to the mouths' keep-outs, three global routes of the
+# first wgc8k netlist ended one to three tracks over there; with the corridor two ended clean.
+if {$se_arrangement eq "pairs"} {
+    keep_out [expr {$bank_width + $halo}] [expr {$height - $stack_height}] [expr {$bank_width + 2 * $halo}] $height 1
+    puts [format "macros: kept a %.2f um corridor east of the NW stack's mouths free of cells" $halo]
+}
+
 # Keep cells out of the routing band in the middle of each channel
 foreach channel_entry $channels {
     lassign $channel_entry side y1 y2 x

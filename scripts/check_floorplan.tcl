@@ -219,6 +219,9 @@ foreach channel_entry $channels {
     lappend keepouts [list "band below [$upper getName]" $x1 $band_bottom $x2 [expr {$band_bottom + $band}]]
 }
 lappend keepouts {*}$closed_ends
+if {$se_arrangement eq "pairs"} {
+    lappend keepouts [list "corridor beside the NW stack" [expr {$bank_width + $halo}] $nw_bottom [expr {$bank_width + 2 * $halo}] $height]
+}
 set intruders {}
 foreach inst $cells {
     lassign [box_of $inst] x1 y1 x2 y2
@@ -238,7 +241,7 @@ dict for {name names} $intruders {
     puts "check_floorplan:   [llength $names] cells in the $name, such as [lindex $names 0]"
 }
 report [expr {$intruder_count == 0}] keep-outs \
-    [format "%d cells inside %d halos, mouths, bands and closed ends (%.1f um halo, %.2f um at pin edges in channels, %.2f um bands)" \
+    [format "%d cells inside %d halos, mouths, bands, closed ends and corridors (%.1f um halo, %.2f um at pin edges in channels, %.2f um bands)" \
     $intruder_count [llength $keepouts] $halo $keepout $band]
 
 # Pin sides
