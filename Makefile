@@ -52,6 +52,9 @@ SPARE_ACCESS_wgc8k := 1
 # The scan chains gather each clock gate's flip-flops, because in wgc_lp 4,185 of 7,443 scan links joined
 # two clock branches and 428 of its hold-buffered endpoints were scan inputs between gated branches.
 SCAN_BY_BRANCH_wgc8k := 1
+# Setup is repaired at placement too, because synthesis leaves the buffering of the neighbor address
+# select to layout, and the first placement read -0.68 ns there before any repair.
+PLACE_REPAIR_wgc8k := 1
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL); it must be one of $(LEVELS))
 endif
@@ -96,7 +99,8 @@ export WGC_SYNTH_GATING_RESETS := $(SYNTH_GATING_RESETS_$(LEVEL))
 export WGC_SPARE_ACCESS := $(SPARE_ACCESS_$(LEVEL))
 export WGC_DIE_HEIGHT := $(DIE_HEIGHT_$(LEVEL))
 export WGC_SCAN_BY_BRANCH := $(SCAN_BY_BRANCH_$(LEVEL))
-LEVEL_SETTINGS := $(strip $(WGC_DIE_HEIGHT) $(WGC_SYNTH_GATING_RESETS) $(WGC_RECOVER_POWER) $(WGC_CTS_BUF_LIST) $(WGC_SPARE_ACCESS) $(WGC_LINE_PIXELS) $(if $(WGC_SCAN_BY_BRANCH),scan-by-branch))
+export WGC_PLACE_REPAIR := $(PLACE_REPAIR_$(LEVEL))
+LEVEL_SETTINGS := $(strip $(WGC_DIE_HEIGHT) $(WGC_SYNTH_GATING_RESETS) $(WGC_RECOVER_POWER) $(WGC_CTS_BUF_LIST) $(WGC_SPARE_ACCESS) $(WGC_LINE_PIXELS) $(if $(WGC_SCAN_BY_BRANCH),scan-by-branch) $(if $(WGC_PLACE_REPAIR),place-repair))
 BUILD := build/$(LEVEL)
 LIMITS := signoff/$(LEVEL).limits.toml
 # A change or derivative builds from a patched copy of the tree
@@ -794,7 +798,17 @@ signoff-level: eco
 
 own-checks: eco
 	$(MAKE) --no-print-directory -k check-floorplan check-spares check-scan check-routing scan-sim xcheck xcheck-netlist clock-report decap-report \
-	    read-paths power-sources grade final $(if $(filter wgc_lp,$(LEVEL)),check-spare-access power-report area-report)
+	    read-paths power-sources grade final $(if $(filter wgc_lp,$(LEVEL)),check-spare-access power-report area-report) \
+	    $(if $(filter $(DERIVATIVES),$(LEVEL)),check-crossings check-spare-access hold-trace power-report area-report)
+
+# Nets across every channel mouth, the street between side-by-side pairs and a closed channel end,
+# against their tracks, on the final global route of the base layout
+.PHONY: check-crossings
+
+check-crossings: eco
+	ODB=$(FLOW_DIR)/results/ihp-sg13g2/wgc/base/5_1_grt.odb OUT=$(BUILD)/crossings.txt \
+	    $(PNR_EXE) -exit scripts/check_crossings.tcl > $(BUILD)/crossings.log 2>&1; status=$$?; \
+	grep "^check_crossings:" $(BUILD)/crossings.log; exit $$status
 
 # Global routing ends without overflow, in the flow and in the ECO
 # The router writes a congestion report only when it ends with overflow.

@@ -61,6 +61,11 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)mouths.tcl
 export GPL_TIMING_DRIVEN = 0
 
+# Setup repair at placement, where a level asks for it with WGC_PLACE_REPAIR=1
+ifeq ($(WGC_PLACE_REPAIR),1)
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)place_repair.tcl
+endif
+
 # Repair hold with a margin, because the flow's corners and extraction read up to 65 ps more
 # hold slack at the fast corner than sign-off did on the scan inputs
 export HOLD_SLACK_MARGIN = 0.12

@@ -440,6 +440,7 @@ def main(argv):
         entry[1] += internal
         entry[2] += switching
 
+    memory_sizes = {"slot banks": "512x64", "occupancy": "512x16"}
     for name, row in instances.items():
         kind, internal, switching = row["kind"], row["internal_w"], row["switching_w"]
         if kind == "clock_buffer":
@@ -451,7 +452,9 @@ def main(argv):
             add("clock pins", 1, row["clock_pin_w"], 0.0)
             add("registers", 1, internal - row["clock_pin_w"], switching)
         elif kind == "memory":
-            add("occupancy" if name.startswith("u_occupancy") else "slot banks", 1, internal, switching)
+            group = "occupancy" if name.startswith("u_occupancy") else "slot banks"
+            memory_sizes[group] = row["master"].split("_")[3]
+            add(group, 1, internal, switching)
         elif kind == "physical":
             add("physical", 1, internal, switching)
         else:
@@ -472,8 +475,8 @@ def main(argv):
     group_rows += [
         ("registers (flip-flops without their clock pins)", *groups["registers"]),
         ("combinational logic", *groups["logic"]),
-        ("slot banks (8 x 512x64)", *groups["slot banks"]),
-        ("occupancy memory (512x16)", *groups["occupancy"]),
+        (f"slot banks (8 x {memory_sizes['slot banks']})", *groups["slot banks"]),
+        (f"occupancy memory ({memory_sizes['occupancy']})", *groups["occupancy"]),
         ("fill, decap and antenna cells", *groups["physical"]),
     ]
     group_sum = sum(row[2] + row[3] for row in group_rows if not row[0].startswith("  ")) + leakage
