@@ -778,6 +778,14 @@ count* in the run records). Two lanes come nearest the planned 33,000, so
 neighborhood. The count stays 27% above the plan, mostly in the query
 unit's candidate queue.
 
+``wgc8k`` synthesizes to 35,567 standard cells and the nine memories,
+7,884 of them flip-flops behind 736 clock gates, with 659,565 um2 of
+cells. That is 8% above the 33,000 of its plan and 15% above ``wgc_lp``'s
+30,991, mostly in the bucket writer, whose 1,024 valid bits and their
+read and clear logic add about 2,400 cells where the plan counted 5%.
+The planned size of ``wgc8k`` is therefore 35,600 instances. The
+specification's cell ceiling of 66,000 is unchanged.
+
 Spare cells
 -----------
 
@@ -1027,6 +1035,96 @@ holds a legally placed layout to this plan: utilization between 0.50 and
 on its edge, every bank in a pin-facing pair across a channel of 80 to
 86 um, the stacks flush with their edges, signals up to Metal5, and the grid
 on Metal1 rails, Metal5 and TopMetal1 only.
+
+Floorplan of wgc8k
+~~~~~~~~~~~~~~~~~~
+
+``wgc8k``'s outline follows the same rules from its own netlist: an L whose
+bounding box is 1.5 times as wide as tall, the notch of 40% by 45% for the
+front end, 52% starting utilization and the core as the whole die. Its
+taller banks no longer stack under the notch, so the script that places
+the memories arranges the SE banks as two pairs side by side whenever a
+stack of two pairs is taller than the SE leg. The figures come from the
+trial netlist, whose synthesis the RTL freeze keeps (*wgc8k: trial netlist
+and placement* in the run records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Cell area
+     - 659,747 um2
+     - synthesis at 8,192 pixels with ``wgc_lp``'s clock gating, without
+       macros
+   * - Macro area
+     - 2,191,243 um2
+     - 8 x 784.48 x 336.46 + 236.8 x 336.46 um, 1.76 times ``wgc``'s
+   * - L-shaped core
+     - 5,490,106 um2
+     - (cells + macros) / 0.52, rounded up to rows and sites; 0.519 at the
+       floorplan
+   * - Die bounding box
+     - 3,169.92 x 2,113.02 um (6,698,104 um2)
+     - W = 1.5 H, 559 rows
+   * - Notch
+     - 1,268.16 x 952.56 um
+     - inner corner at (1,901.76, 1,160.46)
+   * - Pair
+     - 756.08 um tall
+     - 2 x 336.46 + 83.16, the channel of ``wgc``
+   * - NW stack
+     - 784.48 x 1,519.72 um
+     - from the north edge down to 593.30 um, mouths open east
+   * - SE banks
+     - two pairs side by side, 1,652.12 um wide
+     - 2 x 784.48 + 83.16 (the street), flush with the east and south
+       edges, from x = 1,517.80 um; the stack (1,519.72 um) is taller than
+       the SE leg (1,160.46 um)
+   * - Street
+     - 83.16 x 756.08 um
+     - one channel wide, between the pairs, from the south edge to the top
+       of the banks
+   * - West pins
+     - 133 at 4.01 um, 20 to 553.30 um
+     - the edge below the NW stack's halo shared by the port count,
+       within the 4.39 um that the review allows (5.62 um in ``wgc``)
+
+The east pair's channel opens west into the street, and the street opens
+north into the region below the notch, where the query logic stands. The
+west pair's channel opens west only. A routing obstruction 2 um wide on
+Metal3 and Metal5, the layers on which signals leave a channel, closes its
+east end, so that the street carries only the east pair's signals
+(finding D1 in the design review). With Metal2 and Metal4 closed too, the
+street's edge lost two vertical tracks at both ends of the strip and the
+global route overflowed there. The street keeps the channel's rows: its
+capture, hold and spare cells stand in it, and its vertical layers,
+Metal2 and Metal4, carry the east pair's signals and clock branches north.
+The NW stack's upper pair sends its signals south past the lower pair's
+mouth, so a corridor 20 um wide east of the NW mouths' keep-outs is kept
+free of cells in this arrangement.
+
+The occupancy memory stands R0 with its lower right corner at the inner
+corner, pins down, and the 66 edge-point pins with ``clk_core`` and
+``rst_core_n`` lie above it on the notch's inner edge (68 pins, 8.18 um
+apart). The 66 report pins lie on the south edge west of the SE banks,
+from 1,117.80 to 1,497.80 um (5.76 um apart). The grid, the capture rows,
+halos, keep-outs and routing bands are those of ``wgc``, with the Metal5
+stripes over the taller banks. Spare groups keep the 150 um reach over the
+larger die, in the channels and the street too, and none stands in the
+rows below the occupancy memory's read pins, where its capture flip-flops
+belong.
+
+``scripts/check_floorplan.tcl`` holds a placed ``wgc8k`` to this
+arrangement: the pairs side by side with the east pair flush east and a
+street of 80 to 86 um, the west channel's closure, the occupancy memory at
+the inner corner with its pins down, banks R0 or MX only, the corridor
+free of cells, and each pin group on its edge at its pitch.
+``scripts/check_crossings.tcl`` counts, on the final global route, the
+nets that cross each channel mouth on Metal3 and Metal5 and the street on
+Metal2 and Metal4 against their tracks, and the nets through a closed
+channel end, of which there must be none.
 
 Spare grid
 ~~~~~~~~~~

@@ -48,3 +48,9 @@ names = ["pt_data[57]", "pt_data[58]", "pt_data[59]", "pt_data[60]", "pt_data[61
          "s_axi_awprot", "s_axi_arprot", "s_axi_wstrb",
          "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the interface ignores these bits: the spare bits of an edge point, the protection and strobe signals (every write writes the whole register), and the byte offset of a word address"
+
+# Outline at RTL freeze: the bounding box of the L-shaped die, 3,169.92 x 2,113.02 um, from 52% utilization
+# of the freeze netlist; the specification's own limits take it at the next release
+[[goal]]
+figure = "die_area_um2"
+max = 6698200
