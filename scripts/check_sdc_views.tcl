@@ -50,7 +50,14 @@ puts "check_sdc_views: $session session of $mode at $corner in [pwd]"
 # Read the corner's libraries, the netlist and its parasitics
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix($corner).lib
-source [file join [file dirname [info script]] memories.tcl]
+
+# Take the memories that the netlist instantiates, since a standalone session has only the views
+set handle [open $netlist]
+set memory_names [lsort -unique [regexp -all -inline {RM_IHPSG13_1P_\d+x\d+_c2_bm_bist} [read $handle]]]
+close $handle
+if {[llength $memory_names] != 2} {
+    fail "the netlist names [llength $memory_names] memory masters, not 2: $memory_names"
+}
 foreach memory $memory_names {
     read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_suffix($corner).lib
 }

@@ -41,7 +41,7 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$liberty_corner.lib
 source [file join [file dirname [info script]] memories.tcl]
 foreach memory $memory_names {
     read_lef $kit/sg13g2_sram/lef/$memory.lef
-    read_liberty $kit/sg13g2_sram/lib/$memory_$memory_corner.lib
+    read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_corner.lib
 }
 read_def $::env(DEF)
 set db [ord::get_db]

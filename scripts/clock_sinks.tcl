@@ -21,7 +21,7 @@ set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 source [file join [file dirname [info script]] memories.tcl]
 foreach memory $memory_names {
-    read_liberty $kit/sg13g2_sram/lib/$memory_$memory_corner.lib
+    read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_corner.lib
 }
 puts "clock_sinks: read $::env(DEF) at the $corner corner"
 
