@@ -283,38 +283,37 @@ module wgc import wgc_pkg::*; #(
   // A read that finds the query and the lanes empty, of a bucket that holds a facing record, must give
   // the first distance of that pair within 10 cycles, counting the read. The check looks back from the
   // last of them. It repeats the facing test on the memory outputs, which a stage added behind the
-  // capture flip-flops cannot move.
-  if (LINE_PIXELS == 8192) begin : g_read_latency
-    logic [LANES-1:0] first_distance;
-    logic             facing_read;
-
-    // Mark the first distance of a pair in each lane
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      assign first_distance[lane] = u_lane[lane].u_unit.sum_valid && u_lane[lane].u_unit.sum_first
-                                    && u_lane[lane].u_unit.advance;
-    end
+  // capture flip-flops cannot move. Every term stands inside the assertion, which sign-off's reading of
+  // the RTL leaves out with its hierarchical names; the 8,192-pixel build has two lanes.
+  if (LINE_PIXELS == 8192 && LANES == 2) begin : g_read_latency
 
     // Repeat the facing test on the bucket as read
-    always_comb begin
+    function automatic logic facing_read(segment_t segment, logic [511:0] records, logic [3:0] count,
+                                         logic [7:0] tolerance);
+      logic [7:0] apart;
+      logic [8:0] size;
+
       facing_read = 1'b0;
       for (int i = 0; i < 8; i++) begin
-        logic [7:0] apart;
-        logic [8:0] size;
-        apart = read_seg.normal - bank_rdata[64 * i + 32 +: 8] - 8'd128;
+        apart = segment.normal - records[64 * i + 32 +: 8] - 8'd128;
         size = apart[7] ? 9'd256 - 9'(apart) : 9'(apart);
-        if (4'(i) < occ_rdata[3:0] && size <= 9'(core_rules.facing_tol)) begin
+        if (4'(i) < count && size <= 9'(tolerance)) begin
           facing_read = 1'b1;
         end
       end
-    end
+    endfunction
 
-    // Look back over the 10 cycles from the read
+    // Look back over the 10 cycles from the read for the first distance of a pair in either lane
+    `define WGC_FIRST_DISTANCE_OF(lane) (u_lane[lane].u_unit.sum_valid && u_lane[lane].u_unit.sum_first \
+                                         && u_lane[lane].u_unit.advance)
+    `define WGC_FIRST_DISTANCE (`WGC_FIRST_DISTANCE_OF(0) || `WGC_FIRST_DISTANCE_OF(1))
     /* verilator lint_off SYNCASYNCNET */
     assert property (@(posedge clk_core) disable iff (!core_rst_n)
-                     $past(ram_read, 9) && $past(query_idle, 10) && $past(&lane_idle, 9) && $past(facing_read, 8)
-                     |-> |{$past(first_distance, 8), $past(first_distance, 7), $past(first_distance, 6),
-                           $past(first_distance, 5), $past(first_distance, 4), $past(first_distance, 3),
-                           $past(first_distance, 2), $past(first_distance, 1), first_distance})
+                     $past(ram_read, 9) && $past(query_idle, 10) && $past(&lane_idle, 9)
+                     && $past(facing_read(read_seg, bank_rdata, occ_rdata[3:0], core_rules.facing_tol), 8)
+                     |-> |{$past(`WGC_FIRST_DISTANCE, 8), $past(`WGC_FIRST_DISTANCE, 7), $past(`WGC_FIRST_DISTANCE, 6),
+                           $past(`WGC_FIRST_DISTANCE, 5), $past(`WGC_FIRST_DISTANCE, 4), $past(`WGC_FIRST_DISTANCE, 3),
+                           $past(`WGC_FIRST_DISTANCE, 2), $past(`WGC_FIRST_DISTANCE, 1), `WGC_FIRST_DISTANCE})
       else $error("a bucket read did not reach its first distance within 10 cycles");
     /* verilator lint_on SYNCASYNCNET */
   end
