@@ -602,6 +602,14 @@ compare-release:
 	python3 scripts/compare_layouts.py $(REFERENCE)/$(patsubst build/%,%,$(FINAL))/6_final.def $(FINAL)/6_final.def \
 	    $(REFERENCE)/$(patsubst build/%,%,$(FINAL))/6_final.gds $(FINAL)/6_final.gds
 
+# The change patches' removed and added lines against an earlier commit's (PATCHES_FROM=REVISION), for a
+# rebase that may move only their hunks and context
+PATCHES_FROM ?= 15135b9
+.PHONY: compare-patches
+
+compare-patches:
+	python3 scripts/compare_patches.py $(PATCHES_FROM) $(sort $(wildcard eco/*/*.patch))
+
 # Free spares whose pins other nets' wires shut in, none allowed where the level keeps their access open
 check-spare-access: eco
 	ODB=$(FINAL)/6_final.odb OUT=$(BUILD)/spares_shut.txt $(PNR_EXE) -exit scripts/shut_spares.tcl > $(BUILD)/spares_shut.log 2>&1 \
