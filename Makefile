@@ -405,9 +405,13 @@ endif
 # The README's layout picture, drawn from the finished layout
 PICTURE := $(if $(filter wgc,$(LEVEL)),runs/layout.png,runs/layout_$(LEVEL).png)
 
+# The viewer leaves out cells that it draws too small, so a larger die is drawn wider and scaled down.
+PICTURE_DRAW_WIDTH_wgc8k := 1200
+
 layout-picture: eco
-	DEF=$(FINAL)/6_final.def PNG=$(BUILD)/layout_full.png WIDTH=720 QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/save_picture.tcl
-	convert $(BUILD)/layout_full.png -colors 16 PNG8:$(PICTURE)
+	DEF=$(FINAL)/6_final.def PNG=$(BUILD)/layout_full.png WIDTH=$(or $(PICTURE_DRAW_WIDTH_$(LEVEL)),720) \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/save_picture.tcl
+	convert $(BUILD)/layout_full.png -resize 720x -colors 16 PNG8:$(PICTURE)
 
 # Scan chains: structure on the placed design, and shift through every chain of the routed netlist,
 # which reads the chain view back in its order
