@@ -9,7 +9,8 @@ wgc_lp`_), as
 `Functional change wgc_eco1`_), and as ``wgc_eco2``, the layout of
 ``wgc_eco1`` with the ``CONFIG`` register, changed in metal only (see
 `Metal-only change wgc_eco2`_). Both grades carry spare cells for such
-changes (see `Spare cells`_). It is an
+changes (see `Spare cells`_). The derivative ``wgc8k`` for an 8,192-pixel
+line is a block of its own (see `Derivative wgc8k`_). It is an
 L-shaped block whose northeast notch is left free for the edge-extraction
 front end. This document gives what the chip must provide around it. The ports and
 registers are in *Ilsan-WGC interface*, and the function, floorplan and
@@ -134,6 +135,43 @@ in the same way, so use either, but not a mix.
 
 Free spares of ``wgc_lp`` have their Metal2 access kept open: no other
 net's wire covers a free spare pin (`Spare cells`_).
+
+Derivative wgc8k
+----------------
+
+``wgc8k`` is a block of its own for an 8,192-pixel line: the ports and
+port budgets of ``wgc``, the registers of ``wgc_eco2`` with its own
+``CONFIG`` and ``VERSION``, the wider report and edge-point x of
+*Ilsan-WGC interface* (Line width of 8,192 pixels), and a larger outline
+with its own pin positions. It is not a drop-in of any released level,
+and it is not signed off yet: take its views from ``build/wgc8k/views/``
+(``make LEVEL=wgc8k final``) for floorplanning only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``wgc8k``, first full pass
+   * - Die, bounding box of the L
+     - 3,169.92 x 2,113.02 um, notch 1,268.16 x 952.56 um, inner corner
+       at (1,901.76, 1,160.46)
+   * - Pins
+     - 68 on the notch's inner edge (8.18 um apart), 66 reports on the
+       south edge from 1,117.80 to 1,497.80 um, 133 on the west edge at
+       4.01 um from 20 um up
+   * - ``clk_core`` insertion at the flip-flops, slow
+     - 3.56 to 4.22 ns (median 4.05 ns), memory clock pins 0.67 to
+       0.90 ns
+   * - Setup and hold slack at sign-off
+     - +0.213 ns (slow), +0.122 ns (fast)
+   * - Power on the workload, typical
+     - 39.97 mW
+
+The tree is 1.5 ns longer than ``wgc_lp``'s, so the chip's clock must
+allow for the larger insertion. Through the Liberty views at slow, seven
+``s_axi`` outputs miss their hold budget by up to 0.119 ns in the
+functional mode, which is open for its closure; sign-off's own port checks
+pass.
 
 Spare cells
 -----------

@@ -538,3 +538,58 @@ table, from the whole sign-off run named there.
      - SIGNOFF PASS for all five levels; every own check passes;
        ``make signoff`` passes; the four released layouts and their
        figures equal release 2.2's; *Release 3.0*
+   * - released levels at the default line width
+     - 54b8cb5
+     - synthesis and layout of ``wgc``, ``wgc125``, ``wgc_lp``, ``wgc_eco1``
+       and ``wgc_eco2`` from a clean clone at eight threads
+     - as release 3.0
+     - 0
+     - as release 3.0
+     - 0
+     - 0
+     - as release 3.0
+     - netlists byte-equal, layouts equal (DEF byte for byte, GDS but its
+       dates) to a build of 15135b9; *wgc8k: first full pass*
+   * - wgc8k trials
+     - 922dfab to 685631a
+     - global route of the first ``wgc8k`` netlist, four threads
+     - +0.635 (last)
+     - 0 (last)
+     - -
+     - 2, then 1 to 3, then 0
+     - -
+     - 46,079 placed
+     - closure on Metal3 and Metal5 only, corridor beside the NW mouths;
+       *wgc8k: floorplan*
+   * - wgc8k-1
+     - b826f4f
+     - routed ECO and GDS of ``wgc8k``
+     - -0.68 at placement, +0.647 at global route, +0.638 routed
+     - -19.6 at placement, 0 routed
+     - +0.088
+     - 0
+     - 0
+     - 46,079 placed
+     - placement misses 5% of the period; *wgc8k: trial netlist and
+       placement*
+   * - wgc8k-2
+     - 5b953d1
+     - routed ECO and GDS of ``wgc8k``, setup repair at placement
+     - -0.017 at placement, +0.587 at global route, +0.382 routed
+     - -2.3 at placement, 0 routed
+     - +0.067
+     - 0
+     - 0
+     - 46,079 placed, 48,679 routed before fill
+     - the first full pass; *wgc8k: first full pass*
+   * - wgc8k sign-off 1
+     - 54b8cb5
+     - whole sign-off of wgc8k-2's layout
+     - +0.213, sign-off
+     - 0
+     - +0.122, sign-off
+     - 0
+     - 0
+     - 48,679
+     - SIGNOFF FAIL on ``rtl`` alone (hierarchical names in the latency
+       check); three own checks miss; *wgc8k: first full pass*

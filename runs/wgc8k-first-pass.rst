@@ -1,0 +1,251 @@
+wgc8k: first full pass
+======================
+
+This record takes ``wgc8k`` from its frozen RTL through the clock tree,
+routing, the routed ECO and GDS (run wgc8k-2, ``make LEVEL=wgc8k eco`` at
+commit 5b953d1, eight threads) to whole sign-off runs of its routed layout
+and its own checks. It is not signed off: sign-off's checks pass, but
+three of the project's own checks miss, and those misses stand in
+``signoff/pending``.
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at slow
+     - Hold WNS at fast
+     - Other
+   * - Placement, setup repaired
+     - -0.017 ns (memory reads on ideal clocks)
+     - -
+     - 46,079 instances, 0.557 of the L
+   * - Clock tree
+     - +0.853 ns (wgc8k-1)
+     - +0.120 ns
+     - memory lead at least 2.30 ns at slow
+   * - Global route
+     - +0.587 ns
+     - +0.107 ns
+     - no overflow, crossings within their tracks
+   * - Detailed route and routed ECO
+     - +0.382 ns
+     - +0.067 ns
+     - 0 router violations; 6 cell changes for 4 slew pins and one clock
+       driver at 0.382 ns
+
+The routed ECO of wgc8k-1, which placed without setup repair, read +0.638
+ns and +0.088 ns. Repair at placement bought the placement target and cost
+0.26 ns after routing, where both runs meet timing.
+
+Sign-off
+--------
+
+The first whole run (commit 54b8cb5) passed 28 checks and failed ``rtl``:
+sign-off's reading of the RTL keeps each lane as a module and refused the
+hierarchical names with which the latency check's own wires looked into
+the lanes. The check now keeps every term inside its assertion, which that
+reading leaves out (commit 1ab175d), and ``--only rtl``
+passes; the synthesized netlist of ``wgc8k`` and that of ``wgc`` came out
+byte for byte as before. The whole run was repeated on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``wgc8k``
+     - ``wgc_lp``, release 3.0
+   * - Setup, functional, slow
+     - +0.213 ns (``clk_core``), +1.217 ns (``clk_reg``)
+     - +0.747 ns
+   * - Hold, fast
+     - +0.122 ns
+     - +0.128 ns
+   * - Scan shift
+     - setup +26.748 ns (slow), hold +0.122 ns (fast)
+     - setup +26.659 ns, hold +0.128 ns
+   * - Clock latency, skew
+     - 3.73 ns, 0.605 ns
+     - 2.49 to 2.77 ns, 0.280 ns
+   * - IR drop
+     - 0.051%
+     - 0.062%
+   * - Power on the workload
+     - 39.97 mW (typical)
+     - 32.57 mW
+   * - Standard-cell area
+     - 891,337 um2
+     - 815,101 um2
+   * - Cells
+     - 35,567 synthesized, 48,679 placed
+     - 30,991, 42,632
+   * - Die bounding box
+     - 6,698,104 um2 (3,169.92 x 2,113.02 um)
+     - 4,575,184 um2
+   * - DRC, LVS, antennas
+     - 0 (DRC 2,647 s)
+     - 0
+   * - Rate
+     - 10.00 cycles a segment at 4.72 candidates
+     - 10.00 at 4.72
+   * - Coverage, mutants
+     - 99.87% lines, 99.43% branches; 28 of 30, 20 of 20
+     - 99.87%, 99.42%; 27 of 30, 20 of 20
+
+The two mutants that survive are those of ``wgc`` and ``wgc_eco2`` (the
+reporter's held count without reset, and bit 2 of the capture count in the
+slot-7 facing comparison), which no test at the ports can tell, as the
+record *Bench closure* shows.
+
+Own checks
+----------
+
+Floorplan, placement, spares (1,365 in 91 groups, every cell within
+134.2 um, 0 shut in), scan (eight chains of 996 and 997 flip-flops, every
+one shifted), the four-state check on the RTL and on the routed netlist,
+overflow, crossings, decap, read paths, grid feed points, equivalence of
+the placed and routed netlists and the constraint views pass. These miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Miss
+     - Cause as read
+   * - Clock report
+     - trunk ``clknet_16_30__f_clk_core`` has 6.8 um of Metal5 at the
+       default 0.2 um, away from every pin
+     - a detour of the router on one trunk; the other 1,154 trunks are at
+       double width and spacing
+   * - Liberty views
+     - the slow views miss the hold budget of 7 ``s_axi`` outputs in
+       ``func`` (up to 0.119 ns, ``s_axi_rresp[0]``) and 12 in ``shift``
+       (up to 0.143 ns), and 5 at fast in ``shift`` (up to 0.034 ns)
+     - the register clock's outputs leave earlier against the mean
+       arrival, which the 3.7 ns tree moves; sign-off's own port and skew
+       checks pass
+   * - Liberty views
+     - the functional slow view's minimum period at ``clk_core`` misses
+       by 0.030 ns
+     - the project's own extraction reads -0.034 ns at slow where sign-off
+       reads +0.213 ns
+
+Hold buffers
+------------
+
+``wgc_lp`` has 992 hold buffers against 385 in ``wgc``. ``make hold-trace``
+follows each from its start through the buffers to its endpoint, and names
+the clock branch of both ends: the clock gate that drives the flip-flop's
+clock, or the root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Hold buffers
+     - Scan links across two branches
+     - Scan inputs, gated to gated
+     - Data inputs, gated to gated
+     - Input ports
+   * - ``wgc``, release 3.0
+     - 385
+     - 164 of 7,426
+     - 0
+     - 55
+     - 55
+   * - ``wgc_lp``, release 3.0
+     - 992
+     - 4,185 of 7,443
+     - 428
+     - 55
+     - 114
+   * - ``wgc_lp`` with chains by branch (trial, not kept)
+     - 533
+     - 1,175 of 7,443
+     - 137
+     - 82
+     - 111
+   * - ``wgc8k``, run wgc8k-2
+     - 798
+     - 1,051 of 7,902
+     - 116
+     - 198
+     - 113
+
+The cause in ``wgc_lp`` is the scan order. The chains are stitched by
+location, and with 737 clock gates a chain passes from one gated branch to
+another in more than half of its links. A scan link has no logic, so any
+later arrival at the capturing branch is a hold path, and 428 of those
+links took hold buffers. Gathering each gate's flip-flops where the chain
+first meets them (``SCAN_BY_BRANCH``, set for ``wgc8k``) cut the crossings
+to a quarter and the hold buffers to 533 in a trial of ``wgc_lp``, which
+stays as released. In ``wgc8k`` the scan inputs between gated branches
+fall to 116. What is left is mostly data paths between gated branches
+with no logic between them (45 from the bucket writer's current segment
+into the query's segment registers, 40 from the rules into the core's
+copy, 32 inside the lanes). Those want the tree to balance its gated
+branches, whose flip-flops arrive over 0.66 ns at slow, and that was not
+tried.
+
+Power of the registers
+----------------------
+
+Apart from their clock pins, the registers took 1.58 mW in ``wgc`` and
+2.00 mW in ``wgc_lp``, and take 2.03 mW in ``wgc8k`` (``make
+power-report``). Their outputs toggle exactly as often in both released
+levels (2.281e10 edges a second over all 7,481 Q pins), but their data
+inputs toggle twice as often in ``wgc_lp`` (4.554e10 against 2.281e10).
+In ``wgc`` an enabled register holds its value through a multiplexer in
+front of its D pin, which therefore moves only when the register loads.
+Clock gating removes that multiplexer, so the D pin follows the logic in
+front of it in every cycle, loaded or not, and each edge costs the
+flip-flop's input internal power. The clock pins save far more (6.4 mW
+against 17.9 mW in ``wgc``).
+
+The breakdown of ``wgc8k`` by group, at typical, against sign-off's 39.97
+mW (39.87 mW by the report's full count, -0.3%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - mW
+     - Share
+   * - Clock network (tree 9.31, memory branch 0.41, gates 1.80, flip-flop
+       clock pins 7.78)
+     - 19.30
+     - 59.7%
+   * - Registers without their clock pins
+     - 2.03
+     - 6.3%
+   * - Combinational logic
+     - 3.75
+     - 11.6%
+   * - Slot banks (8 x 1024x64) and occupancy memory
+     - 7.11
+     - 22.0%
+   * - Leakage
+     - 0.14
+     - 0.4%
+
+The 1,024-word banks take 6.70 mW against 5.09 mW, and the bucket writer
+5.23 mW against 2.56 mW, for its 1,024 valid bits.
+
+Released levels
+---------------
+
+At the default line width every released level builds as in release 3.0.
+A clean clone of commit 54b8cb5 with an empty build folder at eight
+threads synthesized and laid out ``wgc``, ``wgc125``, ``wgc_lp``,
+``wgc_eco1`` and ``wgc_eco2`` with netlists byte-equal to a build of
+15135b9 and finished layouts equal by ``make compare-release`` (DEF byte
+for byte, GDS record by record with the dates blanked). That build of
+15135b9 itself equals the release 3.0 run's. The later RTL change (the
+latency check, built only at 8,192 pixels) left every level's synthesized
+netlist byte-equal again. ``make compare-patches`` shows the eight ECO
+patches' changed lines equal to release 3.0's. Sign-off's figures of the
+released levels were compared with ``scripts/compare_figures.py`` from
+runs of every check but DRC (see *Release 3.0*'s DRC times); their GDS
+files equal the released ones, which passed DRC.

@@ -9,7 +9,8 @@ rules on a 64-bit stream. Rules and counters sit behind AXI4-Lite. The block
 is closed flat on IHP SG13G2 for a 15-year grade at a 125 C junction, and is
 handed to chip integration as a hard macro, in two speed grades built from
 the same RTL, constraints, scripts and floorplan, one functional change of
-the first, and one metal-only change of that:
+the first, one metal-only change of that, a low-power drop-in, and a
+derivative for a wider line:
 
 - `wgc`, the released grade, at 115 MHz (8.695 ns) for a 460 Mpixel/s line;
 - `wgc125` at 125 MHz (8.0 ns) for a 500 Mpixel/s line;
@@ -36,6 +37,17 @@ the first, and one metal-only change of that:
   recovered at 115 MHz*). It is for chips whose power budget is tight. Its
   later clock tree moves the port timing of its Liberty views, so a chip
   that swaps it in times its ports again with them.
+- `wgc8k`, the derivative for an inspection line of 8,192 pixels at the
+  same 460 Mpixel/s and 115 MHz: the function of `wgc_eco2` with 256
+  bucket columns, a 16-bit x, 1,024-word slot banks and occupancy memory,
+  its own `CONFIG` layout and `VERSION` 0x57471003, and `wgc_lp`'s
+  level settings, on a 3,169.92 x 2,113.02 um L of its own with the SE
+  banks as two pairs side by side. The line width is one build setting,
+  `LINE_PIXELS` (4,096 by default), that reaches the RTL, model, bench and
+  cases; its CONFIG and VERSION lines are the patches in
+  `derivative/wgc8k`, applied after those of `wgc_eco2`. **`wgc8k` is not
+  signed off yet**: its RTL is frozen and it has had one whole sign-off
+  run on its routed layout (see Status).
 
 Each level is flat, so its flat timing is the sign-off's own timing.
 
@@ -64,9 +76,53 @@ and 17; groups 18 and 26, east and north of the picture, hold the other
 two), all from the release 2.2 run, whose layouts release 3.0 rebuilt
 unchanged. The layout of `wgc_lp` is in
 [runs/layout_wgc_lp.png](runs/layout_wgc_lp.png), from the layout that
-the release 3.0 run rebuilt byte for byte.
+the release 3.0 run rebuilt byte for byte. The layout of `wgc8k`, with its
+SE banks as two pairs side by side and the street between them, is in
+[runs/layout_wgc8k.png](runs/layout_wgc8k.png), from its first full pass
+(run wgc8k-2, commit 5b953d1).
 
 ## Status
+
+`wgc8k`: **RTL freeze, first full pass, not signed off.** Its RTL is frozen
+at commit 1ab175d: the line-width setting, the 1,024-word memory
+wrappers, the CONFIG layout 1 and `VERSION` 0x57471003 of
+`derivative/wgc8k`, and the latency assertion built at 8,192 pixels. The
+die's bounding box from the freeze netlist is 3,169.92 x 2,113.02 um
+(6,698,104 um2), the outline goal in `signoff/wgc8k.toml`. The first full
+pass (run wgc8k-2, `make LEVEL=wgc8k eco` at commit 5b953d1) was signed off
+twice on its routed GDS. The first whole run failed only `rtl`, on the
+latency check's hierarchical names; after the check was rewritten inside
+its assertion (1ab175d), the second whole run's verdict is given in the
+table below. Three own checks miss and stand in `signoff/pending` with
+their figures: one clock trunk with 6.8 um at single width, the Liberty
+views' hold budgets of up to 19 `s_axi` outputs, and the functional slow
+view's minimum period by 0.030 ns (*wgc8k: first full pass*). Closure and
+the release of `wgc8k` are the next work.
+
+Closed for `wgc8k`:
+
+- The line width is one setting, and at the default the five released
+  levels build byte-equal to release 3.0: synthesized netlists, and
+  finished layouts by `make compare-release` against a build of 15135b9,
+  from a clean clone at eight threads. Their sign-off figures equal
+  release 3.0's in every check but DRC, which was not run again (their GDS
+  files equal the released ones record by record). The ECO patches keep
+  their changed lines (`make compare-patches`).
+- The bench's 8,192-pixel build passes its twelve runs, with
+  `FIGURE cycles_per_segment` 10.00 at 4.72 candidates, the new cases at
+  columns 128 to 255, across x = 4,096 pixels, at both line ends, on the
+  recycled row's 256 valid bits and on `CONFIG` and `VERSION`, every reset
+  in the upper half of the line, and the latency assertion in every run.
+  Coverage and mutants meet the bars of `wgc`.
+- Placed timing at slow is -0.017 ns before routing, within 5% of the
+  period, after setup repair at placement; the capture-to-filter paths
+  keep 2.3 ns from the farthest pins, so no register stage was added
+  (*wgc8k: trial netlist and placement*).
+- The SE street and every mouth carry their nets with tracks to spare,
+  and no net crosses the west channel's closed end (*wgc8k: floorplan*).
+- `wgc_lp`'s extra hold buffers are traced: its location-only scan order
+  joins two clock branches in 4,185 of 7,443 links. `wgc8k` orders its
+  chains by clock gate, and has 798 hold buffers against `wgc_lp`'s 992.
 
 Release 3.0: **all five levels are signed off**, with the new low-power
 drop-in `wgc_lp`. The release run, one `make signoff` in a clean checkout
@@ -303,6 +359,36 @@ The four released levels' layouts and sign-off figures equal release
 | Change: clock wires | no clock net rewired | | | 0 of the clock nets differ | 0 clock nets differ; 0 shapes from Metal4 up |  | own wire comparison (`check-wires`) |
 | Change: counter clear | counters 0 after each start, no count in the cycle of the clear | | | 154 starts over the 12 bench runs, no assertion failed | 155 starts, no assertion failed |  | own assertions (`start-check`) |
 
+### wgc8k, first full pass (not signed off)
+
+The figures come from the first full pass of `wgc8k` (run wgc8k-2, commit
+5b953d1) and its second whole sign-off run at commit 1ab175d, unless the row
+says otherwise. The targets are those of `wgc` (*wgc8k: first full pass*).
+
+| Target | Requirement | `wgc8k`, 115 MHz | Source |
+|---|---|---|---|
+| Core clock setup, functional | 8.695 ns, 0.26 ns uncertainty, grade derates, slack >= 0 | +0.213 ns (slow); `clk_reg` +1.217 ns | sign-off slack |
+| Hold, every corner and mode | slack >= 0 | +0.122 ns (fast) | sign-off slack |
+| Scan shift | 40 ns | setup +26.748 ns (slow), hold +0.122 ns (fast) | sign-off slack |
+| Placed timing before routing | within about 5% of the period at slow | -0.017 ns (memory reads on ideal clocks) | flow, placement report |
+| Memory clock lead | at least 0.6 ns at slow, late at the memory against early at the capture flip-flop | 2.30 to 2.51 ns | flow, after the tree |
+| Capture to filter (review D2) | closes without a register stage | 2.3 ns to spare from the far end of the east SE pair, 2.5 mm of wire | flow, at global route |
+| Mouths and street (review D1) | within their tracks, nothing through the closed end | mouths 153 to 183 of 337, street 199 of 251, closed end 0 | own crossing check |
+| West pins (review D3) | at most 4.39 um | 4.01 um | own floorplan check |
+| Clock | built tree, port registers near the mean | insertion 3.56 to 4.22 ns at slow, skew 0.605 ns, port skew 0.077 ns | sign-off clocks, own clock report |
+| Clock trunks | double width and spacing, no exception | 1,154 of 1,155; one trunk with 6.8 um at 0.2 um (**pending**) | own clock report |
+| Views | read back | abstract, pin order, GDS, SPEF, constraints pass; Liberty views miss the hold budget of up to 19 `s_axi` outputs and the slow period by 0.030 ns (**pending**) | own view read-back |
+| Static IR drop | 3% per rail | 0.051% | sign-off ir |
+| DRC, LVS, antennas | no error | pass | sign-off |
+| Sustained rate | at most 10 cycles a segment | 10.00 at 4.72 candidates | sign-off bench, 8,192-pixel bench |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.87%, 99.43%; 93% (28 of 30), 100% (20 of 20) | sign-off |
+| Power on the workload | reported | 39.97 mW at typical | sign-off power |
+| Standard-cell area | reported | 891,337 um2 | sign-off placement |
+| Size | planned 35,600 instances, at most 66,000 | 35,567 synthesized, 48,679 placed and routed before fill | sign-off size |
+| Die | L, 1.5:1, notch 40% x 45%, 52% at the floorplan | 3,169.92 x 2,113.02 um, 6,698,104 um2; 0.519 at the floorplan, 0.557 placed | sign-off goals, own floorplan check |
+| Spares, scan | 150 um reach; eight chains | 1,365 in 91 groups, within 134.2 um, none shut in; 8 chains of 996 and 997, every one shifted | own checks |
+| Hold buffers | traced | 798 (`wgc_lp` 992), 116 on scan inputs between gated branches (428) | `make hold-trace` |
+
 ## Building
 
 You need the IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`), OpenROAD-flow-scripts
@@ -312,9 +398,11 @@ synthesis, layout, simulation and equivalence tools named in
 which is the project's sign-off. Only its verdict SIGNOFF PASS signs the
 design off.
 
-Every target but `ci`, `signoff` and `cases` builds one level: `wgc` by
-default, `wgc125` with `LEVEL=wgc125`, or a change with `LEVEL=wgc_eco1` or
-`LEVEL=wgc_eco2`. A level's results are in `build/LEVEL/`; the grade's
+Every target but `ci`, `signoff`, `cases` and `compare-patches` builds one
+level: `wgc` by default, `wgc125` with `LEVEL=wgc125`, `wgc_lp` with
+`LEVEL=wgc_lp`, a change with `LEVEL=wgc_eco1` or `LEVEL=wgc_eco2`, or the
+derivative with `LEVEL=wgc8k`, which builds from a patched copy in
+`build/wgc8k/source/` at `LINE_PIXELS` = 8192. A level's results are in `build/LEVEL/`; the grade's
 timing bounds from the kit are shared in `build/grade/`. For a change,
 `make eco` builds its base through the routed database first (`wgc` for
 `wgc_eco1`, and `wgc_eco1` for `wgc_eco2`), and the placement and routing
@@ -322,7 +410,7 @@ targets of a grade do not apply.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model checks and the generated files, the four-state check, lock, design, bench, coverage and mutants of `wgc`, lock, design and bench of `wgc125`, each grade's flow through placement with its floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early sign-off, and for `wgc_eco1` and `wgc_eco2` the patched copy's lock, design and bench and the early sign-off of its synthesized netlist. `wgc_lp`'s flow runs beside the grades' with the same checks. |
+| `make ci` | The test command: model checks and the generated files, the four-state check, lock, design, bench, coverage and mutants of `wgc`, lock, design and bench of `wgc125`, each grade's flow through placement with its floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early sign-off, and for `wgc_eco1` and `wgc_eco2` the patched copy's lock, design and bench and the early sign-off of its synthesized netlist. `wgc_lp`'s flow runs beside the grades' with the same checks, and so does `wgc8k`'s, after its patched copy's lock, design and bench. The model checks and generated cases cover both line widths. |
 | `make synth` | The synthesized netlist in `build/LEVEL/synth/`. |
 | `make place` | The design through detailed placement, with its picture. |
 | `make groute` | The design through global routing, with the worst path of each class (memory reads and writes, query, lanes, fitter, ports) in the flow's reports. |
@@ -338,8 +426,12 @@ targets of a grade do not apply.
 | `make power-report`, `make area-report` | Power by group and by unit at typical on the level's sign-off workload activity, against sign-off's figure, and cell area by kind of change against the synthesized netlist (`build/LEVEL/power_report.txt`, `area_report.txt`). |
 | `make LEVEL=wgc_lp check-drop-in`, `check-spare-access` | `wgc_lp`'s pin order and abstract against `wgc`'s (`build/wgc_lp/drop_in.txt` lists the antenna lines that differ), and no free spare shut in. Both are among its own checks. |
 | `make compare-release REFERENCE=DIR` | The level's finished layout against another build folder's, DEF byte for byte and GDS with its dates blanked. |
-| `make signoff` | For `wgc`, `wgc125`, `wgc_eco1`, `wgc_eco2` and `wgc_lp` in turn: the whole build from synthesis (each change from the database of its base, which it builds), the whole sign-off with `--record`, each clock's own worst slack from its reports (`clock_slack.txt`), and every own check. It fails unless every verdict is SIGNOFF PASS and every own check passes. `make signoff-level LEVEL=...` does one level. |
-| `make cases` | The test cases, regenerated from the reference model. |
+| `make signoff` | For `wgc`, `wgc125`, `wgc_eco1`, `wgc_eco2`, `wgc_lp` and `wgc8k` in turn: the whole build from synthesis (each change from the database of its base, which it builds), the whole sign-off with `--record`, each clock's own worst slack from its reports (`clock_slack.txt`), and every own check. It fails unless every verdict is SIGNOFF PASS and every own check passes. `make signoff-level LEVEL=...` does one level. |
+| `make cases` | The test cases, regenerated from the reference model: `tests/cases/` at 4,096 pixels and `tests/cases/line8192/` from `wgc8k`'s patched model. |
+| `make LEVEL=wgc8k eco`, `final` | `wgc8k`'s patched copy, synthesis at 8,192 pixels, layout on its own floorplan, routed ECO and views. |
+| `make LEVEL=wgc8k check-crossings` | The nets across every channel mouth, the street and the closed channel end against their tracks, on the final global route. |
+| `make hold-trace` | Each hold buffer traced to its endpoint and the clock branches of both ends (`build/LEVEL/hold_trace.txt`). |
+| `make compare-patches` | The ECO patches' removed and added lines against release 3.0's (`PATCHES_FROM=REVISION` for another). |
 
 Continuous integration runs `.ci/run`, which installs what the build needs
 and calls `make ci`. It took 229 s in a fresh clone with an empty home
