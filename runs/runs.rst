@@ -593,3 +593,14 @@ table, from the whole sign-off run named there.
      - 48,679
      - SIGNOFF FAIL on ``rtl`` alone (hierarchical names in the latency
        check); three own checks miss; *wgc8k: first full pass*
+   * - wgc8k sign-off 2
+     - 1ab175d
+     - whole sign-off of wgc8k-2's layout after the latency check's rewrite
+     - +0.213, sign-off
+     - 0
+     - +0.122, sign-off
+     - 0
+     - 0
+     - 48,679
+     - SIGNOFF PASS (DRC 3,094 s), every figure as sign-off 1; three own
+       checks miss and are pending; *wgc8k: first full pass*

@@ -35,6 +35,24 @@ wgc125,setup_slack_ns,1.05412
 wgc125,synth_cells,44125
 wgc125,timed_endpoints,32404
 wgc125,wire_length_um,3.36493e+06
+wgc8k,bench_candidates_per_segment,4.72
+wgc8k,bench_cycles,10547
+wgc8k,bench_cycles_per_segment,10
+wgc8k,bench_workload_end_ns,93097
+wgc8k,bench_workload_start_ns,1391
+wgc8k,cell_area_um2,891337
+wgc8k,core_area_um2,6.6981e+06
+wgc8k,die_area_um2,6.6981e+06
+wgc8k,excepted_endpoints,18
+wgc8k,exceptions,6
+wgc8k,hold_slack_ns,0.122347
+wgc8k,max_delays_ns,4.3
+wgc8k,period_ns,8.695
+wgc8k,power_mw,39.9648
+wgc8k,setup_slack_ns,0.212734
+wgc8k,synth_cells,35567
+wgc8k,timed_endpoints,36278
+wgc8k,wire_length_um,3.40847e+06
 wgc_eco1,bench_candidates_per_segment,4.72
 wgc_eco1,bench_cycles,10547
 wgc_eco1,bench_cycles_per_segment,10

@@ -3,10 +3,10 @@ wgc8k: first full pass
 
 This record takes ``wgc8k`` from its frozen RTL through the clock tree,
 routing, the routed ECO and GDS (run wgc8k-2, ``make LEVEL=wgc8k eco`` at
-commit 5b953d1, eight threads) to whole sign-off runs of its routed layout
-and its own checks. It is not signed off: sign-off's checks pass, but
-three of the project's own checks miss, and those misses stand in
-``signoff/pending``.
+commit 5b953d1, eight threads) to two whole sign-off runs of its routed
+layout and its own checks. It is not signed off: the second sign-off run
+gives ``SIGNOFF PASS``, but three of the project's own checks miss, and
+those misses stand in ``signoff/pending``.
 
 Layout
 ------
@@ -49,7 +49,9 @@ hierarchical names with which the latency check's own wires looked into
 the lanes. The check now keeps every term inside its assertion, which that
 reading leaves out (commit 1ab175d), and ``--only rtl``
 passes; the synthesized netlist of ``wgc8k`` and that of ``wgc`` came out
-byte for byte as before. The whole run was repeated on the same layout.
+byte for byte as before. The whole run was repeated on the same layout at
+commit 1ab175d and ended with ``SIGNOFF PASS``: 29 checks passed, DRC took
+3,094 s, and every figure equals the first run's.
 
 .. list-table::
    :header-rows: 1

@@ -92,9 +92,10 @@ die's bounding box from the freeze netlist is 3,169.92 x 2,113.02 um
 pass (run wgc8k-2, `make LEVEL=wgc8k eco` at commit 5b953d1) was signed off
 twice on its routed GDS. The first whole run failed only `rtl`, on the
 latency check's hierarchical names; after the check was rewritten inside
-its assertion (1ab175d), the second whole run's verdict is given in the
-table below. Three own checks miss and stand in `signoff/pending` with
-their figures: one clock trunk with 6.8 um at single width, the Liberty
+its assertion (1ab175d), the second whole run ended with `SIGNOFF PASS`
+(29 checks passed, DRC 3,094 s) on the same layout. The level is still not
+signed off, because three of its own checks miss. They stand in
+`signoff/pending` with their figures: one clock trunk with 6.8 um at single width, the Liberty
 views' hold budgets of up to 19 `s_axi` outputs, and the functional slow
 view's minimum period by 0.030 ns (*wgc8k: first full pass*). Closure and
 the release of `wgc8k` are the next work.
@@ -434,10 +435,11 @@ targets of a grade do not apply.
 | `make compare-patches` | The ECO patches' removed and added lines against release 3.0's (`PATCHES_FROM=REVISION` for another). |
 
 Continuous integration runs `.ci/run`, which installs what the build needs
-and calls `make ci`. It took 229 s in a fresh clone with an empty home
-folder at commit 550b1b0, the flows of the two grades and of `wgc_lp` and
-both changes' synthesis and checks running side by side at four threads
-each, against an aim of 20 minutes. The whole `make signoff` took 166 minutes (9,932 s) at eight
+and calls `make ci`. It took 366 s in a fresh clone with an empty home
+folder at commit eccf523, the flows of the two grades, of `wgc_lp` and of
+`wgc8k` and both changes' synthesis and checks running side by side at
+four threads each, while a whole sign-off of `wgc8k` ran on the same
+machine, against an aim of 20 minutes (229 s at 550b1b0 without `wgc8k`). The whole `make signoff` took 166 minutes (9,932 s) at eight
 threads for the five levels in the release 3.0 run, 143 of them in
 the five DRC runs. DRC's time varies with the machine: it has taken 25 to
 231 minutes a level at eight threads, so allow up to twenty hours for the
