@@ -604,3 +604,25 @@ table, from the whole sign-off run named there.
      - 48,679
      - SIGNOFF PASS (DRC 3,094 s), every figure as sign-off 1; three own
        checks miss and are pending; *wgc8k: first full pass*
+   * - released levels, DRC again
+     - 54b8cb5
+     - DRC alone of the five released levels side by side
+     - -
+     - -
+     - -
+     - -
+     - none finished
+     - -
+     - failed: the kernel stopped one deck each of ``wgc``, ``wgc125`` and
+       ``wgc_lp`` when 47 GB ran out, the changes' runs were stopped by
+       hand; *wgc8k: first full pass*
+   * - ``wgc``, DRC again
+     - 54b8cb5
+     - DRC alone of ``wgc``'s finished layout
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - DRC passes in 1,703 s; ``drc_violations`` equals release 3.0's

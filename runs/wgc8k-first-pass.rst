@@ -249,5 +249,20 @@ latency check, built only at 8,192 pixels) left every level's synthesized
 netlist byte-equal again. ``make compare-patches`` shows the eight ECO
 patches' changed lines equal to release 3.0's. Sign-off's figures of the
 released levels were compared with ``scripts/compare_figures.py`` from
-runs of every check but DRC (see *Release 3.0*'s DRC times); their GDS
-files equal the released ones, which passed DRC.
+runs of every check but DRC, at 54b8cb5: 93 of 94 figures equal for
+``wgc``, ``wgc125`` and ``wgc_lp`` and 98 of 99 for ``wgc_eco1`` and
+``wgc_eco2``, the one left being ``drc_violations``, which those runs did
+not make. At HEAD (02aced5) ``wgc``'s bench, coverage and mutant figures
+equal release 3.0's again, and every own check of all five levels passes
+(views, scan shift, four-state, clock report, equivalence, the changes'
+masked proofs, counter-clear assertions and wire and cell comparisons,
+``wgc_lp``'s drop-in and power report).
+
+DRC of the released levels was run again side by side for all five. The
+kit's extra rules take up to about 3.5 GB a deck, several decks at a time,
+and the machine's 47 GB ran out: the kernel stopped one deck of ``wgc``,
+``wgc125`` and ``wgc_lp`` (``klayout exited with -9``), and the two
+changes' runs were stopped by hand. Run alone afterwards, DRC of ``wgc``
+passed with 0 violations in 1,703 s, as in release 3.0. Their GDS files equal the
+released ones record by record, and those passed DRC in the release 3.0
+run.

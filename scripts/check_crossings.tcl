@@ -1,7 +1,7 @@
 # Channel mouth and street crossings
 
-# Run as: laypnr -exit scripts/check_crossings.tcl with ODB (a global-routed database) in the
-# environment, and optionally OUT (a table of the counts).
+# Run by the layout tool with ODB (a global-routed database) in the environment, and optionally
+# OUT (a table of the counts); make check-crossings does so.
 set script_dir [file dirname [file normalize [info script]]]
 set failures 0
 proc fail {message} {

@@ -106,9 +106,12 @@ Closed for `wgc8k`:
   levels build byte-equal to release 3.0: synthesized netlists, and
   finished layouts by `make compare-release` against a build of 15135b9,
   from a clean clone at eight threads. Their sign-off figures equal
-  release 3.0's in every check but DRC, which was not run again (their GDS
-  files equal the released ones record by record). The ECO patches keep
-  their changed lines (`make compare-patches`).
+  release 3.0's in every check but DRC, and every own check of the five
+  passes at 02aced5. DRC, run again alone, passes `wgc` with 0
+  violations; five runs side by side had run out of memory, and the other
+  four levels' DRC was not run again. Their GDS files equal the released
+  ones record by record. The ECO patches keep their changed lines (`make
+  compare-patches`).
 - The bench's 8,192-pixel build passes its twelve runs, with
   `FIGURE cycles_per_segment` 10.00 at 4.72 candidates, the new cases at
   columns 128 to 255, across x = 4,096 pixels, at both line ends, on the
@@ -132,8 +135,8 @@ of commit 6dc4d9c with an empty build folder at eight threads, took
 `wgc125`, `wgc_eco1`, `wgc_eco2` and `wgc_lp`, every own check of the
 five levels passing, and `make signoff` passing (*Release 3.0*). The four
 released levels' layouts equal release 2.2's (DEF byte for byte, GDS but
-for its dates) and so do all their sign-off figures. `signoff/pending` is
-empty.
+for its dates) and so do all their sign-off figures. `signoff/pending` was
+empty at that release, and now holds only `wgc8k`'s three rows.
 
 Closed in release 3.0:
 
