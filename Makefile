@@ -782,6 +782,27 @@ area-report:
 	python3 scripts/area_report.py $(SYNTH_DIR)/wgc.v $(FINAL)/6_final.v $(TYPICAL_LIBERTY) \
 	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SIGNOFF_REPORT) $(BUILD)/area_report.txt
 
+# The hand-off views' worst slack at slow and fast with each revision of the standard-cell Liberty
+# The kit's files are the ones that synthesis and the own checks read; the layout flow's platform holds an
+# older revision, which the layout steps and sign-off read. It compares, and judges nothing.
+LIBRARY_REVISIONS := kit:slow=$(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	platform:slow=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	kit:fast=$(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	platform:fast=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+.PHONY: library-revisions
+library-revisions:
+	@rm -f $(BUILD)/library_revisions.txt
+	@for file in wgc.v wgc_slow.spef wgc_fast.spef wgc_func_slow.sdc wgc_func_fast.sdc; do \
+	    $(call need_file,library-revisions,$(VIEWS)/$$file,make views); done
+	@for entry in $(LIBRARY_REVISIONS); do \
+	    source=$${entry%%:*}; corner=$${entry#*:}; corner=$${corner%%=*}; log=$(BUILD)/library_revisions_$${source}_$$corner.log; \
+	    LIB=$${entry#*=} VIEWS=$(VIEWS) CORNER=$$corner $(PNR_EXE) -no_init -threads $(THREADS) -exit scripts/library_revisions.tcl \
+	        > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	    line=$$(grep "^library_revisions: $$corner revision" $$log) || { echo "library-revisions: FAIL no figures in $$log"; exit 1; }; \
+	    echo "$$source $$line" | tee -a $(BUILD)/library_revisions.txt; \
+	done
+
 # Whole sign-off of both grades and of the changes, one after the other, each with its own checks
 # Each change follows the level whose routed database it starts from. It fails unless every verdict is
 # SIGNOFF PASS and every own check passes.
