@@ -481,6 +481,18 @@ table (``rcx_patterns.rules``) and the via resistance of the technology LEF,
 and the slow and fast files carry 1.12 and 0.88 times its wire capacitance.
 They hold the parasitics that sign-off timed, so use them as they are.
 
+The cells' Liberty files of the table are the kit's own
+(``libs.ref/sg13g2_stdcell/lib``, header revision 0.1.4), and the Liberty
+views are written from them. Sign-off and the layout steps time the block
+with the layout flow platform's copy of the same corners, an older revision
+(0.1.3) with other tables and single-valued pin capacitances, and every
+level was closed on it. On the kit's revision the block reads 0.21 to
+0.33 ns less setup slack at slow and up to 0.028 ns less hold slack at
+fast; the released levels keep positive slack on both revisions, and
+``wgc8k``'s worst path at slow misses by 0.034 ns on the kit's (see
+*Standard-cell Liberty revisions* in the run records). Time the chip and
+the block with one revision throughout.
+
 The kit carries three more tables in the same format
 (``libs.tech/librelane/openrcx/ihp-sg13g2.max``, ``.nom`` and
 ``.min.magic.rules``). Checked against the kit's interconnect technology

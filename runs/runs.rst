@@ -626,3 +626,16 @@ table, from the whole sign-off run named there.
      - 0
      - -
      - DRC passes in 1,703 s; ``drc_violations`` equals release 3.0's
+   * - library revisions
+     - 61f9992
+     - the hand-off views of the five released levels and of ``wgc8k``
+       (run wgc8k-2) timed with both standard-cell Liberty revisions
+     - -0.034 (``wgc8k``, kit's revision, slow)
+     - -
+     - +0.071 (``wgc125``, kit's revision, fast)
+     - -
+     - -
+     - -
+     - the kit's revision reads 0.21 to 0.33 ns less setup slack at slow;
+       the platform's gives sign-off's figures; *Standard-cell Liberty
+       revisions*

@@ -131,8 +131,12 @@ the placed and routed netlists and the constraint views pass. These miss:
    * - Liberty views
      - the functional slow view's minimum period at ``clk_core`` misses
        by 0.030 ns
-     - the project's own extraction reads -0.034 ns at slow where sign-off
-       reads +0.213 ns
+     - the views read the kit's standard-cell Liberty (revision 0.1.4),
+       on which the worst path has -0.034 ns at slow; sign-off reads the
+       layout flow platform's copy (revision 0.1.3) and +0.213 ns. This
+       row first put the gap down to the project's own extraction, which
+       was wrong: sign-off's own SPEF gives the same -0.034 ns
+       (*Standard-cell Liberty revisions*)
 
 Hold buffers
 ------------

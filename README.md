@@ -97,8 +97,11 @@ its assertion (1ab175d), the second whole run ended with `SIGNOFF PASS`
 signed off, because three of its own checks miss. They stand in
 `signoff/pending` with their figures: one clock trunk with 6.8 um at single width, the Liberty
 views' hold budgets of up to 19 `s_axi` outputs, and the functional slow
-view's minimum period by 0.030 ns (*wgc8k: first full pass*). Closure and
-the release of `wgc8k` are the next work.
+view's minimum period by 0.030 ns (*wgc8k: first full pass*). The last
+comes from the standard-cell Liberty, not the extraction: the views read
+the kit's revision 0.1.4, sign-off and the layout flow the platform's
+older copy 0.1.3 (*Standard-cell Liberty revisions*). Closure and the
+release of `wgc8k` are the next work.
 
 Closed for `wgc8k`:
 
@@ -310,6 +313,15 @@ Known weaknesses of the tests and views:
   counts it as a default; on the flip-flops' clock pins that is 13.6 mW of
   `wgc`'s 56.36 mW. The goals are judged on sign-off's figure; the power
   report gives both counts and reconciles them within 0.3%.
+- Synthesis, the hand-off views and the own timing checks read the kit's
+  standard-cell Liberty (header revision 0.1.4); the layout steps and
+  sign-off read the layout flow platform's copy (revision 0.1.3), whose
+  tables and pin capacitances differ. Every level was closed on 0.1.3. On
+  0.1.4 the views read 0.21 to 0.33 ns less setup slack at slow and up to
+  0.028 ns less hold slack at fast; the released levels keep positive
+  slack on both, and `wgc8k` misses setup at slow by 0.034 ns on 0.1.4
+  (`make library-revisions`, *Standard-cell Liberty revisions*). No level
+  was signed off on 0.1.4.
 - The specification once counted 512 capture flip-flops; the netlist has
   384 at the banks, since the top 16 bits of a record are never read, and
   the specification now says so.
@@ -435,6 +447,7 @@ targets of a grade do not apply.
 | `make LEVEL=wgc8k eco`, `final` | `wgc8k`'s patched copy, synthesis at 8,192 pixels, layout on its own floorplan, routed ECO and views. |
 | `make LEVEL=wgc8k check-crossings` | The nets across every channel mouth, the street and the closed channel end against their tracks, on the final global route. |
 | `make hold-trace` | Each hold buffer traced to its endpoint and the clock branches of both ends (`build/LEVEL/hold_trace.txt`). |
+| `make library-revisions` | The hand-off views' worst setup and hold slack at slow and fast with the kit's standard-cell Liberty and with the layout flow platform's copy (`build/LEVEL/library_revisions.txt`); it compares and judges nothing. |
 | `make compare-patches` | The ECO patches' removed and added lines against release 3.0's (`PATCHES_FROM=REVISION` for another). |
 
 Continuous integration runs `.ci/run`, which installs what the build needs
