@@ -782,6 +782,22 @@ area-report:
 	python3 scripts/area_report.py $(SYNTH_DIR)/wgc.v $(FINAL)/6_final.v $(TYPICAL_LIBERTY) \
 	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SIGNOFF_REPORT) $(BUILD)/area_report.txt
 
+# One port's worst setup and hold path in the routed block, clock paths expanded, with the reconvergence
+# credit that the block's own timing gives and a timing view cannot (PORT=NAME, MODE=func, CORNER=slow)
+PORT_MODE ?= func
+PORT_CORNER ?= slow
+
+.PHONY: port-path
+port-path:
+	@test -n "$(PORT)" || { echo "port-path: FAIL give PORT=NAME"; exit 1; }
+	@$(call need_file,port-path,$(FINAL)/6_final.odb,make eco)
+	@$(call need_file,port-path,$(VIEWS)/wgc_$(PORT_CORNER).spef,make views)
+	@ODB=$(FINAL)/6_final.odb SPEF=$(VIEWS)/wgc_$(PORT_CORNER).spef MODE=$(PORT_MODE) CORNER=$(PORT_CORNER) \
+	    PORT='$(PORT)' GRADE_DIR=$(GRADE_DIR) $(PNR_EXE) -no_init -threads $(THREADS) -exit scripts/port_path.tcl \
+	    > $(BUILD)/port_path.txt 2>&1; status=$$?; \
+	grep "^port_path:" $(BUILD)/port_path.txt; \
+	test $$status -eq 0 && ! grep -q "^port_path: FAIL" $(BUILD)/port_path.txt
+
 # The hand-off views' worst slack at slow and fast with each revision of the standard-cell Liberty
 # The kit's files are the ones that synthesis and the own checks read; the layout flow's platform holds an
 # older revision, which the layout steps and sign-off read. It compares, and judges nothing.

@@ -171,7 +171,11 @@ The tree is 1.5 ns longer than ``wgc_lp``'s, so the chip's clock must
 allow for the larger insertion. Through the Liberty views at slow, seven
 ``s_axi`` outputs miss their hold budget by up to 0.119 ns in the
 functional mode, which is open for its closure; sign-off's own port checks
-pass.
+pass. The difference is the reconvergence credit on the clock path that
+an output's flip-flop shares with the reference flip-flop, which the
+block's own timing gives (0.577 ns at ``s_axi_rresp[0]``, slow) and a
+timing view cannot carry; the longer the tree, the larger it is (0.331 ns
+in ``wgc_lp``).
 
 Spare cells
 -----------

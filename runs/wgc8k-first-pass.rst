@@ -127,7 +127,14 @@ the placed and routed netlists and the constraint views pass. These miss:
        (up to 0.143 ns), and 5 at fast in ``shift`` (up to 0.034 ns)
      - the register clock's outputs leave earlier against the mean
        arrival, which the 3.7 ns tree moves; sign-off's own port and skew
-       checks pass
+       checks pass. Traced later with ``make port-path``: the block's own
+       timing of ``s_axi_rresp[0]`` credits the clock path that its
+       flip-flop shares with the reference flip-flop (to
+       ``clkbuf_2_2__f__00540_``, 3.7 ns) with 0.577 ns of reconvergence
+       pessimism at slow in ``func`` and 0.252 ns in ``shift``, and
+       reads +0.459 and +0.112 ns; a Liberty view carries no such credit,
+       and reads 0.578 and 0.255 ns less. ``wgc_lp``'s credit on the
+       same port is 0.331 ns
    * - Liberty views
      - the functional slow view's minimum period at ``clk_core`` misses
        by 0.030 ns

@@ -447,6 +447,7 @@ targets of a grade do not apply.
 | `make LEVEL=wgc8k eco`, `final` | `wgc8k`'s patched copy, synthesis at 8,192 pixels, layout on its own floorplan, routed ECO and views. |
 | `make LEVEL=wgc8k check-crossings` | The nets across every channel mouth, the street and the closed channel end against their tracks, on the final global route. |
 | `make hold-trace` | Each hold buffer traced to its endpoint and the clock branches of both ends (`build/LEVEL/hold_trace.txt`). |
+| `make port-path PORT=NAME` | One port's worst setup and hold path in the routed block, clock paths expanded, with the reconvergence credit that a timing view cannot carry (`PORT_MODE`, `PORT_CORNER`; `build/LEVEL/port_path.txt`). |
 | `make library-revisions` | The hand-off views' worst setup and hold slack at slow and fast with the kit's standard-cell Liberty and with the layout flow platform's copy (`build/LEVEL/library_revisions.txt`); it compares and judges nothing. |
 | `make compare-patches` | The ECO patches' removed and added lines against release 3.0's (`PATCHES_FROM=REVISION` for another). |
 
