@@ -304,8 +304,12 @@ Known weaknesses of the tests and views:
   constraints' maximum delay. Sign-off passes on the constraints, but
   synthesis built the reset paths against another budget.
 - `wgc_lp` has 992 hold buffers against 385 in `wgc`, most of them on
-  scan data inputs between registers behind different clock gates; this
-  was not traced path by path. Its tree is later (2.49 to 2.77 ns at the
+  scan data inputs between registers behind different clock gates. They
+  are now traced path by path (`make hold-trace`): its location-only scan
+  order crosses between gated branches in 4,185 of 7,443 links, and 428
+  of those took buffers. `wgc_lp` stays as released with them; the chain
+  order by branch is used in `wgc8k` only (*wgc8k: first full pass*, Hold
+  buffers). Its tree is later (2.49 to 2.77 ns at the
   flip-flops, slow) and spreads 0.280 ns, and its views' port timing moves
   with it (*Ilsan-WGC integration notes*, Low-power drop-in wgc_lp).
 - Sign-off's power counts a Liberty group without a condition in full
