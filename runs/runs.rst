@@ -626,6 +626,18 @@ table, from the whole sign-off run named there.
      - 0
      - -
      - DRC passes in 1,703 s; ``drc_violations`` equals release 3.0's
+   * - ``wgc125``, ``wgc_lp``, ``wgc_eco1``, ``wgc_eco2``, DRC again
+     - 02aced5 (layouts of 54b8cb5)
+     - DRC of each finished layout, one level at a time
+     - -
+     - -
+     - -
+     - -
+     - 0 each
+     - -
+     - DRC passes in 1,476, 1,439, 1,564 and 1,544 s; with the runs
+       without DRC, 94 of 94 and 99 of 99 figures equal release 3.0's;
+       *wgc8k: first full pass*
    * - library revisions
      - 61f9992
      - the hand-off views of the five released levels and of ``wgc8k``

@@ -274,6 +274,52 @@ kit's extra rules take up to about 3.5 GB a deck, several decks at a time,
 and the machine's 47 GB ran out: the kernel stopped one deck of ``wgc``,
 ``wgc125`` and ``wgc_lp`` (``klayout exited with -9``), and the two
 changes' runs were stopped by hand. Run alone afterwards, DRC of ``wgc``
-passed with 0 violations in 1,703 s, as in release 3.0. Their GDS files equal the
-released ones record by record, and those passed DRC in the release 3.0
-run.
+passed with 0 violations in 1,703 s, as in release 3.0. The other four
+were then run one at a time, each alone on the machine, from the same
+clean clone at 02aced5 on the layouts built at 54b8cb5
+(``signoff run signoff/LEVEL.toml --only drc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - DRC
+     - Violations
+     - Time
+   * - ``wgc``
+     - pass
+     - 0
+     - 1,703 s
+   * - ``wgc125``
+     - pass
+     - 0
+     - 1,476 s
+   * - ``wgc_lp``
+     - pass
+     - 0
+     - 1,439 s
+   * - ``wgc_eco1``
+     - pass
+     - 0
+     - 1,564 s
+   * - ``wgc_eco2``
+     - pass
+     - 0
+     - 1,544 s
+
+The sign-off lines of the four runs, as printed::
+
+    signoff 1.6d: wgc125 (block, ihp-sg13g2)
+    PASS  drc          3 of 3 items passed, 1476 s
+    signoff 1.6d: wgc_lp (block, ihp-sg13g2)
+    PASS  drc          3 of 3 items passed, 1439 s
+    signoff 1.6d: wgc_eco1 (block, ihp-sg13g2)
+    PASS  drc          3 of 3 items passed, 1564 s
+    signoff 1.6d: wgc_eco2 (block, ihp-sg13g2)
+    PASS  drc          3 of 3 items passed, 1544 s
+
+Each run ends ``SIGNOFF PARTIAL``, as any run of one check does. Each
+level's figures of the run without DRC and of its DRC run, taken
+together, equal release 3.0's by ``scripts/compare_figures.py``: 94 of 94
+for ``wgc``, ``wgc125`` and ``wgc_lp``, and 99 of 99 for ``wgc_eco1``
+and ``wgc_eco2``.

@@ -109,12 +109,13 @@ Closed for `wgc8k`:
   levels build byte-equal to release 3.0: synthesized netlists, and
   finished layouts by `make compare-release` against a build of 15135b9,
   from a clean clone at eight threads. Their sign-off figures equal
-  release 3.0's in every check but DRC, and every own check of the five
-  passes at 02aced5. DRC, run again alone, passes `wgc` with 0
-  violations; five runs side by side had run out of memory, and the other
-  four levels' DRC was not run again. Their GDS files equal the released
-  ones record by record. The ECO patches keep their changed lines (`make
-  compare-patches`).
+  release 3.0's, all 94 of `wgc`, `wgc125` and `wgc_lp` and all 99 of
+  `wgc_eco1` and `wgc_eco2` (`scripts/compare_figures.py`): every check
+  but DRC in one run each, and DRC in a run of its own for each level,
+  one level at a time, each passing with 0 violations in 1,439 to
+  1,703 s. Five DRC runs side by side had run out of memory first. Every
+  own check of the five passes at 02aced5. The ECO patches keep their
+  changed lines (`make compare-patches`).
 - The bench's 8,192-pixel build passes its twelve runs, with
   `FIGURE cycles_per_segment` 10.00 at 4.72 candidates, the new cases at
   columns 128 to 255, across x = 4,096 pixels, at both line ends, on the
