@@ -457,11 +457,12 @@ targets of a grade do not apply.
 | `make compare-patches` | The ECO patches' removed and added lines against release 3.0's (`PATCHES_FROM=REVISION` for another). |
 
 Continuous integration runs `.ci/run`, which installs what the build needs
-and calls `make ci`. It took 366 s in a fresh clone with an empty home
-folder at commit eccf523, the flows of the two grades, of `wgc_lp` and of
+and calls `make ci`. It took 278 s in a fresh clone with an empty home
+folder at commit 7fb41fe, the flows of the two grades, of `wgc_lp` and of
 `wgc8k` and both changes' synthesis and checks running side by side at
-four threads each, while a whole sign-off of `wgc8k` ran on the same
-machine, against an aim of 20 minutes (229 s at 550b1b0 without `wgc8k`). The whole `make signoff` took 166 minutes (9,932 s) at eight
+four threads each, while a DRC run of sign-off ran on the same machine,
+against an aim of 20 minutes (366 s at eccf523 beside a whole sign-off of
+`wgc8k`; 229 s at 550b1b0 without `wgc8k`). The whole `make signoff` took 166 minutes (9,932 s) at eight
 threads for the five levels in the release 3.0 run, 143 of them in
 the five DRC runs. DRC's time varies with the machine: it has taken 25 to
 231 minutes a level at eight threads, so allow up to twenty hours for the
