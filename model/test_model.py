@@ -140,6 +140,63 @@ checker = run(edge(10, 2 * 32 + 2, 2 * 32 + 25, 128, 1)
 check("record of row 2 not read in row 6",
       counters(checker)["CANDIDATES"] == 0 and checker.reports == [])
 
+# Blank stretches
+# Segment A in row 20, then the pairs after 127 and 255 blank strips, in the
+# rules of the band's own inputs
+print("band: blank stretches of 127 and 255 strips")
+BLANK_RULES = Rules(width_min=64, gap_min=64, cutoff=128, chord_tol=4,
+                    facing_tol=16)
+segment_a = [Point(7780, 5220, 64, 1), Point(7840, 5220, 64, 1, last=True)]
+segment_b1 = [Point(7780, 37988, 64, 2), Point(7840, 37988, 64, 2, last=True)]
+segment_b2 = [Point(7780, 37993, 192, 3),
+              Point(7840, 37993, 192, 3, last=True)]
+segment_b = [Point(7780, 5225, 192, 4), Point(7840, 5225, 192, 4, last=True)]
+
+
+def blank_run(parts, rules=BLANK_RULES):
+    words = []
+    for part in parts:
+        if isinstance(part, int):
+            words.append(model.blank_word(part))
+        else:
+            words += [point.word() for point in part]
+    return model.run(words, [rules])
+
+
+checker = blank_run([segment_a, 127 * model.STRIP_CYCLES, segment_b1,
+                     segment_b2])
+values = counters(checker)
+check("rows 148 after 127 blank strips are checked",
+      values["OUT_OF_BAND"] == 0 and values["GAP_VIOL"] == 1)
+check("gap of B2 against B1 at distance 5", checker.reports
+      == [expected_report(7780, 37993, 3, 2, 5, model.KIND_GAP)])
+checker = blank_run([segment_a, 255 * model.STRIP_CYCLES, segment_b])
+check("row 20 after 255 blank strips reads no record of A",
+      checker.reports == [] and counters(checker)["CANDIDATES"] == 0)
+checker = blank_run([segment_a, 63 * model.STRIP_CYCLES, segment_b])
+check("row 20 after 63 strips' time still reads A",
+      checker.reports == [expected_report(7780, 5225, 4, 1, 5,
+                                          model.KIND_GAP)])
+checker = blank_run([segment_a, 63 * model.STRIP_CYCLES,
+                     [Point(7780, 5220 - 2 * 256, 192, 5),
+                      Point(7840, 5220 - 2 * 256, 192, 5, last=True)]])
+check("row 18 after 63 strips' time is out of band",
+      counters(checker)["OUT_OF_BAND"] == 1)
+checker = blank_run([segment_a, 65 * model.STRIP_CYCLES,
+                     [Point(7780, 5220 - 2 * 256, 192, 5),
+                      Point(7840, 5220 - 2 * 256, 192, 5, last=True)]])
+check("row 18 after 65 strips' time starts the band",
+      counters(checker)["OUT_OF_BAND"] == 0 and checker.reports == [])
+try:
+    blank_run([segment_a, model.BAND_EXPIRY_CYCLES - 1, segment_b])
+    check("a stretch at the expiry has no single outcome", False)
+except ValueError:
+    check("a stretch at the expiry has no single outcome", True)
+check("a blank word is no point and no marker",
+      model.is_blank(model.blank_word(1))
+      and not model.is_blank(model.MARKER)
+      and not model.is_blank(segment_a[1].word()))
+
 # Y wrap from row 255 to row 0
 print("y wrap: a pair across the end of the y range")
 upper = [Point(800, 0xFFF0, 64, 5), Point(900, 0xFFF0, 64, 5, last=True)]

@@ -6,6 +6,10 @@ from gen_trig import cos_table, sin_table
 
 MARKER = 0xFFFF_FFFF_FFFF_FFFF
 
+# Blank stretch in a point stream: no point for the clk_core cycles in the
+# word's low 32 bits
+BLANK = 0xFFFF_FFFF_0000_0000
+
 # Line width from the build setting
 LINE_PIXELS = int(os.environ.get("WGC_LINE_PIXELS", "4096"))
 if LINE_PIXELS not in (4096, 8192):
@@ -18,6 +22,14 @@ COLUMNS = LINE_PIXELS // 32
 ROW_SLOTS = 4
 BANKS = 8
 LENGTH_LIMIT = 65536
+
+# A strip of 32 lines takes LINE_PIXELS * 8 clk_core cycles to scan at four
+# pixels a cycle. The band empties after 64 strips' time with no segment to
+# file. A stretch within CLOSE cycles of that has no single outcome, since the
+# writer's wait and the stretch at the ports differ by a few cycles.
+STRIP_CYCLES = LINE_PIXELS * 8
+BAND_EXPIRY_CYCLES = 64 * STRIP_CYCLES
+CLOSE = 256
 
 KIND_WIDTH = 0
 KIND_GAP = 1
@@ -33,6 +45,16 @@ NEIGHBORHOOD = ((0, 0), (-1, -1), (0, -1), (1, -1), (-1, 0), (1, 0),
 
 COS = [cos_table(angle) for angle in range(256)]
 SIN = [sin_table(angle) for angle in range(256)]
+
+
+def blank_word(cycles):
+    if not 0 < cycles < 1 << 32:
+        raise ValueError(f"a blank stretch of {cycles} cycles does not fit")
+    return BLANK | cycles
+
+
+def is_blank(word):
+    return word != MARKER and word >> 32 == BLANK >> 32
 
 
 class Rules:
@@ -224,6 +246,14 @@ class Checker:
         if self.open:
             self.close_segment()
 
+    def wait(self, cycles):
+        """No point for cycles; the band empties after 64 strips' time"""
+        if abs(cycles - BAND_EXPIRY_CYCLES) < CLOSE:
+            raise ValueError(f"a blank stretch of {cycles} cycles is within "
+                             f"{CLOSE} of the band's {BAND_EXPIRY_CYCLES}")
+        if cycles >= BAND_EXPIRY_CYCLES:
+            self.band_started = False
+
     # Fitter
     def take_point(self, point):
         self.counters["POINTS"] += 1
@@ -366,6 +396,8 @@ def run(words, rule_sets):
             checker.stop()
             checker.start(rule_sets[next_set])
             next_set += 1
+        elif is_blank(word):
+            checker.wait(word & 0xFFFF_FFFF)
         else:
             checker.take_point(Point.from_word(word))
     checker.stop()

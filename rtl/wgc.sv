@@ -282,7 +282,8 @@ module wgc import wgc_pkg::*; #(
   // Check the read latency at 8,192 pixels
   // A read that finds the query and the lanes empty, of a bucket that holds a facing record, must give
   // the first distance of that pair within 10 cycles, counting the read. The check looks back from the
-  // last of them. It repeats the facing test on the memory outputs, which a stage added behind the
+  // last of them, over a window in which the core reset stayed released, since a reset loses the read.
+  // It repeats the facing test on the memory outputs, which a stage added behind the
   // capture flip-flops cannot move. Every term stands inside the assertion, which sign-off's reading of
   // the RTL leaves out with its hierarchical names; the 8,192-pixel build has two lanes.
   if (LINE_PIXELS == 8192 && LANES == 2) begin : g_read_latency
@@ -307,9 +308,15 @@ module wgc import wgc_pkg::*; #(
     `define WGC_FIRST_DISTANCE_OF(lane) (u_lane[lane].u_unit.sum_valid && u_lane[lane].u_unit.sum_first \
                                          && u_lane[lane].u_unit.advance)
     `define WGC_FIRST_DISTANCE (`WGC_FIRST_DISTANCE_OF(0) || `WGC_FIRST_DISTANCE_OF(1))
+    // The synchronized core reset stayed released at each of the 10 edges before this one
+    `define WGC_RESET_RELEASED ($past(core_rst_n, 1) && $past(core_rst_n, 2) && $past(core_rst_n, 3) \
+                                && $past(core_rst_n, 4) && $past(core_rst_n, 5) && $past(core_rst_n, 6) \
+                                && $past(core_rst_n, 7) && $past(core_rst_n, 8) && $past(core_rst_n, 9) \
+                                && $past(core_rst_n, 10))
     /* verilator lint_off SYNCASYNCNET */
     assert property (@(posedge clk_core) disable iff (!core_rst_n)
-                     $past(ram_read, 9) && $past(query_idle, 10) && $past(&lane_idle, 9)
+                     `WGC_RESET_RELEASED
+                     && $past(ram_read, 9) && $past(query_idle, 10) && $past(&lane_idle, 9)
                      && $past(facing_read(read_seg, bank_rdata, occ_rdata[3:0], core_rules.facing_tol), 8)
                      |-> |{$past(`WGC_FIRST_DISTANCE, 8), $past(`WGC_FIRST_DISTANCE, 7), $past(`WGC_FIRST_DISTANCE, 6),
                            $past(`WGC_FIRST_DISTANCE, 5), $past(`WGC_FIRST_DISTANCE, 4), $past(`WGC_FIRST_DISTANCE, 3),

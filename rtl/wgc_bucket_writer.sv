@@ -85,6 +85,9 @@ module wgc_bucket_writer import wgc_pkg::*; (
   logic         started;
   logic [7:0]   newest_row;
   logic [BUCKET_COLUMNS-1:0] live_bits [4];
+  logic [BLANK_BITS-1:0] blank_cycles;
+  logic         band_waits;
+  logic         band_expired;
 
   // Classify the waiting segment against the band
   logic [7:0] waiting_row;
@@ -207,6 +210,22 @@ module wgc_bucket_writer import wgc_pkg::*; (
     end
   end
 
+  // Count the cycles in which the started band has no segment to file
+  // A row jump of 128 or more reads as a row step back, but takes at least 127 strips to scan, so the
+  // band empties after 64 strips' time, and the next segment starts it in its own row.
+  assign band_waits = started && queue_count == 3'd0 && !slot_active;
+  assign band_expired = band_waits && (&blank_cycles);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blank_cycles <= '0;
+    end else if (start || !band_waits) begin
+      blank_cycles <= '0;
+    end else begin
+      blank_cycles <= blank_cycles + 1'b1;
+    end
+  end
+
   // Move the band and clear the entering row slots
   logic [3:0] clear_slots;
   logic       set_live;
@@ -218,7 +237,7 @@ module wgc_bucket_writer import wgc_pkg::*; (
     if (!rst_n) begin
       started <= 1'b0;
       newest_row <= 8'd0;
-    end else if (start) begin
+    end else if (start || band_expired) begin
       started <= 1'b0;
     end else if (begin_slot) begin
       started <= 1'b1;

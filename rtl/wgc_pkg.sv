@@ -15,6 +15,10 @@ package wgc_pkg;
   localparam int ADDRESS_BITS = 2 + COLUMN_BITS;
   localparam int FILED_TAG_BITS = 64 - 2 - 7 - 16 - 16 - X_BITS;
 
+  // A strip of 32 lines takes LINE_PIXELS * 8 core cycles to scan at four pixels a cycle.
+  // The band empties after 64 strips' time with no segment to file, 2 ** BLANK_BITS core cycles.
+  localparam int BLANK_BITS = $clog2(LINE_PIXELS) + 9;
+
   // Segment with absolute end points
   typedef struct packed {
     logic [15:0]       tag;

@@ -20,7 +20,7 @@
  
      def stop(self):
          if self.open:
-@@ -358,15 +359,24 @@
+@@ -358,17 +359,26 @@
  
  
  def run(words, rule_sets):
@@ -41,6 +41,8 @@
 +            checker.image_counters.append(checker.counter_values())
              checker.start(rule_sets[next_set])
              next_set += 1
+         elif is_blank(word):
+             checker.wait(word & 0xFFFF_FFFF)
          else:
              checker.take_point(Point.from_word(word))
      checker.stop()
