@@ -91,7 +91,7 @@ Ports
      - in
      - 1
      - static
-     - test mode: synchronizers bypassed, register clock gate open
+     - test mode: reset synchronizers bypassed, register clock gate open
    * - ``scan_en``
      - in
      - 1
@@ -149,7 +149,14 @@ Edge point (``pt_data``)
 Points arrive in strips 32 lines tall, strip after strip, with each contour
 piece's points together, in order along the contour and under one tag. Tags
 of consecutive pieces must differ, or the last flag must close the first
-piece.
+piece. A strip without an edge point sends nothing. No point may arrive
+before its strip has been scanned, and every point must arrive within the
+scan time of 32 further strips (32 x 32 x 1,024 ``clk_core`` cycles at
+four pixels a cycle). After 2^21 ``clk_core`` cycles (64 strips' time)
+with no segment to file, the block empties its band, and the next segment
+starts a new one in its own row. A segment of an earlier strip is legal
+input: one row back it is checked and filed, and two to 128 rows back it is
+reported unchecked with kind 3 and counted in ``OUT_OF_BAND``.
 
 Report (``rpt_data``)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -180,12 +187,14 @@ multiset.
 Line width of 8,192 pixels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``wgc8k`` has the same ports, widths, clocks and handshakes. Three things
+``wgc8k`` has the same ports, widths, clocks and handshakes. Four things
 differ. The edge point's x takes all of ``pt_data[15:0]`` (0 to 8191.875
 pixels), so bit 15 is no longer ignored. The report takes one more bit of
 x and one less of the filed segment's tag. ``CONFIG`` and ``VERSION`` read
 other values, and ``VERSION`` bits 15:12 tell software which ``CONFIG``
-layout it reads.
+layout it reads. A line takes 2,048 ``clk_core`` cycles, so the strip times
+of the edge point double, and the band empties after 2^22 cycles with no
+segment to file.
 
 .. list-table::
    :header-rows: 1
@@ -362,15 +371,27 @@ core reset. In ``wgc_eco1`` each start of the core clears them too, at the
 image.
 
 ``STATUS.IDLE`` is 1 when the core holds no point, segment, candidate or
-report. It passes through a two-flop synchronizer, so it follows the core by
-two to three ``clk_reg`` cycles, and reads 0 for the first two ``clk_reg``
-cycles after a register reset. ``STATUS.RUNNING`` is 1 while the core has
-started and takes points, and passes through the same kind of synchronizer.
+report. The core's idle signal is registered once on ``clk_core`` and then
+passes through a two-flop synchronizer on ``clk_reg``. Counted from the
+``clk_core`` edge at which the drain's last report is transferred, a
+``STATUS`` response first presented at the eighth edge after it or later
+reads ``IDLE`` 1, and one presented at the seventh or earlier reads 0.
+``IDLE`` reads 0 after a register reset until the fourth ``clk_reg`` edge
+after ``rst_reg_n`` rises, two cycles for the reset's synchronizer and two
+for the idle synchronizer, so a rule write is refused until then. It also
+reads 0 while ``rst_core_n`` is low and until the core reset's
+synchronizer releases, although the core then holds nothing, so a rule
+write in that time returns SLVERR.
+
+``STATUS.RUNNING`` passes through the same kind of synchronizer. It reads 1
+from the start of the core until the core sees ``ENABLE`` fall, also while
+back pressure holds ``pt_ready`` low, and 0 while the core drains.
 
 ``CTRL`` can be written at any time. A rule register (``WIDTH_MIN`` to
 ``FACING_TOL``) takes a write only while ``ENABLE`` is 0, ``IDLE`` is 1 and
-the value is in range. Otherwise the write returns SLVERR and changes
-nothing.
+the value is in range. The whole 32-bit word is compared with the maximum,
+so a word such as 0x105 is out of range. Otherwise the write returns SLVERR
+and changes nothing.
 
 Where requests meet
 -------------------
@@ -393,7 +414,8 @@ Where requests meet
      - The value is undefined.
    * - A counter read while the counter counts
      - Returns the value at one ``clk_core`` edge between the address
-       handshake and the data; which edge is free.
+       handshake and the data; which edge is free. The value at an edge
+       counts every event before that edge.
    * - ``wgc_eco1``: a count in the cycle of the start's clear
      - Cannot occur in functional mode, because the core is idle and not yet
        running. The testbench asserts it. In scan capture the clear wins.
@@ -447,10 +469,14 @@ Starting and stopping
 To check an image:
 
 1. Write the rules while ``ENABLE`` is 0 and ``IDLE`` is 1.
-2. Write 1 to ``CTRL``. ``STATUS.RUNNING`` rises within about ten core
-   cycles, and ``pt_ready`` opens.
+2. Write 1 to ``CTRL``. From a stopped, idle core, ``pt_ready`` is 1 from
+   the ninth ``clk_core`` edge after the handshake of the write. A
+   ``STATUS`` response presented at the twelfth ``clk_core`` edge after
+   the handshake or later reads ``RUNNING`` 1.
 3. Send the points and take the reports.
-4. Write 0 to ``CTRL``. The fitter closes its open segment, and the core
+4. Write 0 to ``CTRL``. ``pt_ready`` is last 1 at the fourth ``clk_core``
+   edge after the handshake of the write, and the points taken up to then
+   belong to the image. The fitter closes its open segment, and the core
    drains.
 5. Wait for ``STATUS.IDLE``. All reports of the image have then left.
 6. Read the counters. In ``wgc_eco1`` they hold this image's counts until

@@ -218,7 +218,7 @@ signed 8-bit number:
 
    * - Case
      - Action
-   * - band not started
+   * - band not started or emptied
      - ``R = r``, all 512 valid bits are cleared, the band is started, and
        the segment is checked and filed.
    * - ``d`` is -1 or 0
@@ -233,8 +233,17 @@ signed 8-bit number:
 
 The band is not started after a core reset and after each start of the core
 (see `Rules and start`_), so the first segment sets its own origin and no
-record of an earlier image is read. Clearing every row slot that enters
-keeps blank strips from bringing back old records.
+record of an earlier image is read.
+
+The band is emptied when the bucket writer has had no segment to file for
+2^21 consecutive ``clk_core`` cycles (2^22 in ``wgc8k``), the scan time of
+64 strips. It is then not started, as after a start, and the next segment
+sets its own origin. Because the scan paces the strips (see `Input
+order`_), a jump of 128 rows or more, which ``d`` would read as a step back
+or as a near row, always finds the band emptied, and the segments of the
+same, the next or an earlier strip always take their action from the
+table. Clearing every row slot that enters, and emptying the band after a
+long blank stretch, keeps blank strips from bringing back old records.
 
 Slot schedule
 -------------
@@ -372,8 +381,9 @@ the copy cannot start the core with a mixed copy, because ``ENABLE`` falls
 within the four cycles.
 
 A write to a rule register is taken only while ``CTRL.ENABLE`` is 0,
-``STATUS.IDLE`` is 1 and the value is in range. Otherwise the write returns
-SLVERR and changes nothing. ``STATUS.IDLE`` is the core's idle signal passed
+``STATUS.IDLE`` is 1 and the value is in range. The whole 32-bit word is
+compared with the maximum. Otherwise the write returns SLVERR and changes
+nothing. ``STATUS.IDLE`` is the core's idle signal passed
 through a two-flop synchronizer on ``clk_reg``, and one registered accept bit
 drives both the register write and the response.
 
@@ -451,8 +461,10 @@ stopped until software enables it again.
 **Both resets.** Both sides clear. The core starts after ``ENABLE`` is set
 again.
 
-In scan mode (``scan_mode`` = 1) the synchronizers are bypassed, the register
-clock gate is held open, and every flip-flop shifts on ``clk_core``.
+In scan mode (``scan_mode`` = 1) the reset synchronizers are bypassed, the
+register clock gate is held open, and every flip-flop shifts on
+``clk_core``. The synchronizers of ``ENABLE``, ``IDLE`` and ``RUNNING`` are
+not bypassed.
 
 Throughput and latency
 ----------------------
@@ -472,6 +484,8 @@ stages. In ``wgc8k`` an assertion in the RTL, elaborated only at 8,192
 pixels, fails any bench run in which a read does not reach its first
 decision within these 10 cycles, because the longer capture wires of its
 floorplan may call for another register stage (see `Floorplan of wgc8k`_).
+It checks only reads whose 10 cycles pass with the core reset released,
+since a core reset loses the reads in flight.
 
 ``rpt_ready`` low fills the reporter, then the lanes, the candidate queue
 and the segment queue, and finally drops ``pt_ready``.
@@ -689,9 +703,17 @@ The front end delivers edge points in strips one bucket row (32 lines)
 tall, strip after strip in row order. Within a strip the points of one
 contour piece arrive together, in order along the contour, with one tag,
 and the last point of a piece carries the last flag. So every segment of a
-strip is filed in that strip's bucket row, and the band moves one row at a
-time. A segment from an earlier strip than the band allows is reported
-unchecked.
+strip is filed in that strip's bucket row. A strip without an edge point
+(a blank strip) sends nothing, so the band can move several rows at once.
+
+The band tells the strips that passed by the scan's pace, which it relies
+on. A line of 4,096 pixels takes 1,024 ``clk_core`` cycles at four pixels a
+cycle, and a strip 32,768 (2,048 and 65,536 in ``wgc8k``). No point of a
+strip reaches the block before the strip has been scanned, and every point
+reaches it within the scan time of 32 further strips. A segment of an
+earlier strip is legal input: one row back it is checked and filed, and two
+to 128 rows back it is reported unchecked with kind 3, as the Band table
+gives.
 
 Memories
 --------
@@ -929,12 +951,16 @@ captured bits out of its channel and takes in the 64 write data bits, the 9
 address bits, 5 enables, the memory clock and a few scan nets, about 210
 signals in all, and all of them cross the mouth on the horizontal layers
 Metal3 and Metal5. Each of these layers has 9 tracks per row (0.42 um
-pitch). After the global-route adjustments of 0.5 on Metal3 and 0.15 on
-Metal5, a row gives 12.15 tracks. The band and the two free rows give all of
-their tracks, and the eight capture rows are counted at half, since their
-cell pins and rail via stacks take the rest. That is (12 + 2 + 4) x 12.15 =
-219 tracks for about 210 signals. At global routing 182 to 193 nets crossed
-each mouth, with no overflow.
+pitch). The flow's global route at placement takes 0.4 of Metal3 and 0.1
+of Metal5 away, so a row gives 13.5 tracks there. The band and the two free
+rows give all of their tracks, and the eight capture rows are counted at
+half, since their cell pins and rail via stacks take the rest. That is
+(12 + 2 + 4) x 13.5 = 243 tracks for about 210 signals. The final global
+route takes 0.3 of Metal3 and nothing of Metal5, and the crossing check
+(``make check-crossings``) counts all 22 rows of a mouth as that route sees
+them, 337 tracks. In the last run of ``wgc`` (commit 8de0c90), 155 to 170
+signals and 3 or 4 clock nets crossed each mouth, on 162 to 177 tracks,
+with no overflow.
 
 A capture row pair holds, for each bank, 48 scan flip-flops (about
 3,300 um2) and 207 tie cells for the unused memory inputs (about 1,500 um2),
@@ -979,7 +1005,8 @@ crossed its mouth.
      - 22 rows: 1 free, 4 capture, 12 band, 4 capture, 1 free
    * - Routing band
      - 45.36 um
-     - 12 rows, 219 horizontal tracks for about 210 crossing signals
+     - 12 rows; with the free and capture rows, 243 horizontal tracks at
+       placement for about 210 crossing signals
    * - Pair
      - 465.84 um
      - 2 x 191.34 + 83.16
