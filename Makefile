@@ -722,6 +722,22 @@ xcheck-netlist: eco
 	$(SIM_CMD) -f $(XCHECK_DIR)/netlist.f $(SIM_TOP) wgc_xcheck_tb $(SIM_SEED) $(SEED) | tee $(XCHECK_DIR)/netlist.log
 	grep -q "BENCH PASS" $(XCHECK_DIR)/netlist.log
 
+# The bench's blank test on the RTL: strips after blank stretches longer and shorter than the band's expiry
+# The core idles for 445 strips' scan time, about 15 million cycles at 4,096 pixels and twice that at 8,192,
+# so the test is left out of sign-off's bench runs.
+BLANK_CHECK_DIR := $(BUILD)/blank_check
+
+.PHONY: blank-check
+
+blank-check: $(if $(SOURCE),change-source)
+	rm -rf $(BLANK_CHECK_DIR) && mkdir -p $(BLANK_CHECK_DIR)
+	printf '%s\n' +define+FUNCTIONAL $(SIM_DEFINES) $(RTL) $(CELL_MODELS) $(MEMORY_MODELS) $(SOURCE)tb/wgc_tb.sv \
+	    > $(BLANK_CHECK_DIR)/files.f
+	$(SIM_CMD) -f $(BLANK_CHECK_DIR)/files.f $(SIM_TOP) wgc_tb $(SIM_SEED) $(SEED) +test=blank +period_ns=$(WGC_CORE_PERIOD) \
+	    $(if $(SOURCE),+cases=$(SOURCE)$(CASES)/) 2>&1 | tee $(BLANK_CHECK_DIR)/sim.log
+	test "$$(tail -n 1 $(BLANK_CHECK_DIR)/sim.log)" = "BENCH PASS" \
+	    && echo "blank-check: PASS" || { echo "blank-check: FAIL ($(BLANK_CHECK_DIR)/sim.log)"; exit 1; }
+
 # Feed points of the IR-drop check, from the routed grid, against the committed list that the levels on the
 # outline of wgc share, or the derivative's own
 POWER_SOURCES := signoff/$(if $(filter $(DERIVATIVES),$(LEVEL)),$(LEVEL),wgc)_sources.toml
@@ -879,11 +895,13 @@ ci:
 	@echo "ci: side by side: lock, design and bench of wgc125; the flow of each grade and of wgc_lp through placement, floorplan"
 	@echo "ci: and scan checks, equivalence and early sign-off; the patched copies of wgc_eco1 and wgc_eco2 with their"
 	@echo "ci: lock, design, bench and early sign-off of their synthesized netlists; the patched copy of wgc8k with its"
-	@echo "ci: lock, design and bench, and its flow through placement with the same checks"
+	@echo "ci: lock, design and bench, and its flow through placement with the same checks; the blank test of wgc and of wgc8k"
 	$(MAKE) --no-print-directory grade
-	@status=0; pids=""; mkdir -p build/wgc125/ci $(foreach level,$(CHANGES) $(DERIVATIVES),build/$(level)/ci); \
+	@status=0; pids=""; mkdir -p build/wgc/ci build/wgc125/ci $(foreach level,$(CHANGES) $(DERIVATIVES),build/$(level)/ci); \
 	signoff run signoff/wgc125.toml --only lock,design,bench --out build/wgc125/ci/signoff > build/wgc125/ci/signoff.log 2>&1 & \
 	pids="$$!"; \
+	$(MAKE) --no-print-directory blank-check > build/wgc/ci/blank.log 2>&1 & \
+	pids="$$pids $$!"; \
 	for level in $(CHANGES); do \
 	    $(MAKE) --no-print-directory LEVEL=$$level THREADS=$(CI_THREADS) ci-change > build/$$level/ci/change.log 2>&1 & \
 	    pids="$$pids $$!"; \
@@ -900,13 +918,15 @@ ci:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	echo "ci: wgc125 sign-off log build/wgc125/ci/signoff.log:"; \
 	cat build/wgc125/ci/signoff.log; \
+	echo "ci: wgc blank test log build/wgc/ci/blank.log:"; \
+	grep -E "^(blank-check: |BENCH )" build/wgc/ci/blank.log; \
 	for level in $(CHANGES); do \
 	    echo "ci: $$level log build/$$level/ci/change.log:"; \
 	    grep -E "^(change-source: |change_design: |ci-change: |SIGNOFF |[A-Z]+ +[a-z]+ )" build/$$level/ci/change.log; \
 	done; \
 	for level in $(GRADES) $(DERIVATIVES); do \
 	    echo "ci: $$level flow log build/$$level/ci/flow.log:"; \
-	    grep -E "^(check_[a-z_]+: |equiv: |equiv_netlists: |ci-flow: |SIGNOFF |flow: )" build/$$level/ci/flow.log \
+	    grep -E "^(check_[a-z_]+: |equiv: |equiv_netlists: |ci-flow: |blank-check: |SIGNOFF |flow: )" build/$$level/ci/flow.log \
 	        | grep -vE "^check_[a-z_]+: [0-9]+ [a-z]"; \
 	done; \
 	test $$status -eq 0 || { echo "ci: a part failed"; exit 1; }
@@ -921,10 +941,11 @@ ci-change:
 	signoff run signoff/$(LEVEL).toml --early $(SYNTH_DIR)/wgc.v --out $(BUILD)/ci/early
 	@echo "ci-change: $(LEVEL) passed"
 
-# A derivative's part of continuous integration: the patched copy's lock, design and bench, then its flow
+# A derivative's part of continuous integration: the patched copy's lock, design and bench, its blank test, then its flow
 ci-derivative:
 	$(MAKE) --no-print-directory change-source
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench --out $(BUILD)/ci/signoff
+	$(MAKE) --no-print-directory blank-check
 	$(MAKE) --no-print-directory ci-flow
 
 # One grade's part of continuous integration

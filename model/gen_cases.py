@@ -117,8 +117,15 @@ def write_case(name, rule_sets, words):
 
 
 def words_of(points):
-    return [point if isinstance(point, int) else point.word()
-            for point in points]
+    words = []
+    for point in points:
+        if isinstance(point, int):
+            words.append(point)
+            continue
+        word = point.word()
+        assert word != MARKER and not model.is_blank(word)
+        words.append(word)
+    return words
 
 
 # Sustained workload
@@ -595,7 +602,7 @@ def random_case():
             # Set the ignored bit 15 too, where x has 15 bits
             if model.X_BITS == 15:
                 word |= (noise & 1) << 15
-            assert word != MARKER
+            assert word != MARKER and not model.is_blank(word)
             words.append(word)
     write_case("random", [RANDOM_RULES], words)
 
@@ -722,6 +729,40 @@ def band_case():
         points += horizontal(bucket_x(71, 20), bucket_x(71, 230), wrap_row,
                              240, 64, next_tag())
     write_case("band", [BAND_RULES], words_of(points))
+
+
+# Band after blank stretches
+#
+# Each case files segment A in row 20 and then offers no point for a number
+# of strips' scan time. After 127 blank strips a pair in row 148 lies 128
+# rows on, which the row distance alone takes for a row behind the band, and
+# after 255 a segment beside A comes back to row 20. Both stretches exceed
+# the 64 strips after which the band empties, so the pair must be checked
+# against each other and the segment must not read A. After 63 strips the
+# band still holds A, which the segment beside it must then read.
+BLANK_RULES = Rules(width_min=64, gap_min=64, cutoff=128, chord_tol=4,
+                    facing_tol=16)
+BLANK_X = (7780, 7840)
+
+
+def blank_edge(y, normal, tag):
+    return piece([(x, y) for x in BLANK_X], normal, tag)
+
+
+def blank_cases():
+    first = blank_edge(5220, 64, 0xB0)
+    cases = (
+        ("blank_far", 127, blank_edge(37988, 64, 0xB1)
+         + blank_edge(37993, 192, 0xB2)),
+        ("blank_same", 255, blank_edge(5225, 192, 0xB3)),
+        ("blank_short", 63, blank_edge(5225, 192, 0xB4)),
+    )
+    for name, strips, after in cases:
+        stretch = model.blank_word(strips * model.STRIP_CYCLES)
+        write_case(name, [BLANK_RULES],
+                   words_of(first + [stretch] + after))
+        print(f"  {strips} blank strips, "
+              f"{strips * model.STRIP_CYCLES} cycles without a point")
 
 
 # Line ends, rule limits and fitter corners
@@ -1136,6 +1177,7 @@ def main():
     random_case()
     full_case()
     band_case()
+    blank_cases()
     edges_case()
     restart_case()
     quiet_case()

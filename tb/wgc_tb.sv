@@ -4,6 +4,7 @@
 module wgc_tb;
 
   localparam logic [63:0] MARKER = 64'hFFFF_FFFF_FFFF_FFFF;
+  localparam logic [31:0] BLANK = 32'hFFFF_FFFF;
   localparam int MAX_RULE_WORDS = 64;
   localparam int MAX_POINTS = 65536;
   localparam int MAX_REPORTS = 65536;
@@ -558,14 +559,17 @@ module wgc_tb;
   end
 
   // Watchdog
+  // Each blank stretch of a case raises the limit by its own length.
+  longint blank_allowance = 0;
+
   initial begin
     longint limit_cycles;
 
     if (!$value$plusargs("watchdog_cycles=%d", limit_cycles)) begin
       limit_cycles = 100000;
     end
-    wait (cycle >= limit_cycles);
-    fail($sformatf("watchdog: %0d cycles", limit_cycles));
+    wait (cycle >= limit_cycles + blank_allowance);
+    fail($sformatf("watchdog: %0d cycles", limit_cycles + blank_allowance));
     finish_bench();
   end
 
@@ -1120,12 +1124,27 @@ module wgc_tb;
         wait_points_taken();
         set++;
         restart(set, restart_check);
+      end else if (case_points[i][63:32] === BLANK) begin
+        wait_points_taken();
+        hold_points(case_points[i][31:0]);
       end else begin
         point_queue.push_back(case_points[i]);
       end
     end
     wait_points_taken();
     stream_done = 1'b1;
+  endtask
+
+  // Offer no point for a blank stretch, with a line every million cycles
+  task automatic hold_points(input longint cycles);
+    $display("%s: no point for %0d cycles", case_name, cycles);
+    blank_allowance += cycles;
+    for (longint waited = 1; waited <= cycles; waited++) begin
+      @(posedge clk_core);
+      if (waited % 1000000 == 0) begin
+        $display("%s: %0d of %0d blank cycles", case_name, waited, cycles);
+      end
+    end
   endtask
 
   task automatic wait_points_taken();
@@ -1242,6 +1261,20 @@ module wgc_tb;
     if ($rtoi(rate * 100.0 + 0.5) > 1000) begin
       fail($sformatf("workload: %0.3f cycles per segment, the specification's limit is 10",
                      rate));
+    end
+  endtask
+
+  // Test: the band after blank stretches longer and shorter than its expiry
+  task automatic test_blank();
+    string names [3] = '{"blank_far", "blank_same", "blank_short"};
+
+    foreach (names[n]) begin
+      if (n > 0) begin
+        core_reset(CORE_RESET_CYCLES);
+        wait_status(0, 1'b1, 50, "idle after the core reset");
+      end
+      load_case(names[n]);
+      run_case(1);
     end
   endtask
 
@@ -2178,6 +2211,7 @@ module wgc_tb;
       "reset_sweep": test_reset_sweep();
       "dense": test_dense();
       "idle": test_idle();
+      "blank": test_blank();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk_core);

@@ -1,8 +1,8 @@
 --- a/model/wgc_model.py
 +++ b/model/wgc_model.py
-@@ -19,6 +19,14 @@
- BANKS = 8
- LENGTH_LIMIT = 65536
+@@ -31,6 +31,14 @@
+ BAND_EXPIRY_CYCLES = 64 * STRIP_CYCLES
+ CLOSE = 256
  
 +# Bucket edge and pixel, in the 1/8 pixel of point coordinates
 +BUCKET = 256
