@@ -733,8 +733,12 @@ blank-check: $(if $(SOURCE),change-source)
 	rm -rf $(BLANK_CHECK_DIR) && mkdir -p $(BLANK_CHECK_DIR)
 	printf '%s\n' +define+FUNCTIONAL $(SIM_DEFINES) $(RTL) $(CELL_MODELS) $(MEMORY_MODELS) $(SOURCE)tb/wgc_tb.sv \
 	    > $(BLANK_CHECK_DIR)/files.f
+	@# A failed assertion does not stop the simulator, which then exits with an error after BENCH PASS.
 	$(SIM_CMD) -f $(BLANK_CHECK_DIR)/files.f $(SIM_TOP) wgc_tb $(SIM_SEED) $(SEED) +test=blank +period_ns=$(WGC_CORE_PERIOD) \
-	    $(if $(SOURCE),+cases=$(SOURCE)$(CASES)/) 2>&1 | tee $(BLANK_CHECK_DIR)/sim.log
+	    $(if $(SOURCE),+cases=$(SOURCE)$(CASES)/) 2>&1 | tee $(BLANK_CHECK_DIR)/sim.log; \
+	    echo "$${PIPESTATUS[0]}" > $(BLANK_CHECK_DIR)/sim.status
+	test "$$(cat $(BLANK_CHECK_DIR)/sim.status)" = 0 \
+	    || { echo "blank-check: FAIL the simulator exited with status $$(cat $(BLANK_CHECK_DIR)/sim.status)"; exit 1; }
 	test "$$(tail -n 1 $(BLANK_CHECK_DIR)/sim.log)" = "BENCH PASS" \
 	    && echo "blank-check: PASS" || { echo "blank-check: FAIL ($(BLANK_CHECK_DIR)/sim.log)"; exit 1; }
 
