@@ -429,7 +429,8 @@ scan-sim: views
 	    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    $(foreach memory,$(MEMORIES),$(KIT)/sg13g2_sram/verilog/$(memory).v) \
 	    $(VIEWS)/wgc.v $(SOURCE)tb/scan_shift_tb.sv > $(SCAN_SIM_DIR)/files.f
-	$(SIM_CMD) -f $(SCAN_SIM_DIR)/files.f $(SIM_TOP) scan_shift_tb $(SIM_SEED) $(SEED) +CHAINS=$(VIEWS)/wgc_scan_chains.txt | tee $(SCAN_SIM_DIR)/sim.log
+	$(SIM_CMD) -f $(SCAN_SIM_DIR)/files.f $(SIM_TOP) scan_shift_tb $(SIM_SEED) $(SEED) +CHAINS=$(VIEWS)/wgc_scan_chains.txt | tee $(SCAN_SIM_DIR)/sim.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || { echo "scan-sim: FAIL the simulator exited with an error"; exit 1; }
 	grep -q "BENCH PASS" $(SCAN_SIM_DIR)/sim.log
 
 # Checks of the placed design against the floorplan and scan targets, its spare cells included
@@ -712,14 +713,16 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 xcheck: $(if $(SOURCE),change-source)
 	mkdir -p $(XCHECK_DIR)
 	printf '%s\n' +define+FUNCTIONAL $(SIM_DEFINES) $(RTL) $(CELL_MODELS) $(MEMORY_MODELS) $(SOURCE)tb/wgc_xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
-	$(SIM_CMD) -f $(XCHECK_DIR)/rtl.f $(SIM_TOP) wgc_xcheck_tb $(SIM_SEED) $(SEED) | tee $(XCHECK_DIR)/rtl.log
+	$(SIM_CMD) -f $(XCHECK_DIR)/rtl.f $(SIM_TOP) wgc_xcheck_tb $(SIM_SEED) $(SEED) | tee $(XCHECK_DIR)/rtl.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || { echo "xcheck: FAIL the simulator exited with an error"; exit 1; }
 	grep -q "BENCH PASS" $(XCHECK_DIR)/rtl.log
 
 xcheck-netlist: eco
 	mkdir -p $(XCHECK_DIR)
 	printf '%s\n' +define+FUNCTIONAL $(SIM_DEFINES) $(SIM_GATE_FLAGS) $(CELL_MODELS) $(MEMORY_MODELS) $(FINAL)/6_final.v $(SOURCE)tb/wgc_xcheck_tb.sv \
 	    > $(XCHECK_DIR)/netlist.f
-	$(SIM_CMD) -f $(XCHECK_DIR)/netlist.f $(SIM_TOP) wgc_xcheck_tb $(SIM_SEED) $(SEED) | tee $(XCHECK_DIR)/netlist.log
+	$(SIM_CMD) -f $(XCHECK_DIR)/netlist.f $(SIM_TOP) wgc_xcheck_tb $(SIM_SEED) $(SEED) | tee $(XCHECK_DIR)/netlist.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || { echo "xcheck-netlist: FAIL the simulator exited with an error"; exit 1; }
 	grep -q "BENCH PASS" $(XCHECK_DIR)/netlist.log
 
 # The bench's blank test on the RTL: strips after blank stretches longer and shorter than the band's expiry
