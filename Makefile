@@ -248,20 +248,10 @@ cts-run:
 route: cts
 	@$(call stage,route,$(ROUTE_KEY),$(RESULTS)/6_final.def,route-run)
 
-# Where the final global route overflows, the stage routes again with less of Metal3 kept in reserve,
-# and keeps the first route's log and congestion report; a route without overflow is the result as it is.
 route-run:
 	$(FLOW) clean_route clean_finish
-	rm -f $(REPORTS)/congestion*.rpt $(FLOW_DIR)/route_first.log $(FLOW_DIR)/route_first_congestion.rpt
+	rm -f $(REPORTS)/congestion*.rpt
 	@$(call run_flow,$(FLOW_DIR)/route.log,finish)
-	@if [ -e $(REPORTS)/congestion_final.rpt ]; then \
-	    echo "route: the final global route overflowed on $$(grep -c 'violation type' $(REPORTS)/congestion_final.rpt) gcell edges; routing again with less of Metal3 in reserve"; \
-	    mv $(REPORTS)/congestion_final.rpt $(FLOW_DIR)/route_first_congestion.rpt; \
-	    mv $(FLOW_DIR)/route.log $(FLOW_DIR)/route_first.log; \
-	    $(FLOW) clean_route clean_finish; \
-	    rm -f $(REPORTS)/congestion*.rpt; \
-	    $(call run_flow,$(FLOW_DIR)/route.log,finish WGC_ROUTE_RELIEF=1); \
-	fi
 	test -s $(RESULTS)/6_final.odb
 	! grep "^groute_report: FAIL" $(FLOW_DIR)/route.log
 	ODB=$(RESULTS)/6_final.odb DEF=$(RESULTS)/6_final.def NETLIST_OUT=$(RESULTS)/6_final.v $(PNR_EXE) -exit scripts/write_def.tcl
@@ -888,7 +878,6 @@ own-checks: eco
 .PHONY: check-crossings
 
 check-crossings: eco
-	WGC_ROUTE_RELIEF=$$(test -e $(FLOW_DIR)/route_first_congestion.rpt && echo 1) \
 	ODB=$(FLOW_DIR)/results/ihp-sg13g2/wgc/base/5_1_grt.odb OUT=$(BUILD)/crossings.txt \
 	    $(PNR_EXE) -exit scripts/check_crossings.tcl > $(BUILD)/crossings.log 2>&1; status=$$?; \
 	grep "^check_crossings:" $(BUILD)/crossings.log; exit $$status

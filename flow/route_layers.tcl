@@ -5,16 +5,7 @@
 # floorplan and the router alone gets the freed tracks. Given to both, the freed tracks were
 # filled again and the query crossing still overflowed by one track. Metal5 carries no pin
 # access, so the router may take all of it.
-set metal3_reserve 0.3
-
-# Keep less of Metal3 on the second route of a level whose first final route overflowed
-# The route stage routes again with WGC_ROUTE_RELIEF set only then, so the other levels keep
-# their routes. The overflow lay at the occupancy memory's lower left corner, the narrowest way
-# between the logic west of the memory and the logic below it, one track over on six edges.
-if {[info exists ::env(WGC_ROUTE_RELIEF)] && $::env(WGC_ROUTE_RELIEF) ne ""} {
-    set metal3_reserve 0.2
-}
-set_global_routing_layer_adjustment Metal3 $metal3_reserve
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal5 0.0
 
 # Repair setup at global route to the grade's margin, not to zero
