@@ -14,13 +14,12 @@ gds = "build/wgc_eco1/flow/results/ihp-sg13g2/wgc/change/6_final.gds"
 start = "build/wgc/flow/results/ihp-sg13g2/wgc/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-          "_37318_", "_37322_", "_37331_", "_37332_", "_37333_", "_37335_", "_37337_", "_37338_",
-          "_37340_", "_37346_", "_37348_", "_37351_", "_37356_", "_37357_", "_37358_", "_37361_",
-          "_37366_", "_37371_", "_37372_", "_37373_", "_37378_", "_37379_", "_37380_", "_37395_",
-          "_37400_", "_37401_", "_37404_", "_37405_", "_37413_", "_37418_", "_37420_", "_37421_",
-          "_37433_", "_37434_", "_37437_", "_37438_", "_37439_", "_37440_", "_37441_", "_37442_",
-          "_37443_", "_37444_", "_37445_", "load_slew11557", "rebuffer17496", "rebuffer22879", "rebuffer22880", "rebuffer22881",
-          "rebuffer22882", "remap18804"
+          "_37122_", "_37126_", "_37137_", "_37138_", "_37139_", "_37143_", "_37146_", "_37148_",
+          "_37153_", "_37154_", "_37158_", "_37170_", "_37171_", "_37180_", "_37182_", "_37183_",
+          "_37187_", "_37188_", "_37189_", "_37195_", "_37198_", "_37199_", "_37200_", "_37201_",
+          "_37208_", "_37212_", "_37213_", "_37222_", "_37223_", "_37226_", "_37227_", "_37228_",
+          "_37229_", "_37230_", "_37231_", "_37232_", "_37233_", "_37234_", "load_slew12992", "rebuffer17623",
+          "rebuffer17624", "rebuffer22276", "rebuffer22277"
 ]
 reason = "routed cells whose only loads were data inputs that the patch moved onto new logic (read data bits 0 and 1 and some counter bits), so that they drive nothing after it; scripts/check_change_config.py holds this list to the patch"
 
@@ -39,7 +38,7 @@ max = 0
 figure = "cells_removed"
 max = 50
 
-# The patch has 458 cells; repair may add half as many again as buffers on the patched nets.
+# The patch had 458 cells at release 3.0 (437 on the base of 8de0c90); repair may add half as many again as buffers on the patched nets.
 [[goal]]
 figure = "cells_added"
 max = 687
