@@ -38,10 +38,10 @@ max = 0
 figure = "cells_removed"
 max = 50
 
-# The patch had 458 cells at release 3.0 (437 on the base of 8de0c90); repair may add half as many again as buffers on the patched nets.
+# The patch has 437 cells on the base of 8de0c90; repair may add half as many again as buffers on the patched nets.
 [[goal]]
 figure = "cells_added"
-max = 687
+max = 655
 
 # Modes
 [[mode]]

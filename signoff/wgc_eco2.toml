@@ -34,12 +34,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Only the patch's own nets are routed again: its 30 new nets, the 12 register outputs and 7 old data inputs
-# that it takes, the 6 groups' tielo nets that it takes spare inputs off, and the 5 groups' constant-1 nets
-# that it moves inputs onto (scripts/check_change_config.py holds the ceiling to the patch).
+# Only the patch's own nets are routed again: its 28 new nets and the nets whose pins it moves or takes,
+# 58 in all on the base of 8de0c90 (scripts/check_change_config.py holds the ceiling to the patch).
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 58
 
 # Modes
 [[mode]]
