@@ -39,38 +39,37 @@ from its own folder.
      - ``build/wgc/views/``, from ``make final``
      - ``build/wgc125/views/``, from ``make LEVEL=wgc125 final``
    * - Setup and hold slack at sign-off
-     - +1.156 ns (slow), +0.117 ns (fast)
-     - +1.054 ns (slow), +0.099 ns (fast)
+     - +1.246 ns (slow), +0.118 ns (fast)
+     - +0.705 ns (slow), +0.105 ns (fast)
    * - ``clk_reg``'s own setup and hold slack
-     - +2.066 ns (slow), +0.117 ns (fast)
-     - +1.627 ns (slow), +0.130 ns (fast)
-   * - Timing views, worst slack through the functional view
-     - setup +2.086 ns at slow, hold +0.080 ns at fast
-     - setup +1.138 ns at slow, hold +0.056 ns at fast
+     - +2.083 ns (slow), +0.118 ns (fast)
+     - +1.770 ns (slow), +0.132 ns (fast)
+   * - Functional Liberty views: minimum period met with, worst hold
+     - 1.080 ns at slow, +0.060 ns at fast (``s_axi_bresp[0]``)
+     - 0.540 ns at slow, +0.051 ns at fast (``scan_in[2]``)
    * - ``clk_core`` insertion at the flip-flops, slow and fast
-     - 1.775 to 1.992 ns, 0.728 to 0.819 ns
-     - 1.807 to 2.103 ns, 0.714 to 0.842 ns
+     - 1.870 to 2.147 ns, 0.766 to 0.871 ns
+     - 1.745 to 1.999 ns, 0.711 to 0.814 ns
    * - Memory clock pins, slow and fast
-     - 0.611 to 0.893 ns, 0.244 to 0.424 ns
-     - 0.609 to 0.876 ns, 0.240 to 0.410 ns
+     - 0.585 to 0.886 ns, 0.236 to 0.430 ns
+     - 0.630 to 0.858 ns, 0.263 to 0.407 ns
    * - Power on the workload, typical
-     - 56.36 mW
-     - 59.30 mW
+     - 55.87 mW
+     - 61.29 mW
    * - Static IR drop, VDD and VSS
-     - 0.127% (1.52 mV), 0.093%
-     - 0.105% (1.26 mV), 0.087%
+     - 0.115% (1.38 mV), 0.084%
+     - 0.082% (0.99 mV), 0.068%
    * - Parasitics, total wire capacitance at slow, typical, fast
-     - 650.0, 580.4, 510.7 pF
-     - 606.9, 541.9, 476.9 pF
+     - 640.2, 571.6, 503.0 pF
+     - 652.9, 582.9, 513.0 pF
 
 Both grades shift scan at 25 MHz with the same shift views' budgets, and
 both pass the same test bench at their own period. The figures above are
-from the release 2.2 run (commit 0457192); *Release 2.2* in the run
-records gives them in full. The clock tree of both grades was built with a
-0.15 ns skew limit, which the tree builder spends on timing: the flip-flops'
-clock arrivals spread wider than in release 1.3 (0.217 ns for ``wgc`` and
-0.296 ns for ``wgc125`` at slow; *wgc125: flip-flop clock skew*, and
-*Release 2.2*, Clock skew of wgc125).
+from the layouts of commit 8de0c90 and their sign-off (*Band after blank
+stretches*). The clock tree of both grades was built with a 0.15 ns skew
+limit, which the tree builder spends on timing: the flip-flops' clock
+arrivals spread 0.277 ns in ``wgc`` and 0.254 ns in ``wgc125`` at slow
+(*wgc125: flip-flop clock skew*).
 
 Low-power drop-in wgc_lp
 ------------------------
@@ -80,8 +79,8 @@ port budgets and scan ports of ``wgc``, and its abstract equals that of
 ``wgc`` in everything but the antenna figures. You can swap it in for
 ``wgc`` without changing the floorplan or the chip's constraints, but take
 all of its views from its own folder (``build/wgc_lp/views/``, from ``make
-LEVEL=wgc_lp final``). Its netlist gates the clock of 5,685 of the 7,418
-registers with 737 integrated clock gates (``sg13g2_slgcp_1``), which
+LEVEL=wgc_lp final``). Its netlist gates the clock of 5,781 of the 7,439
+register bits with 749 integrated clock gates (``sg13g2_slgcp_1``), which
 ``scan_en`` opens in shift, so the block draws much less power, and its
 clock tree is later.
 
@@ -92,42 +91,41 @@ clock tree is later.
      - ``wgc``
      - ``wgc_lp``
    * - Power on the workload, typical
-     - 56.36 mW
-     - 32.57 mW
+     - 55.87 mW
+     - 32.41 mW
    * - Standard-cell area, cells placed
-     - 920,904 um2, 57,343
-     - 815,101 um2, 42,632
+     - 921,443 um2, 57,443
+     - 825,055 um2, 43,884
    * - Setup and hold slack at sign-off
-     - +1.156 ns (slow), +0.117 ns (fast)
-     - +0.747 ns (slow), +0.128 ns (fast)
+     - +1.246 ns (slow), +0.118 ns (fast)
+     - +0.235 ns (slow), +0.112 ns (fast)
    * - ``clk_reg``'s own setup and hold slack
-     - +2.066 ns (slow), +0.117 ns (fast)
-     - +0.823 ns (slow), +0.140 ns (fast)
+     - +2.083 ns (slow), +0.118 ns (fast)
+     - +0.879 ns (slow), +0.140 ns (fast)
    * - ``clk_core`` insertion at the flip-flops, slow and fast
-     - 1.775 to 1.992 ns, 0.728 to 0.819 ns
-     - 2.487 to 2.768 ns, 0.979 to 1.070 ns
+     - 1.870 to 2.147 ns, 0.766 to 0.871 ns
+     - 2.728 to 3.070 ns, 0.998 to 1.135 ns
    * - Static IR drop, VDD
-     - 0.127% (1.52 mV)
-     - 0.062% (0.74 mV)
+     - 0.115% (1.38 mV)
+     - 0.092% (1.10 mV)
    * - Parasitics, total wire capacitance at slow, typical, fast
-     - 650.0, 580.4, 510.7 pF
-     - 505.6, 451.5, 397.3 pF
+     - 640.2, 571.6, 503.0 pF
+     - 530.8, 473.9, 417.0 pF
 
 The port budgets are unchanged, but the later tree moves the Liberty
 views' port timing. At the slow corner the outputs' clock-to-output delays
-are 0.13 ns (``rpt_*``) to 0.74 ns (``s_axi_*``) later, the inputs'
-hold requirements 0.34 to 0.80 ns larger and their setup requirements
-0.21 to 0.71 ns smaller. At the fast corner the changes are a third of
-that: outputs up to 0.24 ns later and hold requirements up to 0.24 ns
-larger. ``scan_out`` in shift is up to 1.74 ns later at slow, within the
-10 ns shift budget. These figures compare the functional views of both
-levels at their sharpest clock and smallest load
-(``scripts/port_timing.py``), from the builds of commit 6dc4d9c, whose
-layouts the release 3.0 run rebuilt. If the chip closes its ports against
+are 0.37 to 0.86 ns later (``rpt_*`` 0.50 to 0.85 ns, ``s_axi_*`` 0.37 to
+0.86 ns), the inputs' hold requirements 0.54 to 0.83 ns larger and their
+setup requirements 0.30 to 1.86 ns smaller. At the fast corner the
+changes are a third of that: outputs up to 0.26 ns later and hold
+requirements up to 0.20 ns larger. ``scan_out`` is up to 1.36 ns later at
+slow, within the 10 ns shift budget. These figures compare the functional
+views of both levels at their sharpest clock and smallest load
+(``scripts/port_timing.py``), from the layouts of commit 8de0c90. If the chip closes its ports against
 the views of ``wgc``, time them again with those of ``wgc_lp``.
 
 The power falls because the clock of a gated register runs only in the
-cycles that load it. It is 32.57 mW by sign-off's count and 26.30 mW by
+cycles that load it. It is 32.41 mW by sign-off's count and 26.31 mW by
 the project's power report, which counts one Liberty group of the
 flip-flops' clock pins as a default rather than in full (*wgc_lp: power
 and area recovered at 115 MHz*). Both counts give ``wgc`` and ``wgc_lp``
@@ -143,15 +141,14 @@ Derivative wgc8k
 port budgets of ``wgc``, the registers of ``wgc_eco2`` with its own
 ``CONFIG`` and ``VERSION``, the wider report and edge-point x of
 *Ilsan-WGC interface* (Line width of 8,192 pixels), and a larger outline
-with its own pin positions. It is not a drop-in of any released level,
-and it is not signed off yet: take its views from ``build/wgc8k/views/``
-(``make LEVEL=wgc8k final``) for floorplanning only.
+with its own pin positions. It is not a drop-in of any released level.
+Take its views from ``build/wgc8k/views/`` (``make LEVEL=wgc8k final``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - ``wgc8k``, first full pass
+     - ``wgc8k``, layout of commit 8de0c90
    * - Die, bounding box of the L
      - 3,169.92 x 2,113.02 um, notch 1,268.16 x 952.56 um, inner corner
        at (1,901.76, 1,160.46)
@@ -160,22 +157,20 @@ and it is not signed off yet: take its views from ``build/wgc8k/views/``
        south edge from 1,117.80 to 1,497.80 um, 133 on the west edge at
        4.01 um from 20 um up
    * - ``clk_core`` insertion at the flip-flops, slow
-     - 3.56 to 4.22 ns (median 4.05 ns), memory clock pins 0.67 to
-       0.90 ns
+     - 2.72 to 3.02 ns (median 2.86 ns), memory clock pins 0.69 to
+       0.93 ns
    * - Setup and hold slack at sign-off
-     - +0.213 ns (slow), +0.122 ns (fast)
+     - +0.491 ns (slow), +0.125 ns (fast)
    * - Power on the workload, typical
-     - 39.97 mW
+     - 38.93 mW
 
-The tree is 1.5 ns longer than ``wgc_lp``'s, so the chip's clock must
-allow for the larger insertion. Through the Liberty views at slow, seven
-``s_axi`` outputs miss their hold budget by up to 0.119 ns in the
-functional mode, which is open for its closure; sign-off's own port checks
-pass. The difference is the reconvergence credit on the clock path that
-an output's flip-flop shares with the reference flip-flop, which the
-block's own timing gives (0.577 ns at ``s_axi_rresp[0]``, slow) and a
-timing view cannot carry; the longer the tree, the larger it is (0.331 ns
-in ``wgc_lp``).
+The tree is as long as ``wgc_lp``'s, about 0.85 ns longer than ``wgc``'s, so
+the chip's clock must allow for that insertion. The Liberty views meet every port's
+budget: the worst hold through a view is +0.043 ns (``s_axi_rvalid``,
+shift mode, fast). A view carries no reconvergence credit on the clock
+path that an output's flip-flop shares with the reference flip-flop,
+which the block's own timing gives; ``make port-path`` shows it for one
+port.
 
 Spare cells
 -----------
@@ -184,8 +179,8 @@ Both grades carry 945 spare cells in 63 groups of 15: 51 groups on a 240 um
 hexagonal grid over the standard-cell rows and 12 in the four capture
 channels with rows, three in each, on the rows beside the routing band
 (*Ilsan-WGC specification*, Spare cells). Every standard cell lies within
-150 um of a group (145.4 um in ``wgc`` and 142.9 um in ``wgc125`` at most,
-release 2.2). A group holds two inverters, two NAND, two NOR, an AND-OR
+150 um of a group (147.7 um in ``wgc`` and 147.5 um in ``wgc125`` at most,
+layouts of commit 8de0c90). A group holds two inverters, two NAND, two NOR, an AND-OR
 and an OR-AND gate, two 2:1 multiplexers, an XOR gate, an ``sg13g2_buf_4``,
 a scan flip-flop, a ``tielo`` and a ``tiehi``, all named
 ``spare_GG_KINDN``; groups 01 to 51 are the grid's, 52 to 63 the
@@ -223,24 +218,32 @@ is ``spares.txt`` beside the finished layout
   pins, so a Metal2 signal
   wire may run over a pin's whole height on every Metal2 track above it;
   with every other net held, the router then finds no access point for it.
-  Read from the release 2.2 layouts with ``scripts/shut_spares.tcl``,
-  which the metal-only stage runs before its spare assignment: 28 spares
-  of ``wgc``, 32 of ``wgc125``, 29 of ``wgc_eco1`` and 31 of ``wgc_eco2``
-  have such a pin; in the channels' groups only ``spare_62_inv1``
-  (``wgc`` and both changes) and ``spare_52_mux1`` and ``spare_59_mux1``
-  (``wgc125``). None of them is among the spares that ``wgc_eco2`` uses.
-  A next metal-only change on ``wgc_eco2`` leaves these out, unless it
-  reroutes the covering net as well: ``spare_04_inv1``,
-  ``spare_04_tiehi0``, ``spare_09_inv0``, ``spare_10_inv0``,
-  ``spare_12_inv1``, ``spare_13_tiehi0``, ``spare_14_xor0``,
-  ``spare_15_xor0``, ``spare_17_mux0``, ``spare_17_xor0``,
-  ``spare_18_tiehi0``, ``spare_21_inv1``, ``spare_21_xor0``,
-  ``spare_22_inv1``, ``spare_22_tiehi0``, ``spare_23_tiehi0``,
-  ``spare_24_inv0``, ``spare_24_mux0``, ``spare_24_mux1``,
-  ``spare_28_mux1``, ``spare_30_tiehi0``, ``spare_30_xor0``,
-  ``spare_31_inv1``, ``spare_32_inv1``, ``spare_38_inv0``,
-  ``spare_38_mux0``, ``spare_38_xor0``, ``spare_39_xor0``,
-  ``spare_41_tiehi0``, ``spare_43_inv1`` and ``spare_62_inv1``. A
+  Read from the layouts of commit 8de0c90 with ``scripts/shut_spares.tcl``,
+  which the metal-only stage runs before its spare assignment: 52 spares
+  of ``wgc``, 38 of ``wgc125``, 52 of ``wgc_eco1`` and 53 of ``wgc_eco2``
+  have such a pin; in the channels' groups ``spare_52_mux1``,
+  ``spare_58_mux1`` and ``spare_62_mux1`` (``wgc`` and both changes) and
+  ``spare_59_mux1`` and ``spare_62_tiehi0`` (``wgc125``). None of them is
+  among the spares that ``wgc_eco2`` uses. A next metal-only change on
+  ``wgc_eco2`` leaves these out, unless it reroutes the covering net as
+  well: ``spare_05_mux1``, ``spare_07_xor0``, ``spare_09_xor0``,
+  ``spare_10_inv0``, ``spare_12_mux0``, ``spare_12_tiehi0``,
+  ``spare_13_inv1``, ``spare_13_tiehi0``, ``spare_13_xor0``,
+  ``spare_16_inv1``, ``spare_16_xor0``, ``spare_19_xor0``,
+  ``spare_20_tiehi0``, ``spare_21_mux1``, ``spare_21_tiehi0``,
+  ``spare_21_xor0``, ``spare_22_tiehi0``, ``spare_22_xor0``,
+  ``spare_24_inv0``, ``spare_24_mux0``, ``spare_28_mux1``,
+  ``spare_28_xor0``, ``spare_29_tiehi0``, ``spare_30_tiehi0``,
+  ``spare_30_xor0``, ``spare_31_xor0``, ``spare_33_inv0``,
+  ``spare_33_inv1``, ``spare_33_mux0``, ``spare_33_tiehi0``,
+  ``spare_34_mux1``, ``spare_35_inv1``, ``spare_35_mux0``,
+  ``spare_35_tiehi0``, ``spare_35_xor0``, ``spare_37_inv1``,
+  ``spare_38_inv0``, ``spare_38_mux0``, ``spare_38_tiehi0``,
+  ``spare_39_inv0``, ``spare_39_inv1``, ``spare_39_mux0``,
+  ``spare_40_mux1``, ``spare_41_inv0``, ``spare_41_inv1``,
+  ``spare_41_mux0``, ``spare_42_tiehi0``, ``spare_42_xor0``,
+  ``spare_43_tiehi0``, ``spare_43_xor0``, ``spare_52_mux1``,
+  ``spare_58_mux1`` and ``spare_62_mux1``. A
   ``tiehi`` in the list means that its group gives no constant 1.
 
 Functional change wgc_eco1
@@ -262,11 +265,15 @@ What changes for the chip:
   to ``CTRL`` again.
 - ``VERSION`` reads 0x57470002. The views of ``wgc`` and ``wgc125`` carry
   0x57470001 and counters that only ``rst_core_n`` clears.
-- 522 cells were added (458 of the patch, 64 of its repair) and 50
+- 578 cells were added (437 of the patch, 141 of its repair) and 43
   removed, in the rows of the register block; no other cell moved or
   changed size, and no spare was used. Every clock net keeps its wires, but
   new signal wires beside them shift a few clock arrivals: the earliest
-  ``clk_core`` flip-flop is 0.017 ns later than in ``wgc``.
+  ``clk_core`` flip-flop is 0.025 ns later than in ``wgc``.
+- The counter paths that the patch lengthened leave +0.283 ns of setup at
+  slow on sign-off's Liberty revision, and the functional slow view, on
+  the kit's revision, misses its minimum period by 0.020 ns (see
+  `Views`_).
 
 .. list-table::
    :header-rows: 1
@@ -275,32 +282,34 @@ What changes for the chip:
      - ``wgc``
      - ``wgc_eco1``
    * - Setup and hold slack at sign-off
-     - +1.156 ns (slow), +0.117 ns (fast)
-     - +1.156 ns (slow), +0.117 ns (fast)
+     - +1.246 ns (slow), +0.118 ns (fast)
+     - +0.283 ns (slow; the query's candidate count into a counter),
+       +0.123 ns (fast)
    * - ``clk_reg``'s own setup slack, slow
-     - +2.066 ns
-     - +1.237 ns (the counter reads into the read data, which the patch
+     - +2.083 ns
+     - +0.635 ns (the counter reads into the read data, which the patch
        lengthened)
    * - ``clk_core`` insertion at the flip-flops, slow and fast
-     - 1.775 to 1.992 ns, 0.728 to 0.819 ns
-     - 1.792 to 1.991 ns, 0.734 to 0.819 ns
+     - 1.870 to 2.147 ns, 0.766 to 0.871 ns
+     - 1.895 to 2.147 ns, 0.774 to 0.871 ns
    * - Flip-flop skew, slow and fast
-     - 0.217 ns, 0.091 ns
-     - 0.199 ns, 0.085 ns
+     - 0.277 ns, 0.105 ns
+     - 0.252 ns, 0.097 ns
    * - Memory clock pins, slow and fast
-     - 0.611 to 0.893 ns, 0.244 to 0.424 ns
+     - 0.585 to 0.886 ns, 0.236 to 0.430 ns
      - the same
    * - Power on the workload, typical
-     - 56.36 mW
-     - 56.39 mW
+     - 55.87 mW
+     - 55.92 mW
    * - Static IR drop, VDD
-     - 0.127% (1.52 mV)
-     - 0.127% (1.52 mV)
+     - 0.115% (1.38 mV)
+     - 0.115% (1.38 mV)
    * - Cells placed before fill
-     - 57,343
-     - 57,815
+     - 57,443
+     - 57,978
 
-The figures are from the release 2.2 run (*Release 2.2*).
+The figures are from the layouts of commit 8de0c90 and their sign-off
+(*Band after blank stretches*).
 
 Metal-only change wgc_eco2
 --------------------------
@@ -365,23 +374,23 @@ their ``tiehi`` cells, give the multiplexers their constant 1. The other
      - ``wgc_eco1``
      - ``wgc_eco2``
    * - Setup and hold slack at sign-off
-     - +1.156 ns (slow), +0.117 ns (fast)
-     - +0.804 ns (slow), +0.118 ns (fast)
+     - +0.283 ns (slow), +0.123 ns (fast)
+     - +0.206 ns (slow), +0.124 ns (fast)
    * - ``clk_reg``'s own setup slack, slow
-     - +1.237 ns
-     - +0.804 ns (a counter read now passes a spare multiplexer)
+     - +0.635 ns
+     - +0.206 ns (a counter read now passes a spare multiplexer)
    * - Power on the workload, typical
-     - 56.39 mW
-     - 56.40 mW
+     - 55.92 mW
+     - 55.92 mW
    * - Static IR drop, VDD
-     - 0.127% (1.52 mV)
-     - 0.127% (1.52 mV)
+     - 0.115% (1.38 mV)
+     - 0.115% (1.38 mV)
    * - Clock nets and shapes on Metal4 and above
      - held as the start
      - the same as ``wgc_eco1``
 
-The figures are from the release 2.2 run, which signed ``wgc_eco2`` off
-(*Release 2.2*).
+The figures are from the layouts of commit 8de0c90 and their sign-off
+(*Band after blank stretches*).
 
 Views
 -----
@@ -490,12 +499,14 @@ The cells' Liberty files of the table are the kit's own
 views are written from them. Sign-off and the layout steps time the block
 with the layout flow platform's copy of the same corners, an older revision
 (0.1.3) with other tables and single-valued pin capacitances, and every
-level was closed on it. On the kit's revision the block reads 0.21 to
-0.33 ns less setup slack at slow and up to 0.028 ns less hold slack at
-fast; the released levels keep positive slack on both revisions, and
-``wgc8k``'s worst path at slow misses by 0.034 ns on the kit's (see
-*Standard-cell Liberty revisions* in the run records). Time the chip and
-the block with one revision throughout.
+level was closed on it. On the kit's revision the layouts of commit
+8de0c90 read 0.08 to 0.32 ns less setup slack at slow and 0.016 to
+0.032 ns less hold slack at fast. Every level keeps positive slack on both
+revisions but the two changes: ``wgc_eco1`` reads -0.023 ns at a counter
+register and ``wgc_eco2`` -0.111 ns at a read data register at slow on the
+kit's revision, where sign-off reads +0.283 and +0.206 ns (see *Standard-cell
+Liberty revisions* and *Band after blank stretches* in the run records).
+Time the chip and the block with one revision throughout.
 
 The kit carries three more tables in the same format
 (``libs.tech/librelane/openrcx/ihp-sg13g2.max``, ``.nom`` and

@@ -651,3 +651,43 @@ table, from the whole sign-off run named there.
      - the kit's revision reads 0.21 to 0.33 ns less setup slack at slow;
        the platform's gives sign-off's figures; *Standard-cell Liberty
        revisions*
+   * - band-1
+     - 8de0c90
+     - synthesis and layout of all six levels from a clean clone at eight
+       threads, after the band's mend
+     - +1.529, +0.961, +0.501, +0.367, +0.331, +0.531 routed (``wgc``,
+       ``wgc125``, ``wgc_eco1``, ``wgc_eco2``, ``wgc_lp``, ``wgc8k``)
+     - 0
+     - +0.110, +0.080, +0.110, +0.110, +0.055, +0.106
+     - 6 in ``wgc`` and ``wgc125``, 0 in the others (final global route)
+     - 0
+     - 57,443, 57,185, 57,978, 57,978, 43,884, 48,487 before fill
+     - all six routed; *Band after blank stretches*
+   * - band sign-off
+     - layouts of 8de0c90, bench of 8f26af2
+     - whole sign-off of each level with ``--record``, one at a time, and
+       every own check (``make signoff-level``)
+     - +1.246, +0.705, +0.283, +0.206, +0.235, +0.491, sign-off
+     - 0
+     - +0.118, +0.105, +0.123, +0.124, +0.112, +0.125, sign-off
+     - as band-1
+     - 0
+     - as band-1
+     - SIGNOFF PASS for five, ``wgc_eco1`` FAIL on ``frozen`` (its
+       configuration's old exceptions), run again; the own overflow check
+       fails for ``wgc`` and ``wgc125`` and the view read-back for both
+       changes; ``wgc8k``'s bench checks run again with the final bench;
+       *Band after blank stretches*
+   * - band route trials
+     - 1e55385, scratch copies
+     - final global route of ``wgc`` with less of Metal3 in reserve, with
+       spare groups off the halos' corners, and with a keep-out at the
+       occupancy memory's corner
+     - +1.667, +1.574, -
+     - 0
+     - -
+     - 2, 5, not reached
+     - -
+     - -
+     - none clears the overflow; the keep-out fails detailed placement;
+       *Band after blank stretches*

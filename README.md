@@ -30,9 +30,9 @@ derivative for a wider line:
 - `wgc_lp`, the low-power drop-in of `wgc` at 115 MHz: the same RTL,
   constraints, outline, floorplan, pins and pin order, and an abstract
   that differs only in antenna figures. Synthesis gates the clocks of
-  5,685 of its 7,418 registers, and its own settings recover the slack
-  that `wgc` kept. It uses 32.57 mW on the workload against 56.36 mW, and
-  815,101 um2 of standard cells against 920,904 um2, and leaves every free
+  5,781 of its 7,439 register bits, and its own settings recover the slack
+  that `wgc` kept. It uses 32.41 mW on the workload against 55.87 mW, and
+  825,055 um2 of standard cells against 921,443 um2, and leaves every free
   spare pin reachable for a metal-only change (*wgc_lp: power and area
   recovered at 115 MHz*). It is for chips whose power budget is tight. Its
   later clock tree moves the port timing of its Liberty views, so a chip
@@ -45,9 +45,7 @@ derivative for a wider line:
   banks as two pairs side by side. The line width is one build setting,
   `LINE_PIXELS` (4,096 by default), that reaches the RTL, model, bench and
   cases; its CONFIG and VERSION lines are the patches in
-  `derivative/wgc8k`, applied after those of `wgc_eco2`. **`wgc8k` is not
-  signed off yet**: its RTL is frozen and it has had one whole sign-off
-  run on its routed layout (see Status).
+  `derivative/wgc8k`, applied after those of `wgc_eco2`.
 
 Each level is flat, so its flat timing is the sign-off's own timing.
 
@@ -65,161 +63,83 @@ The L-shaped die with the NW and SE stacks of slot banks, the capture
 channels with their routing bands and the capture flip-flops along the
 memory pins, the occupancy memory at the inner corner, the spare groups as
 small blocks in the otherwise empty rows and beside the channels' routing
-bands, and the notch left to the front end (the release 2.2 layout of
-`wgc`, commit 0457192; fill and decap cells not drawn). The layout of `wgc125` is in
+bands, and the notch left to the front end (the layout of `wgc` at commit
+8de0c90; fill and decap cells not drawn). The layout of `wgc125` is in
 [runs/layout_wgc125.png](runs/layout_wgc125.png), the cells that `wgc_eco1`
 added, among the register block's rows, in
-[runs/wgc_eco1_region.png](runs/wgc_eco1_region.png), and
-the spares that `wgc_eco2` wired in, in green, in
-[runs/wgc_eco2_region.png](runs/wgc_eco2_region.png) (groups 01, 09, 10
-and 17; groups 18 and 26, east and north of the picture, hold the other
-two), all from the release 2.2 run, whose layouts release 3.0 rebuilt
-unchanged. The layout of `wgc_lp` is in
-[runs/layout_wgc_lp.png](runs/layout_wgc_lp.png), from the layout that
-the release 3.0 run rebuilt byte for byte. The layout of `wgc8k`, with its
-SE banks as two pairs side by side and the street between them, is in
-[runs/layout_wgc8k.png](runs/layout_wgc8k.png), from its first full pass
-(run wgc8k-2, commit 5b953d1).
+[runs/wgc_eco1_region.png](runs/wgc_eco1_region.png), the spares that
+`wgc_eco2` wired in, in green, in
+[runs/wgc_eco2_region.png](runs/wgc_eco2_region.png) (33 spares in groups
+01, 09, 10, 11, 17 and 18, five of the groups in the picture), the layout
+of `wgc_lp` in [runs/layout_wgc_lp.png](runs/layout_wgc_lp.png), and that
+of `wgc8k`, with its SE banks as two pairs side by side and the street
+between them, in [runs/layout_wgc8k.png](runs/layout_wgc8k.png), all from
+the layouts of commit 8de0c90.
 
 ## Status
 
-`wgc8k`: **RTL freeze, first full pass, not signed off.** Its RTL is frozen
-at commit 1ab175d: the line-width setting, the 1,024-word memory
-wrappers, the CONFIG layout 1 and `VERSION` 0x57471003 of
-`derivative/wgc8k`, and the latency assertion built at 8,192 pixels. The
-die's bounding box from the freeze netlist is 3,169.92 x 2,113.02 um
-(6,698,104 um2), the outline goal in `signoff/wgc8k.toml`. The first full
-pass (run wgc8k-2, `make LEVEL=wgc8k eco` at commit 5b953d1) was signed off
-twice on its routed GDS. The first whole run failed only `rtl`, on the
-latency check's hierarchical names; after the check was rewritten inside
-its assertion (1ab175d), the second whole run ended with `SIGNOFF PASS`
-(29 checks passed, DRC 3,094 s) on the same layout. The level is still not
-signed off, because three of its own checks miss. They stand in
-`signoff/pending` with their figures: one clock trunk with 6.8 um at single width, the Liberty
-views' hold budgets of up to 19 `s_axi` outputs, and the functional slow
-view's minimum period by 0.030 ns (*wgc8k: first full pass*). The last
-comes from the standard-cell Liberty, not the extraction: the views read
-the kit's revision 0.1.4, sign-off and the layout flow the platform's
-older copy 0.1.3 (*Standard-cell Liberty revisions*). Closure and the
-release of `wgc8k` are the next work.
+**Every level was laid out again and passes the sign-off command** after
+two faults of the RTL were mended (*Band after blank stretches*):
 
-Closed for `wgc8k`:
+- The band is emptied after 64 strips' time (2^21 `clk_core` cycles, 2^22
+  in `wgc8k`) with no segment to file, so the strips after a blank stretch
+  of 128 strips or more are checked, and no record of a strip that has
+  left the band is read. Before, a stretch of 127 blank strips left the
+  next 127 strips unchecked, and one of 255 brought back records of 8,192
+  lines before. The model and the case generator follow the same rule,
+  and the bench's blank test (`make blank-check`) fails on the RTL before
+  the mend and passes after it, at both line widths.
+- The read-latency assertion of `wgc8k` checks only reads whose 10 cycles
+  pass with the core reset released, so a legal core reset in
+  mid-traffic no longer stops a run. The `core_reset` run of the
+  8,192-pixel bench now resets the core at each of 157 edges of a stream
+  of facing reads; it stops on the RTL before the mend.
 
-- The line width is one setting, and at the default the five released
-  levels build byte-equal to release 3.0: synthesized netlists, and
-  finished layouts by `make compare-release` against a build of 15135b9,
-  from a clean clone at eight threads. Their sign-off figures equal
-  release 3.0's, all 94 of `wgc`, `wgc125` and `wgc_lp` and all 99 of
-  `wgc_eco1` and `wgc_eco2` (`scripts/compare_figures.py`): every check
-  but DRC in one run each, and DRC in a run of its own for each level,
-  one level at a time, each passing with 0 violations in 1,439 to
-  1,703 s. Five DRC runs side by side had run out of memory first. Every
-  own check of the five passes at 02aced5. The ECO patches keep their
-  changed lines (`make compare-patches`).
-- The bench's 8,192-pixel build passes its twelve runs, with
-  `FIGURE cycles_per_segment` 10.00 at 4.72 candidates, the new cases at
-  columns 128 to 255, across x = 4,096 pixels, at both line ends, on the
-  recycled row's 256 valid bits and on `CONFIG` and `VERSION`, every reset
-  in the upper half of the line, and the latency assertion in every run.
-  Coverage and mutants meet the bars of `wgc`.
-- Placed timing at slow is -0.017 ns before routing, within 5% of the
-  period, after setup repair at placement; the capture-to-filter paths
-  keep 2.3 ns from the farthest pins, so no register stage was added
-  (*wgc8k: trial netlist and placement*).
-- The SE street and every mouth carry their nets with tracks to spare,
-  and no net crosses the west channel's closed end (*wgc8k: floorplan*).
-- `wgc_lp`'s extra hold buffers are traced: its location-only scan order
-  joins two clock branches in 4,185 of 7,443 links. `wgc8k` orders its
-  chains by clock gate, and has 798 hold buffers against `wgc_lp`'s 992.
+All six levels were synthesized and laid out from commit 8de0c90 in a
+clean clone at eight threads, `wgc_eco1` as the functional change on the
+new database of `wgc` and `wgc_eco2` in metal only on that of
+`wgc_eco1`. Each had one whole sign-off run with `--record` (`make
+signoff-level`), one level at a time, and each ended with `SIGNOFF PASS`
+(29 or, for the changes, 30 checks passed), but for `wgc_eco1`'s first
+run. `wgc8k`'s run read the 8,192-pixel bench before its
+reset sweep, so its bench, coverage, mutants and gate-level simulation
+were run again with the final bench at 8f26af2, and pass. `wgc_eco1`'s first
+run failed `frozen`, since its configuration still excepted the cells
+that the patch had removed from the base of release 3.0; with the new
+patch's cells it was run again, and passes. `wgc_eco2`'s run still held
+the old ceiling of 60 rerouted nets and measured 58; the new ceiling of 58
+is held by the own configuration check. No release run (`make
+signoff` from a clean checkout) was made of these layouts.
 
-Release 3.0: **all five levels are signed off**, with the new low-power
-drop-in `wgc_lp`. The release run, one `make signoff` in a clean checkout
-of commit 6dc4d9c with an empty build folder at eight threads, took
-166 minutes (9,932 s) and ended with `SIGNOFF PASS` for `wgc`,
-`wgc125`, `wgc_eco1`, `wgc_eco2` and `wgc_lp`, every own check of the
-five levels passing, and `make signoff` passing (*Release 3.0*). The four
-released levels' layouts equal release 2.2's (DEF byte for byte, GDS but
-for its dates) and so do all their sign-off figures. `signoff/pending` was
-empty at that release, and now holds only `wgc8k`'s three rows.
+Every own check passes for `wgc_lp` and `wgc8k`. Three rows stand in
+`signoff/pending`:
 
-Closed in release 3.0:
+- The own overflow check fails for `wgc` and `wgc125`: their final global
+  routes end one track over on six gcell edges, at the occupancy memory's
+  lower left corner (and in `wgc125` also at bank 7's west mouth), though
+  the detailed routes end with 0 violations. Two trials on `wgc`, a second
+  route with less of Metal3 kept in reserve and spare groups kept off the
+  halos' corners, left 2 and 5 edges over at the same corner. A fix in the
+  floorplan would move every level's layout.
+- The own view read-back fails for `wgc_eco1` and `wgc_eco2`: on the kit's
+  standard-cell Liberty (revision 0.1.4) their functional slow views miss
+  the minimum period by 0.020 ns on a counter path that the change
+  lengthened. Sign-off and the layout steps read the platform's revision
+  0.1.3, on which the changes keep +0.283 and +0.206 ns.
 
-- `wgc_lp` meets both of its goals: 32.57 mW on the workload against the
-  50.7 mW goal (56.36 mW for `wgc`), and 815,101 um2 of standard cells
-  against 828,800 um2 (920,904 um2). Synthesis now gates the clocks of
-  5,685 registers, once the reset and scan-mode ports are timed for it in
-  synthesis alone; the global-route setup margin is derived (0.35 ns),
-  power recovery gives the slack above it to smaller cells, and the clock
-  tree leaves out `sg13g2_buf_16`. Its setup slack is +0.747 ns (*wgc_lp:
-  power and area recovered at 115 MHz*).
-- `wgc_lp` leaves every free spare reachable: its base route and routed
-  ECO keep a Metal2 track open over each spare pin that no net reaches,
-  and no spare is shut in, for 137 um of wire on `wgc`.
-- `wgc_lp`'s pin order equals `wgc`'s byte for byte, and its abstract
-  differs only in 2,354 antenna lines (`runs/wgc_lp-drop-in.txt`).
-- Power and area are broken down by group, unit and kind of cell
-  (`make power-report`, `make area-report`).
-- The spare placement and the scan stitch sort cells by one definition
-  of their kinds (`flow/cell_kinds.tcl`), with the released layouts
-  unchanged.
+`wgc8k` is signed off. Its new layout also closes the three items that
+its first pass had left open: every clock trunk is at double width and
+spacing, the Liberty views meet every port's hold budget (worst +0.043 ns
+at `s_axi_rvalid`, shift mode, fast), and the functional slow view meets
+its minimum period with 0.200 ns to spare on the kit's Liberty. Its tree
+came out 0.8 to 1.2 ns shorter than in the first pass (2.72 to 3.02 ns at
+the flip-flops, slow); why the first pass built the longer tree was not
+traced.
 
-Closed in release 2.2:
+Earlier releases, what each closed, and the runs behind them are in the
+run records (*Release 3.0* and before, *wgc8k: first full pass*).
 
-- `wgc_eco2`'s sign-off. Release 2.1's Metal3 minimum-area marker is gone:
-  the metal-only stage gives a reconnected net's route a pin on every kept
-  via's lower enclosure (2b7e8b0), and the router leaves its own patch
-  there. Sign-off's `cells_added` had read 5 against 0 since release 2.0,
-  kept open as the command's error. It was not the command's error: each
-  group's `tiehi` stood with no pin connected, which a netlist reads as no
-  cell, so the five ties that the change connected for its constant 1
-  counted as added. Each `tiehi` now drives its own net (`spare_GG_high`,
-  no load) in the base, and the change moves inputs onto that net
-  (0457192): `cells_added` is 0, with `cells_removed`, `cells_moved` and
-  `cells_resized` 0, the base layers and every layer from Metal4 up
-  unchanged, and no clock net rerouted (*wgc_eco2: metal-only change*, The
-  groups' constant-1 nets). The own spare check fails a tie on no net, and
-  fails the release 2.1 layout on all 63 groups.
-- Which flip-flops of `wgc125` arrive latest: query capture and storage
-  flip-flops in the capture band, behind four stages of the smallest clock
-  buffer; the clock report now lists the earliest and latest flip-flops
-  (*Release 2.2*, Clock skew of wgc125).
-
-Closed in release 2.1:
-
-- Every standard cell of both grades now lies within 150 um of a spare
-  group, in the capture channels too: each of the four channels with rows
-  has three groups on the rows beside its routing band, 63 groups and 945
-  spares in all (145.4 um at most in `wgc`, 142.5 um in `wgc125`; channel
-  cells 131.2 and 129.7 um, against up to 827 um in release 2.0). The own
-  spare check holds channel cells to the reach and fails the release 2.0
-  layout (*Spare cells in the base layout*, Groups in the capture
-  channels).
-- The first layouts with them missed the transition limit and lost 0.37
-  and 0.49 ns of setup. The routed ECO now holds data pins 15% under the
-  slew limit, and the repair at global route works to a setup margin
-  (1.45 ns in `wgc`, 1.1 ns in `wgc125`) instead of zero: setup was +1.191
-  and +1.010 ns at sign-off in release 2.1.
-- The metal-only stage keeps a changed net's wiring from Metal4 up, joined
-  to its new route, so `wgc_eco2` on the new base changes no Metal4 shape;
-  it leaves out spares whose pins held wires shut in, and its spare
-  assignment repeats exactly (*wgc_eco2: metal-only change*).
-- The functional change repeats its repair while a data pin stands over
-  85% of the slew limit, which a new gate 340 um from its load had broken
-  at sign-off (*wgc_eco1: counters per image*).
-
-Closed in release 2.0: spares in both grades, the 0.15 ns skew limit of
-the tree, `wgc_eco1` rebuilt with every clock net held, `wgc_eco2` in
-metal only, and the review of release 1.3 (*Release 2.0*). Closed before:
-`wgc_eco1` (*wgc_eco1: counters per image*), `wgc125` and the capture
-flip-flops at their pins (*wgc125: closure*), no overflow in any global
-route (*Routing overflow at the channel mouths*), the routed ECO stage
-(*Routed ECO stage*), the views and their read-back (*Views read-back*,
-*Hand-off views, release 1.1*), bench closure (*Bench closure*), the
-extraction tables (*Extraction tables against the metal stack*) and decap
-in the fill (*Decap in the fill*).
-
-Open: nothing of the specification. No limit of the specification is
-misstated.
+No limit of the specification is misstated.
 
 Known weaknesses of the tests and views:
 
@@ -244,8 +164,9 @@ Known weaknesses of the tests and views:
 - A direct equivalence proof of the routed netlist against the RTL stays
   undecided after 20 minutes, so it is proved through the placed netlist.
 - The 0.15 ns skew limit of the clock tree did not narrow the routed skew:
-  the `clk_core` flip-flops spread 0.217 ns in `wgc` and 0.296 ns in
-  `wgc125` at slow (0.155 and 0.227 ns in release 1.3). The builder spends
+  the `clk_core` flip-flops spread 0.277 ns in `wgc` and 0.254 ns in
+  `wgc125` at slow in the layouts of 8de0c90 (0.155 and 0.227 ns in
+  release 1.3). The builder spends
   the limit on timing, and the spare flip-flops change its clusters; the
   limit without spares gave 0.175 ns in `wgc` (*wgc125: flip-flop clock
   skew*). In `wgc125` the latest flip-flops sit behind four stages of
@@ -260,11 +181,11 @@ Known weaknesses of the tests and views:
   its new cells off the clock wires on Metal1 and Metal2, so some new cells
   stand farther from the cells they connect to than the placer would put
   them.
-- On the release 2.2 base, `wgc_eco1`'s `clk_reg` setup fell from +1.517
-  to +1.237 ns (`wgc_eco2`: from +0.954 to +0.804 ns): the carry chain of a
-  counter into the read data arrives 0.28 ns later, because the base's
-  repair sized and remapped its cells differently. Why the repair chose so
-  was not looked into (*Release 2.2*).
+- On the base of 8de0c90, `wgc_eco1`'s setup fell to +0.283 ns (+1.156 ns
+  at release 3.0) and `wgc_eco2`'s to +0.206 ns (+0.804 ns), on the
+  counters' carry chains that the change lengthened. The change may not
+  size or move the base's cells, so its repair can work on its own cells
+  only. Why the new base leaves these chains slower was not looked into.
 - The spare buffers were the only way found to keep the metal-only
   change's long nets within the transition limit; every other spare is
   size 1. The assignment of spares is a seeded local search, not an
@@ -281,14 +202,14 @@ Known weaknesses of the tests and views:
 - In each channel the middle spare group stands beside bit 10's pin of the
   bank on its side, whose capture flip-flop then stands 29 to 32 um along
   the row (within the 40 um of the placed check).
-- The base route of the four released levels keeps no access for a free
-  spare's open pins (only `wgc_lp`'s does): in the
-  release 2.2 layouts 28 to 32 spares of each level have a pin whose
-  Metal2 tracks other nets' wires cover. The metal-only stage finds them
+- The base route of the four levels on `wgc`'s outline keeps no access
+  for a free spare's open pins (only `wgc_lp`'s does): in the layouts of
+  8de0c90, 38 to 53 spares of each level have a pin whose Metal2 tracks
+  other nets' wires cover. The metal-only stage finds them
   first (`scripts/shut_spares.tcl`) and its assignment leaves them out;
   the integration notes list those of `wgc_eco2` for the next change.
 - A changed net's kept wiring from Metal4 up can become a stub of the
-  net (12.2 um of Metal4 on `eco1_00693_` in `wgc_eco2`). Its first
+  net (12.2 um of Metal4 on `eco1_00693_` in the release 2.2 `wgc_eco2`). Its first
   version left a kept via's Metal3 enclosure alone, below minimum area,
   which only sign-off's DRC and routing check found: the flow's own route
   reported 0 markers, since the via was written back after routing.
@@ -304,111 +225,131 @@ Known weaknesses of the tests and views:
   so that it may gate clocks, while layout and sign-off time them by the
   constraints' maximum delay. Sign-off passes on the constraints, but
   synthesis built the reset paths against another budget.
-- `wgc_lp` has 992 hold buffers against 385 in `wgc`, most of them on
-  scan data inputs between registers behind different clock gates. They
-  are now traced path by path (`make hold-trace`): its location-only scan
-  order crosses between gated branches in 4,185 of 7,443 links, and 428
-  of those took buffers. `wgc_lp` stays as released with them; the chain
-  order by branch is used in `wgc8k` only (*wgc8k: first full pass*, Hold
-  buffers). Its tree is later (2.49 to 2.77 ns at the
-  flip-flops, slow) and spreads 0.280 ns, and its views' port timing moves
-  with it (*Ilsan-WGC integration notes*, Low-power drop-in wgc_lp).
+- `wgc_lp` has 953 hold buffers against 533 in `wgc`, most of them on
+  scan data inputs between registers behind different clock gates
+  (`make hold-trace`): its location-only scan order crosses between clock
+  branches in 4,340 of 7,461 links, and 586 of its hold-buffered
+  endpoints lie between two gated branches. The chain order by branch is
+  used in `wgc8k` only (*wgc8k: first full pass*, Hold buffers). Its tree
+  is later (2.73 to 3.07 ns at the flip-flops, slow) and spreads
+  0.342 ns, and its views' port timing moves with it (*Ilsan-WGC
+  integration notes*, Low-power drop-in wgc_lp).
 - Sign-off's power counts a Liberty group without a condition in full
   beside the state-dependent groups of the same pin, where the layout tool
-  counts it as a default; on the flip-flops' clock pins that is 13.6 mW of
-  `wgc`'s 56.36 mW. The goals are judged on sign-off's figure; the power
+  counts it as a default; on the flip-flops' clock pins that is 6.0 mW of
+  `wgc_lp`'s 32.41 mW. The goals are judged on sign-off's figure; the power
   report gives both counts and reconciles them within 0.3%.
 - Synthesis, the hand-off views and the own timing checks read the kit's
   standard-cell Liberty (header revision 0.1.4); the layout steps and
   sign-off read the layout flow platform's copy (revision 0.1.3), whose
   tables and pin capacitances differ. Every level was closed on 0.1.3. On
-  0.1.4 the views read 0.21 to 0.33 ns less setup slack at slow and up to
-  0.028 ns less hold slack at fast; the released levels keep positive
-  slack on both, and `wgc8k` misses setup at slow by 0.034 ns on 0.1.4
-  (`make library-revisions`, *Standard-cell Liberty revisions*). No level
-  was signed off on 0.1.4.
+  0.1.4 the views of the layouts of 8de0c90 read 0.08 to 0.32 ns less
+  setup slack at slow and 0.016 to 0.032 ns less hold slack at fast; every
+  level keeps positive slack on both but the two changes, which read
+  -0.023 and -0.111 ns at slow on 0.1.4 (pending, see Status) (`make library-revisions`,
+  *Standard-cell Liberty revisions*). No level was signed off on 0.1.4.
 - The specification once counted 512 capture flip-flops; the netlist has
   384 at the banks, since the top 16 bits of a record are never read, and
   the specification now says so.
+- The band's blank test (`make blank-check`, 14.6 million idle cycles,
+  29.2 million at 8,192 pixels) is not among sign-off's twelve bench runs,
+  so sign-off's bench never reaches the band's expiry: a mutant holding
+  the expiry at 0 would survive sign-off's mutants, though the blank test
+  fails it. The model cannot decide a blank stretch within 256 cycles of
+  the expiry, and no case has one.
+- The band relies on the front end's pace (*Ilsan-WGC specification*,
+  Input order): a point held back for more than 32 strips' scan could
+  arrive after the band has emptied and be checked against nothing.
+- The 8,192-pixel `core_reset` run sweeps 5-cycle core resets only, not the
+  4-cycle minimum, and takes 89,944 of its 100,000-cycle watchdog.
+- The final global routes of `wgc` and `wgc125` end with overflow at the
+  occupancy memory's lower left corner (pending, see Status); their
+  detailed routes end clean.
+- `wgc_lp`'s standard-cell area is 825,055 um2 against its 828,800 um2
+  goal, 9,954 um2 more than at release 3.0, and its synthesis gives 31,960
+  cells against 30,991; why synthesis added cells beyond the band's 21
+  flip-flops and their incrementer was not looked into.
 
 ## Targets and results
 
-Every figure comes from the release 3.0 run, `make signoff` in a clean
-checkout of commit 6dc4d9c with an empty build folder at eight threads
-(166 minutes (9,932 s) for the five levels), unless the row says otherwise.
-The four released levels' layouts and sign-off figures equal release
-2.2's (*Release 3.0*). Sign-off's figures of the five levels are also in
-`runs/signoff.csv`.
+Every figure comes from the layouts of commit 8de0c90 (run band-1), each
+level's whole sign-off with `--record` and its own checks (run band
+sign-off, *Band after blank stretches*), unless the row says otherwise.
+Sign-off's figures of every level are also in `runs/signoff.csv`.
 
 | Target | Requirement | `wgc`, 115 MHz | `wgc125`, 125 MHz | `wgc_eco1`, 115 MHz | `wgc_eco2`, 115 MHz | `wgc_lp`, 115 MHz | Source |
 |---|---|---|---|---|---|---|---|
-| Core clock setup, functional | 8.695 ns for `wgc`, 8.0 ns for `wgc125`, 0.26 ns uncertainty, grade derates, slack >= 0 at every corner | +1.156 ns (slow; a query write pointer into the candidate storage) | +1.054 ns (slow; a bank read into its capture flip-flop) | +1.156 ns (slow; as `wgc`) | +0.804 ns (slow; `clk_reg`, a counter read through a spare multiplexer) | +0.747 ns (slow; a fitter cone register into its queue count) | sign-off slack |
-| Register clock, its own worst slack | 17.39 ns / 16.0 ns, 0.52 ns uncertainty | setup +2.066 ns (slow), hold +0.117 ns (fast) | setup +1.627 ns, hold +0.130 ns | setup +1.237 ns, hold +0.117 ns | setup +0.804 ns, hold +0.118 ns | setup +0.823 ns (slow), hold +0.140 ns (fast) | sign-off slack, read per clock from its reports (`clock_slack.txt`) |
-| Hold, every corner and mode | 0.05 ns uncertainty, slack >= 0 | +0.117 ns (fast) | +0.099 ns (fast) | +0.117 ns (fast) | +0.118 ns (fast) | +0.128 ns (fast) | sign-off slack |
-| Scan shift | 40 ns, 10 ns budgets each way | setup +27.299 ns (slow), hold +0.117 ns (fast) | setup +27.495 ns, hold +0.100 ns | setup +27.295 ns, hold +0.117 ns | setup +27.295 ns, hold +0.118 ns | setup +26.659 ns (slow), hold +0.128 ns (fast) | sign-off slack |
-| Capture flip-flops at the memory pins | each beside its output pin | 392 within 36.2 um of their pins; bank read wires 14.3 to 17.9 um on average, at most 32.0 um (bit 10 beside a channel group), no buffer | 392 within 36.2 um; 14.3 to 17.9 um, at most 32.1 um, no buffer | as `wgc` | as `wgc_eco1` | 392 within 36.2 um; 14.3 to 17.9 um, at most 31.6 um, no buffer | own placed check and read-path report |
-| Transition, capacitance, fanout | 0.8 ns data, 0.35 ns clock, fanout 8 | no pin over; worst data slew 0.737 ns (slow, a load buffer input) | no pin over; 0.724 ns | no pin over; 0.753 ns (a counter register input) | no pin over; 0.753 ns (the same pin) | no pin over; 0.754 ns (a load buffer input) | sign-off electrical |
-| Clock transition on extracted wires | 0.35 ns at slow | 0.297 ns slow, 0.216 ns fast (a memory branch buffer input) | 0.265 ns slow, 0.190 ns fast (the same pin) | 0.297 ns slow, 0.216 ns fast | 0.297 ns slow, 0.216 ns fast | 0.250 ns slow, 0.177 ns fast (the same pin) | own clock report, on the views' SPEF |
-| Clock | built tree, sharp edges, port registers near the mean | register clock slew 100.0 ps at typical (limit 150), port skew 0.120 ns at slow | 103.2 ps, port skew 0.102 ns | 100.0 ps, port skew 0.105 ns | as `wgc_eco1`, port skew 0.105 ns | 103.1 ps, port skew 0.078 ns | sign-off clocks |
-| Flip-flop skew and memory clock lead | skew as small as the tree gives; memories early | clk_core flip-flops 0.217 ns slow, 0.091 ns fast; clk_reg 0.014 / 0.009 ns; memories lead by 1.087 ns slow, 0.410 ns fast on average | 0.296 / 0.128 ns; 0.058 / 0.023 ns; 1.168 / 0.420 ns | 0.199 / 0.085 ns; 0.040 / 0.013 ns; 1.088 / 0.411 ns | 0.199 / 0.085 ns; 0.040 / 0.013 ns; 1.088 / 0.411 ns | 0.280 / 0.107 ns; 0.075 / 0.035 ns; 1.782 / 0.654 ns | own clock report, on the views' SPEF |
-| Clock insertion, clk_core flip-flops | reported for the chip's tree | 1.775 to 1.992 ns slow, 0.728 to 0.819 ns fast; memory pins 0.611 to 0.893 / 0.244 to 0.424 ns | 1.807 to 2.103 ns slow, 0.714 to 0.842 ns fast; memory pins 0.609 to 0.876 / 0.240 to 0.410 ns | 1.792 to 1.991 ns slow, 0.734 to 0.819 ns fast; memory pins as `wgc` | as `wgc_eco1` | 2.487 to 2.768 ns slow, 0.979 to 1.070 ns fast (tree without `sg13g2_buf_16`, behind 737 clock gates); memory pins 0.650 to 0.891 / 0.250 to 0.406 ns | own clock report, on the views' SPEF |
-| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | 256 trunk nets, all on Metal4 and Metal5, stubs at 568 pins (739.8 um), 3 via patches | 274 trunk nets, stubs at 669 pins (757.2 um), 1 via patch | as `wgc` | as `wgc` | 1,023 trunk nets, stubs at 1,878 pins (2,104.1 um), 1 via patch | own clock report |
+| Core clock setup, functional | 8.695 ns for `wgc`, 8.0 ns for `wgc125`, 0.26 ns uncertainty, grade derates, slack >= 0 at every corner | +1.246 ns (slow; a query read pointer into a pair register) | +0.705 ns (slow; a capture flip-flop of bank 7 into its filter mask) | +0.283 ns (slow; the query's candidate count into a counter register) | +0.206 ns (slow; `clk_reg`, a counter read through a spare multiplexer) | +0.235 ns (slow; the core reset synchronizer into a spare flip-flop's reset); worst data path +0.563 ns | sign-off slack |
+| Register clock, its own worst slack | 17.39 ns / 16.0 ns, 0.52 ns uncertainty | setup +2.083 ns (slow), hold +0.118 ns (fast) | setup +1.770 ns, hold +0.132 ns | setup +0.635 ns, hold +0.123 ns | setup +0.206 ns, hold +0.124 ns | setup +0.879 ns (slow), hold +0.140 ns (fast) | sign-off slack, read per clock from its reports (`clock_slack.txt`) |
+| Hold, every corner and mode | 0.05 ns uncertainty, slack >= 0 | +0.118 ns (fast) | +0.105 ns (fast) | +0.123 ns (fast) | +0.124 ns (fast) | +0.112 ns (fast) | sign-off slack |
+| Scan shift | 40 ns, 10 ns budgets each way | setup +27.170 ns (slow), hold +0.118 ns (fast) | setup +27.136 ns, hold +0.105 ns | setup +27.167 ns, hold +0.123 ns | setup +27.168 ns, hold +0.124 ns | setup +27.065 ns (slow), hold +0.112 ns (fast) | sign-off slack |
+| Capture flip-flops at the memory pins | each beside its output pin | 392 within 36.2 um of their pins; bank read wires 14.4 to 17.9 um on average, at most 32.8 um (bit 10 of bank 3), no buffer | 392 within 36.2 um; 14.4 to 18.0 um, at most 32.6 um, no buffer | as `wgc` | as `wgc_eco1` | 392 within 36.2 um; 14.4 to 17.9 um, at most 32.1 um, no buffer | own placed check and read-path report |
+| Transition, capacitance, fanout | 0.8 ns data, 0.35 ns clock, fanout 8 | no pin over; worst data slew 0.731 ns (slow, a load buffer input) | no pin over; 0.719 ns | no pin over; 0.754 ns (a cell of the change) | no pin over; 0.754 ns (the same pin) | no pin over; 0.750 ns (a setup repair buffer input) | sign-off electrical |
+| Clock transition on extracted wires | 0.35 ns at slow | 0.325 ns slow, 0.235 ns fast (a memory branch buffer input) | 0.296 ns slow, 0.195 ns fast | 0.325 ns slow, 0.235 ns fast | as `wgc_eco1` | 0.314 ns slow, 0.227 ns fast | own clock report, on the views' SPEF |
+| Clock | built tree, sharp edges, port registers near the mean | register clock slew 101.2 ps at typical (limit 150), port skew 0.109 ns at slow | 102.5 ps, port skew 0.079 ns | 101.2 ps, port skew 0.130 ns | 101.2 ps, port skew 0.131 ns | 102.8 ps, port skew 0.146 ns | sign-off clocks |
+| Flip-flop skew and memory clock lead | skew as small as the tree gives; memories early | clk_core flip-flops 0.277 ns slow, 0.105 ns fast; clk_reg 0.029 / 0.016 ns; memories lead by 1.183 ns slow, 0.438 ns fast on average | 0.254 / 0.104 ns; 0.065 / 0.030 ns; 1.039 / 0.401 ns | 0.252 / 0.097 ns; 0.056 / 0.015 ns; 1.186 / 0.439 ns | 0.252 / 0.097 ns; 0.056 / 0.015 ns; 1.186 / 0.439 ns | 0.342 / 0.137 ns; 0.122 / 0.042 ns; 2.083 / 0.705 ns | own clock report, on the views' SPEF |
+| Clock insertion, clk_core flip-flops | reported for the chip's tree | 1.870 to 2.147 ns slow, 0.766 to 0.871 ns fast; memory pins 0.585 to 0.886 / 0.236 to 0.430 ns | 1.745 to 1.999 ns slow, 0.711 to 0.814 ns fast; memory pins 0.630 to 0.858 / 0.263 to 0.407 ns | 1.895 to 2.147 ns slow, 0.774 to 0.871 ns fast; memory pins as `wgc` | as `wgc_eco1` | 2.728 to 3.070 ns slow, 0.998 to 1.135 ns fast (behind 750 clock gates); memory pins 0.634 to 0.912 ns slow | own clock report, on the views' SPEF |
+| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | 242 trunk nets, all on Metal4 and Metal5, stubs at 541 pins (678.3 um), 1 via patch | 278 trunk nets, stubs at 573 pins (714.0 um), 1 via patch | as `wgc` | as `wgc` | 1,008 trunk nets, stubs at 1,839 pins (2,053.2 um), 1 via patch | own clock report |
 | Grade | only tightens the kit | 39 values: 33 tighten, 6 equal the memories' own limits (shared by all levels) | same | same | same | same | grade comparison |
-| Routing overflow before detailed routing | none | none (final global route, ECO) | none | none (all three rounds of the incremental route) | none (its incremental route) | none (final global route, ECO) | own overflow check |
-| DRC with the extra rules, LVS, antennas | no error | pass (862 KLayout rules, 2,045 s), LVS, antennas | pass (1,747 s), LVS, antennas | pass (1,898 s), LVS, antennas | pass (1,936 s), LVS, antennas | pass (1,869 s), LVS, antennas | sign-off |
-| Static IR drop | 3% per rail | 0.127% VDD (1.52 mV), 0.093% VSS | 0.105% VDD (1.26 mV), 0.087% VSS | 0.127% VDD (1.52 mV), 0.093% VSS | the same as `wgc_eco1` | 0.060% VDD (0.71 mV), 0.062% VSS | sign-off ir |
-| Power on the workload | reported, at the grade's clock; `wgc_lp` at most 50.7 mW | 56.36 mW at typical, 0.092 mW of it leakage | 59.30 mW | 56.39 mW | 56.40 mW | **32.57 mW** (goal 50.7 mW), 0.098 mW of it leakage; 26.30 mW by the own power report | sign-off power |
-| Standard-cell area | reported; `wgc_lp` at most 828,800 um2 | 920,904 um2 | 916,032 um2 | 924,880 um2 | 924,880 um2 | **815,101 um2** | sign-off placement and goals; own area report |
-| Free spares reachable | `wgc_lp`: no free spare pin shut in by other nets' Metal2 | 28 spares shut in (listed) | 32 | 29 | 31 | 0 | `scripts/shut_spares.tcl`; `make check-spare-access` for `wgc_lp` |
-| Decap | in the fill where it fits, or a reason | 3.458 nF at typical, 3.292 nF at slow | 3.473 nF, 3.306 nF | 3.447 nF, 3.281 nF | the same | 3.790 nF, 3.607 nF | own decap report |
+| Routing overflow before detailed routing | none | **6 gcell edges over by one track** at the occupancy memory's corner (final global route; **pending**); ECO none | **6 gcell edges over by one track**, 4 at the same corner, 2 at bank 7's mouth (**pending**); ECO none | none (every round of the incremental route) | none (its incremental route) | none (final global route, ECO) | own overflow check |
+| DRC with the extra rules, LVS, antennas | no error | pass (862 KLayout rules, 1,985 s), LVS, antennas | pass (2,054 s), LVS, antennas | pass (1,720 s), LVS, antennas | pass (1,599 s), LVS, antennas | pass (1,724 s), LVS, antennas | sign-off |
+| Static IR drop | 3% per rail | 0.115% VDD (1.38 mV), 0.084% VSS | 0.082% VDD (0.99 mV), 0.068% VSS | 0.115% VDD (1.38 mV), 0.084% VSS | as `wgc_eco1` | 0.060% VDD (0.72 mV), 0.091% VSS | sign-off ir |
+| Power on the workload | reported, at the grade's clock; `wgc_lp` at most 50.7 mW | 55.87 mW at typical, 0.092 mW of it leakage | 61.29 mW | 55.92 mW | 55.92 mW | **32.41 mW** (goal 50.7 mW), 0.097 mW of it leakage; 26.31 mW by the own power report | sign-off power |
+| Standard-cell area | reported; `wgc_lp` at most 828,800 um2 | 921,443 um2 | 921,305 um2 | 925,930 um2 | 925,930 um2 | **825,055 um2** | sign-off placement and goals |
+| Free spares reachable | `wgc_lp`: no free spare pin shut in by other nets' Metal2 | 52 spares shut in | 38 | 52 | 53 | 0 | `scripts/shut_spares.tcl`; `make check-spare-access` for `wgc_lp` |
+| Decap | in the fill where it fits, or a reason | 3.455 nF at typical, 3.289 nF at slow | 3.458 nF, 3.291 nF | 3.442 nF, 3.276 nF | as `wgc_eco1` | 3.760 nF, 3.579 nF | own decap report |
 | Sustained rate | at most 10 cycles a segment at 5 candidates (2 lanes) | 10.00 cycles a segment at 4.72 candidates a segment | 10.00 at 4.72 | 10.00 at 4.72, patched bench | 10.00 at 4.72, patched bench | 10.00 at 4.72 | sign-off bench, locked bench of release 1.1 |
-| Coverage | 90% lines and branches | 99.87% lines, 99.42% branches | same | 99.87% lines, 99.42% branches, patched bench | 99.87% lines, 99.42% branches, patched bench | same as `wgc` | sign-off coverage |
+| Band after blank stretches | strips after any blank stretch checked | 127, 255 and 63 blank strips pass (14.6 million cycles) | same RTL | passes, patched bench | passes, patched bench | same RTL | `make blank-check` |
+| Coverage | 90% lines and branches | 99.87% lines, 99.43% branches | same | 99.87% lines, 99.43% branches, patched bench | 99.87% lines, 99.43% branches, patched bench | same as `wgc` | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | 90%, 100% | 90% (27 of 30), 100% (20 of 20), patched bench | 93% (28 of 30), 100% (20 of 20), patched bench | 90%, 100% | sign-off mutants |
 | Equivalence | netlist equal to the RTL | pass; placed netlist proved equal to the RTL, routed netlists to the placed one | same | pass; routed netlist equal to `wgc`'s but for the counters and the `VERSION` read (own masked proof) | pass; routed netlist equal to `wgc_eco1`'s but for the `CONFIG` and `VERSION` reads (own masked proof) | pass, as `wgc`, with the clock gates proved as enables | sign-off equiv and rtl, own netlist proofs |
-| Utilization | 50% to 60% of the L | 57.1% after placement | 57.0% | 57.9% of the routed layout without fill | the same | 54.3% after placement | own floorplan check |
+| Utilization | 50% to 60% of the L | 57.1% after placement | 57.1% | 57.9% of the routed layout without fill | the same | 54.6% after placement | own floorplan check |
 | Die | L, 1.5:1, notch 40% x 45%, at most 4,575,200 um2 bounding box | 2,619.84 x 1,746.36 um, box 4,575,184 um2 | same | same | same | same as `wgc` | sign-off goals |
-| Size | about 33,000 instances | 44,079 synthesized, 57,343 placed and routed before fill | 44,125 synthesized, 57,259 placed | 44,467 synthesized from the patched RTL, 57,815 placed and routed before fill | 44,465 synthesized from the twice-patched RTL, 57,815 as `wgc_eco1` | 30,991 synthesized, 42,632 placed and routed before fill | sign-off size and placement |
-| Spare cells | the planned mix in every group, every standard cell within 150 um of a group | 945 in 63 groups of 15 (12 in the channels); within 145.4 um, channel cells 131.2 um; all unchanged from placement, tied, each `tiehi` on its group's constant-1 net with no load | same groups; within 142.9 um, channel cells 129.7 um | the same 945, all free and tied; within 145.4 um | 35 used (30 gates and 5 ties' constant-1 nets), the rest free and tied; every group's mix in place | the same 945 in 63 groups; within 144.8 um, channel cells 130.3 um | own spare check |
-| Scan chains | eight, every flip-flop | 8 chains of 935 to 936 flip-flops, the 63 spare flip-flops among them; every flip-flop sampled at every one of 2,936 shifts, 0 errors | same | same chains; 2,936 shifts on the changed netlist, 0 errors | same chains; 2,936 shifts, 0 errors | same chains; 2,936 shifts, 0 errors, 737 clock gates opened by `scan_en` | own scan checks |
+| Size | about 33,000 instances | 44,011 synthesized, 57,443 placed and routed before fill | 43,820 synthesized, 57,185 placed | 44,350 synthesized from the patched RTL, 57,978 placed and routed before fill | 44,684 synthesized from the twice-patched RTL, 57,978 as `wgc_eco1` | 31,960 synthesized, 43,884 placed and routed before fill | sign-off size and placement |
+| Spare cells | the planned mix in every group, every standard cell within 150 um of a group | 945 in 63 groups of 15 (12 in the channels); within 147.7 um, channel cells 130.5 um; all unchanged from placement and tied | same groups; within 147.5 um, channel cells 131.2 um | the same 945, all free and tied; within 147.7 um | 33 used (in groups 01, 09, 10, 11, 17 and 18), the rest free and tied; every group's mix in place; within 147.7 um | the same 945 in 63 groups; within 142.5 um, channel cells 130.1 um | own spare check |
+| Scan chains | eight, every flip-flop | 8 chains of 937 to 938 flip-flops, the 63 spare flip-flops among them; every flip-flop sampled at every one of 2,942 shifts, 0 errors | same | same chains; 2,942 shifts on the changed netlist, 0 errors | same chains; 2,942 shifts, 0 errors | same chains; 2,942 shifts, 0 errors, 750 clock gates opened by `scan_en` | own scan checks |
 | Four-state check | no control output unknown after reset | passes on the RTL and the routed netlist | same | same | same | same | own four-state check |
-| Views | read back by the tools that use them | abstract, pin order, GDS, SPEF, five Liberty views and six plain SDC files pass; routed netlists proved equal to the placed one | same | same, and the abstract and pin order byte-equal to `wgc`'s | same, and the abstract and pin order byte-equal to `wgc`'s | same, the pin order byte-equal to `wgc`'s and the abstract equal but for 2,354 antenna lines | own view read-back |
+| Views | read back by the tools that use them | abstract, pin order, GDS, SPEF, five Liberty views and six plain SDC files pass; routed netlists proved equal to the placed one | same | the slow functional Liberty view **misses its minimum period by 0.020 ns** on the kit's Liberty (**pending**); the rest pass, the abstract and pin order byte-equal to `wgc`'s | as `wgc_eco1`: the slow functional Liberty view **misses its minimum period by 0.020 ns** on the kit's Liberty (**pending**); the rest pass, the abstract and pin order byte-equal to `wgc`'s | same as `wgc`, the pin order byte-equal to `wgc`'s and the abstract equal but for 2,001 antenna lines | own view read-back |
 | Hand-off constraints | stand alone, same slack as the project's | every endpoint equal in both modes at three corners | same | same | same | same | own SDC read-back |
-| Hand-off parasitics | the corners that sign-off timed | 650.0 / 580.4 / 510.7 pF at slow / typical / fast | 606.9 / 541.9 / 476.9 pF | 661.9 / 591.0 / 520.1 pF | 663.0 / 591.9 / 520.9 pF | 505.6 / 451.5 / 397.3 pF | own SPEF read-back, sign-off parasitics |
+| Hand-off parasitics | the corners that sign-off timed | 640.2 / 571.6 / 503.0 pF at slow / typical / fast | 652.9 / 582.9 / 513.0 pF | 657.1 / 586.7 / 516.3 pF | 658.0 / 587.5 / 517.0 pF | 530.8 / 473.9 / 417.0 pF | own SPEF read-back, sign-off parasitics |
 | Extraction table | consistent with the metal stack | platform's table within 13% below to 15% above Sakurai and Tamaru on minimum Metal2 and Metal4 wires (commit b710c59) | same table | same table | same table | same table | `make extraction-tables` |
-| Change: database kept | ports, pins, pin order, outline, placement and clock tree of the start; for `wgc_eco2` also the base layers and every layer from Metal4 up | | | kept (start `wgc`'s routed database) | kept, base layers and Metal4, Via4, Metal5, TopVia1 and TopMetal1 too (start `wgc_eco1`'s routed database) |  | sign-off frozen |
-| Change: cells | `wgc_eco1`: none moved or resized, removed cells listed, at most 687 added; `wgc_eco2`: none added, removed, moved or resized, at most 60 nets rerouted | | | 0 moved, 0 resized, 50 removed (listed), 522 added; 1,165 nets rerouted | 0 added, removed, moved or resized; 60 nets rerouted |  | sign-off goals; own cell check |
-| Change: clock wires | no clock net rewired | | | 0 of the clock nets differ | 0 clock nets differ; 0 shapes from Metal4 up |  | own wire comparison (`check-wires`) |
-| Change: counter clear | counters 0 after each start, no count in the cycle of the clear | | | 154 starts over the 12 bench runs, no assertion failed | 155 starts, no assertion failed |  | own assertions (`start-check`) |
+| Change: database kept | ports, pins, pin order, outline, placement and clock tree of the start; for `wgc_eco2` also the base layers and every layer from Metal4 up |  |  | kept (start `wgc`'s routed database) | kept, base layers and Metal4, Via4, Metal5, TopVia1 and TopMetal1 too (start `wgc_eco1`'s routed database) |  | sign-off frozen |
+| Change: cells | `wgc_eco1`: none moved or resized, removed cells listed, at most 655 added; `wgc_eco2`: none added, removed, moved or resized, at most 58 nets rerouted |  |  | 0 moved, 0 resized, 43 removed (listed), 578 added; 1,250 nets rerouted | 0 added, removed, moved or resized; 58 nets rerouted |  | sign-off goals; own cell check |
+| Change: clock wires | no clock net rewired |  |  | 0 of the clock nets differ | 0 clock nets differ; 0 shapes from Metal4 up |  | own wire comparison (`check-wires`) |
+| Change: counter clear | counters 0 after each start, no count in the cycle of the clear |  |  | 154 starts over the 12 bench runs, no assertion failed | 155 starts, no assertion failed |  | own assertions (`start-check`) |
 
-### wgc8k, first full pass (not signed off)
+### wgc8k
 
-The figures come from the first full pass of `wgc8k` (run wgc8k-2, commit
-5b953d1) and its second whole sign-off run at commit 1ab175d, unless the row
-says otherwise. The targets are those of `wgc` (*wgc8k: first full pass*).
+The figures come from the whole sign-off of `wgc8k`'s layout of commit
+8de0c90 and its own checks; bench, coverage and mutants come from the run
+of those checks with the final bench at commit 8f26af2. The targets are
+those of `wgc` (*Band after blank stretches*, *wgc8k: first full pass*).
 
 | Target | Requirement | `wgc8k`, 115 MHz | Source |
 |---|---|---|---|
-| Core clock setup, functional | 8.695 ns, 0.26 ns uncertainty, grade derates, slack >= 0 | +0.213 ns (slow); `clk_reg` +1.217 ns | sign-off slack |
-| Hold, every corner and mode | slack >= 0 | +0.122 ns (fast) | sign-off slack |
-| Scan shift | 40 ns | setup +26.748 ns (slow), hold +0.122 ns (fast) | sign-off slack |
+| Core clock setup, functional | 8.695 ns, 0.26 ns uncertainty, grade derates, slack >= 0 | +0.491 ns (slow; a fitter join-candidate register into its queue count); `clk_reg` +0.629 ns | sign-off slack |
+| Hold, every corner and mode | slack >= 0 | +0.125 ns (fast) | sign-off slack |
+| Scan shift | 40 ns | setup +27.112 ns (slow), hold +0.125 ns (fast) | sign-off slack |
 | Placed timing before routing | within about 5% of the period at slow | -0.017 ns (memory reads on ideal clocks) | flow, placement report |
-| Memory clock lead | at least 0.6 ns at slow, late at the memory against early at the capture flip-flop | 2.30 to 2.51 ns | flow, after the tree |
-| Capture to filter (review D2) | closes without a register stage | 2.3 ns to spare from the far end of the east SE pair, 2.5 mm of wire | flow, at global route |
-| Mouths and street (review D1) | within their tracks, nothing through the closed end | mouths 153 to 183 of 337, street 199 of 251, closed end 0 | own crossing check |
+| Memory clock lead | at least 0.6 ns at slow, late at the memory against early at the capture flip-flop | 1.38 to 1.51 ns | flow, after the tree |
+| Capture to filter (review D2) | closes without a register stage | 2.5 ns to spare from the far end of the east SE pair, 2.3 mm of wire | flow, at global route |
+| Mouths and street (review D1) | within their tracks, nothing through the closed end | mouths 149 to 183 of 337, street 197 of 251, closed end 0 | own crossing check |
 | West pins (review D3) | at most 4.39 um | 4.01 um | own floorplan check |
-| Clock | built tree, port registers near the mean | insertion 3.56 to 4.22 ns at slow, skew 0.605 ns, port skew 0.077 ns | sign-off clocks, own clock report |
-| Clock trunks | double width and spacing, no exception | 1,154 of 1,155; one trunk with 6.8 um at 0.2 um (**pending**) | own clock report |
-| Views | read back | abstract, pin order, GDS, SPEF, constraints pass; Liberty views miss the hold budget of up to 19 `s_axi` outputs and the slow period by 0.030 ns (**pending**) | own view read-back |
-| Static IR drop | 3% per rail | 0.051% | sign-off ir |
-| DRC, LVS, antennas | no error | pass | sign-off |
+| Clock | built tree, port registers near the mean | insertion 2.72 to 3.02 ns at slow, skew 0.296 ns, port skew 0.122 ns | sign-off clocks, own clock report |
+| Clock trunks | double width and spacing, no exception | 1,077 of 1,077, all on Metal4 and Metal5; stubs at 1,930 pins (2,143.4 um), 2 via patches | own clock report |
+| Views | read back | abstract, pin order, GDS, SPEF, constraints and the five Liberty views pass; the slow functional view meets its period with 0.200 ns, worst hold through a view +0.043 ns (`s_axi_rvalid`, shift, fast) | own view read-back |
+| Routing overflow before detailed routing | none | none (final global route, ECO) | own overflow check |
+| Static IR drop | 3% per rail | 0.067% VDD (0.81 mV), 0.049% VSS | sign-off ir |
+| DRC, LVS, antennas | no error | pass (862 KLayout rules, 2,488 s), LVS, antennas | sign-off |
 | Sustained rate | at most 10 cycles a segment | 10.00 at 4.72 candidates | sign-off bench, 8,192-pixel bench |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.87%, 99.43%; 93% (28 of 30), 100% (20 of 20) | sign-off |
-| Power on the workload | reported | 39.97 mW at typical | sign-off power |
-| Standard-cell area | reported | 891,337 um2 | sign-off placement |
-| Size | planned 35,600 instances, at most 66,000 | 35,567 synthesized, 48,679 placed and routed before fill | sign-off size |
-| Die | L, 1.5:1, notch 40% x 45%, 52% at the floorplan | 3,169.92 x 2,113.02 um, 6,698,104 um2; 0.519 at the floorplan, 0.557 placed | sign-off goals, own floorplan check |
-| Spares, scan | 150 um reach; eight chains | 1,365 in 91 groups, within 134.2 um, none shut in; 8 chains of 996 and 997, every one shifted | own checks |
-| Hold buffers | traced | 798 (`wgc_lp` 992), 116 on scan inputs between gated branches (428) | `make hold-trace` |
+| Band after blank stretches | strips after any blank stretch checked | 127, 255 and 63 blank strips pass (29.2 million cycles) | `make LEVEL=wgc8k blank-check` |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.87%, 99.44%; 93% (28 of 30), 100% (20 of 20) | sign-off, final bench |
+| Power on the workload | reported | 38.93 mW at typical | sign-off power |
+| Standard-cell area | reported | 889,370 um2 | sign-off placement |
+| Size | planned 35,600 instances, at most 66,000 | 35,870 synthesized, 48,487 placed and routed before fill | sign-off size |
+| Die | L, 1.5:1, notch 40% x 45%, 52% at the floorplan | 3,169.92 x 2,113.02 um, 6,698,104 um2; 0.520 at the floorplan, 0.558 placed | sign-off goals, own floorplan check |
+| Spares, scan | 150 um reach; eight chains | 1,365 in 91 groups, within 139.0 um, none shut in; 8 chains of 999 and 1,000, every flip-flop sampled at each of 3,128 shifts | own checks |
+| Hold buffers | traced | 815 hold buffers; 101 of the endpoints they serve are scan inputs between gated branches | `make hold-trace` |
 
 ## Building
 
@@ -431,7 +372,8 @@ targets of a grade do not apply.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model checks and the generated files, the four-state check, lock, design, bench, coverage and mutants of `wgc`, lock, design and bench of `wgc125`, each grade's flow through placement with its floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early sign-off, and for `wgc_eco1` and `wgc_eco2` the patched copy's lock, design and bench and the early sign-off of its synthesized netlist. `wgc_lp`'s flow runs beside the grades' with the same checks, and so does `wgc8k`'s, after its patched copy's lock, design and bench. The model checks and generated cases cover both line widths. |
+| `make ci` | The test command: model checks and the generated files, the four-state check, lock, design, bench, coverage and mutants of `wgc`, lock, design and bench of `wgc125`, each grade's flow through placement with its floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early sign-off, and for `wgc_eco1` and `wgc_eco2` the patched copy's lock, design and bench and the early sign-off of its synthesized netlist. `wgc_lp`'s flow runs beside the grades' with the same checks, and so does `wgc8k`'s, after its patched copy's lock, design and bench. The model checks and generated cases cover both line widths, and the blank test runs for `wgc` and `wgc8k`. |
+| `make blank-check` | The bench's blank test in the simulator on the level's RTL: the band after 127, 255 and 63 blank strips (about 70 s at 4,096 pixels, 150 s at 8,192). It is not among sign-off's bench runs. |
 | `make synth` | The synthesized netlist in `build/LEVEL/synth/`. |
 | `make place` | The design through detailed placement, with its picture. |
 | `make groute` | The design through global routing, with the worst path of each class (memory reads and writes, query, lanes, fitter, ports) in the flow's reports. |
@@ -457,19 +399,15 @@ targets of a grade do not apply.
 | `make compare-patches` | The ECO patches' removed and added lines against release 3.0's (`PATCHES_FROM=REVISION` for another). |
 
 Continuous integration runs `.ci/run`, which installs what the build needs
-and calls `make ci`. It took 278 s in a fresh clone with an empty home
-folder at commit 7fb41fe, the flows of the two grades, of `wgc_lp` and of
-`wgc8k` and both changes' synthesis and checks running side by side at
-four threads each, while a DRC run of sign-off ran on the same machine,
-against an aim of 20 minutes (366 s at eccf523 beside a whole sign-off of
-`wgc8k`; 229 s at 550b1b0 without `wgc8k`). The whole `make signoff` took 166 minutes (9,932 s) at eight
-threads for the five levels in the release 3.0 run, 143 of them in
-the five DRC runs. DRC's time varies with the machine: it has taken 25 to
-231 minutes a level at eight threads, so allow up to twenty hours for the
-five.
-
-Stages are redone when the content of their inputs changes. `build/` holds
-every result and is never committed.
+and calls `make ci`. It took 398 s in a fresh clone with an empty home
+folder at commit 6929d8a, the flows of the two grades, of `wgc_lp` and of
+`wgc8k`, both changes' synthesis and checks and the two blank tests
+running side by side at four threads each, while a whole sign-off ran on
+the same machine, against an aim of 20 minutes. A whole sign-off of one
+level with its own checks took 28 to 41 minutes at eight threads in the band sign-off runs,
+DRC 1,599 to 2,488 s of it. DRC's time varies with the machine: it has
+taken 25 to 231 minutes a level at eight threads, so allow up to a day
+for the six levels.
 
 ## Documents
 
