@@ -255,7 +255,7 @@ Known weaknesses of the tests and views:
   29.2 million at 8,192 pixels) is not among sign-off's twelve bench runs,
   so sign-off's bench never reaches the band's expiry: a mutant holding
   the expiry at 0 would survive sign-off's mutants, though the blank test
-  fails it. The model cannot decide a blank stretch within 256 cycles of
+  fails the RTL without the expiry. The model cannot decide a blank stretch within 256 cycles of
   the expiry, and no case has one.
 - The band relies on the front end's pace (*Ilsan-WGC specification*,
   Input order): a point held back for more than 32 strips' scan could
