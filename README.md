@@ -399,11 +399,11 @@ targets of a grade do not apply.
 | `make compare-patches` | The ECO patches' removed and added lines against release 3.0's (`PATCHES_FROM=REVISION` for another). |
 
 Continuous integration runs `.ci/run`, which installs what the build needs
-and calls `make ci`. It took 398 s in a fresh clone with an empty home
-folder at commit 6929d8a, the flows of the two grades, of `wgc_lp` and of
-`wgc8k`, both changes' synthesis and checks and the two blank tests
-running side by side at four threads each, while a whole sign-off ran on
-the same machine, against an aim of 20 minutes. A whole sign-off of one
+and calls `make ci`. It took 408 s in a fresh clone with an empty home
+folder at commit 22eb899 (398 s at 6929d8a beside a whole sign-off), the
+flows of the two grades, of `wgc_lp` and of `wgc8k`, both changes'
+synthesis and checks and the two blank tests running side by side at
+four threads each, against an aim of 20 minutes. A whole sign-off of one
 level with its own checks took 28 to 41 minutes at eight threads in the band sign-off runs,
 DRC 1,599 to 2,488 s of it. DRC's time varies with the machine: it has
 taken 25 to 231 minutes a level at eight threads, so allow up to a day
