@@ -316,7 +316,13 @@ RESULTS := $(FINAL)
 REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/wgc/change
 LIBERTY_SLOW := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach memory,$(MEMORIES),$(KIT_LIBS)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
-ECO_SETUP_MARGIN ?= 0.05
+# The change's own cells are repaired to 0.6 ns of setup slack in the flow's routed timing, so that
+# the hand-off views, timed on the kit's standard-cell Liberty, meet the period too. On the layouts
+# of 8de0c90 the flow read 0.218 ns more slack on the change's counter path than sign-off did
+# (+0.501 against +0.283 ns), and the kit's Liberty (revision 0.1.4) read 0.306 ns less than the
+# platform's (revision 0.1.3) that sign-off and the flow use (-0.023 ns); 0.05 + 0.218 + 0.306 is
+# 0.574 ns. Only the new cells can be sized or buffered, since every base cell is held.
+ECO_SETUP_MARGIN ?= 0.6
 ECO_HOLD_MARGIN ?= 0.05
 # Slew and capacitance margin of the new nets' repair, in percent
 CHANGE_SLEW_MARGIN ?= 15
