@@ -26,6 +26,10 @@ CORE_PERIOD_wgc_lp := 8.695
 GROUTE_SETUP_MARGIN_wgc := 1.45
 GROUTE_SETUP_MARGIN_wgc125 := 1.1
 GROUTE_SETUP_MARGIN_wgc_lp := 0.35
+# Cells are kept off a strip 80 um wide west of the occupancy memory in the two grades, whose final global
+# routes overflowed beside it without; wgc_lp and wgc8k route clean without the strip and keep their layouts.
+CORNER_KEEPOUT_wgc := 80
+CORNER_KEEPOUT_wgc125 := 80
 
 # Low-power settings of wgc_lp; the other levels leave them empty, and their scripts then run as before
 # Synthesis gates the clocks of enabled registers, which it does only where the reset ports are timed.
@@ -100,7 +104,8 @@ export WGC_SPARE_ACCESS := $(SPARE_ACCESS_$(LEVEL))
 export WGC_DIE_HEIGHT := $(DIE_HEIGHT_$(LEVEL))
 export WGC_SCAN_BY_BRANCH := $(SCAN_BY_BRANCH_$(LEVEL))
 export WGC_PLACE_REPAIR := $(PLACE_REPAIR_$(LEVEL))
-LEVEL_SETTINGS := $(strip $(WGC_DIE_HEIGHT) $(WGC_SYNTH_GATING_RESETS) $(WGC_RECOVER_POWER) $(WGC_CTS_BUF_LIST) $(WGC_SPARE_ACCESS) $(WGC_LINE_PIXELS) $(if $(WGC_SCAN_BY_BRANCH),scan-by-branch) $(if $(WGC_PLACE_REPAIR),place-repair))
+export WGC_CORNER_KEEPOUT := $(CORNER_KEEPOUT_$(LEVEL))
+LEVEL_SETTINGS := $(strip $(WGC_DIE_HEIGHT) $(WGC_SYNTH_GATING_RESETS) $(WGC_RECOVER_POWER) $(WGC_CTS_BUF_LIST) $(WGC_SPARE_ACCESS) $(WGC_LINE_PIXELS) $(if $(WGC_SCAN_BY_BRANCH),scan-by-branch) $(if $(WGC_PLACE_REPAIR),place-repair) $(if $(WGC_CORNER_KEEPOUT),corner-$(WGC_CORNER_KEEPOUT)))
 BUILD := build/$(LEVEL)
 LIMITS := signoff/$(LEVEL).limits.toml
 # A change or derivative builds from a patched copy of the tree

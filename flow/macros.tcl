@@ -139,6 +139,21 @@ set box [$occupancy getBBox]
 keep_out [expr {[ord::dbu_to_microns [$box xMin]] - $halo}] [expr {[ord::dbu_to_microns [$box yMin]] - $halo}] \
     [expr {[ord::dbu_to_microns [$box xMax]] + $halo}] [expr {[ord::dbu_to_microns [$box yMax]] + $halo}]
 
+# Keep cells off a strip west of the occupancy memory, where a level asks for it (WGC_CORNER_KEEPOUT, in um)
+# The strip runs from below the memory's lower left corner up to its halo's top. The nets from the capture
+# rows under the notch to the query logic west of the memory, and those from above the memory to below
+# it, turn round that corner and run north beside the memory. With cells up against the halo, the final
+# global routes of wgc and wgc125 at commit 8de0c90 ended one track over on six gcell edges there; a
+# square of 60 um below the corner left four, a strip 60 um wide one, and a strip 80 um wide none.
+if {[info exists ::env(WGC_CORNER_KEEPOUT)] && $::env(WGC_CORNER_KEEPOUT) ne ""} {
+    set size $::env(WGC_CORNER_KEEPOUT)
+    set corner_x [ord::dbu_to_microns [$box xMin]]
+    set corner_y [ord::dbu_to_microns [$box yMin]]
+    set top_y [ord::dbu_to_microns [$box yMax]]
+    keep_out [expr {$corner_x - $size}] [expr {$corner_y - $size}] $corner_x [expr {$top_y + $halo}]
+    puts [format "macros: kept cells off a strip %.2f um wide west of the occupancy memory, from %.2f um below it" $size $size]
+}
+
 # Keep placement out of each channel mouth, softly, so the capture rows inside stay open
 foreach channel_entry $channels {
     lassign $channel_entry side y1 y2 x

@@ -222,6 +222,11 @@ lappend keepouts {*}$closed_ends
 if {$se_arrangement eq "pairs"} {
     lappend keepouts [list "corridor beside the NW stack" [expr {$bank_width + $halo}] $nw_bottom [expr {$bank_width + 2 * $halo}] $height]
 }
+if {[info exists ::env(WGC_CORNER_KEEPOUT)] && $::env(WGC_CORNER_KEEPOUT) ne "" && [llength $occupancy] == 1} {
+    set size $::env(WGC_CORNER_KEEPOUT)
+    lassign [box_of [lindex $occupancy 0]] x1 y1 x2 y2
+    lappend keepouts [list "strip west of the occupancy memory" [expr {$x1 - $size}] [expr {$y1 - $size}] $x1 [expr {$y2 + $halo}]]
+}
 set intruders {}
 foreach inst $cells {
     lassign [box_of $inst] x1 y1 x2 y2
@@ -241,7 +246,7 @@ dict for {name names} $intruders {
     puts "check_floorplan:   [llength $names] cells in the $name, such as [lindex $names 0]"
 }
 report [expr {$intruder_count == 0}] keep-outs \
-    [format "%d cells inside %d halos, mouths, bands, closed ends and corridors (%.1f um halo, %.2f um at pin edges in channels, %.2f um bands)" \
+    [format "%d cells inside %d halos, mouths, bands, closed ends, corridors and strips (%.1f um halo, %.2f um at pin edges in channels, %.2f um bands)" \
     $intruder_count [llength $keepouts] $halo $keepout $band]
 
 # Pin sides
