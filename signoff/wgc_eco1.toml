@@ -18,8 +18,8 @@ except = [
           "_37153_", "_37154_", "_37158_", "_37170_", "_37171_", "_37180_", "_37182_", "_37183_",
           "_37187_", "_37188_", "_37189_", "_37195_", "_37198_", "_37199_", "_37200_", "_37201_",
           "_37208_", "_37212_", "_37213_", "_37222_", "_37223_", "_37226_", "_37227_", "_37228_",
-          "_37229_", "_37230_", "_37231_", "_37232_", "_37233_", "_37234_", "load_slew12992", "rebuffer17623",
-          "rebuffer17624", "rebuffer22276", "rebuffer22277"
+          "_37229_", "_37230_", "_37231_", "_37232_", "_37233_", "_37234_", "load_slew12048", "load_slew12737",
+          "load_slew12976", "rebuffer22690", "rebuffer22691"
 ]
 reason = "routed cells whose only loads were data inputs that the patch moved onto new logic (read data bits 0 and 1 and some counter bits), so that they drive nothing after it; scripts/check_change_config.py holds this list to the patch"
 
@@ -38,10 +38,10 @@ max = 0
 figure = "cells_removed"
 max = 50
 
-# The patch has 437 cells on the base of 8de0c90; repair may add half as many again as buffers on the patched nets.
+# The patch has 436 cells on the base of 2e5d60a; repair may add half as many again as buffers on the patched nets.
 [[goal]]
 figure = "cells_added"
-max = 655
+max = 654
 
 # Modes
 [[mode]]

@@ -34,11 +34,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Only the patch's own nets are routed again: its 28 new nets and the nets whose pins it moves or takes,
-# 58 in all on the base of 8de0c90 (scripts/check_change_config.py holds the ceiling to the patch).
+# Only the patch's own nets are routed again: its 30 new nets and the nets whose pins it moves or takes,
+# 60 in all on the base of 2e5d60a (scripts/check_change_config.py holds the ceiling to the patch).
 [[goal]]
 figure = "nets_rerouted"
-max = 58
+max = 60
 
 # Modes
 [[mode]]
