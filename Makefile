@@ -282,13 +282,17 @@ ROUTING_CHECK := --routed $(RESULTS)/5_1_grt.odb --routed $(FINAL)/6_1_fill.odb 
 	$(REPORTS)/congestion_final.rpt $(FLOW_DIR)/reports/ihp-sg13g2/wgc/eco/congestion_eco.rpt
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
+# Input ports of wgc are held to the main flow's hold margin of 0.12 ns, since the hand-off views, which
+# time them from another reference register, read less hold slack there than the ECO does.
+ECO_PORT_HOLD_MARGIN ?= $(ECO_PORT_HOLD_MARGIN_$(LEVEL))
+ECO_PORT_HOLD_MARGIN_wgc := 0.12
 # Clock pins are held 20 ps under the grade's 0.35 ns clock slew limit, for sign-off's own extraction.
 ECO_CLOCK_SLEW ?= 0.33
 # Data pins are held 15% under the specification's 0.8 ns slew limit: on a long wire into a capture
 # channel the flow's extraction read 0.793 ns where sign-off read 0.891 ns.
 ECO_SLEW_LIMIT ?= 0.8
 ECO_SLEW_MARGIN ?= 15
-ECO_KEY = $(ROUTE_KEY)-$(call hash,flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_CLOCK_SLEW)-$(ECO_SLEW_LIMIT)-$(ECO_SLEW_MARGIN)
+ECO_KEY = $(ROUTE_KEY)-$(call hash,flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_CLOCK_SLEW)-$(ECO_SLEW_LIMIT)-$(ECO_SLEW_MARGIN)$(if $(ECO_PORT_HOLD_MARGIN),-ports-$(ECO_PORT_HOLD_MARGIN))
 
 eco: route
 	@$(call stage,eco,$(ECO_KEY),$(FINAL)/6_final.def,eco-run)
@@ -302,7 +306,7 @@ eco-run:
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/scan_chains.txt $(RESULTS)/spares.txt $(ECO_RESULTS)/
 	@$(call run_flow,$(FLOW_DIR)/eco.log,run FLOW_VARIANT=eco WGC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    WGC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) WGC_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-	    WGC_ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) WGC_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	    WGC_ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) WGC_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) WGC_ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	grep -E "^eco:|^(worst|tns)" $(FLOW_DIR)/eco.log
 	grep -q "^eco: done" $(FLOW_DIR)/eco.log && test -s $(ECO_RESULTS)/6_1_fill.odb

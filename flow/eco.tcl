@@ -78,6 +78,34 @@ if {$hold < $hold_margin} {
 if {[dict size $clock_drivers] > 0} {
     lappend repairs clock
 }
+
+# Find the budgeted input ports whose hold lies under the port margin, where a level sets one
+# The hand-off views time a port from the mean clock arrival of their own session. At scan_in[0] of
+# wgc at commit 2e5d60a, whose first flip-flop stands behind a clock gate, they read 0.058 ns less
+# hold slack than this session, and missed the budget by 0.004 ns at fast.
+set short_ports {}
+if {[info exists ::env(WGC_ECO_PORT_HOLD_MARGIN)] && $::env(WGC_ECO_PORT_HOLD_MARGIN) ne ""} {
+    set port_margin $::env(WGC_ECO_PORT_HOLD_MARGIN)
+    foreach port [get_ports {pt_* rpt_* s_axi_* scan_in*}] {
+        if {[get_property $port direction] ne "input"} {
+            continue
+        }
+        set path [lindex [find_timing_paths -from $port -path_delay min -sort_by_slack -group_path_count 1] 0]
+        if {$path eq ""} {
+            continue
+        }
+        set slack [get_property $path slack]
+        if {$slack < $port_margin} {
+            set endpoint [get_full_name [get_property $path endpoint]]
+            dict set short_ports [get_full_name $port] $endpoint
+            puts [format "eco: port %s holds %.3f ns at %s, under %.3f ns" [get_full_name $port] $slack $endpoint $port_margin]
+        }
+    }
+    puts "eco: [dict size $short_ports] input ports under $port_margin ns of hold"
+    if {[dict size $short_ports] > 0} {
+        lappend repairs ports
+    }
+}
 puts "eco: repairs needed: [expr {[llength $repairs] ? [join $repairs {, }] : {none}}]"
 
 # Repair on an incremental global route
@@ -101,6 +129,13 @@ if {[llength $repairs] > 0} {
     }
     if {"hold" in $repairs} {
         repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    }
+
+    # Put a delay cell in front of each short port's endpoint
+    dict for {port endpoint} $short_ports {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $endpoint] -buffer_name port_hold -net_name port_hold
+        set path [lindex [find_timing_paths -from [get_ports $port] -path_delay min -sort_by_slack -group_path_count 1] 0]
+        puts [format "eco: port %s holds %.3f ns after its delay cell" $port [get_property $path slack]]
     }
 }
 
