@@ -933,9 +933,16 @@ stack stands on the south edge at the east edge, with its mouths open to the
 west. The occupancy memory is placed R0 against the notch's inner edge, with
 its lower right corner at the inner corner, so that its pins face the query
 logic below it. Every macro edge inside the die that faces logic has a 20 um
-halo. A soft blockage 20 um deep keeps global placement out of each channel
-mouth, and it is made hard before legalization, which ignores soft
-blockages. The row under the notch's bottom edge, east of the inner corner,
+halo. In ``wgc`` and ``wgc125`` a hard blockage also keeps cells off a strip
+80 um wide west of the occupancy memory, from 80 um below its lower edge up
+to the top of its halo. The nets from the capture rows under the notch to
+the query logic west of the memory, and those from above the memory to
+below it, turn round its lower left corner and run north beside it; with
+cells up against the halo, the final global routes of both grades ended
+one track over on six gcell edges there. ``wgc_lp`` and ``wgc8k`` have no
+strip, and route without overflow. A soft blockage 20 um deep keeps global
+placement out of each channel mouth, and it is made hard before
+legalization, which ignores soft blockages. The row under the notch's bottom edge, east of the inner corner,
 is removed, because its upper rail would lie on that edge of the die, where
 the grid generator draws no rail.
 

@@ -691,3 +691,43 @@ table, from the whole sign-off run named there.
      - -
      - none clears the overflow; the keep-out fails detailed placement;
        *Band after blank stretches*
+   * - corner trials
+     - b193b51 and scratch copies
+     - ``wgc`` and ``wgc125`` through detailed routing at three threads,
+       with cells kept off a square below the occupancy memory's lower left
+       corner, a strip 60 um wide west of it, and a strip 80 um wide
+     - +1.732, +1.154 at global route (strip of 80 um, bank reads)
+     - -
+     - -
+     - 4 and 1, 1 and 0, 0 and 0 (final global route)
+     - 0
+     - -
+     - the strip of 80 um taken; *Occupancy memory corner and the change's
+       margin*
+   * - corner-1
+     - 2e5d60a, fe9f4d0
+     - layouts of ``wgc`` and ``wgc125`` with the strip, from a clean clone
+       at eight threads; ``wgc``'s routed ECO again at fe9f4d0 with delay
+       cells at two scan inputs; both changes on the new ``wgc``
+     - +1.366, +1.087, +0.967, +0.652 routed (``wgc``,
+       ``wgc125``, ``wgc_eco1``, ``wgc_eco2``)
+     - 0
+     - +0.065, +0.052, +0.066, +0.066
+     - 0 in every global route
+     - 0
+     - 57,697, 56,478, 58,232 placed; ``wgc_eco2`` as ``wgc_eco1``
+     - *Occupancy memory corner and the change's margin*
+   * - corner sign-off
+     - layouts of corner-1
+     - whole sign-off of each of the four levels with ``--record``, one at a
+       time, and every own check (``make signoff-level``)
+     - +1.042, +0.877, +0.762, +0.489, sign-off
+     - 0
+     - +0.115, +0.091, +0.115, +0.115, sign-off
+     - as corner-1
+     - 0
+     - as corner-1
+     - SIGNOFF PASS for all four; the own four-state check fails for
+       ``wgc125`` on ``scan_out[1]``; ``wgc``'s first run at 2e5d60a failed
+       its view check at ``scan_in[0]``; *Occupancy memory corner and the
+       change's margin*

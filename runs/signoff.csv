@@ -4,37 +4,37 @@ wgc,bench_cycles,10547
 wgc,bench_cycles_per_segment,10
 wgc,bench_workload_end_ns,93097
 wgc,bench_workload_start_ns,1391
-wgc,cell_area_um2,921443
+wgc,cell_area_um2,924529
 wgc,core_area_um2,4.57518e+06
 wgc,die_area_um2,4.57518e+06
 wgc,excepted_endpoints,18
 wgc,exceptions,6
-wgc,hold_slack_ns,0.118408
+wgc,hold_slack_ns,0.115252
 wgc,max_delays_ns,4.3
 wgc,period_ns,8.695
-wgc,power_mw,55.8678
-wgc,setup_slack_ns,1.24618
+wgc,power_mw,56.1682
+wgc,setup_slack_ns,1.04186
 wgc,synth_cells,44011
 wgc,timed_endpoints,32495
-wgc,wire_length_um,3.56265e+06
+wgc,wire_length_um,3.55902e+06
 wgc125,bench_candidates_per_segment,4.72
 wgc125,bench_cycles,10547
 wgc125,bench_cycles_per_segment,10
 wgc125,bench_workload_end_ns,85656
 wgc125,bench_workload_start_ns,1280
-wgc125,cell_area_um2,921305
+wgc125,cell_area_um2,922223
 wgc125,core_area_um2,4.57518e+06
 wgc125,die_area_um2,4.57518e+06
 wgc125,excepted_endpoints,18
 wgc125,exceptions,6
-wgc125,hold_slack_ns,0.105372
+wgc125,hold_slack_ns,0.091086
 wgc125,max_delays_ns,4.3
 wgc125,period_ns,8
-wgc125,power_mw,61.285
-wgc125,setup_slack_ns,0.705245
+wgc125,power_mw,61.6725
+wgc125,setup_slack_ns,0.877474
 wgc125,synth_cells,43820
 wgc125,timed_endpoints,32495
-wgc125,wire_length_um,3.59252e+06
+wgc125,wire_length_um,3.47167e+06
 wgc8k,bench_candidates_per_segment,4.72
 wgc8k,bench_cycles,10547
 wgc8k,bench_cycles_per_segment,10
@@ -58,37 +58,37 @@ wgc_eco1,bench_cycles,10547
 wgc_eco1,bench_cycles_per_segment,10
 wgc_eco1,bench_workload_end_ns,93097
 wgc_eco1,bench_workload_start_ns,1391
-wgc_eco1,cell_area_um2,925930
+wgc_eco1,cell_area_um2,929033
 wgc_eco1,core_area_um2,4.57518e+06
 wgc_eco1,die_area_um2,4.57518e+06
 wgc_eco1,excepted_endpoints,18
 wgc_eco1,exceptions,6
-wgc_eco1,hold_slack_ns,0.123174
+wgc_eco1,hold_slack_ns,0.114986
 wgc_eco1,max_delays_ns,4.3
 wgc_eco1,period_ns,8.695
-wgc_eco1,power_mw,55.9184
-wgc_eco1,setup_slack_ns,0.282768
+wgc_eco1,power_mw,56.2192
+wgc_eco1,setup_slack_ns,0.761783
 wgc_eco1,synth_cells,44350
 wgc_eco1,timed_endpoints,32495
-wgc_eco1,wire_length_um,3.64857e+06
+wgc_eco1,wire_length_um,3.64681e+06
 wgc_eco2,bench_candidates_per_segment,4.72
 wgc_eco2,bench_cycles,10547
 wgc_eco2,bench_cycles_per_segment,10
 wgc_eco2,bench_workload_end_ns,93097
 wgc_eco2,bench_workload_start_ns,1391
-wgc_eco2,cell_area_um2,925930
+wgc_eco2,cell_area_um2,929033
 wgc_eco2,core_area_um2,4.57518e+06
 wgc_eco2,die_area_um2,4.57518e+06
 wgc_eco2,excepted_endpoints,18
 wgc_eco2,exceptions,6
-wgc_eco2,hold_slack_ns,0.123848
+wgc_eco2,hold_slack_ns,0.114986
 wgc_eco2,max_delays_ns,4.3
 wgc_eco2,period_ns,8.695
-wgc_eco2,power_mw,55.9208
-wgc_eco2,setup_slack_ns,0.205567
+wgc_eco2,power_mw,56.223
+wgc_eco2,setup_slack_ns,0.489286
 wgc_eco2,synth_cells,44684
 wgc_eco2,timed_endpoints,32495
-wgc_eco2,wire_length_um,3.65486e+06
+wgc_eco2,wire_length_um,3.65431e+06
 wgc_lp,bench_candidates_per_segment,4.72
 wgc_lp,bench_cycles,10547
 wgc_lp,bench_cycles_per_segment,10
