@@ -38,37 +38,43 @@ from its own folder.
    * - Views
      - ``build/wgc/views/``, from ``make final``
      - ``build/wgc125/views/``, from ``make LEVEL=wgc125 final``
+   * - Layout of commit
+     - fe9f4d0
+     - 2e5d60a
    * - Setup and hold slack at sign-off
-     - +1.246 ns (slow), +0.118 ns (fast)
-     - +0.705 ns (slow), +0.105 ns (fast)
+     - +1.042 ns (slow), +0.115 ns (fast)
+     - +0.877 ns (slow), +0.091 ns (fast)
    * - ``clk_reg``'s own setup and hold slack
-     - +2.083 ns (slow), +0.118 ns (fast)
-     - +1.770 ns (slow), +0.132 ns (fast)
+     - +2.359 ns (slow), +0.127 ns (fast)
+     - +1.598 ns (slow), +0.117 ns (fast)
    * - Functional Liberty views: minimum period met with, worst hold
-     - 1.080 ns at slow, +0.060 ns at fast (``s_axi_bresp[0]``)
-     - 0.540 ns at slow, +0.051 ns at fast (``scan_in[2]``)
+     - 0.810 ns at slow, +0.072 ns at fast (``s_axi_bvalid``)
+     - 0.690 ns at slow, +0.037 ns at fast (``scan_in[2]``)
    * - ``clk_core`` insertion at the flip-flops, slow and fast
-     - 1.870 to 2.147 ns, 0.766 to 0.871 ns
-     - 1.745 to 1.999 ns, 0.711 to 0.814 ns
+     - 1.869 to 2.102 ns, 0.763 to 0.866 ns
+     - 2.171 to 2.345 ns, 0.866 to 0.934 ns
    * - Memory clock pins, slow and fast
-     - 0.585 to 0.886 ns, 0.236 to 0.430 ns
-     - 0.630 to 0.858 ns, 0.263 to 0.407 ns
+     - 0.646 to 0.849 ns, 0.254 to 0.391 ns
+     - 0.719 to 1.005 ns, 0.272 to 0.458 ns
    * - Power on the workload, typical
-     - 55.87 mW
-     - 61.29 mW
+     - 56.17 mW
+     - 61.67 mW
    * - Static IR drop, VDD and VSS
-     - 0.115% (1.38 mV), 0.084%
-     - 0.082% (0.99 mV), 0.068%
+     - 0.080% (0.96 mV), 0.075%
+     - 0.118% (1.41 mV), 0.074%
    * - Parasitics, total wire capacitance at slow, typical, fast
-     - 640.2, 571.6, 503.0 pF
-     - 652.9, 582.9, 513.0 pF
+     - 642.8, 573.9, 505.0 pF
+     - 624.5, 557.6, 490.7 pF
 
 Both grades shift scan at 25 MHz with the same shift views' budgets, and
-both pass the same test bench at their own period. The figures above are
-from the layouts of commit 8de0c90 and their sign-off (*Band after blank
-stretches*). The clock tree of both grades was built with a 0.15 ns skew
+both pass the same test bench at their own period. Both were placed and
+routed from commit 2e5d60a with a strip 80 um wide west of the occupancy
+memory kept free of cells, and the routed ECO of ``wgc`` was run again at
+commit fe9f4d0 (see `Port timing`_). The figures above are from the
+sign-off of these layouts (*Occupancy memory corner and the change's
+margin*). The clock tree of both grades was built with a 0.15 ns skew
 limit, which the tree builder spends on timing: the flip-flops' clock
-arrivals spread 0.277 ns in ``wgc`` and 0.254 ns in ``wgc125`` at slow
+arrivals spread 0.233 ns in ``wgc`` and 0.174 ns in ``wgc125`` at slow
 (*wgc125: flip-flop clock skew*).
 
 Low-power drop-in wgc_lp
@@ -90,39 +96,43 @@ clock tree is later.
    * - Item
      - ``wgc``
      - ``wgc_lp``
+   * - Layout of commit
+     - fe9f4d0
+     - 8de0c90
    * - Power on the workload, typical
-     - 55.87 mW
+     - 56.17 mW
      - 32.41 mW
    * - Standard-cell area, cells placed
-     - 921,443 um2, 57,443
+     - 924,529 um2, 57,697
      - 825,055 um2, 43,884
    * - Setup and hold slack at sign-off
-     - +1.246 ns (slow), +0.118 ns (fast)
+     - +1.042 ns (slow), +0.115 ns (fast)
      - +0.235 ns (slow), +0.112 ns (fast)
    * - ``clk_reg``'s own setup and hold slack
-     - +2.083 ns (slow), +0.118 ns (fast)
+     - +2.359 ns (slow), +0.127 ns (fast)
      - +0.879 ns (slow), +0.140 ns (fast)
    * - ``clk_core`` insertion at the flip-flops, slow and fast
-     - 1.870 to 2.147 ns, 0.766 to 0.871 ns
+     - 1.869 to 2.102 ns, 0.763 to 0.866 ns
      - 2.728 to 3.070 ns, 0.998 to 1.135 ns
    * - Static IR drop, VDD
-     - 0.115% (1.38 mV)
+     - 0.080% (0.96 mV)
      - 0.092% (1.10 mV)
    * - Parasitics, total wire capacitance at slow, typical, fast
-     - 640.2, 571.6, 503.0 pF
+     - 642.8, 573.9, 505.0 pF
      - 530.8, 473.9, 417.0 pF
 
 The port budgets are unchanged, but the later tree moves the Liberty
 views' port timing. At the slow corner the outputs' clock-to-output delays
-are 0.37 to 0.86 ns later (``rpt_*`` 0.50 to 0.85 ns, ``s_axi_*`` 0.37 to
-0.86 ns), the inputs' hold requirements 0.54 to 0.83 ns larger and their
-setup requirements 0.30 to 1.86 ns smaller. At the fast corner the
-changes are a third of that: outputs up to 0.26 ns later and hold
-requirements up to 0.20 ns larger. ``scan_out`` is up to 1.36 ns later at
+are 0.62 to 1.13 ns later (``rpt_*`` 0.77 to 1.03 ns, ``s_axi_*`` 0.62 to
+1.13 ns), the inputs' hold requirements 0.50 to 1.08 ns larger and their
+setup requirements 0.15 to 1.25 ns smaller. At the fast corner the
+changes are about a third of that: outputs up to 0.33 ns later and hold
+requirements up to 0.32 ns larger. ``scan_out`` is up to 1.43 ns later at
 slow, within the 10 ns shift budget. These figures compare the functional
 views of both levels at their sharpest clock and smallest load
-(``scripts/port_timing.py``), from the layouts of commit 8de0c90. If the chip closes its ports against
-the views of ``wgc``, time them again with those of ``wgc_lp``.
+(``scripts/port_timing.py``), ``wgc``'s from the layout of commit fe9f4d0
+and ``wgc_lp``'s from that of commit 8de0c90. If the chip closes its ports
+against the views of ``wgc``, time them again with those of ``wgc_lp``.
 
 The power falls because the clock of a gated register runs only in the
 cycles that load it. It is 32.41 mW by sign-off's count and 26.31 mW by
@@ -164,7 +174,7 @@ Take its views from ``build/wgc8k/views/`` (``make LEVEL=wgc8k final``).
    * - Power on the workload, typical
      - 38.93 mW
 
-The tree is as long as ``wgc_lp``'s, about 0.85 ns longer than ``wgc``'s, so
+The tree is as long as ``wgc_lp``'s, about 0.9 ns longer than ``wgc``'s, so
 the chip's clock must allow for that insertion. The Liberty views meet every port's
 budget: the worst hold through a view is +0.043 ns (``s_axi_rvalid``,
 shift mode, fast). A view carries no reconvergence credit on the clock
@@ -179,10 +189,11 @@ Both grades carry 945 spare cells in 63 groups of 15: 51 groups on a 240 um
 hexagonal grid over the standard-cell rows and 12 in the four capture
 channels with rows, three in each, on the rows beside the routing band
 (*Ilsan-WGC specification*, Spare cells). Every standard cell lies within
-150 um of a group (147.7 um in ``wgc`` and 147.5 um in ``wgc125`` at most,
-layouts of commit 8de0c90). A group holds two inverters, two NAND, two NOR, an AND-OR
-and an OR-AND gate, two 2:1 multiplexers, an XOR gate, an ``sg13g2_buf_4``,
-a scan flip-flop, a ``tielo`` and a ``tiehi``, all named
+150 um of a group (146.9 um in ``wgc`` and 146.6 um in ``wgc125`` at most,
+in the layouts of commits fe9f4d0 and 2e5d60a). A group holds two
+inverters, two NAND, two NOR, an AND-OR and an OR-AND gate, two 2:1
+multiplexers, an XOR gate, an ``sg13g2_buf_4``, a scan flip-flop, a
+``tielo`` and a ``tiehi``, all named
 ``spare_GG_KINDN``; groups 01 to 51 are the grid's, 52 to 63 the
 channels'. The list with each spare's master, place and orientation
 is ``spares.txt`` beside the finished layout
@@ -195,14 +206,13 @@ is ``spares.txt`` beside the finished layout
   dont_touch, so that no repair removes, sizes or buffers them. Keep it so
   in any flow that reads the block.
 - Each spare flip-flop is clocked from the tree of the logic around it and
-  reset by that domain's synchronized reset. In ``wgc`` the flip-flops of
-  groups 01, 09, 10 and 25, around the register block, are on ``clk_reg``
-  and the other 59 on ``clk_core``; in ``wgc125`` those of 01, 09 and 25.
-  The channels' groups take the clock of the facing memories. The
-  flip-flops sit on the scan chains, which is why the chains are 935 and
-  936 flip-flops long, and a chip's scan patterns must expect them to load
-  and unload like any other flip-flop. In functional mode they hold 0
-  after reset.
+  reset by that domain's synchronized reset. In both grades the
+  flip-flops of groups 01, 09, 17, 19 and 25, around the register block,
+  are on ``clk_reg`` and the other 58 on ``clk_core``. The channels' groups
+  take the clock of the facing memories. The flip-flops sit on the scan
+  chains, which is why the chains are 937 and 938 flip-flops long, and a
+  chip's scan patterns must expect them to load and unload like any other
+  flip-flop. In functional mode they hold 0 after reset.
 - A late change to the block is made as ``wgc_eco2`` was: the change's
   RTL patch, a derived patch mapped onto the spares' types, and a route of
   the changed nets on Metal2 and Metal3 with every other net held. A
@@ -218,33 +228,27 @@ is ``spares.txt`` beside the finished layout
   pins, so a Metal2 signal
   wire may run over a pin's whole height on every Metal2 track above it;
   with every other net held, the router then finds no access point for it.
-  Read from the layouts of commit 8de0c90 with ``scripts/shut_spares.tcl``,
-  which the metal-only stage runs before its spare assignment: 52 spares
-  of ``wgc``, 38 of ``wgc125``, 52 of ``wgc_eco1`` and 53 of ``wgc_eco2``
-  have such a pin; in the channels' groups ``spare_52_mux1``,
-  ``spare_58_mux1`` and ``spare_62_mux1`` (``wgc`` and both changes) and
-  ``spare_59_mux1`` and ``spare_62_tiehi0`` (``wgc125``). None of them is
-  among the spares that ``wgc_eco2`` uses. A next metal-only change on
-  ``wgc_eco2`` leaves these out, unless it reroutes the covering net as
-  well: ``spare_05_mux1``, ``spare_07_xor0``, ``spare_09_xor0``,
-  ``spare_10_inv0``, ``spare_12_mux0``, ``spare_12_tiehi0``,
-  ``spare_13_inv1``, ``spare_13_tiehi0``, ``spare_13_xor0``,
-  ``spare_16_inv1``, ``spare_16_xor0``, ``spare_19_xor0``,
-  ``spare_20_tiehi0``, ``spare_21_mux1``, ``spare_21_tiehi0``,
-  ``spare_21_xor0``, ``spare_22_tiehi0``, ``spare_22_xor0``,
-  ``spare_24_inv0``, ``spare_24_mux0``, ``spare_28_mux1``,
-  ``spare_28_xor0``, ``spare_29_tiehi0``, ``spare_30_tiehi0``,
-  ``spare_30_xor0``, ``spare_31_xor0``, ``spare_33_inv0``,
-  ``spare_33_inv1``, ``spare_33_mux0``, ``spare_33_tiehi0``,
-  ``spare_34_mux1``, ``spare_35_inv1``, ``spare_35_mux0``,
-  ``spare_35_tiehi0``, ``spare_35_xor0``, ``spare_37_inv1``,
-  ``spare_38_inv0``, ``spare_38_mux0``, ``spare_38_tiehi0``,
-  ``spare_39_inv0``, ``spare_39_inv1``, ``spare_39_mux0``,
-  ``spare_40_mux1``, ``spare_41_inv0``, ``spare_41_inv1``,
-  ``spare_41_mux0``, ``spare_42_tiehi0``, ``spare_42_xor0``,
-  ``spare_43_tiehi0``, ``spare_43_xor0``, ``spare_52_mux1``,
-  ``spare_58_mux1`` and ``spare_62_mux1``. A
-  ``tiehi`` in the list means that its group gives no constant 1.
+  Read with ``scripts/shut_spares.tcl``, which the metal-only stage runs
+  before its spare assignment, 30 spares of ``wgc``, 37 of ``wgc125``, 30 of
+  ``wgc_eco1`` and 31 of ``wgc_eco2`` have such a pin (layouts of commit
+  fe9f4d0, and 2e5d60a for ``wgc125``). In the channels' groups only
+  ``spare_61_mux1`` (``wgc`` and both changes) and ``spare_56_tiehi0``
+  (``wgc125``) are among them. ``wgc_eco2`` has those of ``wgc_eco1`` and
+  ``spare_10_inv0``, which its own wiring shut in, and none of them is among
+  the spares that it uses. A next metal-only change on ``wgc_eco2`` leaves
+  these out, unless it reroutes the covering net as well:
+  ``spare_04_tiehi0``, ``spare_05_tiehi0``, ``spare_10_inv0``,
+  ``spare_11_inv1``, ``spare_11_tiehi0``, ``spare_11_xor0``,
+  ``spare_13_inv0``, ``spare_13_mux1``, ``spare_13_xor0``,
+  ``spare_14_xor0``, ``spare_15_mux0``, ``spare_15_xor0``,
+  ``spare_16_tiehi0``, ``spare_16_xor0``, ``spare_20_inv0``,
+  ``spare_23_xor0``, ``spare_25_mux0``, ``spare_28_tiehi0``,
+  ``spare_29_inv0``, ``spare_30_mux1``, ``spare_32_tiehi0``,
+  ``spare_32_xor0``, ``spare_33_inv1``, ``spare_34_inv1``,
+  ``spare_34_tiehi0``, ``spare_37_inv1``, ``spare_38_tiehi0``,
+  ``spare_38_xor0``, ``spare_40_xor0``, ``spare_42_mux1`` and
+  ``spare_61_mux1``. A ``tiehi`` in the list means that its group gives no
+  constant 1.
 
 Functional change wgc_eco1
 --------------------------
@@ -265,15 +269,15 @@ What changes for the chip:
   to ``CTRL`` again.
 - ``VERSION`` reads 0x57470002. The views of ``wgc`` and ``wgc125`` carry
   0x57470001 and counters that only ``rst_core_n`` clears.
-- 578 cells were added (437 of the patch, 141 of its repair) and 43
+- 578 cells were added (436 of the patch, 142 of its repair) and 43
   removed, in the rows of the register block; no other cell moved or
   changed size, and no spare was used. Every clock net keeps its wires, but
   new signal wires beside them shift a few clock arrivals: the earliest
-  ``clk_core`` flip-flop is 0.025 ns later than in ``wgc``.
-- The counter paths that the patch lengthened leave +0.283 ns of setup at
-  slow on sign-off's Liberty revision, and the functional slow view, on
-  the kit's revision, misses its minimum period by 0.020 ns (see
-  `Views`_).
+  ``clk_core`` flip-flop is 0.016 ns later than in ``wgc``.
+- The counter paths that the patch lengthened leave +0.762 ns of setup at
+  slow on sign-off's Liberty revision and +0.538 ns on the kit's revision,
+  from which the views are written, so the functional slow view meets its
+  minimum period with 0.540 ns to spare (see `Corners`_).
 
 .. list-table::
    :header-rows: 1
@@ -282,34 +286,35 @@ What changes for the chip:
      - ``wgc``
      - ``wgc_eco1``
    * - Setup and hold slack at sign-off
-     - +1.246 ns (slow), +0.118 ns (fast)
-     - +0.283 ns (slow; the query's candidate count into a counter),
-       +0.123 ns (fast)
+     - +1.042 ns (slow), +0.115 ns (fast)
+     - +0.762 ns (slow; the query's candidate count into a counter),
+       +0.115 ns (fast)
    * - ``clk_reg``'s own setup slack, slow
-     - +2.083 ns
-     - +0.635 ns (the counter reads into the read data, which the patch
-       lengthened)
+     - +2.359 ns
+     - +1.170 ns (a core-clock count into the read data)
    * - ``clk_core`` insertion at the flip-flops, slow and fast
-     - 1.870 to 2.147 ns, 0.766 to 0.871 ns
-     - 1.895 to 2.147 ns, 0.774 to 0.871 ns
+     - 1.869 to 2.102 ns, 0.763 to 0.866 ns
+     - 1.885 to 2.102 ns, 0.763 to 0.866 ns
    * - Flip-flop skew, slow and fast
-     - 0.277 ns, 0.105 ns
-     - 0.252 ns, 0.097 ns
+     - 0.233 ns, 0.103 ns
+     - 0.217 ns, 0.103 ns
    * - Memory clock pins, slow and fast
-     - 0.585 to 0.886 ns, 0.236 to 0.430 ns
+     - 0.646 to 0.849 ns, 0.254 to 0.391 ns
      - the same
    * - Power on the workload, typical
-     - 55.87 mW
-     - 55.92 mW
+     - 56.17 mW
+     - 56.22 mW
    * - Static IR drop, VDD
-     - 0.115% (1.38 mV)
-     - 0.115% (1.38 mV)
+     - 0.080% (0.96 mV)
+     - 0.080% (0.96 mV)
    * - Cells placed before fill
-     - 57,443
-     - 57,978
+     - 57,697
+     - 58,232
 
-The figures are from the layouts of commit 8de0c90 and their sign-off
-(*Band after blank stretches*).
+The change was made at commit fe9f4d0 on the routed layout of ``wgc`` of
+the same commit, so both columns are layouts of commit fe9f4d0. The
+figures are from their sign-off (*Occupancy memory corner and the change's
+margin*).
 
 Metal-only change wgc_eco2
 --------------------------
@@ -351,21 +356,23 @@ flip-flops (groups by number, as in ``spares.txt``):
    * - Group (lower left, um)
      - Spares
    * - 01 (105, 98)
-     - 2 NAND, 2 NOR, AND-OR, OR-AND, XOR, buffer
+     - NAND, NOR, AND-OR, OR-AND, buffer
    * - 09 (0, 306)
-     - 2 NAND, 2 NOR, AND-OR, OR-AND, 2 multiplexers, buffer
+     - inverter, 2 NAND, 2 NOR, AND-OR, OR-AND, buffer
    * - 10 (225, 306)
-     - NAND, NOR, AND-OR, OR-AND, 2 multiplexers, buffer
+     - 2 NAND, 2 NOR, AND-OR, OR-AND, 2 multiplexers, buffer
+   * - 11 (465, 306)
+     - multiplexer
    * - 17 (105, 514)
-     - NAND, NOR, multiplexer, buffer
+     - NOR, AND-OR, 2 multiplexers, buffer
    * - 18 (345, 514)
-     - multiplexer
-   * - 26 (225, 722)
-     - multiplexer
+     - 2 multiplexers
 
-The constant-1 nets of five groups (01, 09, 10, 17 and 26), driven by
-their ``tiehi`` cells, give the multiplexers their constant 1. The other
-910 spares are untouched.
+The constant-1 nets of five groups (01, 09, 10, 17 and 18), driven by
+their ``tiehi`` cells, give the rewired gates their constant 1. The seven
+multiplexers drive the seven read data and response bits that change, and
+the four buffers drive the patch's long nets. The change reroutes 60 nets,
+and the other 910 spares are untouched.
 
 .. list-table::
    :header-rows: 1
@@ -374,23 +381,26 @@ their ``tiehi`` cells, give the multiplexers their constant 1. The other
      - ``wgc_eco1``
      - ``wgc_eco2``
    * - Setup and hold slack at sign-off
-     - +0.283 ns (slow), +0.123 ns (fast)
-     - +0.206 ns (slow), +0.124 ns (fast)
+     - +0.762 ns (slow), +0.115 ns (fast)
+     - +0.489 ns (slow), +0.115 ns (fast)
    * - ``clk_reg``'s own setup slack, slow
-     - +0.635 ns
-     - +0.206 ns (a counter read now passes a spare multiplexer)
+     - +1.170 ns
+     - +0.489 ns (the query's candidate count, read through a spare
+       multiplexer)
    * - Power on the workload, typical
-     - 55.92 mW
-     - 55.92 mW
+     - 56.22 mW
+     - 56.22 mW
    * - Static IR drop, VDD
-     - 0.115% (1.38 mV)
-     - 0.115% (1.38 mV)
+     - 0.080% (0.96 mV)
+     - 0.080% (0.96 mV)
    * - Clock nets and shapes on Metal4 and above
      - held as the start
      - the same as ``wgc_eco1``
 
-The figures are from the layouts of commit 8de0c90 and their sign-off
-(*Band after blank stretches*).
+The change was made at commit fe9f4d0 on the routed layout of
+``wgc_eco1`` of the same commit, so both columns are layouts of commit
+fe9f4d0. The figures are from their sign-off (*Occupancy memory corner and
+the change's margin*).
 
 Views
 -----
@@ -499,13 +509,39 @@ The cells' Liberty files of the table are the kit's own
 views are written from them. Sign-off and the layout steps time the block
 with the layout flow platform's copy of the same corners, an older revision
 (0.1.3) with other tables and single-valued pin capacitances, and every
-level was closed on it. On the kit's revision the layouts of commit
-8de0c90 read 0.08 to 0.32 ns less setup slack at slow and 0.016 to
-0.032 ns less hold slack at fast. Every level keeps positive slack on both
-revisions but the two changes: ``wgc_eco1`` reads -0.023 ns at a counter
-register and ``wgc_eco2`` -0.111 ns at a read data register at slow on the
-kit's revision, where sign-off reads +0.283 and +0.206 ns (see *Standard-cell
-Liberty revisions* and *Band after blank stretches* in the run records).
+level was closed on it. On the kit's revision each level reads less
+slack (``make library-revisions``, ``build/LEVEL/library_revisions.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, layout of commit
+     - Setup slack less at slow
+     - Hold slack less at fast
+   * - ``wgc``, fe9f4d0
+     - 0.231 ns
+     - 0.027 ns
+   * - ``wgc125``, 2e5d60a
+     - 0.188 ns
+     - 0.034 ns
+   * - ``wgc_eco1``, fe9f4d0
+     - 0.223 ns
+     - 0.027 ns
+   * - ``wgc_eco2``, fe9f4d0
+     - 0.250 ns
+     - 0.027 ns
+   * - ``wgc_lp``, 8de0c90
+     - 0.084 ns
+     - 0.026 ns
+   * - ``wgc8k``, 8de0c90
+     - 0.288 ns
+     - 0.016 ns
+
+Every level keeps positive slack on both revisions. The least on the
+kit's revision is +0.151 ns, in ``wgc_lp`` at slow, and among the four
+levels of commits 2e5d60a and fe9f4d0 it is +0.239 ns, in ``wgc_eco2`` at a
+read data register at slow (see *Standard-cell Liberty revisions* and
+*Occupancy memory corner and the change's margin* in the run records).
 Time the chip and the block with one revision throughout.
 
 The kit carries three more tables in the same format
@@ -545,22 +581,23 @@ balancing the chip's clock tree, is:
      - Earliest pin (ns)
      - Latest pin (ns)
    * - ``wgc``, slow
-     - 1.906
-     - 2.060
+     - 1.869
+     - 2.102
    * - ``wgc``, fast
-     - 0.797
-     - 0.891
+     - 0.763
+     - 0.866
    * - ``wgc125``, slow
-     - 1.698
-     - 1.924
+     - 2.171
+     - 2.345
    * - ``wgc125``, fast
-     - 0.684
-     - 0.781
+     - 0.866
+     - 0.934
 
 These are the clock arrivals at the ``clk_core`` flip-flops in the
-project's clock report on the views' SPEF, from the release 1.2 run (commit
-4726ff3). The memories' clock pins arrive earlier, on their own branch (see
-`Speed grades`_). The typical corner was not reported.
+project's clock report on the views' SPEF, from the layouts of commits
+fe9f4d0 (``wgc``) and 2e5d60a (``wgc125``). The memories' clock pins
+arrive earlier, on their own branch (see `Speed grades`_). The typical
+corner was not reported.
 
 Read-back
 ~~~~~~~~~
@@ -608,10 +645,9 @@ at y = 18.9 um plus multiples of 75.6 um, VSS 37.8 um above them), 665 for
 VDD and 651 for VSS, so use straps at least that dense. The chip's own drop
 up to the TopMetal1 pins adds to the block's. The requirement of 3% per rail is
 shared between the levels: keep the chip's drop to the block's pins within
-3% less the block's own figure, from the release 1.2 run (commit 4726ff3):
-0.095% VDD (1.14 mV) and 0.094% VSS for ``wgc`` at 55.33 mW on the workload
-at the typical corner, and 0.102% VDD (1.23 mV) and 0.098% VSS for
-``wgc125`` at 58.96 mW.
+3% less the block's own figure, which sign-off reads on the workload at the
+typical corner (see `Speed grades`_). The changes read the figures of
+``wgc``.
 
 Inside the query crossing (x 1,330 to 1,480 um, y 620 to 860 um) the rails
 have no via to the TopMetal1 stripes above them, to leave routing tracks.
@@ -620,13 +656,14 @@ worst drop lies there. Nothing of this reaches the chip, whose straps land
 on the TopMetal1 stripes as elsewhere.
 
 The rows are filled with decap cells wherever they fit, and with fill cells
-elsewhere. They add 3.51 nF between ``VDD`` and ``VSS`` at the typical
-corner in ``wgc`` and 3.54 nF in ``wgc125`` (3.34 and 3.37 nF at slow), from
-a small-signal run of the kit's cell netlists (release 1.2 run). They leak
-19.6 uW at slow in sign-off's power check run at that corner, and 78.7 uW at
-the typical corner, where the kit's Liberty gives them four times the
-leakage of the slow corner's lower supply (see *Decap in the fill* in the
-run records).
+elsewhere. They add 3.40 nF between ``VDD`` and ``VSS`` at the typical
+corner in ``wgc`` and 3.41 nF in ``wgc125`` (3.23 and 3.24 nF at slow), and
+3.38 nF in both changes, with each cell's capacitance from a small-signal
+run of the kit's cell netlists (``make decap-report``). In the release 1.1
+layout they leaked 19.6 uW at slow in sign-off's power check run at that
+corner, and 78.7 uW at the typical corner, where the kit's Liberty gives
+them four times the leakage of the slow corner's lower supply (see *Decap
+in the fill* in the run records).
 
 The block carries no metal fill, and sign-off did not check its metal
 density. The chip's metal fill and its density check must cover the
@@ -700,6 +737,12 @@ registers, so the block's own clock insertion delay is already allowed for.
 Inputs were timed with an ``sg13g2_buf_4`` driver and outputs with a load of
 25 fF.
 
+The routed ECO of ``wgc`` holds every budgeted input port to at least
+0.12 ns of hold slack, the main flow's hold margin, because the views time
+a port from the mean clock arrival and can read less than the block. It put
+a delay cell (``sg13g2_dlygate4sd1_1``) in front of ``scan_in[0]`` and
+``scan_in[5]``, and both changes keep them. ``wgc125`` has no such margin.
+
 Pins
 ----
 
@@ -725,3 +768,14 @@ listed flip-flop at every shift, so each chain's order and length are those
 of the netlist. Time the shift with the shift views and
 ``wgc_shift_*.sdc`` (``clk_core`` at 40 ns, ``scan_mode`` and ``scan_en``
 at 1, resets released, 10 ns budgets each way).
+
+In functional mode each ``scan_out`` pin carries the last flip-flop of its
+chain, since nothing gates it with ``scan_mode``. Where that flip-flop has
+no reset, the pin is unknown after reset until the flip-flop is loaded. In
+``wgc125``, ``scan_out[1]`` comes from ``u_lane[1].u_unit.length[3]``,
+which is loaded only while its lane advances, and the block's four-state
+check of the routed netlist fails on it. In both grades and both changes
+``scan_out[6]`` comes from a queue storage flip-flop, which is loaded only
+when its row is written. The RTL ties ``scan_out`` to 0, so only a netlist
+simulation shows this. Ignore ``scan_out`` outside scan mode, and mask it in
+the chip's four-state checks.

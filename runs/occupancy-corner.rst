@@ -54,9 +54,9 @@ The strip of 80 um is now a level setting of both grades
 (``CORNER_KEEPOUT``, commit 2e5d60a), and the floorplan check counts the
 cells inside it. ``wgc_lp`` and ``wgc8k`` route without overflow without it.
 Their layouts were built again at commit 2abfeed in a scratch clone at
-eight threads and compared with the signed-off ones (``make
-compare-release``): both DEF files are byte-equal, and both GDS files
-equal but for their dates.
+eight threads, and their routed ECO again at fe9f4d0, and compared with
+the signed-off ones (``make compare-release``) after each: both DEF files
+are byte-equal, and both GDS files equal but for their dates.
 
 The change's views on the kit's Liberty
 ---------------------------------------

@@ -28,13 +28,13 @@ derivative for a wider line:
   and their vias change. Its patches are in `eco/wgc_eco2`, applied after
   those of `wgc_eco1`.
 - `wgc_lp`, the low-power drop-in of `wgc` at 115 MHz: the same RTL,
-  constraints, outline, floorplan, pins and pin order, and an abstract
-  that differs only in antenna figures. Synthesis gates the clocks of
-  5,781 of its 7,439 register bits, and its own settings recover the slack
-  that `wgc` kept. It uses 32.41 mW on the workload against 55.87 mW, and
-  825,055 um2 of standard cells against 921,443 um2, and leaves every free
-  spare pin reachable for a metal-only change (*wgc_lp: power and area
-  recovered at 115 MHz*). It is for chips whose power budget is tight. Its
+  constraints, outline, macro placement, pins and pin order, and an
+  abstract that differs only in antenna figures. Synthesis gates the
+  clocks of 5,781 of its 7,439 register bits, and its own settings recover
+  the slack that `wgc` kept. It uses 32.41 mW on the workload against
+  56.17 mW, and 825,055 um2 of standard cells against 924,529 um2, and
+  leaves every free spare pin reachable for a metal-only change (*wgc_lp:
+  power and area recovered at 115 MHz*). It is for chips whose power budget is tight. Its
   later clock tree moves the port timing of its Liberty views, so a chip
   that swaps it in times its ports again with them.
 - `wgc8k`, the derivative for an inspection line of 8,192 pixels at the
@@ -63,81 +63,77 @@ The L-shaped die with the NW and SE stacks of slot banks, the capture
 channels with their routing bands and the capture flip-flops along the
 memory pins, the occupancy memory at the inner corner, the spare groups as
 small blocks in the otherwise empty rows and beside the channels' routing
-bands, and the notch left to the front end (the layout of `wgc` at commit
-8de0c90; fill and decap cells not drawn). The layout of `wgc125` is in
+bands, the strip kept free of cells west of the occupancy memory, and the
+notch left to the front end (the layout of `wgc` at commit fe9f4d0; fill
+and decap cells not drawn). The layout of `wgc125` is in
 [runs/layout_wgc125.png](runs/layout_wgc125.png), the cells that `wgc_eco1`
 added, among the register block's rows, in
 [runs/wgc_eco1_region.png](runs/wgc_eco1_region.png), the spares that
 `wgc_eco2` wired in, in green, in
-[runs/wgc_eco2_region.png](runs/wgc_eco2_region.png) (33 spares in groups
-01, 09, 10, 11, 17 and 18, five of the groups in the picture), the layout
-of `wgc_lp` in [runs/layout_wgc_lp.png](runs/layout_wgc_lp.png), and that
-of `wgc8k`, with its SE banks as two pairs side by side and the street
-between them, in [runs/layout_wgc8k.png](runs/layout_wgc8k.png), all from
-the layouts of commit 8de0c90.
+[runs/wgc_eco2_region.png](runs/wgc_eco2_region.png) (35 spares in groups
+01, 09, 10, 11, 17 and 18, five of the groups in the picture), all from
+the layouts of commit fe9f4d0 (`wgc125`'s of 2e5d60a), the layout of
+`wgc_lp` in [runs/layout_wgc_lp.png](runs/layout_wgc_lp.png), and that of
+`wgc8k`, with its SE banks as two pairs side by side and the street between
+them, in [runs/layout_wgc8k.png](runs/layout_wgc8k.png), both from the
+layouts of commit 8de0c90.
 
 ## Status
 
-**Every level was laid out again and passes the sign-off command** after
-two faults of the RTL were mended (*Band after blank stretches*):
+**Every level passes the sign-off command.** Since the mend of the band
+after blank stretches (*Band after blank stretches*), two own checks that
+had failed on the layouts of commit 8de0c90 were mended at their cause
+(*Occupancy memory corner and the change's margin*):
 
-- The band is emptied after 64 strips' time (2^21 `clk_core` cycles, 2^22
-  in `wgc8k`) with no segment to file, so the strips after a blank stretch
-  of 128 strips or more are checked, and no record of a strip that has
-  left the band is read. Before, a stretch of 127 blank strips left the
-  next 127 strips unchecked, and one of 255 brought back records of 8,192
-  lines before. The model and the case generator follow the same rule,
-  and the bench's blank test (`make blank-check`) fails on the RTL before
-  the mend and passes after it, at both line widths.
-- The read-latency assertion of `wgc8k` checks only reads whose 10 cycles
-  pass with the core reset released, so a legal core reset in
-  mid-traffic no longer stops a run. The `core_reset` run of the
-  8,192-pixel bench now resets the core at each of 157 edges of a stream
-  of facing reads; it stops on the RTL before the mend.
+- The final global routes of `wgc` and `wgc125` ended one track over on six
+  gcell edges at the occupancy memory's lower left corner, where the nets
+  between the rows under the notch and the query logic west of the memory
+  turn and run north beside it. Both grades now keep cells off a strip
+  80 um wide west of the memory, and route without overflow.
+- The functional change's views missed their minimum period by 0.020 ns on
+  the kit's standard-cell Liberty, on a counter path that ended in size-1
+  cells of the change on long wires. The change's repair now aims at
+  0.6 ns of setup, which covers the flow's optimism against sign-off and
+  the Liberty revisions' difference.
 
-All six levels were synthesized and laid out from commit 8de0c90 in a
-clean clone at eight threads, `wgc_eco1` as the functional change on the
-new database of `wgc` and `wgc_eco2` in metal only on that of
-`wgc_eco1`. Each had one whole sign-off run with `--record` (`make
-signoff-level`), one level at a time, and each ended with `SIGNOFF PASS`
-(29 or, for the changes, 30 checks passed), but for `wgc_eco1`'s first
-run. `wgc8k`'s run read the 8,192-pixel bench before its
-reset sweep, so its bench, coverage, mutants and gate-level simulation
-were run again with the final bench at 8f26af2, and pass. `wgc_eco1`'s first
-run failed `frozen`, since its configuration still excepted the cells
-that the patch had removed from the base of release 3.0; with the new
-patch's cells it was run again, and passes. `wgc_eco2`'s run still held
-the old ceiling of 60 rerouted nets and measured 58; the new ceiling of 58
-is held by the own configuration check. No release run (`make
-signoff` from a clean checkout) was made of these layouts.
+`wgc` and `wgc125` were laid out again from commit 2e5d60a in a clean
+clone at eight threads, `wgc_eco1` as the functional change on the new
+database of `wgc` and `wgc_eco2` in metal only on that of `wgc_eco1`.
+`wgc`'s first run through its own checks then found that its views missed
+`scan_in[0]`'s hold budget by 0.004 ns at fast: the port's first
+flip-flop stands behind a clock gate, and the views time the port from
+another reference register than the flow. The routed ECO of `wgc` now holds
+the budgeted input ports to 0.12 ns of hold with a delay cell each (two
+ports, commit fe9f4d0), and both changes were made again on that layout.
+`wgc_lp` and `wgc8k` keep their layouts of 8de0c90: built again at
+2abfeed, with their routed ECO again at fe9f4d0, their DEF files are
+byte-equal and their GDS files equal but for the dates.
 
-Every own check passes for `wgc_lp` and `wgc8k`. Three rows stand in
-`signoff/pending`:
+Each of the four new layouts had one whole sign-off run with `--record`
+and its own checks (`make signoff-level`), one level at a time, and each
+ended with `SIGNOFF PASS`. Every own check passes for `wgc`, `wgc_eco1`
+and `wgc_eco2`, and for `wgc_lp` and `wgc8k` in their runs of the band
+sign-off. Both changes' slow functional Liberty views now meet their
+minimum period with 0.540 ns to spare, and on the kit's Liberty their
+hand-off views read +0.538 and +0.239 ns of setup at slow. One row stands
+in `signoff/pending`:
 
-- The own overflow check fails for `wgc` and `wgc125`: their final global
-  routes end one track over on six gcell edges, at the occupancy memory's
-  lower left corner (and in `wgc125` also at bank 7's west mouth), though
-  the detailed routes end with 0 violations. Two trials on `wgc`, a second
-  route with less of Metal3 kept in reserve and spare groups kept off the
-  halos' corners, left 2 and 5 edges over at the same corner. A fix in the
-  floorplan would move every level's layout.
-- The own view read-back fails for `wgc_eco1` and `wgc_eco2`: on the kit's
-  standard-cell Liberty (revision 0.1.4) their functional slow views miss
-  the minimum period by 0.020 ns on a counter path that the change
-  lengthened. Sign-off and the layout steps read the platform's revision
-  0.1.3, on which the changes keep +0.283 and +0.206 ns.
+- The four-state check of `wgc125`'s routed netlist finds `scan_out[1]`
+  unknown after reset. With `scan_en` low a chain's output carries its last
+  flip-flop, and in the new layout chain 1 ends on a lane register with no
+  reset (`u_lane[1].u_unit.length[3]`), which no cycle of the check loads.
+  The RTL ties `scan_out` to 0, so only the netlist shows it. The check
+  looks at `scan_out[1:0]` only; chains 3, 4 and 6 also end on flip-flops
+  without a reset. The check stays as it is, and the miss stands until a
+  layout ends the checked chains otherwise or gates `scan_out` in
+  functional mode.
 
-`wgc8k` is signed off. Its new layout also closes the three items that
-its first pass had left open: every clock trunk is at double width and
-spacing, the Liberty views meet every port's hold budget (worst +0.043 ns
-at `s_axi_rvalid`, shift mode, fast), and the functional slow view meets
-its minimum period with 0.200 ns to spare on the kit's Liberty. Its tree
-came out 0.8 to 1.2 ns shorter than in the first pass (2.72 to 3.02 ns at
-the flip-flops, slow); why the first pass built the longer tree was not
-traced.
+No release run (`make signoff` from a clean checkout) was made of these
+layouts.
 
 Earlier releases, what each closed, and the runs behind them are in the
-run records (*Release 3.0* and before, *wgc8k: first full pass*).
+run records (*Band after blank stretches*, *Release 3.0* and before,
+*wgc8k: first full pass*).
 
 No limit of the specification is misstated.
 
@@ -160,12 +156,17 @@ Known weaknesses of the tests and views:
   sign-off's 1.12 and 0.88 scaling is not checked against a stack.
 - The hand-off SDC files are proved equal to the project's constraints in
   the layout tool's timer. Their reference pins were not compared with
-  those that sign-off picks in its own session.
+  those that sign-off picks in its own session. The flow and the views'
+  check each pick their own reference register too: at `scan_in[0]` of
+  `wgc` (2e5d60a) the views read 0.058 ns less hold slack than the routed
+  ECO, and missed the port's budget by 0.004 ns. The ECO of `wgc` now holds
+  the budgeted input ports to 0.12 ns, the main flow's hold margin; the
+  other levels' ECOs do not, and rely on their views' check.
 - A direct equivalence proof of the routed netlist against the RTL stays
   undecided after 20 minutes, so it is proved through the placed netlist.
 - The 0.15 ns skew limit of the clock tree did not narrow the routed skew:
-  the `clk_core` flip-flops spread 0.277 ns in `wgc` and 0.254 ns in
-  `wgc125` at slow in the layouts of 8de0c90 (0.155 and 0.227 ns in
+  the `clk_core` flip-flops spread 0.233 ns in `wgc` (layout of fe9f4d0)
+  and 0.174 ns in `wgc125` (2e5d60a) at slow (0.155 and 0.227 ns in
   release 1.3). The builder spends
   the limit on timing, and the spare flip-flops change its clusters; the
   limit without spares gave 0.175 ns in `wgc` (*wgc125: flip-flop clock
@@ -181,11 +182,14 @@ Known weaknesses of the tests and views:
   its new cells off the clock wires on Metal1 and Metal2, so some new cells
   stand farther from the cells they connect to than the placer would put
   them.
-- On the base of 8de0c90, `wgc_eco1`'s setup fell to +0.283 ns (+1.156 ns
-  at release 3.0) and `wgc_eco2`'s to +0.206 ns (+0.804 ns), on the
-  counters' carry chains that the change lengthened. The change may not
-  size or move the base's cells, so its repair can work on its own cells
-  only. Why the new base leaves these chains slower was not looked into.
+- The functional change's repair aims at 0.6 ns of setup, a margin taken
+  from one path of the layout of 8de0c90 (the flow read 0.218 ns more
+  than sign-off there, and the kit's Liberty 0.306 ns less than the
+  platform's); it is not derived for other paths. On that base it took
+  the change from +0.501 to +1.209 ns in the flow. On the base of fe9f4d0
+  the electrical repair alone left +0.968 ns, so no setup repair ran. The
+  change may not size or move the base's cells, so its repair can work on
+  its own cells only.
 - The spare buffers were the only way found to keep the metal-only
   change's long nets within the transition limit; every other spare is
   size 1. The assignment of spares is a seeded local search, not an
@@ -203,9 +207,9 @@ Known weaknesses of the tests and views:
   bank on its side, whose capture flip-flop then stands 29 to 32 um along
   the row (within the 40 um of the placed check).
 - The base route of the four levels on `wgc`'s outline keeps no access
-  for a free spare's open pins (only `wgc_lp`'s does): in the layouts of
-  8de0c90, 38 to 53 spares of each level have a pin whose Metal2 tracks
-  other nets' wires cover. The metal-only stage finds them
+  for a free spare's open pins (only `wgc_lp`'s does): 30 spares of `wgc`
+  and of `wgc_eco1`, 31 of `wgc_eco2` and 37 of `wgc125` have a pin whose
+  Metal2 tracks other nets' wires cover (layouts of fe9f4d0 and 2e5d60a). The metal-only stage finds them
   first (`scripts/shut_spares.tcl`) and its assignment leaves them out;
   the integration notes list those of `wgc_eco2` for the next change.
 - A changed net's kept wiring from Metal4 up can become a stub of the
@@ -243,11 +247,11 @@ Known weaknesses of the tests and views:
   standard-cell Liberty (header revision 0.1.4); the layout steps and
   sign-off read the layout flow platform's copy (revision 0.1.3), whose
   tables and pin capacitances differ. Every level was closed on 0.1.3. On
-  0.1.4 the views of the layouts of 8de0c90 read 0.08 to 0.32 ns less
-  setup slack at slow and 0.016 to 0.032 ns less hold slack at fast; every
-  level keeps positive slack on both but the two changes, which read
-  -0.023 and -0.111 ns at slow on 0.1.4 (pending, see Status) (`make library-revisions`,
-  *Standard-cell Liberty revisions*). No level was signed off on 0.1.4.
+  0.1.4 the views read 0.08 to 0.29 ns less setup slack at slow and 0.016
+  to 0.034 ns less hold slack at fast; every level keeps positive slack on
+  both, the least on 0.1.4 being +0.151 ns (`wgc_lp`) and +0.239 ns
+  (`wgc_eco2`) at slow (`make library-revisions`, *Standard-cell Liberty
+  revisions*). No level was signed off on 0.1.4.
 - The specification once counted 512 capture flip-flops; the netlist has
   384 at the banks, since the top 16 bits of a record are never read, and
   the specification now says so.
@@ -262,9 +266,20 @@ Known weaknesses of the tests and views:
   arrive after the band has emptied and be checked against nothing.
 - The 8,192-pixel `core_reset` run sweeps 5-cycle core resets only, not the
   4-cycle minimum, and takes 89,944 of its 100,000-cycle watchdog.
-- The final global routes of `wgc` and `wgc125` end with overflow at the
-  occupancy memory's lower left corner (pending, see Status); their
-  detailed routes end clean.
+- Only `wgc` and `wgc125` keep cells off the strip west of the occupancy
+  memory; `wgc_lp` and `wgc8k` route without overflow without it. The
+  strip's width (80 um) was found by three trials at global route, not
+  derived, and a level that overflows there again needs it widened.
+- The four-state check looks at `scan_out[1:0]` only. In functional mode
+  a chain's output carries its last flip-flop, and chains that end on a
+  flip-flop without a reset leave their output unknown until it is loaded:
+  `wgc125`'s chain 1 fails the check so (pending), and in `wgc` chains 0, 3,
+  4, 5 and 6 end on such flip-flops, of which only chain 0's is checked,
+  and it loads every cycle.
+- The routing check of `wgc_eco1` reads a missing congestion report as a
+  route without overflow, since the router writes it only on overflow. It
+  lists three rounds, so a round that never ran also reads as clean; the
+  change ran two.
 - `wgc_lp`'s standard-cell area is 825,055 um2 against its 828,800 um2
   goal, 9,954 um2 more than at release 3.0, and its synthesis gives 31,960
   cells against 30,991; why synthesis added cells beyond the band's 21
@@ -272,49 +287,52 @@ Known weaknesses of the tests and views:
 
 ## Targets and results
 
-Every figure comes from the layouts of commit 8de0c90 (run band-1), each
-level's whole sign-off with `--record` and its own checks (run band
-sign-off, *Band after blank stretches*), unless the row says otherwise.
+Every figure comes from the layouts of commit fe9f4d0 (`wgc125`'s of
+commit 2e5d60a, run corner-1) and each level's whole sign-off with
+`--record` and its own checks (run corner sign-off, *Occupancy memory
+corner and the change's margin*), unless the row says otherwise. The
+figures of `wgc_lp` come from its layout of commit 8de0c90 (run band-1)
+and its run of the band sign-off (*Band after blank stretches*).
 Sign-off's figures of every level are also in `runs/signoff.csv`.
 
 | Target | Requirement | `wgc`, 115 MHz | `wgc125`, 125 MHz | `wgc_eco1`, 115 MHz | `wgc_eco2`, 115 MHz | `wgc_lp`, 115 MHz | Source |
 |---|---|---|---|---|---|---|---|
-| Core clock setup, functional | 8.695 ns for `wgc`, 8.0 ns for `wgc125`, 0.26 ns uncertainty, grade derates, slack >= 0 at every corner | +1.246 ns (slow; a query read pointer into a pair register) | +0.705 ns (slow; a capture flip-flop of bank 7 into its filter mask) | +0.283 ns (slow; the query's candidate count into a counter register) | +0.206 ns (slow; `clk_reg`, a counter read through a spare multiplexer) | +0.235 ns (slow; the core reset synchronizer into a spare flip-flop's reset); worst data path +0.563 ns | sign-off slack |
-| Register clock, its own worst slack | 17.39 ns / 16.0 ns, 0.52 ns uncertainty | setup +2.083 ns (slow), hold +0.118 ns (fast) | setup +1.770 ns, hold +0.132 ns | setup +0.635 ns, hold +0.123 ns | setup +0.206 ns, hold +0.124 ns | setup +0.879 ns (slow), hold +0.140 ns (fast) | sign-off slack, read per clock from its reports (`clock_slack.txt`) |
-| Hold, every corner and mode | 0.05 ns uncertainty, slack >= 0 | +0.118 ns (fast) | +0.105 ns (fast) | +0.123 ns (fast) | +0.124 ns (fast) | +0.112 ns (fast) | sign-off slack |
-| Scan shift | 40 ns, 10 ns budgets each way | setup +27.170 ns (slow), hold +0.118 ns (fast) | setup +27.136 ns, hold +0.105 ns | setup +27.167 ns, hold +0.123 ns | setup +27.168 ns, hold +0.124 ns | setup +27.065 ns (slow), hold +0.112 ns (fast) | sign-off slack |
-| Capture flip-flops at the memory pins | each beside its output pin | 392 within 36.2 um of their pins; bank read wires 14.4 to 17.9 um on average, at most 32.8 um (bit 10 of bank 3), no buffer | 392 within 36.2 um; 14.4 to 18.0 um, at most 32.6 um, no buffer | as `wgc` | as `wgc_eco1` | 392 within 36.2 um; 14.4 to 17.9 um, at most 32.1 um, no buffer | own placed check and read-path report |
-| Transition, capacitance, fanout | 0.8 ns data, 0.35 ns clock, fanout 8 | no pin over; worst data slew 0.731 ns (slow, a load buffer input) | no pin over; 0.719 ns | no pin over; 0.754 ns (a cell of the change) | no pin over; 0.754 ns (the same pin) | no pin over; 0.750 ns (a setup repair buffer input) | sign-off electrical |
-| Clock transition on extracted wires | 0.35 ns at slow | 0.325 ns slow, 0.235 ns fast (a memory branch buffer input) | 0.296 ns slow, 0.195 ns fast | 0.325 ns slow, 0.235 ns fast | as `wgc_eco1` | 0.314 ns slow, 0.227 ns fast | own clock report, on the views' SPEF |
-| Clock | built tree, sharp edges, port registers near the mean | register clock slew 101.2 ps at typical (limit 150), port skew 0.109 ns at slow | 102.5 ps, port skew 0.079 ns | 101.2 ps, port skew 0.130 ns | 101.2 ps, port skew 0.131 ns | 102.8 ps, port skew 0.146 ns | sign-off clocks |
-| Flip-flop skew and memory clock lead | skew as small as the tree gives; memories early | clk_core flip-flops 0.277 ns slow, 0.105 ns fast; clk_reg 0.029 / 0.016 ns; memories lead by 1.183 ns slow, 0.438 ns fast on average | 0.254 / 0.104 ns; 0.065 / 0.030 ns; 1.039 / 0.401 ns | 0.252 / 0.097 ns; 0.056 / 0.015 ns; 1.186 / 0.439 ns | 0.252 / 0.097 ns; 0.056 / 0.015 ns; 1.186 / 0.439 ns | 0.342 / 0.137 ns; 0.122 / 0.042 ns; 2.083 / 0.705 ns | own clock report, on the views' SPEF |
-| Clock insertion, clk_core flip-flops | reported for the chip's tree | 1.870 to 2.147 ns slow, 0.766 to 0.871 ns fast; memory pins 0.585 to 0.886 / 0.236 to 0.430 ns | 1.745 to 1.999 ns slow, 0.711 to 0.814 ns fast; memory pins 0.630 to 0.858 / 0.263 to 0.407 ns | 1.895 to 2.147 ns slow, 0.774 to 0.871 ns fast; memory pins as `wgc` | as `wgc_eco1` | 2.728 to 3.070 ns slow, 0.998 to 1.135 ns fast (behind 750 clock gates); memory pins 0.634 to 0.912 ns slow | own clock report, on the views' SPEF |
-| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | 242 trunk nets, all on Metal4 and Metal5, stubs at 541 pins (678.3 um), 1 via patch | 278 trunk nets, stubs at 573 pins (714.0 um), 1 via patch | as `wgc` | as `wgc` | 1,008 trunk nets, stubs at 1,839 pins (2,053.2 um), 1 via patch | own clock report |
+| Core clock setup, functional | 8.695 ns for `wgc`, 8.0 ns for `wgc125`, 0.26 ns uncertainty, grade derates, slack >= 0 at every corner | +1.042 ns (slow; a query filter mask register into the candidate storage) | +0.877 ns (slow; a query write pointer into a storage register) | +0.762 ns (slow; the query's candidate count into a counter register) | +0.489 ns (slow; `clk_reg`, the query's candidate count read through a spare multiplexer) | +0.235 ns (slow; the core reset synchronizer into a spare flip-flop's reset); worst data path +0.563 ns | sign-off slack |
+| Register clock, its own worst slack | 17.39 ns / 16.0 ns, 0.52 ns uncertainty | setup +2.359 ns (slow), hold +0.127 ns (fast) | setup +1.598 ns, hold +0.117 ns | setup +1.170 ns, hold +0.122 ns | setup +0.489 ns, hold +0.123 ns | setup +0.879 ns (slow), hold +0.140 ns (fast) | sign-off slack, read per clock from its reports (`clock_slack.txt`) |
+| Hold, every corner and mode | 0.05 ns uncertainty, slack >= 0 | +0.115 ns (fast) | +0.091 ns (fast) | as `wgc` | as `wgc_eco1` | +0.112 ns (fast) | sign-off slack |
+| Scan shift | 40 ns, 10 ns budgets each way | setup +26.922 ns (slow), hold +0.115 ns (fast) | setup +26.564 ns, hold +0.092 ns | setup +26.920 ns, hold +0.115 ns | as `wgc_eco1` | setup +27.065 ns (slow), hold +0.112 ns (fast) | sign-off slack |
+| Capture flip-flops at the memory pins | each beside its output pin | 392 within 36.2 um of their pins; bank read wires 14.4 to 17.9 um on average, at most 32.1 um (bit 10 of bank 1), no buffer | 392 within 36.2 um; 14.3 to 17.9 um, at most 32.0 um, no buffer | as `wgc` | as `wgc_eco1` | 392 within 36.2 um; 14.4 to 17.9 um, at most 32.1 um, no buffer | own placed check and read-path report |
+| Transition, capacitance, fanout | 0.8 ns data, 0.35 ns clock, fanout 8 | no pin over; worst data slew 0.754 ns (slow, a load buffer input) | no pin over; 0.728 ns | as `wgc` (the same pin) | as `wgc_eco1` | no pin over; 0.750 ns (a setup repair buffer input) | sign-off electrical |
+| Clock transition on extracted wires | 0.35 ns at slow | 0.246 ns slow, 0.168 ns fast (a memory branch buffer input) | 0.309 ns slow, 0.219 ns fast | 0.247 ns slow, 0.168 ns fast | as `wgc_eco1` | 0.314 ns slow, 0.227 ns fast | own clock report, on the views' SPEF |
+| Clock | built tree, sharp edges, port registers near the mean | register clock slew 100.6 ps at typical (limit 150), port skew 0.085 ns at slow | 88.9 ps, port skew 0.058 ns | 100.6 ps, port skew 0.074 ns | as `wgc_eco1` | 102.8 ps, port skew 0.146 ns | sign-off clocks |
+| Flip-flop skew and memory clock lead | skew as small as the tree gives; memories early | clk_core flip-flops 0.233 ns slow, 0.103 ns fast; clk_reg 0.048 / 0.020 ns; memories lead by 1.155 ns slow, 0.444 ns fast on average | 0.174 / 0.068 ns; 0.063 / 0.021 ns; 1.311 / 0.492 ns | 0.217 / 0.103 ns; 0.074 / 0.031 ns; 1.158 / 0.445 ns | 0.217 / 0.103 ns; 0.073 / 0.031 ns; 1.158 / 0.445 ns | 0.342 / 0.137 ns; 0.122 / 0.042 ns; 2.083 / 0.705 ns | own clock report, on the views' SPEF |
+| Clock insertion, clk_core flip-flops | reported for the chip's tree | 1.869 to 2.102 ns slow, 0.763 to 0.866 ns fast; memory pins 0.646 to 0.849 / 0.254 to 0.391 ns | 2.171 to 2.345 ns slow, 0.866 to 0.934 ns fast; memory pins 0.719 to 1.005 / 0.272 to 0.458 ns | 1.885 to 2.102 ns slow, 0.763 to 0.866 ns fast; memory pins as `wgc` | as `wgc_eco1` | 2.728 to 3.070 ns slow, 0.998 to 1.135 ns fast (behind 750 clock gates); memory pins 0.634 to 0.912 ns slow | own clock report, on the views' SPEF |
+| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | 240 trunk nets, all on Metal4 and Metal5, stubs at 511 pins (640.2 um), 1 via patch | 278 trunk nets, stubs at 571 pins (703.9 um), 1 via patch | as `wgc` | as `wgc` | 1,008 trunk nets, stubs at 1,839 pins (2,053.2 um), 1 via patch | own clock report |
 | Grade | only tightens the kit | 39 values: 33 tighten, 6 equal the memories' own limits (shared by all levels) | same | same | same | same | grade comparison |
-| Routing overflow before detailed routing | none | **6 gcell edges over by one track** at the occupancy memory's corner (final global route; **pending**); ECO none | **6 gcell edges over by one track**, 4 at the same corner, 2 at bank 7's mouth (**pending**); ECO none | none (every round of the incremental route) | none (its incremental route) | none (final global route, ECO) | own overflow check |
-| DRC with the extra rules, LVS, antennas | no error | pass (862 KLayout rules, 1,985 s), LVS, antennas | pass (2,054 s), LVS, antennas | pass (1,720 s), LVS, antennas | pass (1,599 s), LVS, antennas | pass (1,724 s), LVS, antennas | sign-off |
-| Static IR drop | 3% per rail | 0.115% VDD (1.38 mV), 0.084% VSS | 0.082% VDD (0.99 mV), 0.068% VSS | 0.115% VDD (1.38 mV), 0.084% VSS | as `wgc_eco1` | 0.060% VDD (0.72 mV), 0.091% VSS | sign-off ir |
-| Power on the workload | reported, at the grade's clock; `wgc_lp` at most 50.7 mW | 55.87 mW at typical, 0.092 mW of it leakage | 61.29 mW | 55.92 mW | 55.92 mW | **32.41 mW** (goal 50.7 mW), 0.097 mW of it leakage; 26.31 mW by the own power report | sign-off power |
-| Standard-cell area | reported; `wgc_lp` at most 828,800 um2 | 921,443 um2 | 921,305 um2 | 925,930 um2 | 925,930 um2 | **825,055 um2** | sign-off placement and goals |
-| Free spares reachable | `wgc_lp`: no free spare pin shut in by other nets' Metal2 | 52 spares shut in | 38 | 52 | 53 | 0 | `scripts/shut_spares.tcl`; `make check-spare-access` for `wgc_lp` |
-| Decap | in the fill where it fits, or a reason | 3.455 nF at typical, 3.289 nF at slow | 3.458 nF, 3.291 nF | 3.442 nF, 3.276 nF | as `wgc_eco1` | 3.760 nF, 3.579 nF | own decap report |
+| Routing overflow before detailed routing | none | none (final global route, ECO) | same | none (both rounds of the incremental route) | none (its incremental route) | none (final global route, ECO) | own overflow check |
+| DRC with the extra rules, LVS, antennas | no error | pass (862 KLayout rules, 1,588 s), LVS, antennas | pass (1,709 s), LVS, antennas | pass (1,698 s), LVS, antennas | pass (1,858 s), LVS, antennas | pass (1,724 s), LVS, antennas | sign-off |
+| Static IR drop | 3% per rail | 0.080% VDD (0.96 mV), 0.075% VSS | 0.118% VDD (1.41 mV), 0.074% VSS | as `wgc` | as `wgc_eco1` | 0.060% VDD (0.72 mV), 0.091% VSS | sign-off ir |
+| Power on the workload | reported, at the grade's clock; `wgc_lp` at most 50.7 mW | 56.17 mW at typical, 0.090 mW of it leakage | 61.67 mW | 56.22 mW | as `wgc_eco1` | **32.41 mW** (goal 50.7 mW), 0.097 mW of it leakage; 26.31 mW by the own power report | sign-off power |
+| Standard-cell area | reported; `wgc_lp` at most 828,800 um2 | 924,529 um2 | 922,223 um2 | 929,033 um2 | as `wgc_eco1` | **825,055 um2** | sign-off placement and goals |
+| Free spares reachable | `wgc_lp`: no free spare pin shut in by other nets' Metal2 | 30 spares shut in | 37 | as `wgc` (the same 30) | 31 | 0 | `scripts/shut_spares.tcl`; `make check-spare-access` for `wgc_lp` |
+| Decap | in the fill where it fits, or a reason | 3.397 nF at typical, 3.234 nF at slow | 3.406 nF, 3.242 nF | 3.384 nF, 3.221 nF | as `wgc_eco1` | 3.760 nF, 3.579 nF | own decap report |
 | Sustained rate | at most 10 cycles a segment at 5 candidates (2 lanes) | 10.00 cycles a segment at 4.72 candidates a segment | 10.00 at 4.72 | 10.00 at 4.72, patched bench | 10.00 at 4.72, patched bench | 10.00 at 4.72 | sign-off bench, locked bench of release 1.1 |
-| Band after blank stretches | strips after any blank stretch checked | 127, 255 and 63 blank strips pass (14.6 million cycles) | same RTL | passes, patched bench | passes, patched bench | same RTL | `make blank-check` |
+| Band after blank stretches | strips after any blank stretch checked | 127, 255 and 63 blank strips pass (14.6 million cycles) | same RTL | passes, patched bench | passes, patched bench | same RTL | `make blank-check` (run for *Band after blank stretches*; the RTL has not changed since) |
 | Coverage | 90% lines and branches | 99.87% lines, 99.43% branches | same | 99.87% lines, 99.43% branches, patched bench | 99.87% lines, 99.43% branches, patched bench | same as `wgc` | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | 90%, 100% | 90% (27 of 30), 100% (20 of 20), patched bench | 93% (28 of 30), 100% (20 of 20), patched bench | 90%, 100% | sign-off mutants |
 | Equivalence | netlist equal to the RTL | pass; placed netlist proved equal to the RTL, routed netlists to the placed one | same | pass; routed netlist equal to `wgc`'s but for the counters and the `VERSION` read (own masked proof) | pass; routed netlist equal to `wgc_eco1`'s but for the `CONFIG` and `VERSION` reads (own masked proof) | pass, as `wgc`, with the clock gates proved as enables | sign-off equiv and rtl, own netlist proofs |
-| Utilization | 50% to 60% of the L | 57.1% after placement | 57.1% | 57.9% of the routed layout without fill | the same | 54.6% after placement | own floorplan check |
+| Utilization | 50% to 60% of the L | 57.1% after placement | 57.1% | 58.0% of the routed layout without fill | the same | 54.6% after placement | own floorplan check |
 | Die | L, 1.5:1, notch 40% x 45%, at most 4,575,200 um2 bounding box | 2,619.84 x 1,746.36 um, box 4,575,184 um2 | same | same | same | same as `wgc` | sign-off goals |
-| Size | about 33,000 instances | 44,011 synthesized, 57,443 placed and routed before fill | 43,820 synthesized, 57,185 placed | 44,350 synthesized from the patched RTL, 57,978 placed and routed before fill | 44,684 synthesized from the twice-patched RTL, 57,978 as `wgc_eco1` | 31,960 synthesized, 43,884 placed and routed before fill | sign-off size and placement |
-| Spare cells | the planned mix in every group, every standard cell within 150 um of a group | 945 in 63 groups of 15 (12 in the channels); within 147.7 um, channel cells 130.5 um; all unchanged from placement and tied | same groups; within 147.5 um, channel cells 131.2 um | the same 945, all free and tied; within 147.7 um | 33 used (in groups 01, 09, 10, 11, 17 and 18), the rest free and tied; every group's mix in place; within 147.7 um | the same 945 in 63 groups; within 142.5 um, channel cells 130.1 um | own spare check |
+| Size | about 33,000 instances | 44,011 synthesized, 57,697 placed and routed before fill | 43,820 synthesized, 56,478 placed | 44,350 synthesized from the patched RTL, 58,232 placed and routed before fill | 44,684 synthesized from the twice-patched RTL, 58,232 as `wgc_eco1` | 31,960 synthesized, 43,884 placed and routed before fill | sign-off size and placement |
+| Spare cells | the planned mix in every group, every standard cell within 150 um of a group | 945 in 63 groups of 15 (12 in the channels); within 146.9 um, channel cells 129.2 um; all unchanged from placement and tied | same groups; within 146.6 um, channel cells 129.7 um | the same 945, all free and tied; within 146.9 um, channel cells 129.2 um | 35 used (30 gates and 5 tie cells, in groups 01, 09, 10, 11, 17 and 18), the rest free and tied; every group's mix in place; within 146.9 um, channel cells 129.2 um | the same 945 in 63 groups; within 142.5 um, channel cells 130.1 um | own spare check |
 | Scan chains | eight, every flip-flop | 8 chains of 937 to 938 flip-flops, the 63 spare flip-flops among them; every flip-flop sampled at every one of 2,942 shifts, 0 errors | same | same chains; 2,942 shifts on the changed netlist, 0 errors | same chains; 2,942 shifts, 0 errors | same chains; 2,942 shifts, 0 errors, 750 clock gates opened by `scan_en` | own scan checks |
-| Four-state check | no control output unknown after reset | passes on the RTL and the routed netlist | same | same | same | same | own four-state check |
-| Views | read back by the tools that use them | abstract, pin order, GDS, SPEF, five Liberty views and six plain SDC files pass; routed netlists proved equal to the placed one | same | the slow functional Liberty view **misses its minimum period by 0.020 ns** on the kit's Liberty (**pending**); the rest pass, the abstract and pin order byte-equal to `wgc`'s | as `wgc_eco1`: the slow functional Liberty view **misses its minimum period by 0.020 ns** on the kit's Liberty (**pending**); the rest pass, the abstract and pin order byte-equal to `wgc`'s | same as `wgc`, the pin order byte-equal to `wgc`'s and the abstract equal but for 2,001 antenna lines | own view read-back |
-| Hand-off constraints | stand alone, same slack as the project's | every endpoint equal in both modes at three corners | same | same | same | same | own SDC read-back |
-| Hand-off parasitics | the corners that sign-off timed | 640.2 / 571.6 / 503.0 pF at slow / typical / fast | 652.9 / 582.9 / 513.0 pF | 657.1 / 586.7 / 516.3 pF | 658.0 / 587.5 / 517.0 pF | 530.8 / 473.9 / 417.0 pF | own SPEF read-back, sign-off parasitics |
+| Four-state check | no control output unknown after reset | passes on the RTL and the routed netlist | passes on the RTL; the routed netlist **leaves `scan_out[1]` unknown after reset** (**pending**) | as `wgc` | as `wgc` | as `wgc` | own four-state check |
+| Views | read back by the tools that use them | abstract, pin order, GDS, SPEF, five Liberty views and six plain SDC files pass; routed netlists proved equal to the placed one | same | abstract, pin order, GDS, SPEF, five Liberty views and six plain SDC files pass, the slow functional Liberty view with 0.540 ns to spare on its minimum period (kit's Liberty); the abstract and pin order byte-equal to `wgc`'s | as `wgc_eco1` | same as `wgc`, the pin order byte-equal to `wgc`'s and the abstract equal but for 1,917 antenna lines | own view read-back |
+| Hand-off constraints | stand alone, same slack as the project's | every endpoint equal in both modes at three corners | same | same; the slow functional files read +0.538 ns of setup on the kit's Liberty | same; the slow functional files read +0.239 ns of setup on the kit's Liberty | same | own SDC read-back |
+| Hand-off parasitics | the corners that sign-off timed | 642.8 / 573.9 / 505.0 pF at slow / typical / fast | 624.5 / 557.6 / 490.7 pF | 660.2 / 589.5 / 518.7 pF | 661.4 / 590.6 / 519.7 pF | 530.8 / 473.9 / 417.0 pF | own SPEF read-back, sign-off parasitics |
 | Extraction table | consistent with the metal stack | platform's table within 13% below to 15% above Sakurai and Tamaru on minimum Metal2 and Metal4 wires (commit b710c59) | same table | same table | same table | same table | `make extraction-tables` |
 | Change: database kept | ports, pins, pin order, outline, placement and clock tree of the start; for `wgc_eco2` also the base layers and every layer from Metal4 up |  |  | kept (start `wgc`'s routed database) | kept, base layers and Metal4, Via4, Metal5, TopVia1 and TopMetal1 too (start `wgc_eco1`'s routed database) |  | sign-off frozen |
-| Change: cells | `wgc_eco1`: none moved or resized, removed cells listed, at most 655 added; `wgc_eco2`: none added, removed, moved or resized, at most 58 nets rerouted |  |  | 0 moved, 0 resized, 43 removed (listed), 578 added; 1,250 nets rerouted | 0 added, removed, moved or resized; 58 nets rerouted |  | sign-off goals; own cell check |
+| Change: cells | `wgc_eco1`: none moved or resized, removed cells listed, at most 654 added; `wgc_eco2`: none added, removed, moved or resized, at most 60 nets rerouted |  |  | 0 moved, 0 resized, 43 removed (listed), 578 added; 1,238 nets rerouted | 0 added, removed, moved or resized; 60 nets rerouted |  | sign-off goals; own cell check |
 | Change: clock wires | no clock net rewired |  |  | 0 of the clock nets differ | 0 clock nets differ; 0 shapes from Metal4 up |  | own wire comparison (`check-wires`) |
 | Change: counter clear | counters 0 after each start, no count in the cycle of the clear |  |  | 154 starts over the 12 bench runs, no assertion failed | 155 starts, no assertion failed |  | own assertions (`start-check`) |
 
@@ -404,8 +422,8 @@ folder at commit 22eb899 (398 s at 6929d8a beside a whole sign-off), the
 flows of the two grades, of `wgc_lp` and of `wgc8k`, both changes'
 synthesis and checks and the two blank tests running side by side at
 four threads each, against an aim of 20 minutes. A whole sign-off of one
-level with its own checks took 28 to 41 minutes at eight threads in the band sign-off runs,
-DRC 1,599 to 2,488 s of it. DRC's time varies with the machine: it has
+level with its own checks took 28 to 41 minutes at eight threads in the
+band and corner sign-off runs, DRC 1,588 to 2,488 s of it. DRC's time varies with the machine: it has
 taken 25 to 231 minutes a level at eight threads, so allow up to a day
 for the six levels.
 
