@@ -417,8 +417,8 @@ targets of a grade do not apply.
 | `make compare-patches` | The ECO patches' removed and added lines against release 3.0's (`PATCHES_FROM=REVISION` for another). |
 
 Continuous integration runs `.ci/run`, which installs what the build needs
-and calls `make ci`. It took 408 s in a fresh clone with an empty home
-folder at commit 22eb899 (398 s at 6929d8a beside a whole sign-off), the
+and calls `make ci`. It took 524 s in a fresh clone with an empty home
+folder at commit 23fabde (408 s at 22eb899), the
 flows of the two grades, of `wgc_lp` and of `wgc8k`, both changes'
 synthesis and checks and the two blank tests running side by side at
 four threads each, against an aim of 20 minutes. A whole sign-off of one
