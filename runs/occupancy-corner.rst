@@ -22,8 +22,8 @@ memory (y 1,172 to 1,304 um) to below it, around its west side, since the
 notch closes the east. All of them turn round the memory's lower left
 corner (1,335.2, 960.12) and run north beside it, and the cells up against
 its 20 um halo take the tracks that they would spread into. The router
-ends a route once its overflow lies only in the layers' reserve ("all have
-free tracks"), so a route that is one track short nowhere else ends so,
+ends a route once its only overflow lies within the layers' reserve, where
+physical tracks are still free, so a route one track short there ends so,
 and more rounds (30 or 100) gave the same result.
 
 Trials in a scratch copy at three threads, from synthesis of the same
