@@ -424,6 +424,37 @@ foreach net [lsort -unique $old_enables] {
     sweep_net $net
 }
 
+# Gate each chain's output with scan_mode
+# Outside scan mode scan_out then reads 0, whatever the last flip-flop of its chain holds; many
+# of those flip-flops have no reset. The gate stands where the port's buffer stands, at the
+# scan ports on the west edge, and one buffer there takes scan_mode to all eight gates.
+set ::gate_master [$db findMaster sg13g2_and2_1]
+if {$::gate_master eq "NULL"} {
+    error "scan_stitch: the library has no sg13g2_and2_1 for the scan-out gates"
+}
+set ::gate_enable [odb::dbNet_create $block scan_out_enable]
+set enable_buffer [odb::dbInst_create $block [smallest_buffer $db] scan_out_enable_buffer]
+[input_pin $enable_buffer] connect [port_net $block scan_mode]
+foreach output [$enable_buffer getITerms] {
+    if {[$output isOutputSignal]} {
+        $output connect $::gate_enable
+    }
+}
+set ::gate_locations {}
+
+# Put a gate between a chain's last output and the net toward its port, and return the gate's output
+proc scan_out_gate {block port data location} {
+    set gate [odb::dbInst_create $block $::gate_master "scan_out_gate$port"]
+    $gate setLocation {*}$location
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $data
+    [$gate findITerm B] connect $::gate_enable
+    set gated [odb::dbNet_create $block "scan_out_gated$port"]
+    [$gate findITerm X] connect $gated
+    lappend ::gate_locations $location
+    return $gated
+}
+
 # Stitch each chain
 set chain_file [file join [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "."}] scan_chains.txt]
 set handle [open $chain_file w]
@@ -466,14 +497,14 @@ foreach members $chains port $port_order {
         incr position
     }
 
-    # Hand the last output to scan_out through its buffer
+    # Hand the last output to scan_out through its gate and its buffer
     set out_net [port_net $block "scan_out\[$port\]"]
     set driver [net_driver $out_net]
     if {$driver ne "NULL" && [cell_kind [[$driver getInst] getMaster]] eq "buffer"} {
         set pin [input_pin [$driver getInst]]
         set old [$pin getNet]
         $pin disconnect
-        $pin connect $previous
+        $pin connect [scan_out_gate $block $port $previous [[$driver getInst] getLocation]]
         sweep_net $old
     } else {
         if {$driver ne "NULL"} {
@@ -486,7 +517,7 @@ foreach members $chains port $port_order {
         set buffer [odb::dbInst_create $block [smallest_buffer $db] "scan_out_buffer$port"]
         $buffer setLocation {*}$last_location
         $buffer setPlacementStatus PLACED
-        [input_pin $buffer] connect $previous
+        [input_pin $buffer] connect [scan_out_gate $block $port $previous $last_location]
         foreach output [$buffer getITerms] {
             if {[$output isOutputSignal]} {
                 $output connect $out_net
@@ -499,6 +530,14 @@ foreach members $chains port $port_order {
 }
 close $handle
 puts "scan_stitch: wrote $chain_file"
+
+# Put the enable buffer amid its gates
+set xs [lmap location $::gate_locations {lindex $location 0}]
+set ys [lmap location $::gate_locations {lindex $location 1}]
+$enable_buffer setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+    [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+$enable_buffer setPlacementStatus PLACED
+puts "scan_stitch: [llength $::gate_locations] scan-out gates on scan_mode"
 
 # Connect the supplies of the buffers added here
 global_connect

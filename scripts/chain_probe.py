@@ -7,6 +7,8 @@ CHAINS = 8
 SIMPLE_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
 # Cells that pass the scan bit on from A, inverted by the inverters
 PASS_CELLS = re.compile(r"sg13g2_(buf|dlygate\w*|inv)_\d+")
+# The scan-out gate passes the bit from the input that scan_mode does not drive
+GATE_CELLS = re.compile(r"sg13g2_and2_\d+")
 
 
 def verilog_name(tcl_name):
@@ -51,8 +53,23 @@ def read_netlist(path):
     return cells, drivers
 
 
+def from_scan_mode(net, cells, drivers):
+    # Walk back through buffers to see whether a net carries scan_mode
+    for _ in range(1000):
+        if net == "scan_mode":
+            return True
+        if net not in drivers:
+            return False
+        name, _ = drivers[net]
+        cell, pins = cells[name]
+        if not re.fullmatch(r"sg13g2_buf_\d+", cell):
+            return False
+        net = pins["A"]
+    return False
+
+
 def inversions_before(net, cells, drivers):
-    # Walk back through buffers and inverters to the flip-flop or port that sends the bit
+    # Walk back through buffers, inverters and the scan-out gate to the flip-flop or port that sends the bit
     count = 0
     for _ in range(1000):
         if net not in drivers:
@@ -62,6 +79,13 @@ def inversions_before(net, cells, drivers):
         if PASS_CELLS.fullmatch(cell):
             count += cell.startswith("sg13g2_inv")
             net = pins["A"]
+            continue
+        if GATE_CELLS.fullmatch(cell):
+            data = [pins[side] for side in ("A", "B") if not from_scan_mode(pins[side], cells, drivers)]
+            if len(data) != 1:
+                raise SystemExit(f"chain_probe: FAIL {name.strip()} is a {cell} that scan_mode drives on "
+                                 f"{2 - len(data)} inputs, not one")
+            net = data[0]
             continue
         count += pin == "Q_N"
         break

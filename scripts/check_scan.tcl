@@ -106,13 +106,30 @@ proc source_of {net} {
     return none
 }
 
-# Collect a net's loads, looking forward through buffers and inverters
-# Each load carries the number of inversions on its way, since repair can put inverter pairs into a chain.
-proc loads_of {net {parity 0}} {
+# Tell whether a pin is the data input of a scan-out gate: a two-input AND whose other input
+# comes from scan_mode
+proc scan_out_gate_input {iterm} {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_and2_* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && $other ne $iterm && [$other getNet] ne "NULL"
+            && [source_of [$other getNet]] eq {port scan_mode}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Collect a net's loads, looking forward through buffers, inverters and scan-out gates
+# Each load carries the number of inversions on its way, since repair can put inverter pairs into a chain,
+# and the number of scan-out gates.
+proc loads_of {net {parity 0} {gates 0}} {
     set loads {}
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT"} {
-            lappend loads [list port [$bterm getName] $parity]
+            lappend loads [list port [$bterm getName] $parity $gates]
         }
     }
     foreach iterm [$net getITerms] {
@@ -121,14 +138,16 @@ proc loads_of {net {parity 0}} {
         }
         set inst [$iterm getInst]
         set kind [cell_kind [$inst getMaster]]
-        if {$kind in {buffer inverter}} {
+        set gate [scan_out_gate_input $iterm]
+        if {$kind in {buffer inverter} || $gate} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend loads {*}[loads_of [$output getNet] [expr {($parity + ($kind eq "inverter")) % 2}]]
+                    lappend loads {*}[loads_of [$output getNet] [expr {($parity + ($kind eq "inverter")) % 2}] \
+                        [expr {$gates + $gate}]]
                 }
             }
         } else {
-            lappend loads [list pin $iterm $parity]
+            lappend loads [list pin $iterm $parity $gates]
         }
     }
     return $loads
@@ -181,7 +200,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
         set scan_loads {}
         set reached_out 0
         foreach load [loads_of $net] {
-            lassign $load type object parity
+            lassign $load type object parity gates
             set scan_load [expr {$type eq "port" ? [string match scan_out* $object] : [[$object getMTerm] getName] eq "SCD"}]
             if {$parity && $scan_load} {
                 fail "chain $i is inverted after [llength $members] flip-flops"
@@ -192,6 +211,10 @@ for {set i 0} {$i < $chain_count} {incr i} {
             if {$type eq "port"} {
                 if {$object eq "scan_out\[$i\]"} {
                     set reached_out 1
+                    # Outside scan mode the port reads 0 only behind a scan-out gate
+                    if {$gates != 1} {
+                        fail "chain $i reaches scan_out\[$i\] through $gates scan-out gates, not one"
+                    }
                 } elseif {[string match scan_out* $object]} {
                     fail "chain $i reaches $object"
                 }

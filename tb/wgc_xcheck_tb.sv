@@ -74,9 +74,9 @@ module wgc_xcheck_tb;
 
   // Check every control output after each edge once the resets are released
   task automatic check_controls(input int cycle);
-    logic [15:0] controls;
+    logic [21:0] controls;
     controls = {pt_ready, rpt_valid, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp,
-                s_axi_arready, s_axi_rvalid, s_axi_rresp, reg_phase, scan_out[1:0]};
+                s_axi_arready, s_axi_rvalid, s_axi_rresp, reg_phase, scan_out};
     if ($isunknown(controls)) begin
       unknown_count++;
       if (unknown_count <= 10) begin
