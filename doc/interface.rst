@@ -378,10 +378,11 @@ passes through a two-flop synchronizer on ``clk_reg``. Counted from the
 reads ``IDLE`` 1, and one presented at the seventh or earlier reads 0.
 ``IDLE`` reads 0 after a register reset until the fourth ``clk_reg`` edge
 after ``rst_reg_n`` rises, two cycles for the reset's synchronizer and two
-for the idle synchronizer, so a rule write is refused until then. It also
-reads 0 while ``rst_core_n`` is low and until the core reset's
-synchronizer releases, although the core then holds nothing, so a rule
-write in that time returns SLVERR.
+for the idle synchronizer, so a rule write taken before the sixth
+``clk_reg`` edge after ``rst_reg_n`` rises is refused. In a ``STATUS``
+read taken from the third ``clk_reg`` edge after ``rst_core_n`` falls
+until the core reset's synchronizer releases, it reads 0, so a rule write
+taken from the fourth returns SLVERR.
 
 ``STATUS.RUNNING`` passes through the same kind of synchronizer. It reads 1
 from the start of the core until the core sees ``ENABLE`` fall, also while
@@ -389,7 +390,8 @@ back pressure holds ``pt_ready`` low, and 0 while the core drains.
 
 ``CTRL`` can be written at any time. A rule register (``WIDTH_MIN`` to
 ``FACING_TOL``) takes a write only while ``ENABLE`` is 0, ``IDLE`` is 1 and
-the value is in range. The whole 32-bit word is compared with the maximum,
+the value is in range, as they stand at the ``clk_reg`` edge before the
+write's handshake. The whole 32-bit word is compared with the maximum,
 so a word such as 0x105 is out of range. Otherwise the write returns SLVERR
 and changes nothing.
 
@@ -471,7 +473,7 @@ To check an image:
 1. Write the rules while ``ENABLE`` is 0 and ``IDLE`` is 1.
 2. Write 1 to ``CTRL``. From a stopped, idle core, ``pt_ready`` is 1 from
    the ninth ``clk_core`` edge after the handshake of the write. A
-   ``STATUS`` response presented at the twelfth ``clk_core`` edge after
+   ``STATUS`` response presented at the fourteenth ``clk_core`` edge after
    the handshake or later reads ``RUNNING`` 1.
 3. Send the points and take the reports.
 4. Write 0 to ``CTRL``. ``pt_ready`` is last 1 at the fourth ``clk_core``
