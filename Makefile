@@ -30,6 +30,9 @@ GROUTE_SETUP_MARGIN_wgc_lp := 0.35
 # routes overflowed beside it without; wgc_lp and wgc8k route clean without the strip and keep their layouts.
 CORNER_KEEPOUT_wgc := 80
 CORNER_KEEPOUT_wgc125 := 80
+# Cells are kept off a corridor 20 um wide west of the SE stack's mouths in wgc125, whose final global
+# route overflowed at a mouth without; the other levels route clean without it and keep their layouts.
+MOUTH_CORRIDOR_wgc125 := 20
 
 # Low-power settings of wgc_lp; the other levels leave them empty, and their scripts then run as before
 # Synthesis gates the clocks of enabled registers, which it does only where the reset ports are timed.
@@ -105,7 +108,8 @@ export WGC_DIE_HEIGHT := $(DIE_HEIGHT_$(LEVEL))
 export WGC_SCAN_BY_BRANCH := $(SCAN_BY_BRANCH_$(LEVEL))
 export WGC_PLACE_REPAIR := $(PLACE_REPAIR_$(LEVEL))
 export WGC_CORNER_KEEPOUT := $(CORNER_KEEPOUT_$(LEVEL))
-LEVEL_SETTINGS := $(strip $(WGC_DIE_HEIGHT) $(WGC_SYNTH_GATING_RESETS) $(WGC_RECOVER_POWER) $(WGC_CTS_BUF_LIST) $(WGC_SPARE_ACCESS) $(WGC_LINE_PIXELS) $(if $(WGC_SCAN_BY_BRANCH),scan-by-branch) $(if $(WGC_PLACE_REPAIR),place-repair) $(if $(WGC_CORNER_KEEPOUT),corner-$(WGC_CORNER_KEEPOUT)))
+export WGC_MOUTH_CORRIDOR := $(MOUTH_CORRIDOR_$(LEVEL))
+LEVEL_SETTINGS := $(strip $(WGC_DIE_HEIGHT) $(WGC_SYNTH_GATING_RESETS) $(WGC_RECOVER_POWER) $(WGC_CTS_BUF_LIST) $(WGC_SPARE_ACCESS) $(WGC_LINE_PIXELS) $(if $(WGC_SCAN_BY_BRANCH),scan-by-branch) $(if $(WGC_PLACE_REPAIR),place-repair) $(if $(WGC_CORNER_KEEPOUT),corner-$(WGC_CORNER_KEEPOUT)) $(if $(WGC_MOUTH_CORRIDOR),corridor-$(WGC_MOUTH_CORRIDOR)))
 BUILD := build/$(LEVEL)
 LIMITS := signoff/$(LEVEL).limits.toml
 # A change or derivative builds from a patched copy of the tree

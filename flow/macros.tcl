@@ -173,6 +173,22 @@ if {$se_arrangement eq "pairs"} {
     puts [format "macros: kept a %.2f um corridor east of the NW stack's mouths free of cells" $halo]
 }
 
+# Keep placement out of a corridor west of the SE stack's mouths, softly, where a level asks for it
+# (WGC_MOUTH_CORRIDOR, in um). The capture nets leave each mouth west into the densest logic, and
+# the nets beside the mouth run north and south through the halo column. With cells packed up to the
+# halo, the final global route of wgc125 ended five tracks over on four gcell edges at the lower
+# corner of the upper SE mouth, and with a corridor of 20 um it ended clean.
+if {$se_arrangement eq "stack" && [info exists ::env(WGC_MOUTH_CORRIDOR)] && $::env(WGC_MOUTH_CORRIDOR) ne ""} {
+    set corridor $::env(WGC_MOUTH_CORRIDOR)
+    foreach channel_entry $channels {
+        lassign $channel_entry side y1 y2 x
+        if {$side eq "east"} {
+            keep_out [expr {$x - $halo - $corridor}] [expr {$y1 - $halo}] [expr {$x - $halo}] [expr {$y2 + $halo}] 1
+        }
+    }
+    puts [format "macros: kept a %.2f um corridor west of the SE stack's mouths free of cells" $corridor]
+}
+
 # Keep cells out of the routing band in the middle of each channel
 foreach channel_entry $channels {
     lassign $channel_entry side y1 y2 x

@@ -227,6 +227,16 @@ if {[info exists ::env(WGC_CORNER_KEEPOUT)] && $::env(WGC_CORNER_KEEPOUT) ne "" 
     lassign [box_of [lindex $occupancy 0]] x1 y1 x2 y2
     lappend keepouts [list "strip west of the occupancy memory" [expr {$x1 - $size}] [expr {$y1 - $size}] $x1 [expr {$y2 + $halo}]]
 }
+if {[info exists ::env(WGC_MOUTH_CORRIDOR)] && $::env(WGC_MOUTH_CORRIDOR) ne "" && $se_arrangement eq "stack"} {
+    set corridor $::env(WGC_MOUTH_CORRIDOR)
+    foreach channel_entry $channels {
+        lassign $channel_entry upper lower x1 y1 x2 y2
+        if {$x1 != 0.0} {
+            lappend keepouts [list "corridor west of the mouth of [$upper getName]" [expr {$x1 - $halo - $corridor}] \
+                [expr {$y1 - $halo}] [expr {$x1 - $halo}] [expr {$y2 + $halo}]]
+        }
+    }
+}
 set intruders {}
 foreach inst $cells {
     lassign [box_of $inst] x1 y1 x2 y2
