@@ -769,13 +769,9 @@ of the netlist. Time the shift with the shift views and
 ``wgc_shift_*.sdc`` (``clk_core`` at 40 ns, ``scan_mode`` and ``scan_en``
 at 1, resets released, 10 ns budgets each way).
 
-In functional mode each ``scan_out`` pin carries the last flip-flop of its
-chain, since nothing gates it with ``scan_mode``. Where that flip-flop has
-no reset, the pin is unknown after reset until the flip-flop is loaded. In
-``wgc125``, ``scan_out[1]`` comes from ``u_lane[1].u_unit.length[3]``,
-which is loaded only while its lane advances, and the block's four-state
-check of the routed netlist fails on it. In both grades and both changes
-``scan_out[6]`` comes from a queue storage flip-flop, which is loaded only
-when its row is written. The RTL ties ``scan_out`` to 0, so only a netlist
-simulation shows this. Ignore ``scan_out`` outside scan mode, and mask it in
-the chip's four-state checks.
+Each chain reaches its ``scan_out`` pin through a two-input AND gate
+(``scan_out_gate0`` to ``scan_out_gate7``) whose other input is
+``scan_mode``, through one buffer (``scan_out_enable_buffer``). With
+``scan_mode`` at 0 every ``scan_out`` pin therefore reads 0, as in the RTL,
+whatever the last flip-flop of its chain holds; several of them have no
+reset. In scan mode the gate passes the chain's last flip-flop.

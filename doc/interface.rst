@@ -106,7 +106,7 @@ Ports
      - out
      - 8
      - ``clk_core`` in shift
-     - scan chain outputs (0 in the RTL)
+     - scan chain outputs, 0 while ``scan_mode`` is 0
 
 Every port is registered at the block edge, apart from the clock, the
 resets and the static test inputs. Hold ``scan_mode`` and ``scan_en`` at 0

@@ -464,7 +464,9 @@ again.
 In scan mode (``scan_mode`` = 1) the reset synchronizers are bypassed, the
 register clock gate is held open, and every flip-flop shifts on
 ``clk_core``. The synchronizers of ``ENABLE``, ``IDLE`` and ``RUNNING`` are
-not bypassed.
+not bypassed. Each chain reaches its ``scan_out`` pin through an AND gate
+on ``scan_mode``, so outside scan mode ``scan_out`` reads 0, whatever the
+chain's last flip-flop holds.
 
 Throughput and latency
 ----------------------
