@@ -17,9 +17,9 @@ except = [
           "_37122_", "_37126_", "_37137_", "_37138_", "_37139_", "_37143_", "_37146_", "_37148_",
           "_37153_", "_37154_", "_37158_", "_37170_", "_37171_", "_37180_", "_37182_", "_37183_",
           "_37187_", "_37188_", "_37189_", "_37195_", "_37198_", "_37199_", "_37200_", "_37201_",
-          "_37208_", "_37212_", "_37213_", "_37222_", "_37223_", "_37226_", "_37227_", "_37228_",
-          "_37229_", "_37230_", "_37231_", "_37232_", "_37233_", "_37234_", "load_slew12048", "load_slew12737",
-          "load_slew12976", "rebuffer22690", "rebuffer22691"
+          "_37208_", "_37212_", "_37213_", "_37220_", "_37222_", "_37223_", "_37226_", "_37227_",
+          "_37228_", "_37229_", "_37230_", "_37231_", "_37232_", "_37233_", "_37234_", "load_slew12050",
+          "load_slew12739", "load_slew12978"
 ]
 reason = "routed cells whose only loads were data inputs that the patch moved onto new logic (read data bits 0 and 1 and some counter bits), so that they drive nothing after it; scripts/check_change_config.py holds this list to the patch"
 
@@ -38,10 +38,10 @@ max = 0
 figure = "cells_removed"
 max = 50
 
-# The patch has 436 cells on the base of 2e5d60a; repair may add half as many again as buffers on the patched nets.
+# The patch has 419 cells on the base of d5780a6; repair may add half as many again as buffers on the patched nets.
 [[goal]]
 figure = "cells_added"
-max = 654
+max = 628
 
 # Modes
 [[mode]]

@@ -35,10 +35,10 @@ figure = "cells_resized"
 max = 0
 
 # Only the patch's own nets are routed again: its 30 new nets and the nets whose pins it moves or takes,
-# 60 in all on the base of 2e5d60a (scripts/check_change_config.py holds the ceiling to the patch).
+# 62 in all on the base of d5780a6 (scripts/check_change_config.py holds the ceiling to the patch).
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 62
 
 # Modes
 [[mode]]
