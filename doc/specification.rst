@@ -967,8 +967,8 @@ half, since their cell pins and rail via stacks take the rest. That is
 (12 + 2 + 4) x 13.5 = 243 tracks for about 210 signals. The final global
 route takes 0.3 of Metal3 and nothing of Metal5, and the crossing check
 (``make check-crossings``) counts all 22 rows of a mouth as that route sees
-them, 337 tracks. In the last run of ``wgc`` (commit 8de0c90), 155 to 170
-signals and 3 or 4 clock nets crossed each mouth, on 162 to 177 tracks,
+them, 337 tracks. In the layout of ``wgc`` from commit d5780a6, 158 to 190
+signals and 2 to 4 clock nets crossed each mouth, on 162 to 197 tracks,
 with no overflow.
 
 A capture row pair holds, for each bank, 48 scan flip-flops (about
