@@ -344,7 +344,8 @@ CHANGE_KEY = $(call hash,$(BASE_FINAL)/6_final.def.key $(SYNTH_DIR)/wgc.v flow/e
 ECO_KEY = $(CHANGE_KEY)
 PLACED_DEF := $(FINAL)/6_final.def
 PLACED_TARGET := eco
-ROUTING_CHECK := --routed $(FINAL)/6_1_fill.odb $(foreach round,1 2 3,$(REPORTS)/congestion_change_$(round).rpt)
+ROUTING_CHECK := --routed $(FINAL)/6_1_fill.odb --log $(FLOW_DIR)/change.log \
+	$(foreach round,1 2 3,$(REPORTS)/congestion_change_$(round).rpt)
 
 eco: synth
 	$(MAKE) --no-print-directory LEVEL=$(CHANGE_BASE) eco
