@@ -32,6 +32,7 @@ module wgc_xcheck_tb;
   logic reg_phase;
   logic [7:0] scan_out;
   int unknown_count = 0;
+  int scan_out_count = 0;
 
   wgc dut (
     .clk_core(clk_core),
@@ -83,6 +84,14 @@ module wgc_xcheck_tb;
         $display("xcheck: cycle %0d: unknown control output %b", cycle, controls);
       end
     end
+
+    // Outside scan mode every scan output reads 0
+    if (scan_out !== 8'h00) begin
+      scan_out_count++;
+      if (scan_out_count <= 10) begin
+        $display("xcheck: cycle %0d: scan_out %b outside scan mode", cycle, scan_out);
+      end
+    end
   endtask
 
   // Write CTRL.ENABLE on a register clock edge
@@ -128,11 +137,19 @@ module wgc_xcheck_tb;
 
     if (unknown_count == 0) begin
       $display("xcheck: no control output was unknown after reset");
-      $display("BENCH PASS");
     end else begin
       $display("xcheck: %0d cycles with an unknown control output", unknown_count);
+    end
+    if (scan_out_count == 0) begin
+      $display("xcheck: scan_out read 0 in every cycle");
+    end else begin
+      $display("xcheck: %0d cycles with scan_out not 0 outside scan mode", scan_out_count);
+    end
+    if (unknown_count == 0 && scan_out_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
       $display("BENCH FAIL");
-      $error("unknown control outputs");
+      $error("unknown control outputs or scan_out not 0");
     end
     $finish;
   end
