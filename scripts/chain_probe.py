@@ -53,19 +53,21 @@ def read_netlist(path):
     return cells, drivers
 
 
-def from_scan_mode(net, cells, drivers):
-    # Walk back through buffers to see whether a net carries scan_mode
+def scan_mode_inversions(net, cells, drivers):
+    # Walk back through buffers and inverters; give the inversions on the way from scan_mode, or None
+    count = 0
     for _ in range(1000):
         if net == "scan_mode":
-            return True
+            return count % 2
         if net not in drivers:
-            return False
+            return None
         name, _ = drivers[net]
         cell, pins = cells[name]
-        if not re.fullmatch(r"sg13g2_buf_\d+", cell):
-            return False
+        if not re.fullmatch(r"sg13g2_(buf|inv)_\d+", cell):
+            return None
+        count += cell.startswith("sg13g2_inv")
         net = pins["A"]
-    return False
+    return None
 
 
 def inversions_before(net, cells, drivers):
@@ -81,10 +83,11 @@ def inversions_before(net, cells, drivers):
             net = pins["A"]
             continue
         if GATE_CELLS.fullmatch(cell):
-            data = [pins[side] for side in ("A", "B") if not from_scan_mode(pins[side], cells, drivers)]
-            if len(data) != 1:
-                raise SystemExit(f"chain_probe: FAIL {name.strip()} is a {cell} that scan_mode drives on "
-                                 f"{2 - len(data)} inputs, not one")
+            modes = {side: scan_mode_inversions(pins[side], cells, drivers) for side in ("A", "B")}
+            data = [pins[side] for side in ("A", "B") if modes[side] is None]
+            if len(data) != 1 or 1 in modes.values():
+                raise SystemExit(f"chain_probe: FAIL {name.strip()} is a {cell} whose inputs are not one data "
+                                 f"bit and scan_mode, uninverted ({modes})")
             net = data[0]
             continue
         count += pin == "Q_N"

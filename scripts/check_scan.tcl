@@ -106,17 +106,55 @@ proc source_of {net} {
     return none
 }
 
+# Count the inversions from scan_mode to a net through buffers and inverters, or -1 if it does not come from scan_mode
+# Timing repair can replace a buffer with a pair of inverters.
+proc scan_mode_parity {net} {
+    set parity 0
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [expr {[$bterm getName] eq "scan_mode" ? $parity : -1}]
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return -1
+        }
+        set inst [$driver getInst]
+        set kind [cell_kind [$inst getMaster]]
+        if {$kind ni {buffer inverter}} {
+            return -1
+        }
+        set parity [expr {($parity + ($kind eq "inverter")) % 2}]
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return -1
+}
+
 # Tell whether a pin is the data input of a scan-out gate: a two-input AND whose other input
-# comes from scan_mode
+# comes from scan_mode, uninverted
 proc scan_out_gate_input {iterm} {
     set inst [$iterm getInst]
     if {![string match sg13g2_and2_* [[$inst getMaster] getName]]} {
         return 0
     }
     foreach other [$inst getITerms] {
-        if {[$other isInputSignal] && $other ne $iterm && [$other getNet] ne "NULL"
-            && [source_of [$other getNet]] eq {port scan_mode}} {
-            return 1
+        if {[$other isInputSignal] && $other ne $iterm && [$other getNet] ne "NULL"} {
+            set parity [scan_mode_parity [$other getNet]]
+            if {$parity == 1} {
+                fail "scan-out gate [$inst getName] takes scan_mode inverted"
+            }
+            return [expr {$parity == 0}]
         }
     }
     return 0
@@ -350,7 +388,7 @@ foreach inst [$block getInsts] {
     if {[cell_kind [$inst getMaster]] ne "gate" || [dict exists $reached [$inst getName]]} {
         continue
     }
-    if {[source_of [[$inst findITerm SCE] getNet]] ne {port scan_mode}} {
+    if {[scan_mode_parity [[$inst findITerm SCE] getNet]] != 0} {
         fail "clock gate [$inst getName] is opened by neither scan_en nor scan_mode"
     }
 }
