@@ -731,3 +731,54 @@ table, from the whole sign-off run named there.
        ``wgc125`` on ``scan_out[1]``; ``wgc``'s first run at 2e5d60a failed
        its view check at ``scan_in[0]``; *Occupancy memory corner and the
        change's margin*
+   * - gate-1
+     - d5780a6
+     - every level laid out again with the scan-out gates, from a clean
+       clone at eight threads; both changes on the new ``wgc``
+     - +1.495, +0.961 before its ECO, +1.284, +1.092, +0.529, +0.530
+       routed (``wgc``, ``wgc125``, ``wgc_eco1``, ``wgc_eco2``, ``wgc_lp``,
+       ``wgc8k``)
+     - 0
+     - +0.097, +0.061 before its ECO, +0.097, +0.097, +0.110, +0.112
+     - 0, but ``wgc125`` 4 edges (5 tracks) in its final global route
+     - 0
+     - 58,144 placed for ``wgc``
+     - ``wgc125`` not taken; *Scan-out gates*
+   * - gate corridor trial
+     - d5780a6, scratch copy
+     - ``wgc125`` through global route with a corridor of 20 um kept free
+       of cells west of the SE mouths
+     - +0.889 at global route
+     - -
+     - -
+     - 0 (final global route)
+     - -
+     - -
+     - the corridor taken; *Scan-out gates*
+   * - gate-2
+     - 8085caf
+     - ``wgc125`` laid out again with the corridor; the other levels built
+       again at e1d9f4e and compared with gate-1
+     - +0.992 routed
+     - 0
+     - +0.055
+     - 0 in every global route
+     - 0
+     - 56,386 placed
+     - the other levels' DEF files byte-equal, GDS equal but for dates;
+       *Scan-out gates*
+   * - gate sign-off
+     - layouts of gate-1 and gate-2
+     - whole sign-off of each of the six levels with ``--record``, one at a
+       time, and every own check (``make signoff-level``), at 4022a86
+       (``wgc``) and e1d9f4e; every level's own checks again at 295ca4c
+     - +1.203, +0.703, +1.126, +1.073, +0.420, +0.516, sign-off (``wgc``,
+       ``wgc125``, ``wgc_eco1``, ``wgc_eco2``, ``wgc_lp``, ``wgc8k``)
+     - 0
+     - +0.131, +0.101, +0.129, +0.129, +0.122, +0.115, sign-off
+     - as gate-1 and gate-2
+     - 0
+     - 58,144, 56,386, 58,651, 58,651, 43,500, 48,905 placed
+     - SIGNOFF PASS for all six; every own check passes but ``wgc8k``'s
+       clock report and view check (pending); ``wgc125``'s first own-check
+       run failed at the shift probe script; *Scan-out gates*
