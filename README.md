@@ -31,8 +31,8 @@ derivative for a wider line:
   constraints, outline, macro placement, pins and pin order, and an
   abstract that differs only in antenna figures. Synthesis gates the
   clocks of 5,781 of its 7,439 register bits, and its own settings recover
-  the slack that `wgc` kept. It uses 32.41 mW on the workload against
-  56.17 mW, and 825,055 um2 of standard cells against 924,529 um2, and
+  the slack that `wgc` kept. It uses 32.35 mW on the workload against
+  56.16 mW, and 822,535 um2 of standard cells against 932,787 um2, and
   leaves every free spare pin reachable for a metal-only change (*wgc_lp:
   power and area recovered at 115 MHz*). It is for chips whose power budget is tight. Its
   later clock tree moves the port timing of its Liberty views, so a chip
@@ -64,71 +64,73 @@ channels with their routing bands and the capture flip-flops along the
 memory pins, the occupancy memory at the inner corner, the spare groups as
 small blocks in the otherwise empty rows and beside the channels' routing
 bands, the strip kept free of cells west of the occupancy memory, and the
-notch left to the front end (the layout of `wgc` at commit fe9f4d0; fill
-and decap cells not drawn). The layout of `wgc125` is in
-[runs/layout_wgc125.png](runs/layout_wgc125.png), the cells that `wgc_eco1`
-added, among the register block's rows, in
+notch left to the front end (the layout of `wgc` from commit d5780a6; fill
+and decap cells not drawn). The layout of `wgc125`, with the corridor kept
+free of cells west of the SE mouths as well, is in
+[runs/layout_wgc125.png](runs/layout_wgc125.png) (commit 8085caf). The
+cells that `wgc_eco1` added, among the register block's rows, are in
 [runs/wgc_eco1_region.png](runs/wgc_eco1_region.png), the spares that
 `wgc_eco2` wired in, in green, in
-[runs/wgc_eco2_region.png](runs/wgc_eco2_region.png) (35 spares in groups
-01, 09, 10, 11, 17 and 18, five of the groups in the picture), all from
-the layouts of commit fe9f4d0 (`wgc125`'s of 2e5d60a), the layout of
-`wgc_lp` in [runs/layout_wgc_lp.png](runs/layout_wgc_lp.png), and that of
-`wgc8k`, with its SE banks as two pairs side by side and the street between
-them, in [runs/layout_wgc8k.png](runs/layout_wgc8k.png), both from the
-layouts of commit 8de0c90.
+[runs/wgc_eco2_region.png](runs/wgc_eco2_region.png) (36 spares in groups
+01, 09, 10, 11, 17, 18 and 26), the layout of `wgc_lp` in
+[runs/layout_wgc_lp.png](runs/layout_wgc_lp.png), and that of `wgc8k`,
+with its SE banks as two pairs side by side and the street between them,
+in [runs/layout_wgc8k.png](runs/layout_wgc8k.png), all from the layouts of
+commit d5780a6.
 
 ## Status
 
-**Every level passes the sign-off command.** Since the mend of the band
-after blank stretches (*Band after blank stretches*), two own checks that
-had failed on the layouts of commit 8de0c90 were mended at their cause
-(*Occupancy memory corner and the change's margin*):
+**Every level passes the sign-off command. Every own check passes but two
+of `wgc8k`'s, which its new layout brought.** The open item of the last
+round, an unknown scan output after reset in the four-state check of
+`wgc125`'s routed netlist, is mended at its cause (*Scan-out gates*).
+With `scan_en` low a chain's output carried its last flip-flop, and chains
+that end on a register without reset left their output unknown until it
+was loaded. Which register ends a chain follows from placement, so
+the check passed or failed by layout. Each chain now reaches its port
+through an AND gate on `scan_mode`, so `scan_out` reads 0 outside scan
+mode, as in the RTL, and the four-state check looks at all eight scan
+outputs, where it looked at two.
 
-- The final global routes of `wgc` and `wgc125` ended one track over on six
-  gcell edges at the occupancy memory's lower left corner, where the nets
-  between the rows under the notch and the query logic west of the memory
-  turn and run north beside it. Both grades now keep cells off a strip
-  80 um wide west of the memory, and route without overflow.
-- The functional change's views missed their minimum period by 0.020 ns on
-  the kit's standard-cell Liberty, on a counter path that ended in size-1
-  cells of the change on long wires. The change's repair now aims at
-  0.6 ns of setup, which covers the flow's optimism against sign-off and
-  the Liberty revisions' difference.
+Every level was laid out again from commit d5780a6 in a clean clone at
+eight threads. `wgc125`'s final global route then ended five tracks over at
+the lower corner of its upper SE mouth, where logic was packed up to the
+halo, so `wgc125` now keeps cells off a corridor 20 um wide west of the SE
+mouths (commit 8085caf) and routes without overflow. `wgc_eco1` was made
+again as the functional change on the new database of `wgc`, and
+`wgc_eco2` in metal only on that of `wgc_eco1`. The layouts of `wgc`,
+`wgc_lp`, `wgc8k` and both changes, built again at commit e1d9f4e in a
+second clone, are byte-equal to those of d5780a6 (the GDS files but for
+their dates).
 
-`wgc` and `wgc125` were laid out again from commit 2e5d60a in a clean
-clone at eight threads, `wgc_eco1` as the functional change on the new
-database of `wgc` and `wgc_eco2` in metal only on that of `wgc_eco1`.
-`wgc`'s first run through its own checks then found that its views missed
-`scan_in[0]`'s hold budget by 0.004 ns at fast: the port's first
-flip-flop stands behind a clock gate, and the views time the port from
-another reference register than the flow. The routed ECO of `wgc` now holds
-the budgeted input ports to 0.12 ns of hold with a delay cell each (two
-ports, commit fe9f4d0), and both changes were made again on that layout.
-`wgc_lp` and `wgc8k` keep their layouts of 8de0c90: built again at
-2abfeed, with their routed ECO again at fe9f4d0, their DEF files are
-byte-equal and their GDS files equal but for the dates.
+Each of the six layouts had one whole sign-off run with `--record` and
+its own checks (`make signoff-level`), one level at a time, and each ended
+with `SIGNOFF PASS`: `wgc` at commit 4022a86, the others at e1d9f4e.
+Two own checks were then made stricter, and every level's own checks were
+run again at commit 295ca4c: the four-state check now requires each scan
+output to read 0 outside scan mode, not only to be known, and the overflow
+check of a change counts a missing round report as
+clean only where the change's log shows that round's route ended. In the
+first run of `wgc125`'s own checks the shift bench's probe script stopped
+on a pair of inverters that timing repair had put between `scan_mode` and
+the scan-out gates; it and the scan structure check now trace `scan_mode`
+through inverters too.
 
-Each of the four new layouts had one whole sign-off run with `--record`
-and its own checks (`make signoff-level`), one level at a time, and each
-ended with `SIGNOFF PASS`. Every own check passes for `wgc`, `wgc_eco1`
-and `wgc_eco2`, and for `wgc_lp` and `wgc8k` in their runs of the band
-sign-off. Both changes' slow functional Liberty views now meet their
-minimum period with 0.540 ns to spare, and on the kit's Liberty their
-hand-off views read +0.538 and +0.239 ns of setup at slow. One row stands
-in `signoff/pending`:
+Every own check passes for `wgc`, `wgc125`, both changes and `wgc_lp`.
+Two of `wgc8k`'s miss and stand in `signoff/pending`:
 
-- The four-state check of `wgc125`'s routed netlist finds `scan_out[1]`
-  unknown after reset. With `scan_en` low a chain's output carries its last
-  flip-flop, and in the new layout chain 1 ends on a lane register with no
-  reset (`u_lane[1].u_unit.length[3]`), which no cycle of the check loads.
-  The RTL ties `scan_out` to 0, so only the netlist shows it. The check
-  looks at `scan_out[1:0]` only; chains 3, 4 and 6 also end on flip-flops
-  without a reset. The check stays as it is, and the miss stands until a
-  layout ends the checked chains otherwise or gates `scan_out` in
-  functional mode.
+- The clock report finds 1.4 um and 0.2 um of Metal5 at the default
+  0.2 um width on the trunk `clknet_10_9__f_clk_core`, away from every pin;
+  the rest of the trunk is at the rule's 0.4 um. It is a detour of the
+  detailed router, as on one trunk of `wgc8k`'s first pass.
+- The slow shift-mode Liberty view misses `s_axi_rvalid`'s hold budget by
+  0.001 ns. The block's own timing reads +0.223 ns there, 0.222 ns of it
+  the reconvergence credit on the clock path that the port's flip-flop
+  shares with the reference flip-flop, which a Liberty view cannot carry
+  (`make port-path`).
 
-No release run (`make signoff` from a clean checkout) was made of these
+Sign-off's clock, routing, DRC, hold and port checks pass on `wgc8k`. No
+release run (`make signoff` from a clean checkout) was made of these
 layouts.
 
 Earlier releases, what each closed, and the runs behind them are in the
@@ -164,10 +166,15 @@ Known weaknesses of the tests and views:
   other levels' ECOs do not, and rely on their views' check.
 - A direct equivalence proof of the routed netlist against the RTL stays
   undecided after 20 minutes, so it is proved through the placed netlist.
+- No equivalence proof covers the scan outputs: the proofs hold `scan_mode`
+  and `scan_en` at 0 and leave `scan_out` out. The scan-out gates are
+  checked by the scan structure check (on the placed layout of a grade, the
+  routed one of a change), the shift simulation and the four-state check of
+  the routed netlist.
 - The 0.15 ns skew limit of the clock tree did not narrow the routed skew:
-  the `clk_core` flip-flops spread 0.233 ns in `wgc` (layout of fe9f4d0)
-  and 0.174 ns in `wgc125` (2e5d60a) at slow (0.155 and 0.227 ns in
-  release 1.3). The builder spends
+  the `clk_core` flip-flops spread 0.282 ns in `wgc` (layout of d5780a6)
+  and 0.284 ns in `wgc125` (8085caf) at slow (0.233 and 0.174 ns in the
+  layouts before, 0.155 and 0.227 ns in release 1.3). The builder spends
   the limit on timing, and the spare flip-flops change its clusters; the
   limit without spares gave 0.175 ns in `wgc` (*wgc125: flip-flop clock
   skew*). In `wgc125` the latest flip-flops sit behind four stages of
@@ -186,9 +193,10 @@ Known weaknesses of the tests and views:
   from one path of the layout of 8de0c90 (the flow read 0.218 ns more
   than sign-off there, and the kit's Liberty 0.306 ns less than the
   platform's); it is not derived for other paths. On that base it took
-  the change from +0.501 to +1.209 ns in the flow. On the base of fe9f4d0
-  the electrical repair alone left +0.968 ns, so no setup repair ran. The
-  change may not size or move the base's cells, so its repair can work on
+  the change from +0.501 to +1.209 ns in the flow. On the base of d5780a6
+  the patch read +0.404 ns before repair and +1.284 ns after its three
+  rounds, the last of which left two data pins above 85% of the slew
+  limit (sign-off reads 0.751 ns against 0.8 ns at one of them). The change may not size or move the base's cells, so its repair can work on
   its own cells only.
 - The spare buffers were the only way found to keep the metal-only
   change's long nets within the transition limit; every other spare is
@@ -207,9 +215,9 @@ Known weaknesses of the tests and views:
   bank on its side, whose capture flip-flop then stands 29 to 32 um along
   the row (within the 40 um of the placed check).
 - The base route of the four levels on `wgc`'s outline keeps no access
-  for a free spare's open pins (only `wgc_lp`'s does): 30 spares of `wgc`
-  and of `wgc_eco1`, 31 of `wgc_eco2` and 37 of `wgc125` have a pin whose
-  Metal2 tracks other nets' wires cover (layouts of fe9f4d0 and 2e5d60a). The metal-only stage finds them
+  for a free spare's open pins (only `wgc_lp`'s does): 36 spares of `wgc`
+  and of `wgc_eco1`, 37 of `wgc_eco2` and 42 of `wgc125` have a pin whose
+  Metal2 tracks other nets' wires cover (layouts of d5780a6 and 8085caf). The metal-only stage finds them
   first (`scripts/shut_spares.tcl`) and its assignment leaves them out;
   the integration notes list those of `wgc_eco2` for the next change.
 - A changed net's kept wiring from Metal4 up can become a stub of the
@@ -229,29 +237,30 @@ Known weaknesses of the tests and views:
   so that it may gate clocks, while layout and sign-off time them by the
   constraints' maximum delay. Sign-off passes on the constraints, but
   synthesis built the reset paths against another budget.
-- `wgc_lp` has 953 hold buffers against 533 in `wgc`, most of them on
+- `wgc_lp` has 1,035 hold buffers against 404 in `wgc`, most of them on
   scan data inputs between registers behind different clock gates
-  (`make hold-trace`): its location-only scan order crosses between clock
-  branches in 4,340 of 7,461 links, and 586 of its hold-buffered
-  endpoints lie between two gated branches. The chain order by branch is
+  (`make hold-trace`, layouts of d5780a6): its location-only scan order
+  crosses between clock branches in 4,344 of 7,464 links, and 510 of its
+  hold-buffered endpoints lie between two gated branches. The chain order by branch is
   used in `wgc8k` only (*wgc8k: first full pass*, Hold buffers). Its tree
-  is later (2.73 to 3.07 ns at the flip-flops, slow) and spreads
-  0.342 ns, and its views' port timing moves with it (*Ilsan-WGC
+  is later (2.84 to 3.18 ns at the flip-flops, slow) and spreads
+  0.332 ns, and its views' port timing moves with it (*Ilsan-WGC
   integration notes*, Low-power drop-in wgc_lp).
 - Sign-off's power counts a Liberty group without a condition in full
   beside the state-dependent groups of the same pin, where the layout tool
-  counts it as a default; on the flip-flops' clock pins that is 6.0 mW of
-  `wgc_lp`'s 32.41 mW. The goals are judged on sign-off's figure; the power
+  counts it as a default; on the flip-flops' clock pins that is 5.1 mW of
+  `wgc_lp`'s 32.35 mW (6.0 mW in all). The goals are judged on sign-off's figure; the power
   report gives both counts and reconciles them within 0.3%.
 - Synthesis, the hand-off views and the own timing checks read the kit's
   standard-cell Liberty (header revision 0.1.4); the layout steps and
   sign-off read the layout flow platform's copy (revision 0.1.3), whose
   tables and pin capacitances differ. Every level was closed on 0.1.3. On
-  0.1.4 the views read 0.08 to 0.29 ns less setup slack at slow and 0.016
-  to 0.034 ns less hold slack at fast; every level keeps positive slack on
-  both, the least on 0.1.4 being +0.151 ns (`wgc_lp`) and +0.239 ns
-  (`wgc_eco2`) at slow (`make library-revisions`, *Standard-cell Liberty
-  revisions*). No level was signed off on 0.1.4.
+  0.1.4 the views of the layouts of d5780a6 and 8085caf read 0.18 to
+  0.33 ns less setup slack at slow and 0.011 to 0.033 ns less hold slack
+  at fast; every level keeps positive slack on both, the least on 0.1.4
+  being +0.100 ns (`wgc_lp`) and +0.203 ns (`wgc8k`) at slow (`make
+  library-revisions`, *Standard-cell Liberty revisions*). No level was
+  signed off on 0.1.4.
 - The specification once counted 512 capture flip-flops; the netlist has
   384 at the banks, since the top 16 bits of a record are never read, and
   the specification now says so.
@@ -267,107 +276,97 @@ Known weaknesses of the tests and views:
 - The 8,192-pixel `core_reset` run sweeps 5-cycle core resets only, not the
   4-cycle minimum, and takes 89,944 of its 100,000-cycle watchdog.
 - Only `wgc` and `wgc125` keep cells off the strip west of the occupancy
-  memory; `wgc_lp` and `wgc8k` route without overflow without it. The
-  strip's width (80 um) was found by three trials at global route, not
-  derived, and a level that overflows there again needs it widened.
-- The four-state check looks at `scan_out[1:0]` only. In functional mode
-  a chain's output carries its last flip-flop, and chains that end on a
-  flip-flop without a reset leave their output unknown until it is loaded:
-  `wgc125`'s chain 1 fails the check so (pending), and in `wgc` chains 0, 3,
-  4, 5 and 6 end on such flip-flops, of which only chain 0's is checked,
-  and it loads every cycle.
-- The routing check of `wgc_eco1` reads a missing congestion report as a
-  route without overflow, since the router writes it only on overflow. It
-  lists three rounds, so a round that never ran also reads as clean; the
-  change ran two.
-- `wgc_lp`'s standard-cell area is 825,055 um2 against its 828,800 um2
-  goal, 9,954 um2 more than at release 3.0, and its synthesis gives 31,960
+  memory, and only `wgc125` off the corridor west of the SE mouths; the
+  other levels route without overflow without them. The strip's width
+  (80 um) was found by three trials at global route and the corridor's
+  (20 um) by one, as in `wgc8k`'s corridor beside the NW mouths; neither is
+  derived, and a level that overflows there again needs them widened or
+  given.
+- `wgc_lp`'s standard-cell area is 822,535 um2 against its 828,800 um2
+  goal, 7,434 um2 more than at release 3.0, and its synthesis gives 31,960
   cells against 30,991; why synthesis added cells beyond the band's 21
   flip-flops and their incrementer was not looked into.
 
 ## Targets and results
 
-Every figure comes from the layouts of commit fe9f4d0 (`wgc125`'s of
-commit 2e5d60a, run corner-1) and each level's whole sign-off with
-`--record` and its own checks (run corner sign-off, *Occupancy memory
-corner and the change's margin*), unless the row says otherwise. The
-figures of `wgc_lp` come from its layout of commit 8de0c90 (run band-1)
-and its run of the band sign-off (*Band after blank stretches*).
+Every figure comes from the layouts of commit d5780a6 (run gate-1;
+`wgc125`'s of commit 8085caf, run gate-2), each level's whole sign-off with
+`--record` (run gate sign-off, *Scan-out gates*) and its own checks as run
+again at commit 295ca4c, unless the row says otherwise.
 Sign-off's figures of every level are also in `runs/signoff.csv`.
 
 | Target | Requirement | `wgc`, 115 MHz | `wgc125`, 125 MHz | `wgc_eco1`, 115 MHz | `wgc_eco2`, 115 MHz | `wgc_lp`, 115 MHz | Source |
 |---|---|---|---|---|---|---|---|
-| Core clock setup, functional | 8.695 ns for `wgc`, 8.0 ns for `wgc125`, 0.26 ns uncertainty, grade derates, slack >= 0 at every corner | +1.042 ns (slow; a query filter mask register into the candidate storage) | +0.877 ns (slow; a query write pointer into a storage register) | +0.762 ns (slow; the query's candidate count into a counter register) | +0.489 ns (slow; `clk_reg`, the query's candidate count read through a spare multiplexer) | +0.235 ns (slow; the core reset synchronizer into a spare flip-flop's reset); worst data path +0.563 ns | sign-off slack |
-| Register clock, its own worst slack | 17.39 ns / 16.0 ns, 0.52 ns uncertainty | setup +2.359 ns (slow), hold +0.127 ns (fast) | setup +1.598 ns, hold +0.117 ns | setup +1.170 ns, hold +0.122 ns | setup +0.489 ns, hold +0.123 ns | setup +0.879 ns (slow), hold +0.140 ns (fast) | sign-off slack, read per clock from its reports (`clock_slack.txt`) |
-| Hold, every corner and mode | 0.05 ns uncertainty, slack >= 0 | +0.115 ns (fast) | +0.091 ns (fast) | as `wgc` | as `wgc_eco1` | +0.112 ns (fast) | sign-off slack |
-| Scan shift | 40 ns, 10 ns budgets each way | setup +26.922 ns (slow), hold +0.115 ns (fast) | setup +26.564 ns, hold +0.092 ns | setup +26.920 ns, hold +0.115 ns | as `wgc_eco1` | setup +27.065 ns (slow), hold +0.112 ns (fast) | sign-off slack |
-| Capture flip-flops at the memory pins | each beside its output pin | 392 within 36.2 um of their pins; bank read wires 14.4 to 17.9 um on average, at most 32.1 um (bit 10 of bank 1), no buffer | 392 within 36.2 um; 14.3 to 17.9 um, at most 32.0 um, no buffer | as `wgc` | as `wgc_eco1` | 392 within 36.2 um; 14.4 to 17.9 um, at most 32.1 um, no buffer | own placed check and read-path report |
-| Transition, capacitance, fanout | 0.8 ns data, 0.35 ns clock, fanout 8 | no pin over; worst data slew 0.754 ns (slow, a load buffer input) | no pin over; 0.728 ns | as `wgc` (the same pin) | as `wgc_eco1` | no pin over; 0.750 ns (a setup repair buffer input) | sign-off electrical |
-| Clock transition on extracted wires | 0.35 ns at slow | 0.246 ns slow, 0.168 ns fast (a memory branch buffer input) | 0.309 ns slow, 0.219 ns fast | 0.247 ns slow, 0.168 ns fast | as `wgc_eco1` | 0.314 ns slow, 0.227 ns fast | own clock report, on the views' SPEF |
-| Clock | built tree, sharp edges, port registers near the mean | register clock slew 100.6 ps at typical (limit 150), port skew 0.085 ns at slow | 88.9 ps, port skew 0.058 ns | 100.6 ps, port skew 0.074 ns | as `wgc_eco1` | 102.8 ps, port skew 0.146 ns | sign-off clocks |
-| Flip-flop skew and memory clock lead | skew as small as the tree gives; memories early | clk_core flip-flops 0.233 ns slow, 0.103 ns fast; clk_reg 0.048 / 0.020 ns; memories lead by 1.155 ns slow, 0.444 ns fast on average | 0.174 / 0.068 ns; 0.063 / 0.021 ns; 1.311 / 0.492 ns | 0.217 / 0.103 ns; 0.074 / 0.031 ns; 1.158 / 0.445 ns | 0.217 / 0.103 ns; 0.073 / 0.031 ns; 1.158 / 0.445 ns | 0.342 / 0.137 ns; 0.122 / 0.042 ns; 2.083 / 0.705 ns | own clock report, on the views' SPEF |
-| Clock insertion, clk_core flip-flops | reported for the chip's tree | 1.869 to 2.102 ns slow, 0.763 to 0.866 ns fast; memory pins 0.646 to 0.849 / 0.254 to 0.391 ns | 2.171 to 2.345 ns slow, 0.866 to 0.934 ns fast; memory pins 0.719 to 1.005 / 0.272 to 0.458 ns | 1.885 to 2.102 ns slow, 0.763 to 0.866 ns fast; memory pins as `wgc` | as `wgc_eco1` | 2.728 to 3.070 ns slow, 0.998 to 1.135 ns fast (behind 750 clock gates); memory pins 0.634 to 0.912 ns slow | own clock report, on the views' SPEF |
-| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | 240 trunk nets, all on Metal4 and Metal5, stubs at 511 pins (640.2 um), 1 via patch | 278 trunk nets, stubs at 571 pins (703.9 um), 1 via patch | as `wgc` | as `wgc` | 1,008 trunk nets, stubs at 1,839 pins (2,053.2 um), 1 via patch | own clock report |
+| Core clock setup, functional | 8.695 ns for `wgc`, 8.0 ns for `wgc125`, 0.26 ns uncertainty, grade derates, slack >= 0 at every corner | +1.203 ns (slow; a query write pointer into a storage register) | +0.703 ns (slow; bank 3's capture flip-flop into its filter mask) | +1.126 ns (slow; the query's candidate count into a counter register) | +1.073 ns (slow; `clk_reg`, the query's candidate count read through a spare multiplexer) | +0.420 ns (slow; a fitter join candidate register into its queue count) | sign-off slack |
+| Register clock, its own worst slack | 17.39 ns / 16.0 ns, 0.52 ns uncertainty | setup +2.250 ns (slow), hold +0.142 ns (fast) | setup +1.492 ns, hold +0.101 ns | setup +1.354 ns, hold +0.144 ns | setup +1.073 ns, hold +0.144 ns | setup +0.654 ns (slow), hold +0.144 ns (fast) | sign-off slack, read per clock from its reports (`clock_slack.txt`) |
+| Hold, every corner and mode | 0.05 ns uncertainty, slack >= 0 | +0.131 ns (fast) | +0.101 ns (fast) | +0.129 ns (fast) | as `wgc_eco1` | +0.122 ns (fast) | sign-off slack |
+| Scan shift | 40 ns, 10 ns budgets each way | setup +26.398 ns (slow), hold +0.131 ns (fast) | setup +26.656 ns, hold +0.102 ns | setup +26.396 ns, hold +0.129 ns | setup +26.395 ns, hold +0.129 ns | setup +26.565 ns (slow), hold +0.122 ns (fast) | sign-off slack |
+| Capture flip-flops at the memory pins | each beside its output pin | 392 within 36.2 um of their pins; bank read wires 14.3 to 17.9 um on average, at most 32.0 um (bit 10 of bank 3), no buffer | 392 within 36.2 um; 14.3 to 18.0 um, at most 31.6 um, no buffer | as `wgc` | as `wgc_eco1` | 392 within 36.2 um; 14.4 to 18.0 um, at most 32.6 um, no buffer | own placed check and read-path report |
+| Transition, capacitance, fanout | 0.8 ns data, 0.35 ns clock, fanout 8 | no pin over; worst data slew 0.719 ns (slow, a query filter candidate flip-flop's data input) | no pin over; 0.712 ns | no pin over; 0.751 ns (an input of a cell of the change) | no pin over; 0.775 ns (a spare multiplexer input of the change) | no pin over; 0.729 ns (a setup repair buffer input) | sign-off electrical |
+| Clock transition on extracted wires | 0.35 ns at slow | 0.316 ns slow, 0.227 ns fast (a memory branch buffer input) | 0.296 ns slow, 0.210 ns fast | as `wgc` | as `wgc_eco1` | 0.337 ns slow, 0.245 ns fast | own clock report, on the views' SPEF |
+| Clock | built tree, sharp edges, port registers near the mean | register clock slew 100.5 ps at typical (limit 150), port skew 0.170 ns at slow | 92.0 ps, port skew 0.079 ns | 100.5 ps, port skew 0.168 ns | as `wgc_eco1` | 105.7 ps, port skew 0.095 ns | sign-off clocks |
+| Flip-flop skew and memory clock lead | skew as small as the tree gives; memories early | clk_core flip-flops 0.282 ns slow, 0.121 ns fast; clk_reg 0.076 / 0.033 ns; memories lead by 1.245 ns slow, 0.470 ns fast on average | 0.284 / 0.082 ns; 0.100 / 0.036 ns; 1.235 / 0.473 ns | 0.282 / 0.121 ns; 0.083 / 0.035 ns; 1.247 / 0.470 ns | 0.282 / 0.121 ns; 0.083 / 0.035 ns; 1.247 / 0.471 ns | 0.332 / 0.118 ns; 0.089 / 0.032 ns; 2.148 / 0.725 ns | own clock report, on the views' SPEF |
+| Clock insertion, clk_core flip-flops | reported for the chip's tree | 2.007 to 2.289 ns slow, 0.818 to 0.939 ns fast; memory pins 0.630 to 0.911 / 0.251 to 0.433 ns | 1.964 to 2.248 ns slow, 0.818 to 0.900 ns fast; memory pins 0.618 to 0.876 / 0.252 to 0.418 ns | as `wgc` (0.819 ns at the earliest at fast) | as `wgc_eco1` | 2.844 to 3.176 ns slow, 1.045 to 1.162 ns fast (behind 750 clock gates); memory pins 0.620 to 0.940 ns slow | own clock report, on the views' SPEF |
+| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | 245 trunk nets, all on Metal4 and Metal5, stubs at 509 pins (644.6 um), 3 via patches | 260 trunk nets, stubs at 562 pins (703.7 um), 1 via patch | as `wgc` | as `wgc` | 1,029 trunk nets, stubs at 1,880 pins (2,064.9 um), 3 via patches | own clock report |
 | Grade | only tightens the kit | 39 values: 33 tighten, 6 equal the memories' own limits (shared by all levels) | same | same | same | same | grade comparison |
-| Routing overflow before detailed routing | none | none (final global route, ECO) | same | none (both rounds of the incremental route) | none (its incremental route) | none (final global route, ECO) | own overflow check |
-| DRC with the extra rules, LVS, antennas | no error | pass (862 KLayout rules, 1,588 s), LVS, antennas | pass (1,709 s), LVS, antennas | pass (1,698 s), LVS, antennas | pass (1,858 s), LVS, antennas | pass (1,724 s), LVS, antennas | sign-off |
-| Static IR drop | 3% per rail | 0.080% VDD (0.96 mV), 0.075% VSS | 0.118% VDD (1.41 mV), 0.074% VSS | as `wgc` | as `wgc_eco1` | 0.060% VDD (0.72 mV), 0.091% VSS | sign-off ir |
-| Power on the workload | reported, at the grade's clock; `wgc_lp` at most 50.7 mW | 56.17 mW at typical, 0.090 mW of it leakage | 61.67 mW | 56.22 mW | as `wgc_eco1` | **32.41 mW** (goal 50.7 mW), 0.097 mW of it leakage; 26.31 mW by the own power report | sign-off power |
-| Standard-cell area | reported; `wgc_lp` at most 828,800 um2 | 924,529 um2 | 922,223 um2 | 929,033 um2 | as `wgc_eco1` | **825,055 um2** | sign-off placement and goals |
-| Free spares reachable | `wgc_lp`: no free spare pin shut in by other nets' Metal2 | 30 spares shut in | 37 | as `wgc` (the same 30) | 31 | 0 | `scripts/shut_spares.tcl`; `make check-spare-access` for `wgc_lp` |
-| Decap | in the fill where it fits, or a reason | 3.397 nF at typical, 3.234 nF at slow | 3.406 nF, 3.242 nF | 3.384 nF, 3.221 nF | as `wgc_eco1` | 3.760 nF, 3.579 nF | own decap report |
+| Routing overflow before detailed routing | none | none (final global route, ECO) | none (final global route, ECO), with the corridor west of the SE mouths | none (all three rounds of the incremental route) | none (its incremental route) | none (final global route, ECO) | own overflow check |
+| DRC with the extra rules, LVS, antennas | no error | pass (862 KLayout rules, 2,188 s), LVS, antennas | pass (2,105 s), LVS, antennas | pass (2,524 s), LVS, antennas | pass (2,240 s), LVS, antennas | pass (1,759 s), LVS, antennas | sign-off |
+| Static IR drop | 3% per rail | 0.106% VDD (1.27 mV), 0.089% VSS | 0.111% VDD (1.33 mV), 0.073% VSS | as `wgc` | as `wgc_eco1` | 0.063% VDD (0.75 mV), 0.112% VSS | sign-off ir |
+| Power on the workload | reported, at the grade's clock; `wgc_lp` at most 50.7 mW | 56.16 mW at typical, 0.090 mW of it leakage | 61.47 mW | 56.21 mW | as `wgc_eco1` | **32.35 mW** (goal 50.7 mW), 0.097 mW of it leakage; 26.25 mW by the own power report | sign-off power |
+| Standard-cell area | reported; `wgc_lp` at most 828,800 um2 | 932,787 um2 | 920,447 um2 | 937,011 um2 | as `wgc_eco1` | **822,535 um2** | sign-off placement and goals |
+| Free spares reachable | `wgc_lp`: no free spare pin shut in by other nets' Metal2 | 36 spares shut in | 42 | as `wgc` (the same 36) | 37 | 0 | `scripts/shut_spares.tcl`; `make check-spare-access` for `wgc_lp` |
+| Decap | in the fill where it fits, or a reason | 3.370 nF at typical, 3.208 nF at slow | 3.398 nF, 3.234 nF | 3.357 nF, 3.196 nF | as `wgc_eco1` | 3.768 nF, 3.587 nF | own decap report |
 | Sustained rate | at most 10 cycles a segment at 5 candidates (2 lanes) | 10.00 cycles a segment at 4.72 candidates a segment | 10.00 at 4.72 | 10.00 at 4.72, patched bench | 10.00 at 4.72, patched bench | 10.00 at 4.72 | sign-off bench, locked bench of release 1.1 |
 | Band after blank stretches | strips after any blank stretch checked | 127, 255 and 63 blank strips pass (14.6 million cycles) | same RTL | passes, patched bench | passes, patched bench | same RTL | `make blank-check` (run for *Band after blank stretches*; the RTL has not changed since) |
 | Coverage | 90% lines and branches | 99.87% lines, 99.43% branches | same | 99.87% lines, 99.43% branches, patched bench | 99.87% lines, 99.43% branches, patched bench | same as `wgc` | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | 90%, 100% | 90% (27 of 30), 100% (20 of 20), patched bench | 93% (28 of 30), 100% (20 of 20), patched bench | 90%, 100% | sign-off mutants |
-| Equivalence | netlist equal to the RTL | pass; placed netlist proved equal to the RTL, routed netlists to the placed one | same | pass; routed netlist equal to `wgc`'s but for the counters and the `VERSION` read (own masked proof) | pass; routed netlist equal to `wgc_eco1`'s but for the `CONFIG` and `VERSION` reads (own masked proof) | pass, as `wgc`, with the clock gates proved as enables | sign-off equiv and rtl, own netlist proofs |
-| Utilization | 50% to 60% of the L | 57.1% after placement | 57.1% | 58.0% of the routed layout without fill | the same | 54.6% after placement | own floorplan check |
+| Equivalence | netlist equal to the RTL | pass; placed netlist proved equal to the RTL, routed netlists to the placed one | same | pass; routed netlist equal to `wgc`'s but for the counters and the `VERSION` read (own masked proof) | pass; routed netlist equal to `wgc_eco1`'s but for the `CONFIG` and `VERSION` reads (own masked proof) | pass, as `wgc` | sign-off equiv and rtl, own netlist proofs |
+| Utilization | 50% to 60% of the L | 57.1% after placement | 57.1% | 58.2% of the routed layout without fill | the same | 54.6% after placement | own floorplan check |
 | Die | L, 1.5:1, notch 40% x 45%, at most 4,575,200 um2 bounding box | 2,619.84 x 1,746.36 um, box 4,575,184 um2 | same | same | same | same as `wgc` | sign-off goals |
-| Size | about 33,000 instances | 44,011 synthesized, 57,697 placed and routed before fill | 43,820 synthesized, 56,478 placed | 44,350 synthesized from the patched RTL, 58,232 placed and routed before fill | 44,684 synthesized from the twice-patched RTL, 58,232 as `wgc_eco1` | 31,960 synthesized, 43,884 placed and routed before fill | sign-off size and placement |
-| Spare cells | the planned mix in every group, every standard cell within 150 um of a group | 945 in 63 groups of 15 (12 in the channels); within 146.9 um, channel cells 129.2 um; all unchanged from placement and tied | same groups; within 146.6 um, channel cells 129.7 um | the same 945, all free and tied; within 146.9 um, channel cells 129.2 um | 35 used (30 gates and 5 tie cells, in groups 01, 09, 10, 11, 17 and 18), the rest free and tied; every group's mix in place; within 146.9 um, channel cells 129.2 um | the same 945 in 63 groups; within 142.5 um, channel cells 130.1 um | own spare check |
-| Scan chains | eight, every flip-flop | 8 chains of 937 to 938 flip-flops, the 63 spare flip-flops among them; every flip-flop sampled at every one of 2,942 shifts, 0 errors | same | same chains; 2,942 shifts on the changed netlist, 0 errors | same chains; 2,942 shifts, 0 errors | same chains; 2,942 shifts, 0 errors, 750 clock gates opened by `scan_en` | own scan checks |
-| Four-state check | no control output unknown after reset | passes on the RTL and the routed netlist | passes on the RTL; the routed netlist **leaves `scan_out[1]` unknown after reset** (**pending**) | as `wgc` | as `wgc` | as `wgc` | own four-state check |
-| Views | read back by the tools that use them | abstract, pin order, GDS, SPEF, five Liberty views and six plain SDC files pass; routed netlists proved equal to the placed one | same | abstract, pin order, GDS, SPEF, five Liberty views and six plain SDC files pass, the slow functional Liberty view with 0.540 ns to spare on its minimum period (kit's Liberty); the abstract and pin order byte-equal to `wgc`'s | as `wgc_eco1` | same as `wgc`, the pin order byte-equal to `wgc`'s and the abstract equal but for 1,917 antenna lines | own view read-back |
-| Hand-off constraints | stand alone, same slack as the project's | every endpoint equal in both modes at three corners | same | same; the slow functional files read +0.538 ns of setup on the kit's Liberty | same; the slow functional files read +0.239 ns of setup on the kit's Liberty | same | own SDC read-back |
-| Hand-off parasitics | the corners that sign-off timed | 642.8 / 573.9 / 505.0 pF at slow / typical / fast | 624.5 / 557.6 / 490.7 pF | 660.2 / 589.5 / 518.7 pF | 661.4 / 590.6 / 519.7 pF | 530.8 / 473.9 / 417.0 pF | own SPEF read-back, sign-off parasitics |
+| Size | about 33,000 instances | 44,011 synthesized, 58,144 placed and routed before fill | 43,820 synthesized, 56,386 placed | 44,350 synthesized from the patched RTL, 58,651 placed and routed before fill | 44,684 synthesized from the twice-patched RTL, 58,651 as `wgc_eco1` | 31,960 synthesized, 43,500 placed and routed before fill | sign-off size and placement |
+| Spare cells | the planned mix in every group, every standard cell within 150 um of a group | 945 in 63 groups of 15 (12 in the channels); within 148.7 um, channel cells 130.5 um; all unchanged from placement and tied | same groups; within 146.6 um, channel cells 131.0 um | the same 945, all free and tied; within 148.7 um, channel cells 130.5 um | 36 used (30 gates and 6 tie cells, in groups 01, 09, 10, 11, 17, 18 and 26), the rest free and tied; every group's mix in place; within 148.7 um, channel cells 130.5 um | the same 945 in 63 groups; within 142.3 um, channel cells 130.1 um | own spare check |
+| Scan chains | eight, every flip-flop | 8 chains of 937 to 938 flip-flops, the 63 spare flip-flops among them; every flip-flop sampled at every one of 2,942 shifts, 0 errors | same | same chains; 2,942 shifts on the changed netlist, 0 errors | same chains; 2,942 shifts, 0 errors | same chains; 2,942 shifts, 0 errors, 749 clock gates opened by `scan_en` and the divider gate by `scan_mode` | own scan checks |
+| Four-state check | no control output unknown after reset | passes on the RTL and the routed netlist: no control output unknown, every `scan_out` 0 outside scan mode | as `wgc` | as `wgc` | as `wgc` | as `wgc` | own four-state check |
+| Views | read back by the tools that use them | abstract, pin order, GDS, SPEF, five Liberty views and six plain SDC files pass; routed netlists proved equal to the placed one | same | abstract, pin order, GDS, SPEF, five Liberty views and six plain SDC files pass, the slow functional Liberty view with 0.820 ns to spare on its minimum period (kit's Liberty); the abstract and pin order byte-equal to `wgc`'s | as `wgc_eco1` | same as `wgc`, the pin order byte-equal to `wgc`'s and the abstract equal but for 1,880 antenna lines | own view read-back |
+| Hand-off constraints | stand alone, same slack as the project's | every endpoint equal in both modes at three corners | same | same; the slow functional files read +0.815 ns of setup on the kit's Liberty | same; the slow functional files read +0.742 ns of setup on the kit's Liberty | same | own SDC read-back |
+| Hand-off parasitics | the corners that sign-off timed | 632.1 / 564.4 / 496.7 pF at slow / typical / fast | 625.1 / 558.1 / 491.1 pF | 650.4 / 580.7 / 511.0 pF | 651.4 / 581.6 / 511.8 pF | 519.5 / 463.8 / 408.2 pF | own SPEF read-back, sign-off parasitics |
 | Extraction table | consistent with the metal stack | platform's table within 13% below to 15% above Sakurai and Tamaru on minimum Metal2 and Metal4 wires (commit b710c59) | same table | same table | same table | same table | `make extraction-tables` |
 | Change: database kept | ports, pins, pin order, outline, placement and clock tree of the start; for `wgc_eco2` also the base layers and every layer from Metal4 up |  |  | kept (start `wgc`'s routed database) | kept, base layers and Metal4, Via4, Metal5, TopVia1 and TopMetal1 too (start `wgc_eco1`'s routed database) |  | sign-off frozen |
-| Change: cells | `wgc_eco1`: none moved or resized, removed cells listed, at most 654 added; `wgc_eco2`: none added, removed, moved or resized, at most 60 nets rerouted |  |  | 0 moved, 0 resized, 43 removed (listed), 578 added; 1,238 nets rerouted | 0 added, removed, moved or resized; 60 nets rerouted |  | sign-off goals; own cell check |
+| Change: cells | `wgc_eco1`: none moved or resized, removed cells listed, at most 628 added; `wgc_eco2`: none added, removed, moved or resized, at most 62 nets rerouted |  |  | 0 moved, 0 resized, 42 removed (listed), 549 added; 1,187 nets rerouted | 0 added, removed, moved or resized; 62 nets rerouted |  | sign-off goals; own cell check |
 | Change: clock wires | no clock net rewired |  |  | 0 of the clock nets differ | 0 clock nets differ; 0 shapes from Metal4 up |  | own wire comparison (`check-wires`) |
 | Change: counter clear | counters 0 after each start, no count in the cycle of the clear |  |  | 154 starts over the 12 bench runs, no assertion failed | 155 starts, no assertion failed |  | own assertions (`start-check`) |
 
 ### wgc8k
 
-The figures come from the whole sign-off of `wgc8k`'s layout of commit
-8de0c90 and its own checks; bench, coverage and mutants come from the run
-of those checks with the final bench at commit 8f26af2. The targets are
-those of `wgc` (*Band after blank stretches*, *wgc8k: first full pass*).
+The figures come from `wgc8k`'s layout of commit d5780a6, its whole
+sign-off at e1d9f4e and its own checks as run again at 295ca4c (*Scan-out
+gates*). The targets are those of `wgc` (*wgc8k: first full pass*).
 
 | Target | Requirement | `wgc8k`, 115 MHz | Source |
 |---|---|---|---|
-| Core clock setup, functional | 8.695 ns, 0.26 ns uncertainty, grade derates, slack >= 0 | +0.491 ns (slow; a fitter join-candidate register into its queue count); `clk_reg` +0.629 ns | sign-off slack |
-| Hold, every corner and mode | slack >= 0 | +0.125 ns (fast) | sign-off slack |
-| Scan shift | 40 ns | setup +27.112 ns (slow), hold +0.125 ns (fast) | sign-off slack |
+| Core clock setup, functional | 8.695 ns, 0.26 ns uncertainty, grade derates, slack >= 0 | +0.516 ns (slow; a bucket-writer step register into its RAM address); `clk_reg` +0.865 ns | sign-off slack |
+| Hold, every corner and mode | slack >= 0 | +0.115 ns (fast) | sign-off slack |
+| Scan shift | 40 ns | setup +26.864 ns (slow), hold +0.115 ns (fast) | sign-off slack |
 | Placed timing before routing | within about 5% of the period at slow | -0.017 ns (memory reads on ideal clocks) | flow, placement report |
-| Memory clock lead | at least 0.6 ns at slow, late at the memory against early at the capture flip-flop | 1.38 to 1.51 ns | flow, after the tree |
-| Capture to filter (review D2) | closes without a register stage | 2.5 ns to spare from the far end of the east SE pair, 2.3 mm of wire | flow, at global route |
-| Mouths and street (review D1) | within their tracks, nothing through the closed end | mouths 149 to 183 of 337, street 197 of 251, closed end 0 | own crossing check |
+| Memory clock lead | at least 0.6 ns at slow, late at the memory against early at the capture flip-flop | 1.60 to 1.74 ns | flow, after the tree |
+| Capture to filter (review D2) | closes without a register stage | 3.1 ns to spare from the far end of the east SE pair, 2.2 mm of wire; the least, 2.9 ns, from bank 1 | flow, at global route |
+| Mouths and street (review D1) | within their tracks, nothing through the closed end | mouths 150 to 185 of 337, street 195 of 242, closed end 0 | own crossing check |
 | West pins (review D3) | at most 4.39 um | 4.01 um | own floorplan check |
-| Clock | built tree, port registers near the mean | insertion 2.72 to 3.02 ns at slow, skew 0.296 ns, port skew 0.122 ns | sign-off clocks, own clock report |
-| Clock trunks | double width and spacing, no exception | 1,077 of 1,077, all on Metal4 and Metal5; stubs at 1,930 pins (2,143.4 um), 2 via patches | own clock report |
-| Views | read back | abstract, pin order, GDS, SPEF, constraints and the five Liberty views pass; the slow functional view meets its period with 0.200 ns, worst hold through a view +0.043 ns (`s_axi_rvalid`, shift, fast) | own view read-back |
+| Clock | built tree, port registers near the mean | insertion 2.94 to 3.32 ns at slow, skew 0.381 ns, port skew 0.123 ns | sign-off clocks, own clock report |
+| Clock trunks | double width and spacing, no exception | 1,053 of 1,054 at double width on Metal4 and Metal5; `clknet_10_9__f_clk_core` has 1.4 and 0.2 um of Metal5 at 0.2 um (**fails**, pending); stubs at 1,920 pins (2,171.4 um), 3 via patches | own clock report |
+| Views | read back | abstract, pin order, GDS, SPEF, constraints and four Liberty views pass; the slow shift view misses `s_axi_rvalid`'s hold budget by 0.001 ns (**fails**, pending; the block reads +0.223 ns, 0.222 ns of it reconvergence credit); the slow functional view meets its period with 0.200 ns | own view read-back |
 | Routing overflow before detailed routing | none | none (final global route, ECO) | own overflow check |
-| Static IR drop | 3% per rail | 0.067% VDD (0.81 mV), 0.049% VSS | sign-off ir |
-| DRC, LVS, antennas | no error | pass (862 KLayout rules, 2,488 s), LVS, antennas | sign-off |
+| Static IR drop | 3% per rail | 0.048% VDD (0.58 mV), 0.074% VSS | sign-off ir |
+| DRC, LVS, antennas | no error | pass (862 KLayout rules, 2,131 s), LVS, antennas | sign-off |
 | Sustained rate | at most 10 cycles a segment | 10.00 at 4.72 candidates | sign-off bench, 8,192-pixel bench |
-| Band after blank stretches | strips after any blank stretch checked | 127, 255 and 63 blank strips pass (29.2 million cycles) | `make LEVEL=wgc8k blank-check` |
+| Band after blank stretches | strips after any blank stretch checked | 127, 255 and 63 blank strips pass (29.2 million cycles) | `make LEVEL=wgc8k blank-check` (run for *Band after blank stretches*; the RTL has not changed since) |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.87%, 99.44%; 93% (28 of 30), 100% (20 of 20) | sign-off, final bench |
-| Power on the workload | reported | 38.93 mW at typical | sign-off power |
-| Standard-cell area | reported | 889,370 um2 | sign-off placement |
-| Size | planned 35,600 instances, at most 66,000 | 35,870 synthesized, 48,487 placed and routed before fill | sign-off size |
+| Power on the workload | reported | 39.05 mW at typical | sign-off power |
+| Standard-cell area | reported | 893,445 um2 | sign-off placement |
+| Size | planned 35,600 instances, at most 66,000 | 35,870 synthesized, 48,905 placed and routed before fill | sign-off size |
 | Die | L, 1.5:1, notch 40% x 45%, 52% at the floorplan | 3,169.92 x 2,113.02 um, 6,698,104 um2; 0.520 at the floorplan, 0.558 placed | sign-off goals, own floorplan check |
-| Spares, scan | 150 um reach; eight chains | 1,365 in 91 groups, within 139.0 um, none shut in; 8 chains of 999 and 1,000, every flip-flop sampled at each of 3,128 shifts | own checks |
-| Hold buffers | traced | 815 hold buffers; 101 of the endpoints they serve are scan inputs between gated branches | `make hold-trace` |
+| Spares, scan | 150 um reach; eight chains | 1,365 in 91 groups, within 136.5 um, none shut in; 8 chains of 999 and 1,000, every flip-flop sampled at each of 3,128 shifts | own checks |
+| Hold buffers | traced | 779 hold buffers; 76 of the endpoints they serve are scan inputs between gated branches | `make hold-trace` |
 
 ## Building
 
@@ -417,15 +416,15 @@ targets of a grade do not apply.
 | `make compare-patches` | The ECO patches' removed and added lines against release 3.0's (`PATCHES_FROM=REVISION` for another). |
 
 Continuous integration runs `.ci/run`, which installs what the build needs
-and calls `make ci`. It took 524 s in a fresh clone with an empty home
-folder at commit 23fabde (408 s at 22eb899), the
-flows of the two grades, of `wgc_lp` and of `wgc8k`, both changes'
-synthesis and checks and the two blank tests running side by side at
-four threads each, against an aim of 20 minutes. A whole sign-off of one
-level with its own checks took 28 to 41 minutes at eight threads in the
-band and corner sign-off runs, DRC 1,588 to 2,488 s of it. DRC's time varies with the machine: it has
-taken 25 to 231 minutes a level at eight threads, so allow up to a day
-for the six levels.
+and calls `make ci`. It took 679 s in a fresh clone with an empty home
+folder at commit 295ca4c, beside a sign-off run (524 s alone at 23fabde),
+the flows of the two grades, of `wgc_lp` and of `wgc8k`, both changes'
+synthesis and checks and the two blank tests running side by side at four
+threads each, against an aim of 20 minutes. A whole sign-off of one level
+with its own checks took 31 to 45 minutes at eight threads in the gate
+sign-off runs, DRC 1,759 to 2,524 s of it. DRC's time varies with the
+machine: it has taken 25 to 231 minutes a level at eight threads, so allow
+up to a day for the six levels.
 
 ## Documents
 
