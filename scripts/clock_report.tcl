@@ -388,7 +388,7 @@ foreach net $trunks {
             incr patches
             incr patch_total
         } else {
-            lappend strays [format "%.1f um at %s um on %s" $length $width $layer]
+            lappend strays [format "%.1f um at %s um on %s at (%.2f %.2f)-(%.2f %.2f)" $length $width $layer [expr {$shape_x0/double($dbu)}] [expr {$shape_y0/double($dbu)}] [expr {$shape_x1/double($dbu)}] [expr {$shape_y1/double($dbu)}]]
         }
     }
     set text {}
