@@ -225,8 +225,9 @@ sign-off run too and stand in ``signoff/pending``:
    check_liberty (shift, slow): FAIL port s_axi_rvalid misses its hold budget through the view by 0.001 ns
 
 The trunk is at the rule's 0.4 um elsewhere (244.2 um of Metal5, 88.3 um
-of Metal4); the two pieces are a detour of the detailed router, as on one
-trunk of ``wgc8k``'s first pass. On ``s_axi_rvalid`` the block's own
+of Metal4); the two pieces are a wrong-way jog of the detailed router on
+Metal5 at x 2,299.6 um, y 418.6 to 420.1 um (the clock report now prints
+the place of each such piece), as on one trunk of ``wgc8k``'s first pass. On ``s_axi_rvalid`` the block's own
 timing reads +0.223 ns of hold in shift at slow, 0.222 ns of it the
 reconvergence credit on the clock path that the port's flip-flop shares
 with the reference flip-flop (``make port-path``), which a Liberty view
