@@ -20,8 +20,9 @@ Speed grades
 ------------
 
 The two grades come from the same RTL, constraints, scripts and floorplan,
-and only their clocks differ. Outline, pins, abstract, supply pins, port
-budgets and the scan chains' ports are the same, and so is the cell name
+and only their clocks and one placement keep-out differ. Outline, pins,
+the abstract but for its antenna figures, supply pins, port budgets and the
+scan chains' ports are the same, and so is the cell name
 ``wgc``. Their layouts were placed and routed each at its own period, so
 the views of one grade do not serve the other: take all of a grade's views
 from its own folder.
@@ -39,43 +40,43 @@ from its own folder.
      - ``build/wgc/views/``, from ``make final``
      - ``build/wgc125/views/``, from ``make LEVEL=wgc125 final``
    * - Layout of commit
-     - fe9f4d0
-     - 2e5d60a
+     - d5780a6
+     - 8085caf
    * - Setup and hold slack at sign-off
-     - +1.042 ns (slow), +0.115 ns (fast)
-     - +0.877 ns (slow), +0.091 ns (fast)
+     - +1.203 ns (slow), +0.131 ns (fast)
+     - +0.703 ns (slow), +0.101 ns (fast)
    * - ``clk_reg``'s own setup and hold slack
-     - +2.359 ns (slow), +0.127 ns (fast)
-     - +1.598 ns (slow), +0.117 ns (fast)
+     - +2.250 ns (slow), +0.142 ns (fast)
+     - +1.492 ns (slow), +0.101 ns (fast)
    * - Functional Liberty views: minimum period met with, worst hold
-     - 0.810 ns at slow, +0.072 ns at fast (``s_axi_bvalid``)
-     - 0.690 ns at slow, +0.037 ns at fast (``scan_in[2]``)
+     - 1.000 ns at slow, +0.061 ns at fast (``s_axi_rvalid``)
+     - 0.530 ns at slow, +0.039 ns at fast (``scan_in[5]``)
    * - ``clk_core`` insertion at the flip-flops, slow and fast
-     - 1.869 to 2.102 ns, 0.763 to 0.866 ns
-     - 2.171 to 2.345 ns, 0.866 to 0.934 ns
+     - 2.007 to 2.289 ns, 0.818 to 0.939 ns
+     - 1.964 to 2.248 ns, 0.818 to 0.900 ns
    * - Memory clock pins, slow and fast
-     - 0.646 to 0.849 ns, 0.254 to 0.391 ns
-     - 0.719 to 1.005 ns, 0.272 to 0.458 ns
+     - 0.630 to 0.911 ns, 0.251 to 0.433 ns
+     - 0.618 to 0.876 ns, 0.252 to 0.418 ns
    * - Power on the workload, typical
-     - 56.17 mW
-     - 61.67 mW
+     - 56.16 mW
+     - 61.47 mW
    * - Static IR drop, VDD and VSS
-     - 0.080% (0.96 mV), 0.075%
-     - 0.118% (1.41 mV), 0.074%
+     - 0.106% (1.27 mV), 0.089%
+     - 0.110% (1.33 mV), 0.073%
    * - Parasitics, total wire capacitance at slow, typical, fast
-     - 642.8, 573.9, 505.0 pF
-     - 624.5, 557.6, 490.7 pF
+     - 632.1, 564.4, 496.7 pF
+     - 625.1, 558.1, 491.1 pF
 
 Both grades shift scan at 25 MHz with the same shift views' budgets, and
 both pass the same test bench at their own period. Both were placed and
-routed from commit 2e5d60a with a strip 80 um wide west of the occupancy
-memory kept free of cells, and the routed ECO of ``wgc`` was run again at
-commit fe9f4d0 (see `Port timing`_). The figures above are from the
-sign-off of these layouts (*Occupancy memory corner and the change's
-margin*). The clock tree of both grades was built with a 0.15 ns skew
-limit, which the tree builder spends on timing: the flip-flops' clock
-arrivals spread 0.233 ns in ``wgc`` and 0.174 ns in ``wgc125`` at slow
-(*wgc125: flip-flop clock skew*).
+routed with a strip 80 um wide west of the occupancy memory kept free of
+cells, ``wgc`` from commit d5780a6 and ``wgc125`` from commit 8085caf, whose
+layout also keeps cells off a corridor 20 um wide west of the SE stack's
+mouths. The figures above are from the sign-off of these layouts
+(*Scan-out gates*). The clock tree of both grades was built with a 0.15 ns
+skew limit, which the tree builder spends on timing (*wgc125: flip-flop
+clock skew*). In these layouts the flip-flops' clock arrivals spread
+0.282 ns in ``wgc`` and 0.284 ns in ``wgc125`` at slow.
 
 Low-power drop-in wgc_lp
 ------------------------
@@ -97,45 +98,48 @@ clock tree is later.
      - ``wgc``
      - ``wgc_lp``
    * - Layout of commit
-     - fe9f4d0
-     - 8de0c90
+     - d5780a6
+     - d5780a6
    * - Power on the workload, typical
-     - 56.17 mW
-     - 32.41 mW
+     - 56.16 mW
+     - 32.35 mW
    * - Standard-cell area, cells placed
-     - 924,529 um2, 57,697
-     - 825,055 um2, 43,884
+     - 932,787 um2, 58,144
+     - 822,535 um2, 43,500
    * - Setup and hold slack at sign-off
-     - +1.042 ns (slow), +0.115 ns (fast)
-     - +0.235 ns (slow), +0.112 ns (fast)
+     - +1.203 ns (slow), +0.131 ns (fast)
+     - +0.420 ns (slow), +0.122 ns (fast)
    * - ``clk_reg``'s own setup and hold slack
-     - +2.359 ns (slow), +0.127 ns (fast)
-     - +0.879 ns (slow), +0.140 ns (fast)
+     - +2.250 ns (slow), +0.142 ns (fast)
+     - +0.654 ns (slow), +0.144 ns (fast)
    * - ``clk_core`` insertion at the flip-flops, slow and fast
-     - 1.869 to 2.102 ns, 0.763 to 0.866 ns
-     - 2.728 to 3.070 ns, 0.998 to 1.135 ns
+     - 2.007 to 2.289 ns, 0.818 to 0.939 ns
+     - 2.844 to 3.176 ns, 1.045 to 1.162 ns
    * - Static IR drop, VDD
-     - 0.080% (0.96 mV)
-     - 0.092% (1.10 mV)
+     - 0.106% (1.27 mV)
+     - 0.063% (0.75 mV)
    * - Parasitics, total wire capacitance at slow, typical, fast
-     - 642.8, 573.9, 505.0 pF
-     - 530.8, 473.9, 417.0 pF
+     - 632.1, 564.4, 496.7 pF
+     - 519.5, 463.8, 408.2 pF
+
+The figures are from the sign-off of both layouts (*Scan-out gates*).
 
 The port budgets are unchanged, but the later tree moves the Liberty
 views' port timing. At the slow corner the outputs' clock-to-output delays
-are 0.62 to 1.13 ns later (``rpt_*`` 0.77 to 1.03 ns, ``s_axi_*`` 0.62 to
-1.13 ns), the inputs' hold requirements 0.50 to 1.08 ns larger and their
-setup requirements 0.15 to 1.25 ns smaller. At the fast corner the
-changes are about a third of that: outputs up to 0.33 ns later and hold
-requirements up to 0.32 ns larger. ``scan_out`` is up to 1.43 ns later at
-slow, within the 10 ns shift budget. These figures compare the functional
-views of both levels at their sharpest clock and smallest load
-(``scripts/port_timing.py``), ``wgc``'s from the layout of commit fe9f4d0
-and ``wgc_lp``'s from that of commit 8de0c90. If the chip closes its ports
-against the views of ``wgc``, time them again with those of ``wgc_lp``.
+are 0.54 to 1.12 ns later (``rpt_*`` 0.54 to 0.93 ns, ``s_axi_*`` 0.75 to
+1.07 ns, ``reg_phase`` 1.12 ns), the inputs' hold requirements 0.28 to
+1.02 ns larger and their setup requirements 0.01 to 1.27 ns smaller (those
+of the resets up to 1.63 ns). At the fast corner the changes are about a
+third of that: outputs up to 0.36 ns later and hold requirements up to
+0.33 ns larger. ``scan_out`` is up to 1.06 ns later at slow, within the
+10 ns shift budget. These figures compare the functional views of both
+levels, and the shift views for ``scan_out``, at their sharpest clock and
+smallest load (``scripts/port_timing.py``), both from the layouts of
+commit d5780a6. If the chip closes its ports against the views of ``wgc``,
+time them again with those of ``wgc_lp``.
 
 The power falls because the clock of a gated register runs only in the
-cycles that load it. It is 32.41 mW by sign-off's count and 26.31 mW by
+cycles that load it. It is 32.35 mW by sign-off's count and 26.25 mW by
 the project's power report, which counts one Liberty group of the
 flip-flops' clock pins as a default rather than in full (*wgc_lp: power
 and area recovered at 115 MHz*). Both counts give ``wgc`` and ``wgc_lp``
@@ -158,7 +162,7 @@ Take its views from ``build/wgc8k/views/`` (``make LEVEL=wgc8k final``).
    :header-rows: 1
 
    * - Item
-     - ``wgc8k``, layout of commit 8de0c90
+     - ``wgc8k``, layout of commit d5780a6
    * - Die, bounding box of the L
      - 3,169.92 x 2,113.02 um, notch 1,268.16 x 952.56 um, inner corner
        at (1,901.76, 1,160.46)
@@ -167,20 +171,22 @@ Take its views from ``build/wgc8k/views/`` (``make LEVEL=wgc8k final``).
        south edge from 1,117.80 to 1,497.80 um, 133 on the west edge at
        4.01 um from 20 um up
    * - ``clk_core`` insertion at the flip-flops, slow
-     - 2.72 to 3.02 ns (median 2.86 ns), memory clock pins 0.69 to
-       0.93 ns
+     - 2.94 to 3.32 ns (median 3.16 ns), memory clock pins 0.67 to
+       0.91 ns
    * - Setup and hold slack at sign-off
-     - +0.491 ns (slow), +0.125 ns (fast)
+     - +0.516 ns (slow), +0.115 ns (fast)
    * - Power on the workload, typical
-     - 38.93 mW
+     - 39.05 mW
 
-The tree is as long as ``wgc_lp``'s, about 0.9 ns longer than ``wgc``'s, so
-the chip's clock must allow for that insertion. The Liberty views meet every port's
-budget: the worst hold through a view is +0.043 ns (``s_axi_rvalid``,
-shift mode, fast). A view carries no reconvergence credit on the clock
-path that an output's flip-flop shares with the reference flip-flop,
-which the block's own timing gives; ``make port-path`` shows it for one
-port.
+The tree is about as long as ``wgc_lp``'s, about 1.1 ns longer than
+``wgc``'s, so the chip's clock must allow for that insertion. The Liberty
+views meet every port's budget but one: through the slow shift-mode view
+``s_axi_rvalid`` misses its hold budget by 0.001 ns, where the block's own
+timing reads +0.223 ns. A view carries no reconvergence credit on the
+clock path that an output's flip-flop shares with the reference flip-flop,
+0.222 ns on this port, which the block's own timing gives; ``make
+port-path`` shows it for one port. Time ``s_axi_rvalid`` in shift with that
+in mind, or from the block's own timing.
 
 Spare cells
 -----------
@@ -189,8 +195,8 @@ Both grades carry 945 spare cells in 63 groups of 15: 51 groups on a 240 um
 hexagonal grid over the standard-cell rows and 12 in the four capture
 channels with rows, three in each, on the rows beside the routing band
 (*Ilsan-WGC specification*, Spare cells). Every standard cell lies within
-150 um of a group (146.9 um in ``wgc`` and 146.6 um in ``wgc125`` at most,
-in the layouts of commits fe9f4d0 and 2e5d60a). A group holds two
+150 um of a group (148.7 um in ``wgc`` and 146.6 um in ``wgc125`` at most,
+in the layouts of commits d5780a6 and 8085caf). A group holds two
 inverters, two NAND, two NOR, an AND-OR and an OR-AND gate, two 2:1
 multiplexers, an XOR gate, an ``sg13g2_buf_4``, a scan flip-flop, a
 ``tielo`` and a ``tiehi``, all named
@@ -229,25 +235,28 @@ is ``spares.txt`` beside the finished layout
   wire may run over a pin's whole height on every Metal2 track above it;
   with every other net held, the router then finds no access point for it.
   Read with ``scripts/shut_spares.tcl``, which the metal-only stage runs
-  before its spare assignment, 30 spares of ``wgc``, 37 of ``wgc125``, 30 of
-  ``wgc_eco1`` and 31 of ``wgc_eco2`` have such a pin (layouts of commit
-  fe9f4d0, and 2e5d60a for ``wgc125``). In the channels' groups only
-  ``spare_61_mux1`` (``wgc`` and both changes) and ``spare_56_tiehi0``
-  (``wgc125``) are among them. ``wgc_eco2`` has those of ``wgc_eco1`` and
-  ``spare_10_inv0``, which its own wiring shut in, and none of them is among
-  the spares that it uses. A next metal-only change on ``wgc_eco2`` leaves
-  these out, unless it reroutes the covering net as well:
-  ``spare_04_tiehi0``, ``spare_05_tiehi0``, ``spare_10_inv0``,
-  ``spare_11_inv1``, ``spare_11_tiehi0``, ``spare_11_xor0``,
-  ``spare_13_inv0``, ``spare_13_mux1``, ``spare_13_xor0``,
-  ``spare_14_xor0``, ``spare_15_mux0``, ``spare_15_xor0``,
-  ``spare_16_tiehi0``, ``spare_16_xor0``, ``spare_20_inv0``,
-  ``spare_23_xor0``, ``spare_25_mux0``, ``spare_28_tiehi0``,
-  ``spare_29_inv0``, ``spare_30_mux1``, ``spare_32_tiehi0``,
-  ``spare_32_xor0``, ``spare_33_inv1``, ``spare_34_inv1``,
-  ``spare_34_tiehi0``, ``spare_37_inv1``, ``spare_38_tiehi0``,
-  ``spare_38_xor0``, ``spare_40_xor0``, ``spare_42_mux1`` and
-  ``spare_61_mux1``. A ``tiehi`` in the list means that its group gives no
+  before its spare assignment, 36 spares of ``wgc``, 42 of ``wgc125``, 36 of
+  ``wgc_eco1`` and 37 of ``wgc_eco2`` have such a pin (layouts of commit
+  d5780a6, and 8085caf for ``wgc125``). In the channels' groups only
+  ``spare_56_tiehi0`` and ``spare_62_tiehi0`` (``wgc`` and both changes) and
+  ``spare_52_xor0`` and ``spare_62_tiehi0`` (``wgc125``) are among them.
+  ``wgc_eco2`` has those of ``wgc_eco1`` and ``spare_10_inv0``, which its own
+  wiring shut in, and none of them is among the spares that it uses. A next
+  metal-only change on ``wgc_eco2`` leaves these out, unless it reroutes the
+  covering net as well:
+  ``spare_10_inv0``, ``spare_12_tiehi0``, ``spare_13_inv0``,
+  ``spare_13_mux0``, ``spare_13_tiehi0``, ``spare_14_tiehi0``,
+  ``spare_14_xor0``, ``spare_15_inv1``, ``spare_16_xor0``,
+  ``spare_18_mux1``, ``spare_21_inv1``, ``spare_21_tiehi0``,
+  ``spare_23_mux1``, ``spare_23_xor0``, ``spare_24_inv1``,
+  ``spare_24_mux1``, ``spare_24_tiehi0``, ``spare_28_mux1``,
+  ``spare_29_mux1``, ``spare_29_xor0``, ``spare_30_xor0``,
+  ``spare_31_xor0``, ``spare_32_tiehi0``, ``spare_33_tiehi0``,
+  ``spare_35_mux0``, ``spare_37_inv1``, ``spare_37_mux0``,
+  ``spare_37_xor0``, ``spare_38_mux0``, ``spare_39_mux1``,
+  ``spare_40_tiehi0``, ``spare_40_xor0``, ``spare_41_tiehi0``,
+  ``spare_44_inv1``, ``spare_44_xor0``, ``spare_56_tiehi0`` and
+  ``spare_62_tiehi0``. A ``tiehi`` in the list means that its group gives no
   constant 1.
 
 Functional change wgc_eco1
@@ -269,15 +278,16 @@ What changes for the chip:
   to ``CTRL`` again.
 - ``VERSION`` reads 0x57470002. The views of ``wgc`` and ``wgc125`` carry
   0x57470001 and counters that only ``rst_core_n`` clears.
-- 578 cells were added (436 of the patch, 142 of its repair) and 43
-  removed, in the rows of the register block; no other cell moved or
-  changed size, and no spare was used. Every clock net keeps its wires, but
-  new signal wires beside them shift a few clock arrivals: the earliest
-  ``clk_core`` flip-flop is 0.016 ns later than in ``wgc``.
-- The counter paths that the patch lengthened leave +0.762 ns of setup at
-  slow on sign-off's Liberty revision and +0.538 ns on the kit's revision,
+- 549 cells were added (419 of the patch, 130 of its repair) and 42
+  removed, nearly all in the rows of the register block; no other cell
+  moved or changed size, and no spare was used. Every clock net keeps its
+  wires, but new signal wires beside them shift a few clock arrivals: the
+  ``clk_reg`` flip-flops arrive up to 0.011 ns later than in ``wgc`` at
+  slow, while the ``clk_core`` flip-flops keep their range.
+- The counter paths that the patch lengthened leave +1.126 ns of setup at
+  slow on sign-off's Liberty revision and +0.815 ns on the kit's revision,
   from which the views are written, so the functional slow view meets its
-  minimum period with 0.540 ns to spare (see `Corners`_).
+  minimum period with 0.820 ns to spare (see `Corners`_).
 
 .. list-table::
    :header-rows: 1
@@ -286,35 +296,35 @@ What changes for the chip:
      - ``wgc``
      - ``wgc_eco1``
    * - Setup and hold slack at sign-off
-     - +1.042 ns (slow), +0.115 ns (fast)
-     - +0.762 ns (slow; the query's candidate count into a counter),
-       +0.115 ns (fast)
+     - +1.203 ns (slow), +0.131 ns (fast)
+     - +1.126 ns (slow; the query's candidate count into a counter),
+       +0.129 ns (fast)
    * - ``clk_reg``'s own setup slack, slow
-     - +2.359 ns
-     - +1.170 ns (a core-clock count into the read data)
+     - +2.250 ns
+     - +1.354 ns (a core-clock count into the read data)
    * - ``clk_core`` insertion at the flip-flops, slow and fast
-     - 1.869 to 2.102 ns, 0.763 to 0.866 ns
-     - 1.885 to 2.102 ns, 0.763 to 0.866 ns
+     - 2.007 to 2.289 ns, 0.818 to 0.939 ns
+     - 2.007 to 2.289 ns, 0.819 to 0.939 ns
    * - Flip-flop skew, slow and fast
-     - 0.233 ns, 0.103 ns
-     - 0.217 ns, 0.103 ns
+     - 0.282 ns, 0.121 ns
+     - 0.282 ns, 0.121 ns
    * - Memory clock pins, slow and fast
-     - 0.646 to 0.849 ns, 0.254 to 0.391 ns
+     - 0.630 to 0.911 ns, 0.251 to 0.433 ns
      - the same
    * - Power on the workload, typical
-     - 56.17 mW
-     - 56.22 mW
+     - 56.16 mW
+     - 56.21 mW
    * - Static IR drop, VDD
-     - 0.080% (0.96 mV)
-     - 0.080% (0.96 mV)
+     - 0.106% (1.27 mV)
+     - 0.106% (1.27 mV)
    * - Cells placed before fill
-     - 57,697
-     - 58,232
+     - 58,144
+     - 58,651
 
-The change was made at commit fe9f4d0 on the routed layout of ``wgc`` of
-the same commit, so both columns are layouts of commit fe9f4d0. The
-figures are from their sign-off (*Occupancy memory corner and the change's
-margin*).
+The change was made on the routed layout of ``wgc`` of commit d5780a6, so
+both columns are layouts of commit d5780a6, and it was signed off with its
+configuration of commit e1d9f4e. The figures are from their sign-off
+(*Scan-out gates*).
 
 Metal-only change wgc_eco2
 --------------------------
@@ -356,23 +366,25 @@ flip-flops (groups by number, as in ``spares.txt``):
    * - Group (lower left, um)
      - Spares
    * - 01 (105, 98)
-     - NAND, NOR, AND-OR, OR-AND, buffer
+     - 2 NAND, 2 NOR, AND-OR, OR-AND, XOR, buffer
    * - 09 (0, 306)
-     - inverter, 2 NAND, 2 NOR, AND-OR, OR-AND, buffer
+     - 2 NAND, 2 NOR, AND-OR, OR-AND, buffer
    * - 10 (225, 306)
-     - 2 NAND, 2 NOR, AND-OR, OR-AND, 2 multiplexers, buffer
+     - NAND, NOR, AND-OR, OR-AND, 2 multiplexers, buffer
    * - 11 (465, 306)
      - multiplexer
    * - 17 (105, 514)
-     - NOR, AND-OR, 2 multiplexers, buffer
+     - NAND, NOR, 2 multiplexers, buffer
    * - 18 (345, 514)
-     - 2 multiplexers
+     - multiplexer
+   * - 26 (225, 726)
+     - multiplexer
 
-The constant-1 nets of five groups (01, 09, 10, 17 and 18), driven by
+The constant-1 nets of six groups (01, 09, 10, 17, 18 and 26), driven by
 their ``tiehi`` cells, give the rewired gates their constant 1. The seven
 multiplexers drive the seven read data and response bits that change, and
-the four buffers drive the patch's long nets. The change reroutes 60 nets,
-and the other 910 spares are untouched.
+the four buffers drive the patch's long nets. The change reroutes 62 nets,
+and the other 909 spares are untouched.
 
 .. list-table::
    :header-rows: 1
@@ -381,26 +393,26 @@ and the other 910 spares are untouched.
      - ``wgc_eco1``
      - ``wgc_eco2``
    * - Setup and hold slack at sign-off
-     - +0.762 ns (slow), +0.115 ns (fast)
-     - +0.489 ns (slow), +0.115 ns (fast)
+     - +1.126 ns (slow), +0.129 ns (fast)
+     - +1.073 ns (slow), +0.129 ns (fast)
    * - ``clk_reg``'s own setup slack, slow
-     - +1.170 ns
-     - +0.489 ns (the query's candidate count, read through a spare
+     - +1.354 ns
+     - +1.073 ns (the query's candidate count, read through a spare
        multiplexer)
    * - Power on the workload, typical
-     - 56.22 mW
-     - 56.22 mW
+     - 56.21 mW
+     - 56.21 mW
    * - Static IR drop, VDD
-     - 0.080% (0.96 mV)
-     - 0.080% (0.96 mV)
+     - 0.106% (1.27 mV)
+     - 0.106% (1.27 mV)
    * - Clock nets and shapes on Metal4 and above
      - held as the start
      - the same as ``wgc_eco1``
 
-The change was made at commit fe9f4d0 on the routed layout of
-``wgc_eco1`` of the same commit, so both columns are layouts of commit
-fe9f4d0. The figures are from their sign-off (*Occupancy memory corner and
-the change's margin*).
+The change was made on the routed layout of ``wgc_eco1`` from the base of
+commit d5780a6, so both columns are layouts of commit d5780a6, and it was
+signed off with its configuration of commit e1d9f4e. The figures are from
+their sign-off (*Scan-out gates*).
 
 Views
 -----
@@ -518,30 +530,30 @@ slack (``make library-revisions``, ``build/LEVEL/library_revisions.txt``):
    * - Level, layout of commit
      - Setup slack less at slow
      - Hold slack less at fast
-   * - ``wgc``, fe9f4d0
-     - 0.231 ns
-     - 0.027 ns
-   * - ``wgc125``, 2e5d60a
-     - 0.188 ns
-     - 0.034 ns
-   * - ``wgc_eco1``, fe9f4d0
-     - 0.223 ns
-     - 0.027 ns
-   * - ``wgc_eco2``, fe9f4d0
-     - 0.250 ns
-     - 0.027 ns
-   * - ``wgc_lp``, 8de0c90
-     - 0.084 ns
-     - 0.026 ns
-   * - ``wgc8k``, 8de0c90
-     - 0.288 ns
-     - 0.016 ns
+   * - ``wgc``, d5780a6
+     - 0.206 ns
+     - 0.025 ns
+   * - ``wgc125``, 8085caf
+     - 0.176 ns
+     - 0.033 ns
+   * - ``wgc_eco1``, d5780a6
+     - 0.310 ns
+     - 0.023 ns
+   * - ``wgc_eco2``, d5780a6
+     - 0.330 ns
+     - 0.025 ns
+   * - ``wgc_lp``, d5780a6
+     - 0.319 ns
+     - 0.020 ns
+   * - ``wgc8k``, d5780a6
+     - 0.313 ns
+     - 0.011 ns
 
 Every level keeps positive slack on both revisions. The least on the
-kit's revision is +0.151 ns, in ``wgc_lp`` at slow, and among the four
-levels of commits 2e5d60a and fe9f4d0 it is +0.239 ns, in ``wgc_eco2`` at a
-read data register at slow (see *Standard-cell Liberty revisions* and
-*Occupancy memory corner and the change's margin* in the run records).
+kit's revision is +0.100 ns, in ``wgc_lp`` at a fitter queue register at
+slow, and among both grades and both changes it is +0.525 ns, in
+``wgc125`` at a filter mask register at slow (see *Standard-cell Liberty
+revisions* and *Scan-out gates* in the run records).
 Time the chip and the block with one revision throughout.
 
 The kit carries three more tables in the same format
@@ -581,21 +593,21 @@ balancing the chip's clock tree, is:
      - Earliest pin (ns)
      - Latest pin (ns)
    * - ``wgc``, slow
-     - 1.869
-     - 2.102
+     - 2.007
+     - 2.289
    * - ``wgc``, fast
-     - 0.763
-     - 0.866
+     - 0.818
+     - 0.939
    * - ``wgc125``, slow
-     - 2.171
-     - 2.345
+     - 1.964
+     - 2.248
    * - ``wgc125``, fast
-     - 0.866
-     - 0.934
+     - 0.818
+     - 0.900
 
 These are the clock arrivals at the ``clk_core`` flip-flops in the
 project's clock report on the views' SPEF, from the layouts of commits
-fe9f4d0 (``wgc``) and 2e5d60a (``wgc125``). The memories' clock pins
+d5780a6 (``wgc``) and 8085caf (``wgc125``). The memories' clock pins
 arrive earlier, on their own branch (see `Speed grades`_). The typical
 corner was not reported.
 
@@ -656,9 +668,9 @@ worst drop lies there. Nothing of this reaches the chip, whose straps land
 on the TopMetal1 stripes as elsewhere.
 
 The rows are filled with decap cells wherever they fit, and with fill cells
-elsewhere. They add 3.40 nF between ``VDD`` and ``VSS`` at the typical
-corner in ``wgc`` and 3.41 nF in ``wgc125`` (3.23 and 3.24 nF at slow), and
-3.38 nF in both changes, with each cell's capacitance from a small-signal
+elsewhere. They add 3.37 nF between ``VDD`` and ``VSS`` at the typical
+corner in ``wgc`` and 3.40 nF in ``wgc125`` (3.21 and 3.23 nF at slow), and
+3.36 nF in both changes, with each cell's capacitance from a small-signal
 run of the kit's cell netlists (``make decap-report``). In the release 1.1
 layout they leaked 19.6 uW at slow in sign-off's power check run at that
 corner, and 78.7 uW at the typical corner, where the kit's Liberty gives
@@ -740,8 +752,9 @@ Inputs were timed with an ``sg13g2_buf_4`` driver and outputs with a load of
 The routed ECO of ``wgc`` holds every budgeted input port to at least
 0.12 ns of hold slack, the main flow's hold margin, because the views time
 a port from the mean clock arrival and can read less than the block. It put
-a delay cell (``sg13g2_dlygate4sd1_1``) in front of ``scan_in[0]`` and
-``scan_in[5]``, and both changes keep them. ``wgc125`` has no such margin.
+a delay cell (``sg13g2_dlygate4sd1_1``) in front of ``rpt_ready``,
+``scan_in[0]`` and ``scan_in[2]``, and both changes keep them. ``wgc125``
+has no such margin.
 
 Pins
 ----
