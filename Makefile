@@ -120,6 +120,8 @@ DESIGN := $(if $(SOURCE),$(SOURCE)design.json,$(if $(filter wgc wgc_lp,$(LEVEL))
 RTL_NAMES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 RTL := $(addprefix $(SOURCE),$(RTL_NAMES))
 hash = $(shell cat $(1) 2>/dev/null | sha1sum | cut -c1-12)
+empty :=
+space := $(empty) $(empty)
 
 .PHONY: all cases model-test lint grade grade-run synth synth-run place place-run cts cts-run route route-run groute groute-run eco eco-run check-scan scan-sim check-floorplan equiv-place early check-cases xcheck xcheck-netlist power-sources clock-report signoff-level own-checks check-routing ci-flow ci-derivative check-levels layout-picture views views-run final extraction-tables decap-report read-paths ci signoff clean
 
@@ -296,7 +298,16 @@ ECO_CLOCK_SLEW ?= 0.33
 # channel the flow's extraction read 0.793 ns where sign-off read 0.891 ns.
 ECO_SLEW_LIMIT ?= 0.8
 ECO_SLEW_MARGIN ?= 15
-ECO_KEY = $(ROUTE_KEY)-$(call hash,flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_CLOCK_SLEW)-$(ECO_SLEW_LIMIT)-$(ECO_SLEW_MARGIN)$(if $(ECO_PORT_HOLD_MARGIN),-ports-$(ECO_PORT_HOLD_MARGIN))
+# Touch-up after the ECO (flow/eco_touchup.tcl), where a level asks for it: the smallest delay cell in
+# place of the port buffer of each listed output whose hold without reconvergence credit lies under the
+# ECO's hold margin, and clock trunks that the router left under their rule's width routed again. On
+# wgc8k's layout of commit d5780a6 the slow shift-mode Liberty view read these three outputs' hold at
+# -0.001, +0.007 and +0.039 ns, and one trunk had a wrong-way jog at 0.2 um.
+ECO_TOUCHUP_wgc8k := 1
+ECO_DELAY_PORTS_wgc8k := s_axi_rvalid s_axi_bresp[1] s_axi_bresp[0]
+ECO_TOUCHUP ?= $(ECO_TOUCHUP_$(LEVEL))
+ECO_DELAY_PORTS ?= $(ECO_DELAY_PORTS_$(LEVEL))
+ECO_KEY = $(ROUTE_KEY)-$(call hash,flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_CLOCK_SLEW)-$(ECO_SLEW_LIMIT)-$(ECO_SLEW_MARGIN)$(if $(ECO_PORT_HOLD_MARGIN),-ports-$(ECO_PORT_HOLD_MARGIN))$(if $(ECO_TOUCHUP),-touchup-$(call hash,flow/eco_touchup.tcl)-$(subst $(space),+,$(ECO_DELAY_PORTS)))
 
 eco: route
 	@$(call stage,eco,$(ECO_KEY),$(FINAL)/6_final.def,eco-run)
@@ -314,10 +325,21 @@ eco-run:
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	grep -E "^eco:|^(worst|tns)" $(FLOW_DIR)/eco.log
 	grep -q "^eco: done" $(FLOW_DIR)/eco.log && test -s $(ECO_RESULTS)/6_1_fill.odb
+ifneq ($(ECO_TOUCHUP),)
+	$(MAKE) --no-print-directory eco-touchup-run
+endif
 	@$(call run_flow,$(FLOW_DIR)/eco_finish.log,do-6_final.sdc do-6_report do-gds FLOW_VARIANT=eco)
 	test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.gds
 	ODB=$(ECO_RESULTS)/6_final.odb DEF=$(ECO_RESULTS)/6_final.def NETLIST_OUT=$(ECO_RESULTS)/6_final.v $(PNR_EXE) -exit scripts/write_def.tcl
 	DEF=$(ECO_RESULTS)/6_final.def PNG=$(FLOW_DIR)/final.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/save_picture.tcl
+
+# The touch-up alone, on the ECO's routed database
+.PHONY: eco-touchup-run
+eco-touchup-run:
+	@$(call run_flow,$(FLOW_DIR)/eco_touchup.log,run FLOW_VARIANT=eco WGC_TOUCHUP_DELAY_PORTS='$(ECO_DELAY_PORTS)' \
+	    WGC_TOUCHUP_PORT_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/eco_touchup.tcl RUN_LOG_NAME_STEM=5_5_touchup)
+	grep -E "^touchup:|^(worst|tns)" $(FLOW_DIR)/eco_touchup.log
+	grep -q "^touchup: done" $(FLOW_DIR)/eco_touchup.log
 
 else ifeq ($(METAL_ONLY),)
 # Functional change: the changed RTL's fan-in patched into the base grade's routed database
