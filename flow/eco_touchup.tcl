@@ -225,9 +225,12 @@ if {[dict size $swaps] > 0} {
 # for a wire 16 um further along it. The router draws a wrong-way piece at the layer's width whatever
 # the net's rule, so each narrow piece gets an obstruction on its layer for the rest of the touch-up,
 # and the trunk must change track elsewhere or through the next layer. The obstructions are taken
-# out before the database is written.
+# out before the database is written. Where a level keeps access to its spares' pins, the router keeps
+# off them as in the ECO.
 set window 5.0
 set reach 25.0
+set flow_dir [file dirname [info script]]
+set spare_access [expr {[info exists ::env(WGC_SPARE_ACCESS)] && $::env(WGC_SPARE_ACCESS) eq "1"}]
 set obstructions {}
 set round 0
 while 1 {
@@ -258,7 +261,13 @@ while 1 {
     }
     puts [format "touchup: round %d reroutes %d nets, boxes %.0f um along and %.0f um across each narrow piece, %d obstructions" \
         $round $destroyed [expr {$reach * $round}] [expr {$window * $round}] [llength $obstructions]]
+    if {$spare_access} {
+        source [file join $flow_dir route_spare_keepouts.tcl]
+    }
     route_and_fill touchup $::env(REPORTS_DIR)/5_touchup_drc_$round.rpt
+    if {$spare_access} {
+        source [file join $flow_dir route_spare_release.tcl]
+    }
     set trunks [narrow_trunks]
     puts "touchup: round $round leaves [dict size $trunks] trunks under their width"
     report_narrow $trunks
