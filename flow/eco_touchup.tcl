@@ -222,10 +222,11 @@ if {[dict size $swaps] > 0} {
 
 # Route the trunks again with the nets around their narrow pieces, each round from a wider box
 # The box reaches farther along the piece's layer than across it: on wgc8k the trunk left its track
-# for a wire 16 um further along it. The router draws a wrong-way piece at the layer's width whatever
-# the net's rule, so each narrow piece gets an obstruction on its layer for the rest of the touch-up,
-# and the trunk must change track elsewhere or through the next layer. The obstructions are taken
-# out before the database is written. Where a level keeps access to its spares' pins, the router keeps
+# for a wire 16 um further along it. There the router drew a wrong-way jog on Metal5 at the layer's
+# 0.2 um, and drew it again in the same place when the trunk and the nets round it were routed again.
+# So each narrow piece gets an obstruction on its layer for the rest of the touch-up, and the trunk
+# must change track elsewhere or through the next layer. The obstructions are taken out before the
+# database is written. Where a level keeps access to its spares' pins, the router keeps
 # off them as in the ECO.
 set window 5.0
 set reach 25.0
