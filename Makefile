@@ -284,8 +284,18 @@ ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/wgc/eco
 FINAL := $(ECO_RESULTS)
 PLACED_DEF := $(RESULTS)/3_place.def
 PLACED_TARGET := place
+# Touch-up after the ECO (flow/eco_touchup.tcl), where a level asks for it: the smallest delay cell in
+# place of the port buffer of each listed output whose hold without reconvergence credit lies under the
+# ECO's hold margin, and clock trunks that the router left under their rule's width routed again. On
+# wgc8k's layout of commit d5780a6 the slow shift-mode Liberty view read these three outputs' hold at
+# -0.001, +0.007 and +0.039 ns, and one trunk had a wrong-way jog at 0.2 um.
+ECO_TOUCHUP_wgc8k := 1
+ECO_DELAY_PORTS_wgc8k := s_axi_rvalid s_axi_bresp[1] s_axi_bresp[0]
+ECO_TOUCHUP ?= $(ECO_TOUCHUP_$(LEVEL))
+ECO_DELAY_PORTS ?= $(ECO_DELAY_PORTS_$(LEVEL))
 ROUTING_CHECK := --routed $(RESULTS)/5_1_grt.odb --routed $(FINAL)/6_1_fill.odb \
-	$(REPORTS)/congestion_final.rpt $(FLOW_DIR)/reports/ihp-sg13g2/wgc/eco/congestion_eco.rpt
+	$(REPORTS)/congestion_final.rpt $(FLOW_DIR)/reports/ihp-sg13g2/wgc/eco/congestion_eco.rpt \
+	$(if $(ECO_TOUCHUP),$(FLOW_DIR)/reports/ihp-sg13g2/wgc/eco/congestion_touchup.rpt)
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 # Input ports of wgc are held to the main flow's hold margin of 0.12 ns, since the hand-off views, which
@@ -298,15 +308,6 @@ ECO_CLOCK_SLEW ?= 0.33
 # channel the flow's extraction read 0.793 ns where sign-off read 0.891 ns.
 ECO_SLEW_LIMIT ?= 0.8
 ECO_SLEW_MARGIN ?= 15
-# Touch-up after the ECO (flow/eco_touchup.tcl), where a level asks for it: the smallest delay cell in
-# place of the port buffer of each listed output whose hold without reconvergence credit lies under the
-# ECO's hold margin, and clock trunks that the router left under their rule's width routed again. On
-# wgc8k's layout of commit d5780a6 the slow shift-mode Liberty view read these three outputs' hold at
-# -0.001, +0.007 and +0.039 ns, and one trunk had a wrong-way jog at 0.2 um.
-ECO_TOUCHUP_wgc8k := 1
-ECO_DELAY_PORTS_wgc8k := s_axi_rvalid s_axi_bresp[1] s_axi_bresp[0]
-ECO_TOUCHUP ?= $(ECO_TOUCHUP_$(LEVEL))
-ECO_DELAY_PORTS ?= $(ECO_DELAY_PORTS_$(LEVEL))
 ECO_KEY = $(ROUTE_KEY)-$(call hash,flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl)-$(ECO_SETUP_MARGIN)-$(ECO_HOLD_MARGIN)-$(ECO_CLOCK_SLEW)-$(ECO_SLEW_LIMIT)-$(ECO_SLEW_MARGIN)$(if $(ECO_PORT_HOLD_MARGIN),-ports-$(ECO_PORT_HOLD_MARGIN))$(if $(ECO_TOUCHUP),-touchup-$(call hash,flow/eco_touchup.tcl)-$(subst $(space),+,$(ECO_DELAY_PORTS)))
 
 eco: route
