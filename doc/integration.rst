@@ -162,7 +162,7 @@ Take its views from ``build/wgc8k/views/`` (``make LEVEL=wgc8k final``).
    :header-rows: 1
 
    * - Item
-     - ``wgc8k``, layout of commit d5780a6
+     - ``wgc8k``, layout of commit 1e48ca1
    * - Die, bounding box of the L
      - 3,169.92 x 2,113.02 um, notch 1,268.16 x 952.56 um, inner corner
        at (1,901.76, 1,160.46)
@@ -179,14 +179,16 @@ Take its views from ``build/wgc8k/views/`` (``make LEVEL=wgc8k final``).
      - 39.05 mW
 
 The tree is about as long as ``wgc_lp``'s, about 1.1 ns longer than
-``wgc``'s, so the chip's clock must allow for that insertion. The Liberty
-views meet every port's budget but one: through the slow shift-mode view
-``s_axi_rvalid`` misses its hold budget by 0.001 ns, where the block's own
-timing reads +0.223 ns. A view carries no reconvergence credit on the
-clock path that an output's flip-flop shares with the reference flip-flop,
-0.222 ns on this port, which the block's own timing gives; ``make
-port-path`` shows it for one port. Time ``s_axi_rvalid`` in shift with that
-in mind, or from the block's own timing.
+``wgc``'s, so the chip's clock must allow for that insertion. The layout
+is that of commit d5780a6 with a touch-up after its routed ECO: the port
+buffers of ``s_axi_rvalid``, ``s_axi_bresp[1]`` and ``s_axi_bresp[0]`` are
+delay cells, and one clock trunk was routed again. The Liberty views meet
+every port's budget, the closest being ``s_axi_bvalid`` at +0.050 ns of
+hold through the slow shift-mode view. A view carries no reconvergence
+credit on the clock path that an output's flip-flop shares with the
+reference flip-flop, which the block's own timing gives (0.222 ns on
+``s_axi_rvalid`` in shift at slow); ``make port-path`` shows it for one
+port.
 
 Spare cells
 -----------
@@ -545,7 +547,7 @@ slack (``make library-revisions``, ``build/LEVEL/library_revisions.txt``):
    * - ``wgc_lp``, d5780a6
      - 0.319 ns
      - 0.020 ns
-   * - ``wgc8k``, d5780a6
+   * - ``wgc8k``, 1e48ca1
      - 0.313 ns
      - 0.011 ns
 

@@ -782,3 +782,39 @@ table, from the whole sign-off run named there.
      - SIGNOFF PASS for all six; every own check passes but ``wgc8k``'s
        clock report and view check (pending); ``wgc125``'s first own-check
        run failed at the shift probe script; *Scan-out gates*
+   * - touch-up-1
+     - c631bf6
+     - ``wgc8k``'s routed ECO of gate-1 and the touch-up after it: three
+       output port buffers to delay cells, the narrow trunk routed again
+       in four rounds
+     - +0.530 routed
+     - 0
+     - +0.112
+     - 0 (the ECO's incremental route)
+     - 0
+     - 48,905 placed
+     - the spare access check failed (six spare cells shut in, the
+       touch-up routed without the spare keep-outs); *wgc8k: touch-up after
+       the routed ECO*
+   * - touch-up-2
+     - 1e48ca1
+     - as touch-up-1, with the spare keep-outs
+     - +0.530 routed
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 48,905 placed
+     - every own check passes; rebuilt at aeab9ed byte-equal
+   * - touch-up sign-off
+     - layout of touch-up-2
+     - whole sign-off of ``wgc8k`` with ``--record`` and every own check
+       (``make signoff-level``) at 1e48ca1
+     - +0.516 sign-off
+     - 0
+     - +0.115 sign-off
+     - as touch-up-2
+     - 0
+     - 48,905 placed
+     - SIGNOFF PASS, every own check passes; *wgc8k: touch-up after the
+       routed ECO*

@@ -40,7 +40,7 @@ wgc8k,bench_cycles,10547
 wgc8k,bench_cycles_per_segment,10
 wgc8k,bench_workload_end_ns,93097
 wgc8k,bench_workload_start_ns,1391
-wgc8k,cell_area_um2,893445
+wgc8k,cell_area_um2,893470
 wgc8k,core_area_um2,6.6981e+06
 wgc8k,die_area_um2,6.6981e+06
 wgc8k,excepted_endpoints,18
@@ -48,11 +48,11 @@ wgc8k,exceptions,6
 wgc8k,hold_slack_ns,0.115258
 wgc8k,max_delays_ns,4.3
 wgc8k,period_ns,8.695
-wgc8k,power_mw,39.0483
-wgc8k,setup_slack_ns,0.51607
+wgc8k,power_mw,39.0498
+wgc8k,setup_slack_ns,0.515917
 wgc8k,synth_cells,35870
 wgc8k,timed_endpoints,36396
-wgc8k,wire_length_um,3.46694e+06
+wgc8k,wire_length_um,3.46678e+06
 wgc_eco1,bench_candidates_per_segment,4.72
 wgc_eco1,bench_cycles,10547
 wgc_eco1,bench_cycles_per_segment,10

@@ -76,61 +76,57 @@ cells that `wgc_eco1` added, among the register block's rows, are in
 [runs/layout_wgc_lp.png](runs/layout_wgc_lp.png), and that of `wgc8k`,
 with its SE banks as two pairs side by side and the street between them,
 in [runs/layout_wgc8k.png](runs/layout_wgc8k.png), all from the layouts of
-commit d5780a6.
+commit d5780a6 (`wgc8k`'s with the touch-up of commit 1e48ca1).
 
 ## Status
 
-**Every level passes the sign-off command. Every own check passes but two
-of `wgc8k`'s, which its new layout brought.** The open item of the last
-round, an unknown scan output after reset in the four-state check of
-`wgc125`'s routed netlist, is mended at its cause (*Scan-out gates*).
-With `scan_en` low a chain's output carried its last flip-flop, and chains
-that end on a register without reset left their output unknown until it
-was loaded. Which register ends a chain follows from placement, so
-the check passed or failed by layout. Each chain now reaches its port
-through an AND gate on `scan_mode`, so `scan_out` reads 0 outside scan
-mode, as in the RTL, and the four-state check looks at all eight scan
-outputs, where it looked at two.
+**Every level passes the sign-off command, and every own check passes.**
+`signoff/pending` is empty.
 
-Every level was laid out again from commit d5780a6 in a clean clone at
-eight threads. `wgc125`'s final global route then ended five tracks over at
-the lower corner of its upper SE mouth, where logic was packed up to the
-halo, so `wgc125` now keeps cells off a corridor 20 um wide west of the SE
-mouths (commit 8085caf) and routes without overflow. `wgc_eco1` was made
-again as the functional change on the new database of `wgc`, and
-`wgc_eco2` in metal only on that of `wgc_eco1`. The layouts of `wgc`,
-`wgc_lp`, `wgc8k` and both changes, built again at commit e1d9f4e in a
-second clone, are byte-equal to those of d5780a6 (the GDS files but for
-their dates).
+The two own checks that `wgc8k`'s layout of commit d5780a6 missed are
+mended by a touch-up stage on its routed database, after the routed ECO
+(`flow/eco_touchup.tcl`, commits c631bf6 and 1e48ca1; *wgc8k: touch-up
+after the routed ECO*):
 
-Each of the six layouts had one whole sign-off run with `--record` and
-its own checks (`make signoff-level`), one level at a time, and each ended
-with `SIGNOFF PASS`: `wgc` at commit 4022a86, the others at e1d9f4e.
-Two own checks were then made stricter, and every level's own checks were
-run again at commit 295ca4c: the four-state check now requires each scan
-output to read 0 outside scan mode, not only to be known, and the overflow
-check of a change counts a missing round report as
-clean only where the change's log shows that round's route ended. In the
-first run of `wgc125`'s own checks the shift bench's probe script stopped
-on a pair of inverters that timing repair had put between `scan_mode` and
-the scan-out gates; it and the scan structure check now trace `scan_mode`
-through inverters too.
+- The clock report had found a wrong-way jog of Metal5 at the layer's
+  0.2 um on the trunk `clknet_10_9__f_clk_core`, where the trunk rule asks
+  for 0.4 um. The touch-up finds a trunk's pieces under the rule's width
+  as the clock report counts them, puts an obstruction on each, and routes
+  the trunk again with the nets round it. Rerouting alone gave the same
+  jog; with the obstructions the trunk came clean in the fourth round, and
+  now changes track through Metal4 at double width.
+- The slow shift-mode Liberty view had missed `s_axi_rvalid`'s hold budget
+  by 0.001 ns, since a view cannot carry the reconvergence credit (0.222 ns)
+  that the block's own timing gives the clock path that the port's
+  flip-flop shares with the reference flip-flop. The touch-up times
+  `s_axi_rvalid`, `s_axi_bresp[1]` and `s_axi_bresp[0]`, the three outputs
+  closest to their budget in that view, without that credit, and puts the
+  smallest delay cell that reaches the ECO's 0.05 ns hold margin in place
+  of each one's port buffer. Every view now meets every budget; the
+  closest output is `s_axi_bvalid`, at +0.050 ns in the slow shift view.
 
-Every own check passes for `wgc`, `wgc125`, both changes and `wgc_lp`.
-Two of `wgc8k`'s miss and stand in `signoff/pending`:
+`wgc8k` was signed off again on the touched-up layout at commit 1e48ca1:
+`SIGNOFF PASS`, +0.516 ns of setup at slow and +0.115 ns of hold at fast,
+as before, and every own check passes. Rebuilt at aeab9ed, whose change to
+the stage is a comment, the layout is byte-equal. Only `wgc8k` runs the
+touch-up, so the other levels keep their layouts and their sign-off of the
+last round.
 
-- The clock report finds 1.4 um and 0.2 um of Metal5 at the default
-  0.2 um width on the trunk `clknet_10_9__f_clk_core`, away from every pin;
-  the rest of the trunk is at the rule's 0.4 um. It is a detour of the
-  detailed router, as on one trunk of `wgc8k`'s first pass.
-- The slow shift-mode Liberty view misses `s_axi_rvalid`'s hold budget by
-  0.001 ns. The block's own timing reads +0.223 ns there, 0.222 ns of it
-  the reconvergence credit on the clock path that the port's flip-flop
-  shares with the reference flip-flop, which a Liberty view cannot carry
-  (`make port-path`).
+That round (*Scan-out gates*) mended an unknown scan output after reset at
+its cause: each chain now reaches its port through an AND gate on
+`scan_mode`, so `scan_out` reads 0 outside scan mode, as in the RTL, and
+the four-state check looks at all eight scan outputs. Every level was laid
+out again from commit d5780a6; `wgc125` keeps cells off a corridor 20 um
+wide west of its SE mouths (commit 8085caf), where its global route had
+overflowed. `wgc_eco1` was made again as the functional change on the new
+database of `wgc`, and `wgc_eco2` in metal only on that of `wgc_eco1`.
+Each of those layouts had one whole sign-off run with `--record` and its
+own checks (`make signoff-level`), one level at a time, and each ended with
+`SIGNOFF PASS`: `wgc` at commit 4022a86, the others at e1d9f4e; every
+level's own checks were run again at 295ca4c, after two of them were made
+stricter.
 
-Sign-off's clock, routing, DRC, hold and port checks pass on `wgc8k`. No
-release run (`make signoff` from a clean checkout) was made of these
+No release run (`make signoff` from a clean checkout) was made of these
 layouts.
 
 Earlier releases, what each closed, and the runs behind them are in the
@@ -163,7 +159,18 @@ Known weaknesses of the tests and views:
   `wgc` (2e5d60a) the views read 0.058 ns less hold slack than the routed
   ECO, and missed the port's budget by 0.004 ns. The ECO of `wgc` now holds
   the budgeted input ports to 0.12 ns, the main flow's hold margin; the
-  other levels' ECOs do not, and rely on their views' check.
+  other levels' ECOs do not, and rely on their views' check. `wgc8k`'s
+  touch-up puts delay cells on three outputs that its views of the layout
+  of d5780a6 read closest to their budget (*wgc8k: touch-up after the
+  routed ECO*). The list is taken from that view check, not derived, and
+  the touch-up judges it in the functional session only, without
+  reconvergence credit; the shift views are judged by the view check
+  afterwards.
+- The touch-up routed `wgc8k`'s narrow trunk clean in its fourth round,
+  with an obstruction on each narrow piece that the router drew, in boxes
+  that grow each round; nothing bounds the rounds that another layout
+  would need (the stage fails after six). The other levels do not run it,
+  and rely on their clock reports, which find no trunk under its width.
 - A direct equivalence proof of the routed netlist against the RTL stays
   undecided after 20 minutes, so it is proved through the placed netlist.
 - No equivalence proof covers the scan outputs: the proofs hold `scan_mode`
@@ -255,7 +262,8 @@ Known weaknesses of the tests and views:
   standard-cell Liberty (header revision 0.1.4); the layout steps and
   sign-off read the layout flow platform's copy (revision 0.1.3), whose
   tables and pin capacitances differ. Every level was closed on 0.1.3. On
-  0.1.4 the views of the layouts of d5780a6 and 8085caf read 0.18 to
+  0.1.4 the views of the layouts of d5780a6, 8085caf and `wgc8k`'s
+  touch-up (1e48ca1, the same figures as before it) read 0.18 to
   0.33 ns less setup slack at slow and 0.011 to 0.033 ns less hold slack
   at fast; every level keeps positive slack on both, the least on 0.1.4
   being +0.100 ns (`wgc_lp`) and +0.203 ns (`wgc8k`) at slow (`make
@@ -338,9 +346,10 @@ Sign-off's figures of every level are also in `runs/signoff.csv`.
 
 ### wgc8k
 
-The figures come from `wgc8k`'s layout of commit d5780a6, its whole
-sign-off at e1d9f4e and its own checks as run again at 295ca4c (*Scan-out
-gates*). The targets are those of `wgc` (*wgc8k: first full pass*).
+The figures come from `wgc8k`'s layout of commit d5780a6 with the touch-up
+of commit 1e48ca1, and its whole sign-off and own checks at 1e48ca1 (run
+touch-up sign-off, *wgc8k: touch-up after the routed ECO*). The targets are
+those of `wgc` (*wgc8k: first full pass*).
 
 | Target | Requirement | `wgc8k`, 115 MHz | Source |
 |---|---|---|---|
@@ -352,17 +361,17 @@ gates*). The targets are those of `wgc` (*wgc8k: first full pass*).
 | Capture to filter (review D2) | closes without a register stage | 3.1 ns to spare from the far end of the east SE pair, 2.2 mm of wire; the least, 2.9 ns, from bank 1 | flow, at global route |
 | Mouths and street (review D1) | within their tracks, nothing through the closed end | mouths 150 to 185 of 337, street 195 of 242, closed end 0 | own crossing check |
 | West pins (review D3) | at most 4.39 um | 4.01 um | own floorplan check |
-| Clock | built tree, port registers near the mean | insertion 2.94 to 3.32 ns at slow, skew 0.381 ns, port skew 0.123 ns | sign-off clocks, own clock report |
-| Clock trunks | double width and spacing, no exception | 1,053 of 1,054 at double width on Metal4 and Metal5; `clknet_10_9__f_clk_core` has 1.4 and 0.2 um of Metal5 at 0.2 um (**fails**, pending); stubs at 1,920 pins (2,171.4 um), 3 via patches | own clock report |
-| Views | read back | abstract, pin order, GDS, SPEF, constraints and four Liberty views pass; the slow shift view misses `s_axi_rvalid`'s hold budget by 0.001 ns (**fails**, pending; the block reads +0.223 ns, 0.222 ns of it reconvergence credit); the slow functional view meets its period with 0.200 ns | own view read-back |
+| Clock | built tree, port registers near the mean | insertion 2.94 to 3.32 ns at slow, skew 0.380 ns, port skew 0.123 ns | sign-off clocks, own clock report |
+| Clock trunks | double width and spacing, no exception | 1,054 trunk nets, all at double width on Metal4 and Metal5; stubs at 1,919 pins (2,169.5 um), 4 via patches | own clock report |
+| Views | read back | abstract, pin order, GDS, SPEF, constraints and all five Liberty views pass; the closest port is `s_axi_bvalid`, +0.050 ns of hold through the slow shift view; the slow functional view meets its period with 0.200 ns | own view read-back |
 | Routing overflow before detailed routing | none | none (final global route, ECO) | own overflow check |
 | Static IR drop | 3% per rail | 0.048% VDD (0.58 mV), 0.074% VSS | sign-off ir |
-| DRC, LVS, antennas | no error | pass (862 KLayout rules, 2,131 s), LVS, antennas | sign-off |
+| DRC, LVS, antennas | no error | pass (862 KLayout rules, 2,143 s), LVS, antennas | sign-off |
 | Sustained rate | at most 10 cycles a segment | 10.00 at 4.72 candidates | sign-off bench, 8,192-pixel bench |
 | Band after blank stretches | strips after any blank stretch checked | 127, 255 and 63 blank strips pass (29.2 million cycles) | `make LEVEL=wgc8k blank-check` (run for *Band after blank stretches*; the RTL has not changed since) |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.87%, 99.44%; 93% (28 of 30), 100% (20 of 20) | sign-off, final bench |
 | Power on the workload | reported | 39.05 mW at typical | sign-off power |
-| Standard-cell area | reported | 893,445 um2 | sign-off placement |
+| Standard-cell area | reported | 893,470 um2 | sign-off placement |
 | Size | planned 35,600 instances, at most 66,000 | 35,870 synthesized, 48,905 placed and routed before fill | sign-off size |
 | Die | L, 1.5:1, notch 40% x 45%, 52% at the floorplan | 3,169.92 x 2,113.02 um, 6,698,104 um2; 0.520 at the floorplan, 0.558 placed | sign-off goals, own floorplan check |
 | Spares, scan | 150 um reach; eight chains | 1,365 in 91 groups, within 136.5 um, none shut in; 8 chains of 999 and 1,000, every flip-flop sampled at each of 3,128 shifts | own checks |
