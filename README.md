@@ -425,8 +425,8 @@ targets of a grade do not apply.
 | `make compare-patches` | The ECO patches' removed and added lines against release 3.0's (`PATCHES_FROM=REVISION` for another). |
 
 Continuous integration runs `.ci/run`, which installs what the build needs
-and calls `make ci`. It took 679 s in a fresh clone with an empty home
-folder at commit 295ca4c, beside a sign-off run (524 s alone at 23fabde),
+and calls `make ci`. It took 408 s in a fresh clone with an empty home
+folder at commit fce9126, alone (679 s at 295ca4c beside a sign-off run),
 the flows of the two grades, of `wgc_lp` and of `wgc8k`, both changes'
 synthesis and checks and the two blank tests running side by side at four
 threads each, against an aim of 20 minutes. A whole sign-off of one level
